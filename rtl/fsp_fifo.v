@@ -1,0 +1,86 @@
+// ============================================================================
+// fsp_fifo.v : register FIFO with clock-gated entries
+// ============================================================================
+
+module fsp_fifo #(
+    parameter WIDTH       = 64,
+    parameter DEPTH       = 8,
+    parameter PTR_WIDTH   = 3,
+    parameter COUNT_WIDTH = 4
+) (
+    input  wire                   clk,
+    input  wire                   rst_n,
+    input  wire                   test_enable,
+
+    input  wire                   push,
+    input  wire [WIDTH-1:0]       push_data,
+    input  wire                   pop,
+    output wire [WIDTH-1:0]       head,
+    output reg  [COUNT_WIDTH-1:0] count
+);
+
+    localparam [PTR_WIDTH-1:0] LAST_ENTRY = DEPTH - 1;
+
+    reg  [PTR_WIDTH-1:0]   write_ptr;
+    reg  [PTR_WIDTH-1:0]   read_ptr;
+    wire [WIDTH*DEPTH-1:0] storage;
+
+    // ------------------------------------------------------------------------
+    // Pointers and count
+    // ------------------------------------------------------------------------
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_ptr <= {PTR_WIDTH{1'b0}};
+            read_ptr  <= {PTR_WIDTH{1'b0}};
+            count     <= {COUNT_WIDTH{1'b0}};
+        end else begin
+            if (push) begin
+                if (write_ptr == LAST_ENTRY)
+                    write_ptr <= {PTR_WIDTH{1'b0}};
+                else
+                    write_ptr <= write_ptr + 1'b1;
+            end
+
+            if (pop) begin
+                if (read_ptr == LAST_ENTRY)
+                    read_ptr <= {PTR_WIDTH{1'b0}};
+                else
+                    read_ptr <= read_ptr + 1'b1;
+            end
+
+            if (push && !pop)
+                count <= count + 1'b1;
+            else if (pop && !push)
+                count <= count - 1'b1;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Entries
+    // ------------------------------------------------------------------------
+    // Each entry is loaded through its own clock gate, which replaces the
+    // hold multiplexer of an enabled register.
+    genvar i;
+    generate
+        for (i = 0; i < DEPTH; i = i + 1) begin : g_entry
+            wire              entry_clk;
+            reg  [WIDTH-1:0]  entry;
+
+            fsp_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (push && (write_ptr == i)),
+                .test_enable (test_enable),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                entry <= push_data;
+            end
+
+            assign storage[i*WIDTH +: WIDTH] = entry;
+        end
+    endgenerate
+
+    assign head = storage[read_ptr*WIDTH +: WIDTH];
+
+endmodule
