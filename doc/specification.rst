@@ -1,0 +1,831 @@
+.. ===========================================================================
+.. specification.rst : structure, floorplan, clocking and budgets
+.. ===========================================================================
+
+===========================
+esposende-fsp specification
+===========================
+
+1 Design
+========
+
+esposende-fsp is the flash-artifact suppressor and motion-compensated
+persistence stage of a power Doppler ultrasound ASIC, in IHP SG13G2 at
+150 MHz. It takes frames of up to 512 lines by 1,024 samples from the Doppler
+estimator, each pixel carrying an 8-bit B-mode sample and a 16-bit log power.
+It writes each frame to an external frame store through a 64-bit AXI4
+master, scales down the power of flash frames, and writes back a persisted
+power map that follows the tissue's motion from frame to frame. Software
+configures it through an APB4 register file on its own clock.
+
+The ports, registers and bit-exact algorithms are given in *esposende-fsp
+interface*. This document describes the structure behind them, with its
+floorplan, clocking, resets and budgets, and derives the main sizes and
+margins.
+
+1.1 Levels
+----------
+
+The design has two levels. The top holds the input, statistics, dispatch and
+AXI4 units. Four instances of one hardened partition, the engine, search,
+warp and blend blocks of 32 by 32 pixels. The cell counts below are the
+estimates from which the floorplan was drawn (section 10).
+
+=========== ================== ================================ ================ ======
+level       module             instances                        cells (estimate) SRAMs
+=========== ================== ================================ ================ ======
+top         ``esposende_fsp``  1                                26,500           3
+partition   ``fsp_engine``     ``u_engine0`` to ``u_engine3``   25,500 each      6 each
+=========== ================== ================================ ================ ======
+
+In all the design holds about 128,500 cells (26,500 + 4 x 25,500) and
+27 SRAMs (3 + 4 x 6).
+
+1.2 Sizing parameter
+--------------------
+
+``LANES`` is the number of SAD lanes in each engine. It may be 8, 16 or 32,
+and 32 is planned. Each lane evaluates one candidate displacement at four
+pixels a cycle, so a block search takes 65,536/``LANES`` cycles.
+``LANES`` is fixed when the first synthesis has counted the cells and their
+area. Section 10.1 shows that 16 is the smallest value that reaches the
+throughput target.
+
+1.3 SRAMs
+---------
+
+The design uses three SRAM macros of the kit, each behind a wrapper.
+Their sizes set the floorplan.
+
+======================== =========== ================== ===== ===============================
+wrapper                  macro       size (um)          count use
+======================== =========== ================== ===== ===============================
+``fsp_sram_1p_256x64``   1P 256x64   784.48 x 118.78    20    window, power and persist, 5 an engine
+``fsp_sram_1p_256x32``   1P 256x32   416.64 x 118.78    5     template, 1 an engine, and line buffer
+``fsp_sram_2p_256x32``   2P 256x32   702.83 x 136.97    2     histogram
+======================== =========== ================== ===== ===============================
+
+2 Data flow
+===========
+
+2.1 Phases
+----------
+
+A frame passes through three phases. Input of frame N+1 runs while frame N
+is processed.
+
+1. Input. Pixels arrive on the ``px_`` link at up to one a cycle. The frame
+   writer packs the 16-bit power and the 2x2-decimated B-mode (H/2 lines of
+   W/2 samples) into 8-beat write bursts. The decimator keeps one
+   full-resolution B-mode line in the line buffer. The histogram counts the
+   upper eight bits of each power sample into the SRAM of this frame's
+   parity.
+2. Statistics. When the input ends, the statistics unit scans and clears the
+   histogram and finds the 95th-percentile bin. It compares the bin with the
+   mean of the previous eight frames' percentiles and computes the frame's
+   weight, an unsigned Q1.15 number in which 0x8000 is 1.0 and means no
+   surge.
+3. Processing. The dispatcher hands the frame's blocks in raster order to the
+   engines. Each engine loads its block, searches the previous frame for the
+   block's motion, fetches the previous persisted map at the winning offset,
+   blends it with the weighted current power and writes the result back. The
+   frame is done when all its blocks have been written and all their writes
+   have their responses.
+
+Section 4 gives the rules that order these phases across frames.
+
+2.2 AXI4 traffic
+----------------
+
+The read channel carries only the engines' loads and warp fetches. The write
+channel carries the input and the write-back. The table below gives the beats
+of a full frame of 512 by 1,024 pixels, which has 512 blocks.
+
+=============================== ===================== =======
+traffic                         beats a frame         channel
+=============================== ===================== =======
+power, input                    131,072               write
+decimated B-mode, input         16,384                write
+persisted map, write-back       131,072               write
+engine loads and warp fetches   442,368 to 458,752    read
+=============================== ===================== =======
+
+At the target of 0.8 output pixels a cycle a frame takes 655,360 cycles
+(524,288/0.8). The read channel is then busy for at most 70% of the cycles
+(458,752/655,360) and the write channel for 42.5% (278,528/655,360).
+
+3 Engine
+========
+
+3.1 Steps per block
+-------------------
+
+Each engine works on one block at a time and loads the next block while it
+searches. The steps and their AXI4 traffic are listed below for a block away
+from the frame's edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 30 14
+
+   * - step
+     - SRAM
+     - AXI4 traffic per block
+     - beats
+   * - load template, the block's 16x16 half-resolution B-mode
+     - ``template`` 256x32
+     - 16 read bursts of 4 beats, 32-bit narrow transfers
+     - 64
+   * - load current power, 32x32 at 16 bits
+     - ``power`` 256x64
+     - 32 read bursts of 8 beats
+     - 256
+   * - load search window, the previous frame's 48x48 half-resolution B-mode
+     - ``window_a`` and ``window_b`` 256x64, alternate 8-pixel words
+     - 48 read bursts of 6 beats
+     - 288
+   * - search 1,024 displacements, -16 to +15 half-resolution pixels in x and y
+     -
+     - none, 65,536/``LANES`` cycles
+     - 0
+   * - fetch warp, the previous persisted map at twice the winning offset
+     - ``persist_0`` or ``persist_1`` 256x64, ping-pong by block
+     - 32 read bursts of 8 (even dx) or 9 (odd dx) beats
+     - 256 or 288
+   * - blend in place and write back
+     - the same persist SRAM
+     - 32 write bursts of 8 beats
+     - 256
+
+A block thus needs 864 read beats at an even winning dx and 896 at an odd
+one. Edge blocks need fewer, because window rows are clipped to the frame.
+
+3.2 Loads and stalls
+--------------------
+
+A load beat is written into its SRAM in the cycle it arrives, because the
+read return has no buffer. A write
+always takes the SRAM's port, and the search stalls for one cycle when it
+needs that SRAM in the same cycle. Only the template and window loads go into
+SRAMs that the search reads, so a block has at most 64 + 288 = 352 stall
+cycles.
+
+The template SRAM is written with 32-bit narrow transfers, since a 64-bit
+beat would need two writes to a 32-bit SRAM. It has four 64-word slots, and
+the next block's template goes into a free one. Two windows need 576 words
+and the two window SRAMs hold 512, so the next block's window is written into
+rows that the current search has finished with. Row j of the window is last
+read in pass j, counting the passes of dy from -16.
+
+A window row that overhangs the frame is clipped to it, and a row outside the
+frame is not read. Edge blocks therefore fetch fewer and shorter bursts, and
+no burst leaves its buffer or crosses a 4 KB boundary. A read is requested
+only when its SRAM has room for all its beats, so ``m_axi_rready`` stays
+high and no beat waits.
+
+3.3 Search
+----------
+
+The search walks dy in the outer loop and groups of ``LANES`` adjacent dx
+within it. A pass covers the 16 template rows at four cycles a row, so it
+takes 64 cycles. The window row register shifts by four pixels a cycle, and
+lane l always reads pixels l to l+3 of it, so the lanes need no
+multiplexers. A second 48-pixel register loads the next row in three of the
+four shift cycles, 16 pixels a cycle from the two window SRAMs, and is copied
+into the shift register at each row boundary.
+
+Each lane is pipelined in three stages: the absolute differences, their sum
+and the accumulator. The accumulator has 16 bits, because a SAD is at most
+256 x 255 = 65,280. A minimum unit compares the lane sums at the end of each
+pass. All SRAM reads are registered at the SRAM's pins, because the macros'
+clock-to-output is about 5.2 to 5.5 ns at the slow corner, and the second row
+register hides the extra cycle.
+
+A search has 32 x 32/``LANES`` passes, that is 65,536/``LANES`` cycles. The
+cycles a block are listed below for each allowed value.
+
+========= ======== ================= ============== ======================
+``LANES`` passes   cycles of passes  stalls, most   cycles a block, most
+========= ======== ================= ============== ======================
+8         128      8,192             352            8,544
+16        64       4,096             352            4,448
+32        32       2,048             352            2,400
+========= ======== ================= ============== ======================
+
+3.4 Eligibility and ties
+------------------------
+
+A candidate that needs a pixel outside the frame is not eligible, so a warp
+fetch always lies inside the frame. (0, 0) is always eligible. When (0, 0) is
+among the candidates with the least SAD it wins, and other ties go to the
+first candidate in scan order. Without this rule a uniform, stationary block
+would pick (-16, -16) and drag the persisted map across the image frame after frame
+(*esposende-fsp design review*, row S1). The exact rule is in *esposende-fsp
+interface*, section 6.4. In frame 0 there is no search, the winner is (0, 0)
+and the blend takes the weighted current power alone.
+
+3.5 Warp, blend and write-back
+------------------------------
+
+The warp is fetched at twice the winning offset, since the search works at
+half resolution. At an odd dx the offset is 4 bytes out of 8-byte alignment,
+so a warp row arrives as 9 beats. Each beat is written whole into one word,
+and the lower half of the ninth beat joins the row's first word under the bit
+mask. ``fsp_blend`` realigns the row as it reads it. No beat waits for another,
+which keeps each beat on the path of section 9.2.
+
+The blend writes its result into the persist SRAM in place, and
+``fsp_write_back`` sends it as 32 bursts of 8 beats. The two persist SRAMs
+alternate by block, so the next block's warp can be fetched while the current
+one is written back. An engine writes its persisted rows only after the warp
+rows it read for them, and raises ``done_valid`` for a job only when all 32
+write responses of the job have arrived.
+
+4 Frame store and ordering
+==========================
+
+4.1 Buffers
+-----------
+
+The frame store is a 5 MB region at the programmed base, which is a multiple
+of 1 MB. It holds three half-resolution B-mode buffers of 128 KB, two power
+buffers of 1 MB and two persisted-map buffers of 1 MB, at fixed offsets. Lines
+are stored at the stride of their maximum length (512 bytes for B-mode, 2,048
+bytes for power), so each line lies inside one 4 KB page and no burst crosses
+a line. The offsets and byte lanes are given in *esposende-fsp interface*,
+section 2.
+
+Frame N writes B-mode buffer N mod 3 and power buffer N mod 2, reads B-mode
+buffer (N-1) mod 3 and persisted buffer (N-1) mod 2, and writes persisted
+buffer N mod 2. B-mode needs three buffers because the input of frame N+1
+writes one while the processing of frame N reads two.
+
+4.2 Ordering rules
+------------------
+
+Three rules keep all reads on data whose writes have completed. They are
+listed below with the hazard that each one closes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - event
+     - condition
+     - hazard closed
+   * - input of frame N starts
+     - frame-done of frame N-2 (none for frames 0 and 1)
+     - frame N-2 reads power N mod 2 and, as its previous frame, B-mode
+       N mod 3
+   * - processing of frame N starts
+     - input of N complete with every write response, statistics of N
+       ready, frame-done of N-1
+     - frame N reads its input, its weight and the persisted map of N-1
+   * - frame-done of frame N
+     - every block of N written, with every write response received
+     - frame N+1 reads the persisted map of N
+
+While the first rule is not met, and the input is between frames,
+``px_ready`` is low. The exact rules are in *esposende-fsp interface*,
+section 5.1.
+
+4.3 Frame contexts
+------------------
+
+Processing of frame N and input of frame N+1 run together, so the design keeps
+two frame contexts. A context holds the geometry, base, persistence factor,
+surge threshold, buffer indices and weight of one frame. The configuration
+registers are copied into a context when the frame's first pixel is accepted.
+Input and statistics fill the context, and it passes to the dispatcher and
+engines when processing of that frame starts.
+
+4.4 Restart
+-----------
+
+A restart makes the next frame frame 0. It occurs when ``CTRL.ENABLE`` rises,
+and when a frame starts whose base or geometry differ from those of the
+previous frame. Frame numbers, and with them the buffer indices, start again
+from 0, so the first rule of section 4.2 no longer protects the buffers of
+the old sequence. The first frame after a restart or enable therefore waits
+until every earlier frame has reached frame-done and all of its reads and
+writes have completed. Meanwhile ``px_ready`` is low and ``STATUS.DRAINING``
+is high. A restart also clears the statistics history.
+
+Whether the next frame is a restart is decided from the main domain's copy of
+the base and geometry while the input waits between frames. The same copy
+becomes the frame's context when its first pixel is accepted.
+
+4.5 Protocol model
+------------------
+
+The ordering rules, the per-ID ordering of AXI4 and the buffer rotation are
+model-checked in Murphi, and the models are described in *esposende-fsp
+protocol model*. One model covers the messages between the frame writer, the
+dispatcher, two engines and an AXI4 fabric that keeps order within an ID and
+reorders across IDs, at two frames in flight and two blocks a frame, with a
+restart during processing. The second follows the write-response tracking
+pipeline cycle by cycle. They check that no buffer is overwritten while it is
+read, that every read returns the intended frame's data, that frame-done
+rises in order and only after all responses, and that no state deadlocks.
+``make model`` runs them. The models have not been run yet, and their
+findings and the decisions taken in writing them will be added here.
+
+5 Units
+=======
+
+5.1 Top
+-------
+
+The top contains the units below, listed from the west edge of the band to
+its east edge.
+
+======================== ===================================================================
+unit                     function
+======================== ===================================================================
+``fsp_pixel_in``         ``px_`` link, frame and line counting against the programmed geometry
+``fsp_decimator``        2x2 B-mode average with the line buffer (1P 256x32)
+``fsp_frame_writer``     packs power and decimated B-mode into 8-beat write bursts
+``fsp_axi_master``       read arbiter over four engines, write arbiter over five sources,
+                         ID map, response tracking, frame-done
+``fsp_read_fanout``      registered distribution of read data to the engines, with a valid
+                         for each engine from the read ID
+``fsp_dispatcher``       block sequencing, engine allocation, ordering rules of section 4
+``fsp_histogram``        read-modify-write counting in two 2P 256x32 SRAMs, ping-pong by frame
+``fsp_statistics``       percentile scan, eight-frame history, sequential divider for the weight
+``fsp_apb_regs``         APB4 register file on ``apb_pclk``, with the handshakes to ``clk``
+``fsp_status``           status outputs and interrupt
+======================== ===================================================================
+
+The histogram counts one pixel a cycle, repeated bins included, although its
+SRAM read data is registered. A read on port A, the registered data, the
+increment and the write on port B take three cycles, so the pipeline forwards
+the in-flight counts of the same bin. It also forwards across a read and a
+write of one address in the same cycle, which the SRAM does not resolve.
+After each main reset both histogram SRAMs are cleared through port B in
+256 cycles, while ``px_ready`` is low.
+
+5.2 Engine
+----------
+
+The engine contains the units below.
+
+======================== ===================================================================
+unit                     function
+======================== ===================================================================
+``fsp_engine_ctrl``      job sequencing and done pulses
+``fsp_read_requester``   load and warp bursts, placement of odd-offset warp beats
+``fsp_sad_array``        ``LANES`` instances of ``fsp_sad_lane`` and the two row registers
+``fsp_sad_minimum``      least eligible SAD of each pass, tie rule
+``fsp_blend``            realignment of warp rows, weighting and blend
+``fsp_write_back``       persisted-row write bursts and response counting
+======================== ===================================================================
+
+SRAMs, clock gates and synchronizers sit behind wrappers (``fsp_sram_*``,
+``fsp_clock_gate``, ``fsp_sync``, ``fsp_reset_sync``), so the kit's cells
+appear only there.
+
+6 Clocking
+==========
+
+6.1 Clocks
+----------
+
+The design has two clocks, which are asynchronous to each other. Their
+periods in the two modes are listed below.
+
+============= ============= ====================== ==============
+clock         port          functional             scan shift
+============= ============= ====================== ==============
+``clk``       ``clk``       6.666 ns (150 MHz)     40 ns (25 MHz)
+``apb_pclk``  ``apb_pclk``  20 ns (50 MHz)         40 ns (25 MHz)
+============= ============= ====================== ==============
+
+Setup is timed at the slow corner (1.08 V, 125 C) with OCV and hold also at
+the fast corner. The clock uncertainty is 200 ps for setup and 50 ps for hold.
+
+6.2 Clock trees
+---------------
+
+The top's clock root for ``clk`` lies at the centre of the band, equally far
+from the four engine clock pins. Each engine builds a tree to a target
+insertion delay, and the top's tree treats each engine clock pin as a sink
+with that delay behind it. The top's registers beside a pin segment and the
+engine's port registers then see the clock edge at the same time. The target
+and the port budgets are given in *esposende-fsp partition budgets*.
+
+Register groups that load only under an enable are clocked through
+``fsp_clock_gate``, a latch-based ``sg13g2_slgcp_1`` with a test enable.
+
+6.3 Modes
+---------
+
+The design is timed in two modes, set by the test inputs as below.
+
+======== ============= =========== ==============================================
+mode     ``scan_mode`` ``scan_en`` behaviour
+======== ============= =========== ==============================================
+func     0             0           functional operation
+shift    1             1           all chains shift at 25 MHz
+======== ============= =========== ==============================================
+
+``scan_mode`` bypasses the reset synchronizers, so each reset pin acts
+directly, and drives the test enable of all clock gates, so all gated
+clocks run.
+
+6.4 Scan chains
+---------------
+
+Every flip-flop is a scan flip-flop, and no chain mixes the two clock
+domains. Each engine has four chains on ``scan_in[3:0]`` and
+``scan_out[3:0]``. The top stitches them with its registers into five
+chains, as listed below. The chain lengths follow from the first synthesis.
+
+======= ============== =====================================================
+chain   clock          contents
+======= ============== =====================================================
+0 to 3  ``clk``        chain c holds top registers and, in series, the
+                       four chains of engine c
+4       ``apb_pclk``   the ``apb_pclk`` registers of ``fsp_apb_regs``
+======= ============== =====================================================
+
+6.5 Clock-domain crossings
+--------------------------
+
+The two clocks share no paths but the two handshakes of ``fsp_apb_regs``
+and the reset synchronizers. One handshake copies the configuration registers
+and ``IRQ_STATUS`` clears to ``clk``. The other copies the read-only
+registers and ``IRQ_STATUS`` back to ``apb_pclk``. Both use a four-phase
+request and acknowledge through ``fsp_sync``, repeated for as long as both
+domains are out of reset, so either side recovers from its own reset alone.
+
+Each handshake carries its payload from holding registers that the sending
+domain's reset does not clear. The sender rewrites them only while the
+receiver cannot be sampling, that is after it has seen the acknowledge of the
+previous copy fall. A reset of the sending domain in the middle of a copy
+therefore cannot change the payload while the receiver captures it. With
+payload registers that the reset clears, bits would clear at different times
+and the receiver could capture a mixture of old and cleared values
+(*esposende-fsp design review*, row S3).
+
+7 Resets
+========
+
+7.1 Effect of each reset
+------------------------
+
+``rst_n`` resets the main domain and is also the AXI4 interface's reset, so
+the frame-store fabric is reset with it. ``apb_presetn`` resets the APB
+domain. Both are asserted asynchronously and released through a two-stage
+synchronizer (``fsp_reset_sync``) in their own domain. Each engine receives
+the top's synchronized main reset. The table below summarizes what each
+reset does alone. *esposende-fsp interface*, section 8.1, gives the exact
+outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - reset
+     - effect
+   * - ``rst_n`` alone
+     - Every frame in flight is lost and no AXI4 transaction is outstanding
+       afterwards. Histograms, history, ``IRQ_STATUS``, ``FRAMES`` and
+       ``LAST`` return to their reset values. Configuration registers keep
+       their values, and with ``CTRL.ENABLE`` set the next frame is frame 0 of
+       a new sequence.
+   * - ``apb_presetn`` alone
+     - Configuration registers return to their reset values, so ``ENABLE``
+       falls in the main domain within 16 ``apb_pclk`` cycles of the release.
+       The main domain keeps its frames and state.
+
+While a domain is in reset, and until its synchronized reset is released, no
+port of that domain accepts a transfer. ``px_ready``, ``m_axi_rready``,
+``m_axi_bready`` and ``apb_pready`` are low, and so are the AXI4 address and
+data valids. After the release of ``rst_n``, ``px_ready`` stays low for the
+256 cycles of the histogram clear.
+
+7.2 Minimum length
+------------------
+
+Each reset must be held low for at least 8 cycles of ``apb_pclk`` and
+8 cycles of ``clk``, which is 160 ns in functional mode
+(*esposende-fsp interface*, section 8.1). The length follows from the two
+handshakes of section 6.5. A reset of one domain puts its side of both
+handshakes into the reset state, and the other domain must see that state
+before the release, or the two sides would resume out of step. A level
+crosses a two-stage synchronizer in at most three cycles of the receiving
+clock, two stages and one cycle of phase. For a handshake to return to a
+state that both sides agree on, the reset level must cross to the other
+domain and the other domain's answer must cross back, which takes at most six
+cycles of the slower clock. The two handshakes run in parallel. Eight cycles
+leave two cycles of margin, and 8 cycles of ``apb_pclk`` (160 ns) also
+cover 8 cycles of ``clk`` (53 ns). With both clocks at 25 MHz the same rule
+gives 320 ns.
+
+7.3 Pixel link after reset
+--------------------------
+
+After the reset and the histogram clear, pixels are accepted and discarded
+until one arrives with ``px_sof``. The estimator is not reset with the
+design and may be in the middle of a frame. Holding ``px_ready`` low until
+``px_sof`` would hang the link, since the estimator offers the next pixel and
+waits for it to be taken. Counting a frame from the first pixel would split
+every later frame (*esposende-fsp design review*, row S4). A ``px_sof``
+inside a frame is taken as a normal pixel and sets ``PIXEL_ERROR``. A frame
+whose ``px_sof`` is missing is discarded, because pixels between frames are
+discarded until the next ``px_sof``. *esposende-fsp interface*, section 3.2,
+lists the outcome of each marker condition.
+
+8 Floorplan
+===========
+
+8.1 Die
+-------
+
+The die is about 3,350 um by 2,090 um. The four partitions stand in two rows
+with the top's band between them, so each engine faces the band and the AXI4
+master at its centre. The regions are listed below from north to south.
+
+====================== ========================================= ===========================================
+region                 place                                     contents
+====================== ========================================= ===========================================
+north port strip       30 um along the north edge                AXI4 and APB port buffers
+north row              ``u_engine0`` west, ``u_engine1`` east    partitions
+band                   about 330 um across the die's middle      all top logic and its three SRAMs
+south row              ``u_engine2`` west, ``u_engine3`` east    partitions
+channels               40 um between the partitions of a row     routing and top power only
+====================== ========================================= ===========================================
+
+The pixel stream enters on the west edge, AXI4, APB, clock and reset on the
+north edge, and the status and test ports on the east edge.
+
+8.2 Partition orientations
+--------------------------
+
+One partition view serves all four positions. Its pins lie in one segment at
+the east end of its north edge, and the instances are oriented as below so
+that each pin segment lies at the die's vertical centre line, facing the
+band.
+
+============= ============ =========== ==============================================
+instance      row          orientation pin segment
+============= ============ =========== ==============================================
+``u_engine0`` north, west  MX          south edge, east end
+``u_engine1`` north, east  R180        south edge, west end
+``u_engine2`` south, west  R0          north edge, east end
+``u_engine3`` south, east  MY          north edge, west end
+============= ============ =========== ==============================================
+
+In each instance the pin nearest the view's east end is nearest the centre
+line, so the bus order along the segment, counted from the centre line, is
+the same for all four. The segment holds all 272 pins of the engine.
+
+8.3 Band
+--------
+
+The band holds, from west to east, the pixel input, the decimator and line
+buffer, the frame writer, then the AXI4 master, read fan-out and dispatcher
+at the centre, then the histogram, the statistics unit, the APB registers and
+the status outputs. The two 2P SRAMs of the histogram are stacked with their
+pins facing each other, which takes 274 um (2 x 136.97) of the band's height.
+The ``clk`` root is at the band's centre (section 6.2).
+
+8.4 Engine floorplan
+--------------------
+
+Inside the partition view the north band holds the SAD array and the
+interface, with the template SRAM at its west corner. The SRAM rows below it
+are listed from north to south.
+
+=============== ============================ ==============================
+row             SRAMs                        pins face
+=============== ============================ ==============================
+SAD band        ``template``                 the SAD band
+window row      ``window_a``, ``window_b``   north, into the SAD band
+power row       ``power``, ``persist_0``     south, into the blend band
+blend band      none
+south row       ``persist_1``                north, into the blend band
+=============== ============================ ==============================
+
+The kit's SRAMs are never rotated. Their pins lie on the macro's south edge
+in R0, so a macro whose pins face north is placed MX and one whose pins face
+south is placed R0.
+
+A 70-um corridor at the east end of the view joins the two bands, beside the
+pin segment. It carries only the two 64-bit data buses and about 20 controls,
+because the blend band keeps a copy of the frame constants and the
+power and persist address counters. Scaled from the 233 vertical tracks of a
+56-um corridor, it offers about 290 tracks (233 x 70/56) for about 148 nets.
+
+8.5 Layers and power grid
+-------------------------
+
+The routing layers of each level are listed below.
+
+=========== ===================== ========================= ==================
+level       signals               power grid                supply pins
+=========== ===================== ========================= ==================
+partition   Metal1 to Metal5      Metal5 and TopMetal1      TopMetal1
+top         Metal1 to TopMetal1   TopMetal2, chip power     TopMetal2
+=========== ===================== ========================= ==================
+
+The partition's abstract leaves TopMetal1 free between its straps. The top
+carries the AXI4 and APB nets from the north edge to the band on TopMetal1,
+over the north partitions and in the channel. The SRAMs need Metal5 straps
+across their Metal4 supply pins.
+
+9 Budgets
+=========
+
+9.1 Top-level ports
+-------------------
+
+The I/O delays are the external share of the period, measured from the mean
+clock arrival at the registers. They are listed below with the internal share
+that remains, before and after the 200 ps setup uncertainty.
+
+============== ============= ============ ========== ============= =====================
+interface      edge          clock        external   internal      internal less 0.2 ns
+============== ============= ============ ========== ============= =====================
+pixel stream   west          ``clk``      2.7 ns     3.966 ns      3.766 ns
+AXI4 master    north         ``clk``      3.6 ns     3.066 ns      2.866 ns
+status         east          ``clk``      3.0 ns     3.666 ns      3.466 ns
+APB4           north         ``apb_pclk`` 10 ns      10 ns         9.8 ns
+============== ============= ============ ========== ============= =====================
+
+In functional mode ``scan_mode`` and ``scan_en`` are held at 0, and the
+test ports are timed only in shift mode.
+
+9.2 Read-beat path
+------------------
+
+An AXI4 read beat must reach its SRAM in any engine within 5 cycles of the
+boundary (*esposende-fsp interface*, section 4.2). The path has four register
+stages, listed below with the ``clk`` edge at which each captures the beat,
+counted from the edge at which ``m_axi_rvalid`` and ``m_axi_rready`` are high.
+
+==== ============================= ===================================================
+edge register                      place
+==== ============================= ===================================================
+0    top input register            ``fsp_axi_master``
+1    fan-out register              ``fsp_read_fanout``, at the engine's pin segment
+2    engine input register         the engine's boundary
+3    SRAM write register           in front of the SRAM's pins
+4    SRAM write                    the macro
+==== ============================= ===================================================
+
+The SRAM writes at the fourth edge after the transfer, one edge inside the
+bound. Because ``m_axi_rready`` is high whenever the master is out of reset
+and a read is issued only when its SRAM has room, no beat waits, and the
+placement of odd-offset warp beats in section 3.5 keeps all beats on this
+path. ``make check-latency`` holds each beat of the bench to the bound.
+
+9.3 Partition ports
+-------------------
+
+The engine's ports are registered at the boundary on both sides, so each
+path across the boundary runs from one register to another through the pin
+segment. Each level signs off alone, so a boundary path that neither level
+times could fail in the assembly. With an engine tree of 0.8 ns and the engine
+clock pin balanced as a leaf, the top's fan-out register would launch 0.8 ns
+before the engine's input register captures. With about 0.35 ns of data delay
+hold would then fail by 0.35 - 0.8 - 0.05 = -0.5 ns on the read bus of all four
+engines (*esposende-fsp design review*, row S5).
+
+Each engine port therefore has a setup and a hold budget at both corners,
+together with a target insertion delay of the engine's tree. The top's tree is
+balanced to that target (section 6.2), and the budgets enter the engine's
+sign-off as its port constraints. The figures are given in *esposende-fsp
+partition budgets*.
+
+9.4 Static IR drop
+------------------
+
+The static drop is limited to 3% per rail. The drops of the two levels add,
+so the limit is shared as 1.0% for the top, from TopMetal2 to the partition
+pins and the top's cells, and 2.0% inside a partition.
+
+10 Sizes and margins
+====================
+
+10.1 Throughput
+---------------
+
+200 frames a second of 524,288 pixels need 104.9 Mpixels/s, which is 0.70
+output pixels a cycle at 150 MHz. The target is 0.8 pixels a cycle, which
+carries 229 frames a second (150 MHz x 0.8/524,288), a margin of 14% over
+200.
+
+The search gives four engines 4 x 1,024 pixels in 65,536/``LANES`` cycles,
+that is ``LANES``/16 pixels a cycle, less the load stalls of at most 352
+cycles a block. The read channel carries at most one beat a cycle, and a block
+needs 864 to 896 read beats, so the channel limits the rate to 1,024/864 =
+1.18 pixels a cycle at best and 1,024/896 = 1.14 when every winning dx is odd.
+The rate for each value of ``LANES`` is the lower of the two bounds, as listed
+below.
+
+========= ================ ========================= ================== =============
+``LANES`` search, no stall search, 352 stalls        read channel       rate, at most
+========= ================ ========================= ================== =============
+8         0.50             0.48 (4,096/8,544)        1.14 to 1.18       0.48 to 0.50
+16        1.00             0.92 (4,096/4,448)        1.14 to 1.18       0.92 to 1.00
+32        2.00             1.71 (4,096/2,400)        1.14 to 1.18       1.14 to 1.18
+========= ================ ========================= ================== =============
+
+At 32 lanes the read channel sets the rate, and at 16 the search with its
+stalls. At 8 lanes the design reaches neither the target nor the 0.70 pixels
+a cycle that 200 frames a second need.
+
+The input takes at most one pixel a cycle, so a full frame's input lasts at
+least 524,288 cycles, less than the 655,360 cycles of processing at the
+target. Input of frame N+1 overlaps processing of frame N, so processing sets
+the frame rate. Processing of frame N+1 starts only after frame-done of frame
+N, so the engines drain at every frame boundary. That loss, the AXI4 latency
+and the arbitration are not in the bounds above, which is why the target lies
+below them. The sustained workload measures the rate as ``FIGURE
+px_per_kcycle``, the output pixels per 1,000 cycles between its first and
+last frame-done, and the sign-off goal requires at least 800.
+
+10.2 Partition size
+-------------------
+
+The partition's width is set by two 256x64 SRAMs side by side (2 x 784.48 =
+1,568.96 um) and the 70-um corridor, which take 1,639 um of the 1,645-um
+width. The six SRAMs of an engine take 0.515 mm2, that is
+5 x 784.48 x 118.78 um2 for the 256x64 macros and 416.64 x 118.78 um2 for
+the template. Utilization is 66% of the partition's area, SRAMs included.
+
+At 1,645 um by 860 um the partition has 1.415 mm2, of which 66% is
+0.934 mm2, so 0.418 mm2 is left for standard cells. That area holds about
+3,300 flip-flops an engine at 32 lanes. A 32-lane engine with about 3,950
+scan flip-flops needs about 0.47 mm2 with tree and repair buffers, which
+would make the partition (0.47 + 0.515)/0.66/1,645 = 908 um tall. The three
+rows of 256x64 SRAMs take 356 um (3 x 118.78) of the height.
+
+10.3 Die size
+-------------
+
+The die's width is two partitions and a channel, 2 x 1,645 + 40 = 3,330 um of
+the 3,350 um. Its height is the port strip, two partitions and the band,
+30 + 2 x 860 + 330 = 2,080 um of the 2,090 um. The estimated die is listed
+below with the outline that a 908-um partition would give.
+
+======================= ============== ============== ============ ===========
+case                    partition      die            area         width:height
+======================= ============== ============== ============ ===========
+estimate                1,645 x 860    3,350 x 2,090  7.00 mm2     1.60
+32 lanes, 0.47 mm2      1,645 x 910    3,350 x 2,190  7.34 mm2     1.53
+======================= ============== ============== ============ ===========
+
+The estimate sits at the 7 mm2 limit (3,350 x 2,090 um is 7.0015 mm2, so the
+final outline loses at least a micron of height), with no area margin. A die
+of exactly 3:2 and 7 mm2 would be 3,240 um wide, narrower than the two
+partitions and the channel, so the ratio can only approach 3:2 from the wide
+side.
+
+10.4 Outline at RTL freeze
+--------------------------
+
+The estimates above do not hold at 32 lanes with the flip-flop count of the
+review (*esposende-fsp design review*, row R3). The first synthesis counts
+the cells, flip-flops and area of each level. ``LANES`` is then set to the
+value nearest 32 that fits, the flip-flop count of an engine is held near
+3,300, and the partition and die outline are fixed from the measured areas at
+RTL freeze. No measured figure exists yet, and the run records will carry
+them.
+
+11 Changes after the second review
+==================================
+
+The second review of the plan led to the changes below, which the sections
+above include. *esposende-fsp design review* gives the failing case behind
+each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - change
+     - section
+     - review row
+   * - (0, 0) wins any tie that includes it, and other ties go to scan order
+     - 3.4
+     - S1
+   * - the first frame after a restart or enable waits until every earlier
+       frame is done and its reads and writes have completed
+     - 4.4
+     - S2
+   * - handshake payloads come from holding registers that the sending
+       domain's reset does not clear
+     - 6.5
+     - S3
+   * - after reset, pixels are accepted and discarded until ``px_sof``
+     - 7.3
+     - S4
+   * - every engine port has setup and hold budgets, with a target insertion
+       delay for the engine's tree
+     - 9.3
+     - S5
+   * - an engine reports a job done only after all of its write responses
+     - 3.5
+     - S2
