@@ -1,0 +1,199 @@
+.. ===========================================================================
+.. design_review.rst : review findings, fixes and their tests
+.. ===========================================================================
+
+===========================
+esposende-fsp design review
+===========================
+
+1 Reviews
+=========
+
+The plan of esposende-fsp, which became *esposende-fsp specification*, was
+reviewed once before design work and a second time, again from the plan and
+the requirements alone. Each finding was shown on a concrete case worked
+through the plan by hand. Nothing was run in either review, so each finding
+is to be covered by the run or check named in its row. The fixes are part of the
+specification and of *esposende-fsp interface*.
+
+Rows R1 to R11 come from the first review and rows S1 to S5 from the second.
+A run or check marked planned does not exist yet. The run names are those of
+*esposende-fsp test plan*, section 2, which keeps their status.
+
+2 Findings
+==========
+
+The findings are listed below with their failing case, severity, fix and
+covering run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With one 48-pixel window row register, its three loads cannot overlap
+       the four shift cycles. A template row costs 6 to 7 cycles, and a
+       32-lane search 3,072 to 3,584 cycles instead of 2,048.
+     - high
+     - A second 48-pixel register loads during the shifts and is copied at
+       each row boundary.
+     - engine ``test=stalls`` (search cycles against 65,536/LANES plus
+       stalls), top ``test=workload``, planned
+   * - R2
+     - At an odd winning dx a warp row arrives as 9 beats, 4 bytes out of
+       alignment. Joining halves of two beats before the write puts it at
+       edge 6 with back-to-back beats, and without bound when other IDs
+       interleave.
+     - high
+     - Each beat is written whole into one word, the ninth beat's lower half
+       joins the row's first word under the bit mask, and the blend
+       realigns on read.
+     - ``make check-latency`` on top ``test=workload`` and
+       ``test=backpressure`` (odd offsets, R-channel gaps, interleaved IDs),
+       engine ``test=odd_warp``, planned
+   * - R3
+     - 66% of a 1,640 by 860 um partition leaves 0.416 mm2 for cells after
+       the six SRAMs. A 32-lane engine with about 3,950 scan flip-flops needs
+       about 0.47 mm2, so the partition grows to 910 um and the die to
+       7.3 mm2.
+     - high
+     - Cells and area are counted at the first synthesis, LANES is set
+       nearest the planned size, flip-flops are held near 3,300 an engine,
+       and the outline is set from the measured areas at RTL freeze.
+     - first synthesis record in the run records, ``make check-floorplan``,
+       planned, outline derivation in the specification, section 10
+   * - R4
+     - The search reads the template in every cycle and the window SRAMs in
+       most, and the read return has no buffer, so the next block's template
+       and window beats have no write slot. Two windows (576 words) do not
+       fit in 512.
+     - medium
+     - A write always takes the SRAM's port and the search stalls for that
+       cycle. The next window goes into rows the search has finished with.
+     - engine ``test=stalls`` (every load beat lands), top
+       ``test=workload`` (sustained rate), planned
+   * - R5
+     - For bx = 0 each window row starts 16 bytes before its line, so 6 of
+       48 rows cross 4 KB (about 192 illegal bursts a frame), and top-row
+       blocks read 8 KB below buffer 0.
+     - medium
+     - Window rows are clipped to the frame, rows outside it are skipped,
+       and candidates that need missing pixels are not eligible.
+     - top ``test=edges`` with the AXI4 protocol checker, engine
+       ``test=edges``, planned
+   * - R6
+     - Processing of frame N and input of N+1 share one configuration and
+       weight. A width change for N+1 makes N's block count wrong and
+       frame-done never rises, and statistics of N+1 overwrite N's weight
+       while about 100 of N's blocks still blend.
+     - medium
+     - Two frame contexts, filled by input and statistics and passed to
+       processing when it starts. A change of geometry or base restarts the
+       sequence.
+     - top ``test=reconfig``, planned
+   * - R7
+     - After power-up or a mid-frame reset the histogram holds old counts,
+       so the first percentile is unknown. A zero-filled history flags frame
+       0 as a surge, and an unclipped surge raises the mean for eight
+       frames.
+     - medium
+     - Both SRAMs are cleared after every main reset with ``px_ready`` low,
+       the weight is 1.0 until eight frames are in, and surge frames enter
+       the history clipped.
+     - top ``test=reset_main`` (mid-input, random start state),
+       ``test=histogram``, ``test=surge`` (two flashes in eight-plus
+       frames), four-state reset simulation, planned
+   * - R8
+     - The 256x64 macro's read data takes 5.15 to 5.46 ns at the slow
+       corner, which leaves 0.2 to 0.5 ns for wire into a register 750 um
+       away.
+     - medium
+     - Every SRAM read is registered at the SRAM's pins inside its wrapper,
+       and the second row register of R1 hides the extra cycle.
+     - placed timing at the slow corner with the SRAM-to-register paths,
+       planned
+   * - R9
+     - The window and power rows cover 1,569 of 1,640 um and block Metal1 to
+       Metal4, so a 56-um corridor gives 233 vertical tracks for about
+       215 nets.
+     - medium
+     - Blend, a copy of the frame constants and the address counters stay
+       in the blend band, so only the two 64-bit buses and about 20
+       controls cross a corridor widened to 70 um.
+     - global-route congestion map and overflow of the partition, planned
+   * - R10
+     - An APB master released by the same reset pin can complete a
+       zero-wait access while the synchronized reset still holds the
+       register file, which drops it.
+     - low
+     - ``apb_pready`` stays low until the synchronized reset is released.
+     - top ``test=reset_apb`` and ``test=reset_both`` (access in the first
+       cycle after each reset), planned
+   * - R11
+     - Read as signed, Q1.15 tops out at 1 - 2^-15, so a frame without a
+       surge is still scaled (65,535 becomes 65,533).
+     - low
+     - The weight is unsigned Q1.15, and 0x8000 is 1.0.
+     - engine ``test=full_scale``, reference model, planned
+   * - S1
+     - A uniform, stationary block (B-mode 0 in both frames) has all 1,024
+       SADs equal. With ties to the first candidate in scan order,
+       (-16, -16) wins, the warp is fetched 32 lines and 32 samples away
+       and the map drifts every frame. A model written from the same rule
+       agrees with the RTL, so no comparison finds it.
+     - high
+     - (0, 0) wins every tie that includes it, and other ties go to scan
+       order.
+     - top ``test=ties`` and engine ``test=ties`` (uniform stationary
+       B-mode, non-uniform persisted map), planned
+   * - S2
+     - Frame 4 in processing reads power buffer 0 and B-mode buffers 1 and
+       0. A geometry change restarts the sequence, and the next input is
+       frame 0, which has no frame N-2, so the first ordering rule lets it
+       start. It writes power 0 and B-mode 0 while frame 4 still reads
+       them.
+     - high
+     - After a restart or enable, ``px_ready`` stays low until every earlier
+       frame is done with all its reads and writes complete.
+     - ``make model`` (restart during processing), top ``test=reconfig``,
+       planned
+   * - S3
+     - ``apb_presetn`` asserted just before the main domain samples the
+       configuration clears its bits at different times, and the main
+       domain captures a mixture (a base of 0xA1000000 instead of
+       0xA5A00000).
+     - medium
+     - Each handshake's payload comes from holding registers that the
+       sending domain's reset does not clear, rewritten only when the
+       receiver cannot be sampling. The minimum reset length covers both
+       handshakes.
+     - top ``test=reset_apb`` and ``test=reset_both`` (reset at its minimum
+       length in each cycle of a transfer), planned
+   * - S4
+     - ``rst_n`` pulses while the estimator sends line 200, and the
+       estimator next offers line 200 without ``px_sof``. Holding
+       ``px_ready`` low until ``px_sof`` hangs the link, and counting from
+       the first pixel splits every later frame.
+     - medium
+     - After reset, pixels are accepted and discarded until ``px_sof``. The
+       outcomes of an early and a missing ``px_sof`` are defined.
+     - top ``test=reset_main`` (source keeps running), ``test=pixel_errors``,
+       planned
+   * - S5
+     - The plan budgets only top-level ports. With an engine tree of 0.8 ns
+       and the engine clock pin balanced as a leaf, the fan-out register
+       launches 0.8 ns before the engine's input register captures. With
+       about 0.35 ns of data delay, hold fails by about 0.5 ns on the read
+       bus of all four engines, while each level signs off alone.
+     - high
+     - Every engine port has setup and hold budgets at both corners with a
+       target engine insertion delay. The top's tree is balanced to it, and
+       the budgets enter the engine's sign-off.
+     - the engine's sign-off with the budgets of *esposende-fsp partition
+       budgets*, flat timing with extracted parasitics across both levels,
+       planned
