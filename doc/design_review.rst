@@ -75,7 +75,7 @@ covering run.
      - medium
      - A write always takes the SRAM's port and the search stalls for that
        cycle. The next window goes into rows the search has finished with.
-     - engine ``test=stalls`` (every load beat lands), top
+     - engine ``test=stalls`` (each load beat lands), top
        ``test=workload`` (sustained rate), planned
    * - R5
      - For bx = 0 each window row starts 16 bytes before its line, so 6 of
@@ -102,7 +102,7 @@ covering run.
        0 as a surge, and an unclipped surge raises the mean for eight
        frames.
      - medium
-     - Both SRAMs are cleared after every main reset with ``px_ready`` low,
+     - Both SRAMs are cleared after each main reset with ``px_ready`` low,
        the weight is 1.0 until eight frames are in, and surge frames enter
        the history clipped.
      - top ``test=reset_main`` (mid-input, random start state),
@@ -113,7 +113,7 @@ covering run.
        corner, which leaves 0.2 to 0.5 ns for wire into a register 750 um
        away.
      - medium
-     - Every SRAM read is registered at the SRAM's pins inside its wrapper,
+     - Each SRAM read is registered at the SRAM's pins inside its wrapper,
        and the second row register of R1 hides the extra cycle.
      - placed timing at the slow corner with the SRAM-to-register paths,
        planned
@@ -191,7 +191,7 @@ covering run.
        about 0.35 ns of data delay, hold fails by about 0.5 ns on the read
        bus of all four engines, while each level signs off alone.
      - high
-     - Every engine port has setup and hold budgets at both corners with a
+     - Each engine port has setup and hold budgets at both corners with a
        target engine insertion delay. The top's tree is balanced to it, and
        the budgets enter the engine's sign-off.
      - the engine's sign-off with the budgets of *esposende-fsp partition
