@@ -27,9 +27,10 @@ margins.
 ----------
 
 The design has two levels. The top holds the input, statistics, dispatch and
-AXI4 units. Four instances of one hardened partition, the engine, search,
-warp and blend blocks of 32 by 32 pixels. The cell counts below are the
-estimates from which the floorplan was drawn (section 10).
+AXI4 units. The hardened partition ``fsp_engine``, called the engine here, is
+placed four times, and each engine searches, warps and blends blocks of 32 by
+32 pixels. The cell counts below are the estimates from which the floorplan
+was drawn (section 10).
 
 =========== ================== ================================ ================ ======
 level       module             instances                        cells (estimate) SRAMs
@@ -164,9 +165,8 @@ one. Edge blocks need fewer, because window rows are clipped to the frame.
 --------------------
 
 A load beat is written into its SRAM in the cycle it arrives, because the
-read return has no buffer. A write
-always takes the SRAM's port, and the search stalls for one cycle when it
-needs that SRAM in the same cycle. Only the template and window loads go into
+read return has no buffer. A write always takes the SRAM's port, and the
+search stalls for one cycle when it needs that SRAM in the same cycle. Only the template and window loads go into
 SRAMs that the search reads, so a block has at most 64 + 288 = 352 stall
 cycles.
 
@@ -174,8 +174,9 @@ The template SRAM is written with 32-bit narrow transfers, since a 64-bit
 beat would need two writes to a 32-bit SRAM. It has four 64-word slots, and
 the next block's template goes into a free one. Two windows need 576 words
 and the two window SRAMs hold 512, so the next block's window is written into
-rows that the current search has finished with. Row j of the window is last
-read in pass j, counting the passes of dy from -16.
+rows that the current search has finished with. Window row j is last read
+at dy = j - 16, so rows 0 to 31 become free one by one and rows 32 to 47 only
+when the search ends.
 
 A window row that overhangs the frame is clipped to it, and a row outside the
 frame is not read. Edge blocks therefore fetch fewer and shorter bursts, and
@@ -219,8 +220,8 @@ A candidate that needs a pixel outside the frame is not eligible, so a warp
 fetch always lies inside the frame. (0, 0) is always eligible. When (0, 0) is
 among the candidates with the least SAD it wins, and other ties go to the
 first candidate in scan order. Without this rule a uniform, stationary block
-would pick (-16, -16) and drag the persisted map across the image frame after frame
-(*esposende-fsp design review*, row S1). The exact rule is in *esposende-fsp
+would pick (-16, -16) and drag the persisted map across the image frame after
+frame (*esposende-fsp design review*, row S1). The exact rule is in *esposende-fsp
 interface*, section 6.4. In frame 0 there is no search, the winner is (0, 0)
 and the blend takes the weighted current power alone.
 
@@ -275,8 +276,8 @@ listed below with the hazard that each one closes.
      - hazard closed
    * - input of frame N starts
      - frame-done of frame N-2 (none for frames 0 and 1)
-     - frame N-2 reads power N mod 2 and, as its previous frame, B-mode
-       N mod 3
+     - frame N-2 reads power N mod 2, and B-mode N mod 3 as the B-mode of
+       its previous frame
    * - processing of frame N starts
      - input of N complete with every write response, statistics of N
        ready, frame-done of N-1
@@ -372,12 +373,12 @@ The engine contains the units below.
 ======================== ===================================================================
 unit                     function
 ======================== ===================================================================
-``fsp_engine_ctrl``      job sequencing and done pulses
+``fsp_engine_ctrl``      job sequencing
 ``fsp_read_requester``   load and warp bursts, placement of odd-offset warp beats
 ``fsp_sad_array``        ``LANES`` instances of ``fsp_sad_lane`` and the two row registers
 ``fsp_sad_minimum``      least eligible SAD of each pass, tie rule
 ``fsp_blend``            realignment of warp rows, weighting and blend
-``fsp_write_back``       persisted-row write bursts and response counting
+``fsp_write_back``       persisted-row write bursts
 ======================== ===================================================================
 
 SRAMs, clock gates and synchronizers sit behind wrappers (``fsp_sram_*``,
@@ -626,7 +627,7 @@ The routing layers of each level are listed below.
 level       signals               power grid                supply pins
 =========== ===================== ========================= ==================
 partition   Metal1 to Metal5      Metal5 and TopMetal1      TopMetal1
-top         Metal1 to TopMetal1   TopMetal2, chip power     TopMetal2
+top         Metal1 to TopMetal1   TopMetal2 for chip power  TopMetal2
 =========== ===================== ========================= ==================
 
 The partition's abstract leaves TopMetal1 free between its straps. The top
@@ -768,13 +769,14 @@ rows of 256x64 SRAMs take 356 um (3 x 118.78) of the height.
 The die's width is two partitions and a channel, 2 x 1,645 + 40 = 3,330 um of
 the 3,350 um. Its height is the port strip, two partitions and the band,
 30 + 2 x 860 + 330 = 2,080 um of the 2,090 um. The estimated die is listed
-below with the outline that a 908-um partition would give.
+below with the outline that a 908-um partition would give, with the same
+10 um of height beside the regions.
 
 ======================= ============== ============== ============ ===========
 case                    partition      die            area         width:height
 ======================= ============== ============== ============ ===========
 estimate                1,645 x 860    3,350 x 2,090  7.00 mm2     1.60
-32 lanes, 0.47 mm2      1,645 x 910    3,350 x 2,190  7.34 mm2     1.53
+32 lanes, 0.47 mm2      1,645 x 908    3,350 x 2,186  7.32 mm2     1.53
 ======================= ============== ============== ============ ===========
 
 The estimate sits at the 7 mm2 limit (3,350 x 2,090 um is 7.0015 mm2, so the
@@ -789,9 +791,9 @@ side.
 The estimates above do not hold at 32 lanes with the flip-flop count of the
 review (*esposende-fsp design review*, row R3). The first synthesis counts
 the cells, flip-flops and area of each level. ``LANES`` is then set to the
-value nearest 32 that fits, the flip-flop count of an engine is held near
-3,300, and the partition and die outline are fixed from the measured areas at
-RTL freeze. No measured figure exists yet, and the run records will carry
+value nearest 32 that fits, and no lower than 16 (section 10.1). The
+flip-flop count of an engine is held near 3,300, and the partition and die
+outline are fixed from the measured areas at RTL freeze. No measured figure exists yet, and the run records will carry
 them.
 
 11 Changes after the second review
