@@ -123,7 +123,8 @@ are in *esposende-fsp interface*, section 4.
 
 The fabric must carry the bandwidth below at 200 frames a second of
 512 by 1,024 pixels. The figures follow from the beats of a frame
-(*esposende-fsp specification*, section 2.2).
+(*esposende-fsp specification*, section 2.2), counted at 8 bytes a beat,
+although a narrow template beat carries only 4.
 
 ========== ====================== =====================
 channel    beats a frame          bandwidth (MB/s)
