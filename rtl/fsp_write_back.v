@@ -1,0 +1,165 @@
+// ============================================================================
+// fsp_write_back.v : persisted rows to the write channels
+// ============================================================================
+
+module fsp_write_back (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        scan_mode,
+
+    input  wire        go,
+    input  wire [4:0]  bx,
+    input  wire [3:0]  by,
+    input  wire [11:0] persist_write_base,
+    output reg         done,
+
+    output wire        persist_read,
+    output wire [7:0]  persist_addr,
+    input  wire [63:0] persist_rdata,
+
+    input  wire        aw_ready,
+    output reg         aw_valid,
+    output reg  [25:0] aw_addr,
+
+    input  wire        w_ready,
+    output reg         w_valid,
+    output reg  [63:0] w_data,
+    output reg         w_last
+);
+
+    // ------------------------------------------------------------------------
+    // Write addresses
+    // ------------------------------------------------------------------------
+
+    reg         busy;
+    reg  [5:0]  address_rows;
+    reg  [8:0]  read_words;
+    reg  [8:0]  sent_words;
+    wire        address_request;
+    wire        address_grant;
+
+    assign address_request = busy & ~address_rows[5];
+
+    fsp_engine_credit u_address_credit (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .ready   (aw_ready),
+        .request (address_request),
+        .grant   (address_grant)
+    );
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            aw_valid <= 1'b0;
+            aw_addr  <= 26'd0;
+        end else begin
+            aw_valid <= address_grant;
+            if (address_grant)
+                aw_addr <= {persist_write_base, by, address_rows[4:0], bx};
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Row reads
+    // ------------------------------------------------------------------------
+
+    // Four places cover the reads in flight, so a beat always has a place
+    // when its data returns three cycles after the request.
+    reg  [63:0] queue [0:3];
+    reg  [1:0]  queue_write;
+    reg  [1:0]  queue_read;
+    reg  [2:0]  queue_count;
+    reg  [2:0]  in_flight;
+    wire [2:0]  pending;
+    wire        data_valid;
+    wire        data_request;
+    wire        data_grant;
+    wire        gated_clk;
+
+    assign pending      = queue_count + {2'd0, in_flight[0]} + {2'd0, in_flight[1]} + {2'd0, in_flight[2]};
+    assign persist_read = busy & ~read_words[8] & (pending < 3'd4);
+    assign persist_addr = read_words[7:0];
+    assign data_valid   = in_flight[2];
+
+    fsp_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (busy),
+        .test_enable (scan_mode),
+        .gated_clk   (gated_clk)
+    );
+
+    always @(posedge gated_clk) begin
+        if (data_valid)
+            queue[queue_write] <= persist_rdata;
+    end
+
+    // A beat of row r waits for the address of row r
+    assign data_request = busy & (queue_count != 3'd0) & (sent_words[8:3] < address_rows);
+
+    fsp_engine_credit u_data_credit (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .ready   (w_ready),
+        .request (data_request),
+        .grant   (data_grant)
+    );
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            w_valid <= 1'b0;
+            w_last  <= 1'b0;
+        end else begin
+            w_valid <= data_grant;
+            if (data_grant)
+                w_last <= (sent_words[2:0] == 3'd7);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (data_grant)
+            w_data <= queue[queue_read];
+    end
+
+    // ------------------------------------------------------------------------
+    // Progress
+    // ------------------------------------------------------------------------
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            busy         <= 1'b0;
+            address_rows <= 6'd0;
+            read_words   <= 9'd0;
+            sent_words   <= 9'd0;
+            queue_write  <= 2'd0;
+            queue_read   <= 2'd0;
+            queue_count  <= 3'd0;
+            in_flight    <= 3'd0;
+            done         <= 1'b0;
+        end else begin
+            done      <= 1'b0;
+            in_flight <= {in_flight[1:0], persist_read};
+            if (go & ~busy & ~done) begin
+                busy         <= 1'b1;
+                address_rows <= 6'd0;
+                read_words   <= 9'd0;
+                sent_words   <= 9'd0;
+            end
+            if (address_grant)
+                address_rows <= address_rows + 6'd1;
+            if (persist_read)
+                read_words <= read_words + 9'd1;
+            if (data_valid)
+                queue_write <= queue_write + 2'd1;
+            if (data_grant) begin
+                queue_read <= queue_read + 2'd1;
+                sent_words <= sent_words + 9'd1;
+                if (sent_words == 9'd255) begin
+                    busy <= 1'b0;
+                    done <= 1'b1;
+                end
+            end
+            queue_count <= queue_count + {2'd0, data_valid} - {2'd0, data_grant};
+        end
+    end
+
+endmodule
