@@ -1,0 +1,121 @@
+# ============================================================================
+# tools.mk : tool commands and their recipes
+# ============================================================================
+
+.PHONY: synth synth-engine synth-top synth-engine-lanes early early-engine early-top \
+        equiv equiv-engine equiv-top tool-versions FORCE
+
+# ----------------------------------------------------------------------------
+# Commands
+# ----------------------------------------------------------------------------
+GATESYN  ?= gatesyn
+PNR      ?= laypnr
+POPPY    ?= poppy
+EQCHECK  ?= eqcheck
+SIGNOFF  ?= signoff
+
+SYNTH_DIR  := $(BUILD)/synth
+EARLY_DIR  := $(BUILD)/signoff_early
+SYNTH_RTL  := $(sort $(wildcard rtl/*.v))
+SYNTH_TCL  := tools/synth.tcl
+LANES      ?= 32
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# A level is built again only when the content of an input changes, because
+# every checkout gets new dates. Its stamp holds the hashes of the inputs,
+# the words of the run and the tool's version, and is rewritten only when
+# they differ.
+# Arguments: level, folder, SDC, extra words for the script
+define synth_level
+$(2)/inputs.sha256: FORCE
+	@mkdir -p $(2)
+	@{ $(GATESYN) --version; echo '$(4)'; sha256sum $(SYNTH_TCL) constraints/*.sdc $(SYNTH_RTL); } > $(2)/inputs.new
+	@if cmp -s $(2)/inputs.new $$@; then rm $(2)/inputs.new; else mv $(2)/inputs.new $$@; fi
+
+$(2)/synth.v: $(2)/inputs.sha256
+	@echo "synthesis: $(1) in $(2)"
+	@rm -f $$@
+	@set -o pipefail; nice $(GATESYN) $(SYNTH_TCL) top $(1) out $(2) sdc $(3) \
+	    files "$(SYNTH_RTL)" $(4) 2>&1 | tee $(2)/synth.log | grep -E 'FLOW-040|Warning|ERROR' || true
+	@test -s $$@ || { echo "synthesis: $(1) failed, see $(2)/synth.log" >&2; exit 1; }
+endef
+
+$(eval $(call synth_level,fsp_engine,$(SYNTH_DIR)/fsp_engine,constraints/fsp_engine_func.sdc,))
+$(eval $(call synth_level,esposende_fsp,$(SYNTH_DIR)/esposende_fsp,constraints/esposende_fsp_func.sdc,blackbox fsp_engine))
+$(eval $(call synth_level,fsp_engine,$(SYNTH_DIR)/fsp_engine_lanes$(LANES),constraints/fsp_engine_func.sdc,parameters LANES=$(LANES)))
+
+synth-engine: $(SYNTH_DIR)/fsp_engine/synth.v
+synth-top: $(SYNTH_DIR)/esposende_fsp/synth.v
+synth: synth-engine synth-top
+
+# Another size of the partition, for the cell count only (make synth-engine-lanes LANES=16)
+synth-engine-lanes: $(SYNTH_DIR)/fsp_engine_lanes$(LANES)/synth.v
+
+# ----------------------------------------------------------------------------
+# Early sign-off of the synthesized netlists
+# ----------------------------------------------------------------------------
+early-engine: $(SYNTH_DIR)/fsp_engine/synth.v
+	$(SIGNOFF) run signoff/fsp_engine.toml --early $< --out $(EARLY_DIR)/fsp_engine
+
+early-top: $(SYNTH_DIR)/esposende_fsp/synth.v
+	$(SIGNOFF) run signoff/esposende_fsp.toml --early $< --out $(EARLY_DIR)/esposende_fsp
+
+early: early-engine early-top
+
+# ----------------------------------------------------------------------------
+# Equivalence of the synthesized netlists with the RTL
+# ----------------------------------------------------------------------------
+# The checker refuses inputs in its working folder and paths through a
+# link, so each job runs in the real folder of its level, with its inputs in
+# in/ and the synthesis stages in stages/.
+EQUIV_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+              $(foreach macro,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist, \
+                  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+# Arguments: level, folder, clocks, extra words for the reference, target
+define equiv_level
+$(2)/equiv.yaml: $(2)/synth.v
+	@mkdir -p $(2)/in
+	$(GATESYN) ref --top $(1) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) $(4) \
+	    -o $(2)/in/reference.v $(SYNTH_RTL) > $(2)/reference.log 2>&1
+	cp $(2)/synth.v $(2)/in/synth.v
+	@{ echo "input_paths:"; \
+	   echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	   echo "  - ['in/synth.v', 'in/reference.v.boxes']"; \
+	   echo "verilog_design1_top: '$(1)'"; \
+	   echo "verilog_design2_top: '$(1)'"; \
+	   echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))]"; \
+	   echo "mode: replace"; \
+	   echo "golden_x: free"; \
+	   echo "coarse_cells: true"; \
+	   echo "clock: [$(3)]"; \
+	   echo "control_rule: off"; \
+	   echo "clock_gates: as_enables"; \
+	   echo "hints: ['stages']"; \
+	   echo "budget_wall_s: 3600"; \
+	   echo "report_json: equiv.json"; \
+	   echo "log_file: equiv.log"; } > $$@
+
+equiv-$(5): $(2)/equiv.yaml
+	cd $$$$(realpath $(2)) && nice $(EQCHECK) --config equiv.yaml --threads $(THREADS)
+endef
+
+comma := ,
+space := $(subst ,, )
+$(eval $(call equiv_level,fsp_engine,$(SYNTH_DIR)/fsp_engine,clk,,engine))
+$(eval $(call equiv_level,esposende_fsp,$(SYNTH_DIR)/esposende_fsp,clk$(comma) apb_pclk,--blackbox fsp_engine,top))
+
+equiv: equiv-engine equiv-top
+
+# ----------------------------------------------------------------------------
+# Versions
+# ----------------------------------------------------------------------------
+tool-versions:
+	@$(GATESYN) --version
+	@$(PNR) -version
+	@$(POPPY) --version
+	@$(EQCHECK) --version
+
+FORCE:
