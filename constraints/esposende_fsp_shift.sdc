@@ -1,0 +1,6 @@
+# ============================================================================
+# esposende_fsp_shift.sdc : top-level constraints, scan shift mode
+# ============================================================================
+
+set sdc_mode shift
+source [file join [file dirname [info script]] esposende_fsp.sdc]
