@@ -1,0 +1,133 @@
+# ============================================================================
+# load.tcl : kit files, level settings and library reading
+# ============================================================================
+
+set flow_dir     [file dirname [file normalize [info script]]]
+set level        $::env(LEVEL)
+set layout_dir   $::env(LAYOUT_DIR)
+set platform_dir $::env(PLATFORM_DIR)
+set sram_dir     $::env(SRAM_DIR)
+
+set_thread_count $::env(THREADS)
+
+# Kit files
+set tech_lef  $platform_dir/lef/sg13g2_tech.lef
+set cell_lef  $platform_dir/lef/sg13g2_stdcell.lef
+set cell_libs [dict create \
+    slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    typ  $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+set sram_corner [dict create slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C]
+
+source $flow_dir/$level.tcl
+
+# Physical views, for a stage that starts from the netlist
+proc read_physical {} {
+    read_lef $::tech_lef
+    read_lef $::cell_lef
+    foreach sram $::sram_masters {
+        read_lef $::sram_dir/lef/$sram.lef
+    }
+    foreach block $::block_lefs {
+        read_lef $block
+    }
+}
+
+# Timing views of one corner
+proc read_libraries {corner} {
+    read_liberty [dict get $::cell_libs $corner]
+    foreach sram $::sram_masters {
+        read_liberty $::sram_dir/lib/${sram}_[dict get $::sram_corner $corner].lib
+    }
+    foreach block $::block_libs {
+        read_liberty [string map [list CORNER $corner] $block]
+    }
+}
+
+# Database of an earlier stage
+proc read_stage {name} {
+    read_db $::layout_dir/$name.odb
+}
+
+proc write_stage {name} {
+    write_db  $::layout_dir/$name.odb
+    write_def $::layout_dir/$name.def
+}
+
+# Layers and parasitics of every stage
+proc set_layout_rules {} {
+    source $::platform_dir/setRC.tcl
+    set_routing_layers -signal $::signal_layers
+    set_dont_use $::dont_use_cells
+}
+
+# Timing setup of a session
+proc read_constraints {} {
+    read_sdc $::env(SDC)
+    set_timing_derate -late  [expr {1.0 + $::ocv_derate}]
+    set_timing_derate -early [expr {1.0 - $::ocv_derate}]
+}
+
+# ----------------------------------------------------------------------------
+# Queries shared by the stages
+# ----------------------------------------------------------------------------
+proc master_area {master} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}
+}
+
+proc find_macro {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "no single macro matches $pattern: [llength $found] found"
+    }
+    lindex $found 0
+}
+
+proc inst_size {inst} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set master [$inst getMaster]
+    list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+}
+
+proc inst_box {inst} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set box [$inst getBBox]
+    list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+         [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]
+}
+
+proc clip_to_core {region} {
+    set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
+    set core [[ord::get_db_block] getCoreArea]
+    lassign $region x0 y0 x1 y1
+    list [expr {max($x0, double([$core xMin]) / $dbu)}] [expr {max($y0, double([$core yMin]) / $dbu)}] \
+         [expr {min($x1, double([$core xMax]) / $dbu)}] [expr {min($y1, double([$core yMax]) / $dbu)}]
+}
+
+# Ports of one bus, bit 0 first
+proc port_bits {name} {
+    set bits {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set term [$bterm getName]
+        if {$term eq $name} {
+            return [list $bterm]
+        }
+        if {[regexp "^[string map {[ \\[ ] \\]} $name]\\\[(\\d+)\\\]$" $term -> index]} {
+            lappend bits [list $index $bterm]
+        }
+    }
+    if {$bits eq {}} {
+        error "no port named $name"
+    }
+    lmap bit [lsort -integer -index 0 $bits] {lindex $bit 1}
+}
+
+proc snap {value pitch} {
+    expr {floor($value / $pitch + 1e-6) * $pitch}
+}

@@ -1,0 +1,46 @@
+# ============================================================================
+# place.tcl : global placement, scan chains, detailed placement, timing
+# ============================================================================
+
+source [file join [file dirname [info script]] load.tcl]
+
+read_stage 3_grid
+read_libraries slow
+read_constraints
+set_layout_rules
+
+# Global placement
+if {$timing_driven} {
+    global_placement -timing_driven -density $place_density
+} else {
+    global_placement -density $place_density
+}
+
+# Scan chains
+source $flow_dir/scan_stitch.tcl
+
+# Buffer trees and legal sites
+# repair_design builds the trees of scan_en, the resets and other wide nets.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+# ----------------------------------------------------------------------------
+# Placed timing at the slow corner
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+set report $layout_dir/4_placed_timing.rpt
+report_design_area                                                  >  $report
+report_wns -digits 3                                                >> $report
+report_tns -digits 3                                                >> $report
+report_checks -path_delay max -group_path_count 10 -format full \
+    -fields {capacitance slew fanout} -digits 3                     >> $report
+report_checks -path_delay max -group_path_count 20 -format end      >> $report
+report_checks -path_delay min -group_path_count 5  -format end      >> $report
+report_wns -digits 3
+report_tns -digits 3
+report_design_area
+
+write_stage 4_placed
+write_sdc $layout_dir/4_placed.sdc

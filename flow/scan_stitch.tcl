@@ -1,0 +1,160 @@
+# ============================================================================
+# scan_stitch.tcl : scan chains stitched by location
+# ============================================================================
+
+# Sourced by place.tcl after global placement. Each chain is a run of the
+# serpentine order through the placed flops of one clock, so its hops stay
+# short; a top chain then passes through the chains of its engine.
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Clock of a flop, traced back through buffers and clock gates
+# ----------------------------------------------------------------------------
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc clock_of {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    for {set depth 0} {$depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            return unknown
+        }
+        set inst [$driver getInst]
+        set input [$inst findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm A]
+        }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return unknown
+        }
+        set net [$input getNet]
+    }
+    return unknown
+}
+
+# ----------------------------------------------------------------------------
+# Connections
+# ----------------------------------------------------------------------------
+proc output_net {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set name "scan_[string map {/ _ . _} [[$iterm getInst] getName]]_q"
+        set net [odb::dbNet_create $::block $name]
+        $iterm connect $net
+    }
+    return $net
+}
+
+proc connect_input {iterm net} {
+    if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+    }
+    $iterm connect $net
+}
+
+# A scan output port is tied low in the RTL: its old driver goes, and the
+# port joins the net of the chain's last output.
+proc connect_port {bterm net} {
+    set old [$bterm getNet]
+    $bterm disconnect
+    if {$old ne "NULL"} {
+        set driver [net_driver $old]
+        if {$driver ne "NULL" && [llength [$old getITerms]] == 1} {
+            odb::dbInst_destroy [$driver getInst]
+        }
+        if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+            odb::dbNet_destroy $old
+        }
+    }
+    $bterm connect $net
+}
+
+proc port_net {name} {
+    set bterm [$::block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "scan: no port $name"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+# ----------------------------------------------------------------------------
+# Flops by clock, in serpentine order
+# ----------------------------------------------------------------------------
+set scan_flop_masters [dict values $scan_masters]
+set strip [expr {int($scan_strip_height * $dbu)}]
+set by_clock [dict create]
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $scan_flop_masters [[$inst getMaster] getName]] < 0} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $strip}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    dict lappend by_clock [clock_of $inst] [list $row $key $inst]
+}
+dict for {clock flops} $by_clock {
+    puts [format "scan: %6d flops on %s" [llength $flops] $clock]
+    if {[lsearch -exact [dict keys $scan_clocks] $clock] < 0} {
+        error "scan: flops on $clock, which no chain takes"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Chains
+# ----------------------------------------------------------------------------
+# Every clock's flops are cut into the chains listed for it in the level's
+# settings. A chain that would end on a synchronizer's first stage swaps its
+# last two flops.
+set stitched 0
+dict for {clock chains} $scan_clocks {
+    set flops [lmap entry [lsort -integer -index 1 [lsort -integer -index 0 [dict get $by_clock $clock]]] {lindex $entry 2}]
+    set count [llength $chains]
+    set total [llength $flops]
+    for {set index 0} {$index < $count} {incr index} {
+        lassign [lindex $chains $index] chain_in chain_out blocks
+        set first [expr {$index * $total / $count}]
+        set last  [expr {($index + 1) * $total / $count - 1}]
+        set members [lrange $flops $first $last]
+        if {[llength $members] > 1 && [string match $sync_first_stage [[lindex $members end] getName]]} {
+            set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
+        }
+
+        set net [port_net $chain_in]
+        foreach flop $members {
+            connect_input [$flop findITerm SCD] $net
+            set net [output_net [$flop findITerm Q]]
+            incr stitched
+        }
+        foreach {instance chain_count} $blocks {
+            set inst [$block findInst $instance]
+            for {set chain 0} {$chain < $chain_count} {incr chain} {
+                connect_input [$inst findITerm "scan_in\[$chain\]"] $net
+                set net [output_net [$inst findITerm "scan_out\[$chain\]"]]
+            }
+        }
+        connect_port [$block findBTerm $chain_out] $net
+        puts [format "scan: chain %s to %s, %d flops%s" $chain_in $chain_out [llength $members] \
+            [expr {$blocks eq {} ? "" : " and $blocks"}]]
+    }
+}
+
+if {$stitched != [llength [concat {*}[dict values $by_clock]]]} {
+    error "scan: $stitched flops stitched of [llength [concat {*}[dict values $by_clock]]]"
+}

@@ -1,0 +1,59 @@
+# ============================================================================
+# views_engine.tcl : abstract and timing view of the placed partition
+# ============================================================================
+
+source [file join [file dirname [info script]] load.tcl]
+
+# One corner a session: with several corners loaded, the fast view took the
+# slow corner's clock-to-output and hid hold misses at the top.
+set corner    $::env(CORNER)
+set views_dir $::env(VIEWS_DIR)
+file mkdir $views_dir
+
+read_stage 4_placed
+read_libraries $corner
+
+# The model counts the clock port's driving cell into every arc, so the
+# views are written from a copy of the constraints without set_driving_cell.
+set source [open $::env(SDC)]
+set copy   [open $layout_dir/5_views_$corner.sdc w]
+foreach line [split [read $source] \n] {
+    if {![regexp {^\s*set_driving_cell} $line]} {
+        puts $copy $line
+    }
+}
+close $source
+close $copy
+read_sdc $layout_dir/5_views_$corner.sdc
+set_layout_rules
+estimate_parasitics -placement
+
+write_timing_model -library_name ${level}_$corner -cell_name $level $views_dir/${level}_$corner.lib
+# Abstract
+# Every layer up to Metal5 is closed over the whole partition, for the wires
+# still to come. The partition routes no signal above Metal5, so TopMetal1
+# holds only the grid straps, which are pins: its blanket obstruction is
+# taken out to leave the top free tracks between the straps.
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $layout_dir/5_abstract.lef
+    set source [open $layout_dir/5_abstract.lef]
+    set lines  [split [read $source] \n]
+    close $source
+    set copy [open $views_dir/$level.lef w]
+    set in_obs 0
+    set skip   0
+    foreach line $lines {
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set in_obs 1
+        } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+            set in_obs 0
+        }
+        if {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+            set skip [expr {$layer eq $top_supply_layer}]
+        }
+        if {!($in_obs && $skip)} {
+            puts $copy $line
+        }
+    }
+    close $copy
+}

@@ -1,0 +1,96 @@
+# ============================================================================
+# layout.mk : floorplan, power grid, scan and placement of both levels
+# ============================================================================
+
+.PHONY: place-engine place-top place views-engine check-floorplan check-floorplan-fails pictures FORCE
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+# The router command comes from tools/tools.mk.
+PNR            ?=
+OPENROAD       ?= openroad
+PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR       ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+LAYOUT         := $(BUILD)/layout
+ENGINE_NETLIST ?= $(BUILD)/synth/fsp_engine/synth.v
+TOP_NETLIST    ?= $(BUILD)/synth/esposende_fsp/synth.v
+ENGINE_SDC     ?= constraints/fsp_engine_func.sdc
+TOP_SDC        ?= constraints/esposende_fsp_func.sdc
+ENGINE_DIR     := $(LAYOUT)/fsp_engine
+TOP_DIR        := $(LAYOUT)/esposende_fsp
+VIEWS_DIR      := $(LAYOUT)/views
+
+LAYOUT_COMMON  := flow/load.tcl
+ENGINE_FLOW    := $(LAYOUT_COMMON) flow/fsp_engine.tcl
+TOP_FLOW       := $(LAYOUT_COMMON) flow/esposende_fsp.tcl
+
+# ----------------------------------------------------------------------------
+# Stage recipe
+# ----------------------------------------------------------------------------
+# A stage runs again only when the content of its script, its inputs or an
+# earlier stage's stamp has changed, since a new checkout has new dates.
+# The stamp holds the hash of all of them.
+define run_stage
+@test -n "$(PNR)" || { echo "layout: PNR is empty; tools/tools.mk or the make command must name the router" >&2; exit 1; }
+@mkdir -p $(@D)
+@set -o pipefail; \
+hash=$$(cat $(STAGE_SCRIPT) $(STAGE_INPUTS) $(filter %.stamp,$^) | sha256sum | cut -d' ' -f1) || exit 1; \
+stage=$(basename $(@F)); \
+if [ -f $@ ] && [ "$$(cat $@)" = "$$hash" ] && [ -f $(STAGE_OUTPUT) ]; then \
+    echo "layout: $(STAGE_LEVEL) $$stage unchanged"; \
+else \
+    rm -f $@; \
+    echo "layout: $(STAGE_LEVEL) $$stage"; \
+    LEVEL=$(STAGE_LEVEL) LAYOUT_DIR=$(@D) CORNER=$(STAGE_CORNER) NETLIST=$(STAGE_NETLIST) SDC=$(STAGE_SDC) \
+    PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) VIEWS_DIR=$(VIEWS_DIR) THREADS=$(THREADS) \
+    /usr/bin/time -f "$$stage %e s %M kB" -o $(@D)/$$stage.time \
+        nice $(PNR) -exit $(STAGE_SCRIPT) > $(@D)/$$stage.log 2>&1 \
+        || { tail -20 $(@D)/$$stage.log; echo "layout: $(STAGE_LEVEL) $$stage failed, see $(@D)/$$stage.log" >&2; exit 1; }; \
+    cat $(@D)/$$stage.time; \
+    echo $$hash > $@; \
+fi
+endef
+
+# ----------------------------------------------------------------------------
+# Partition
+# ----------------------------------------------------------------------------
+$(ENGINE_DIR)/%.stamp: STAGE_LEVEL   := fsp_engine
+$(ENGINE_DIR)/%.stamp: STAGE_NETLIST := $(ENGINE_NETLIST)
+$(ENGINE_DIR)/%.stamp: STAGE_SDC     := $(ENGINE_SDC)
+$(ENGINE_DIR)/%.stamp: STAGE_OUTPUT   = $(@:.stamp=.def)
+
+$(ENGINE_DIR)/1_floorplan.stamp: STAGE_SCRIPT := flow/floorplan_engine.tcl
+$(ENGINE_DIR)/1_floorplan.stamp: STAGE_INPUTS := $(ENGINE_FLOW) $(ENGINE_NETLIST) $(ENGINE_SDC)
+$(ENGINE_DIR)/1_floorplan.stamp: FORCE
+	$(run_stage)
+
+$(ENGINE_DIR)/2_scan.stamp: STAGE_SCRIPT := flow/scan_replace.tcl
+$(ENGINE_DIR)/2_scan.stamp: STAGE_INPUTS := $(ENGINE_FLOW)
+$(ENGINE_DIR)/2_scan.stamp: $(ENGINE_DIR)/1_floorplan.stamp FORCE
+	$(run_stage)
+
+$(ENGINE_DIR)/3_grid.stamp: STAGE_SCRIPT := flow/power_grid_engine.tcl
+$(ENGINE_DIR)/3_grid.stamp: STAGE_INPUTS := $(ENGINE_FLOW)
+$(ENGINE_DIR)/3_grid.stamp: $(ENGINE_DIR)/2_scan.stamp FORCE
+	$(run_stage)
+
+$(ENGINE_DIR)/4_placed.stamp: STAGE_SCRIPT := flow/place.tcl
+$(ENGINE_DIR)/4_placed.stamp: STAGE_INPUTS := $(ENGINE_FLOW) flow/scan_stitch.tcl $(ENGINE_SDC)
+$(ENGINE_DIR)/4_placed.stamp: $(ENGINE_DIR)/3_grid.stamp FORCE
+	$(run_stage)
+
+place-engine: $(ENGINE_DIR)/4_placed.stamp
+
+# Views for the top, one corner a session
+ENGINE_CORNERS := slow typ fast
+ENGINE_VIEWS   := $(foreach corner,$(ENGINE_CORNERS),$(ENGINE_DIR)/5_views_$(corner).stamp)
+
+$(ENGINE_DIR)/5_views_%.stamp: STAGE_SCRIPT := flow/views_engine.tcl
+$(ENGINE_DIR)/5_views_%.stamp: STAGE_INPUTS := $(ENGINE_FLOW) $(ENGINE_SDC)
+$(ENGINE_DIR)/5_views_%.stamp: STAGE_CORNER  = $*
+$(ENGINE_DIR)/5_views_%.stamp: STAGE_OUTPUT  = $(VIEWS_DIR)/fsp_engine_$*.lib
+$(ENGINE_DIR)/5_views_%.stamp: $(ENGINE_DIR)/4_placed.stamp FORCE
+	$(run_stage)
+
+views-engine: $(ENGINE_VIEWS)
