@@ -19,7 +19,8 @@ module fsp_fifo #(
     output reg  [COUNT_WIDTH-1:0] count
 );
 
-    localparam [PTR_WIDTH-1:0] LAST_ENTRY = DEPTH - 1;
+    localparam integer         LAST_INDEX = DEPTH - 1;
+    localparam [PTR_WIDTH-1:0] LAST_ENTRY = LAST_INDEX[PTR_WIDTH-1:0];
 
     reg  [PTR_WIDTH-1:0]   write_ptr;
     reg  [PTR_WIDTH-1:0]   read_ptr;
