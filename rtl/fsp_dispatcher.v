@@ -1,0 +1,277 @@
+// ============================================================================
+// fsp_dispatcher.v : frame sequence, contexts and block dispatch
+// ============================================================================
+
+module fsp_dispatcher (
+    input  wire        clk,
+    input  wire        rst_n,
+
+    input  wire        frame_start,
+    input  wire        frame_restart,
+    input  wire [11:0] frame_base,
+    input  wire [4:0]  frame_width,
+    input  wire [3:0]  frame_height,
+    input  wire [7:0]  frame_alpha,
+    input  wire [7:0]  frame_threshold,
+
+    output reg         inflight_zero,
+    output reg         inflight_below_two,
+    output reg         input_slot,
+    output reg  [1:0]  input_bmode,
+    output reg  [11:0] input_base,
+    output reg  [4:0]  input_width,
+    output reg         history_clear,
+
+    input  wire [1:0]  input_complete,
+    input  wire        stats_slot_select,
+    output wire [4:0]  stats_width,
+    output wire [3:0]  stats_height,
+    output wire [7:0]  stats_threshold,
+    input  wire        stats_done,
+    input  wire        stats_slot,
+    input  wire [15:0] stats_weight,
+
+    output reg  [3:0]  job_valid,
+    output reg  [4:0]  job_bx,
+    output reg  [3:0]  job_by,
+    output reg  [11:0] cfg_base,
+    output reg  [1:0]  cfg_bmode_cur,
+    output reg  [1:0]  cfg_bmode_prev,
+    output reg         cfg_parity,
+    output reg  [4:0]  cfg_width,
+    output reg  [3:0]  cfg_height,
+    output reg  [7:0]  cfg_alpha,
+    output reg  [15:0] cfg_weight,
+    output reg         cfg_first,
+    input  wire [3:0]  done_valid,
+
+    output reg         frame_done,
+    output reg         processing,
+    output wire        busy
+);
+
+    // ------------------------------------------------------------------------
+    // Frame numbering
+    // ------------------------------------------------------------------------
+    reg [1:0] inflight;
+    reg       number_parity;
+    reg [1:0] number_mod3;
+
+    wire       next_parity = frame_restart ? 1'b0 : !number_parity;
+    wire [1:0] next_mod3   = frame_restart ? 2'd0 : ((number_mod3 == 2'd2) ? 2'd0 : number_mod3 + 1'b1);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            number_parity      <= 1'b1;
+            number_mod3        <= 2'd2;
+            inflight           <= 2'd0;
+            inflight_zero      <= 1'b1;
+            inflight_below_two <= 1'b1;
+            input_slot         <= 1'b0;
+            input_bmode        <= 2'd0;
+            input_base         <= 12'h000;
+            input_width        <= 5'd0;
+            history_clear      <= 1'b0;
+        end else begin
+            if (frame_start) begin
+                number_parity <= next_parity;
+                number_mod3   <= next_mod3;
+                input_slot    <= next_parity;
+                input_bmode   <= next_mod3;
+                input_base    <= frame_base;
+                input_width   <= frame_width;
+            end
+
+            if (frame_start && !frame_done)
+                inflight <= inflight + 1'b1;
+            else if (frame_done && !frame_start)
+                inflight <= inflight - 1'b1;
+
+            inflight_zero      <= (inflight == 2'd0) && !frame_start;
+            inflight_below_two <= (inflight == 2'd0) || ((inflight == 2'd1) && !frame_start);
+            history_clear      <= frame_start && frame_restart;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Frame contexts
+    // ------------------------------------------------------------------------
+    reg [11:0] context_base      [0:1];
+    reg [4:0]  context_width     [0:1];
+    reg [3:0]  context_height    [0:1];
+    reg [7:0]  context_alpha     [0:1];
+    reg [7:0]  context_threshold [0:1];
+    reg [1:0]  context_bmode     [0:1];
+    reg [1:0]  context_previous  [0:1];
+    reg        context_first     [0:1];
+    reg [15:0] context_weight    [0:1];
+    reg [1:0]  pending;
+    reg [1:0]  stats_ready;
+
+    always @(posedge clk) begin
+        if (frame_start) begin
+            context_base[next_parity]      <= frame_base;
+            context_width[next_parity]     <= frame_width;
+            context_height[next_parity]    <= frame_height;
+            context_alpha[next_parity]     <= frame_alpha;
+            context_threshold[next_parity] <= frame_threshold;
+            context_bmode[next_parity]     <= next_mod3;
+            context_previous[next_parity]  <= number_mod3;
+            context_first[next_parity]     <= frame_restart;
+        end
+
+        if (stats_done)
+            context_weight[stats_slot] <= stats_weight;
+    end
+
+    assign stats_width     = context_width[stats_slot_select];
+    assign stats_height    = context_height[stats_slot_select];
+    assign stats_threshold = context_threshold[stats_slot_select];
+
+    // ------------------------------------------------------------------------
+    // Processing start and frame-done
+    // ------------------------------------------------------------------------
+    reg       process_slot;
+    reg       dispatch_open;
+    reg       dispatched;
+    reg [3:0] done_in;
+    reg [1:0] held [0:3];
+    reg [4:0] next_bx;
+    reg [3:0] next_by;
+
+    wire all_idle = (held[0] == 2'd0) && (held[1] == 2'd0) && (held[2] == 2'd0) && (held[3] == 2'd0) && (job_valid == 4'h0);
+    wire ready_to_process = !processing && pending[process_slot] && input_complete[process_slot] && stats_ready[process_slot];
+    wire frame_finished   = processing && dispatched && all_idle && (done_in == 4'h0) && !frame_done;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pending      <= 2'b00;
+            stats_ready  <= 2'b00;
+            process_slot <= 1'b0;
+            processing   <= 1'b0;
+            frame_done   <= 1'b0;
+        end else begin
+            if (frame_start) begin
+                pending[next_parity]     <= 1'b1;
+                stats_ready[next_parity] <= 1'b0;
+            end
+
+            if (stats_done)
+                stats_ready[stats_slot] <= 1'b1;
+
+            if (ready_to_process) begin
+                processing            <= 1'b1;
+                pending[process_slot] <= 1'b0;
+            end
+
+            frame_done <= frame_finished;
+
+            if (frame_finished) begin
+                processing   <= 1'b0;
+                process_slot <= !process_slot;
+            end
+
+            if (frame_start && frame_restart)
+                process_slot <= 1'b0;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cfg_base       <= 12'h000;
+            cfg_bmode_cur  <= 2'd0;
+            cfg_bmode_prev <= 2'd0;
+            cfg_parity     <= 1'b0;
+            cfg_width      <= 5'd0;
+            cfg_height     <= 4'd0;
+            cfg_alpha      <= 8'd0;
+            cfg_weight     <= 16'h8000;
+            cfg_first      <= 1'b1;
+        end else if (ready_to_process) begin
+            cfg_base       <= context_base[process_slot];
+            cfg_bmode_cur  <= context_bmode[process_slot];
+            cfg_bmode_prev <= context_previous[process_slot];
+            cfg_parity     <= process_slot;
+            cfg_width      <= context_width[process_slot];
+            cfg_height     <= context_height[process_slot];
+            cfg_alpha      <= context_alpha[process_slot];
+            cfg_weight     <= context_weight[process_slot];
+            cfg_first      <= context_first[process_slot];
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Block dispatch
+    // ------------------------------------------------------------------------
+    // Each job goes to the engine holding the fewest jobs, the lowest number
+    // among equals, and no engine holds more than two.
+    reg [3:0] target;
+    reg       target_found;
+    integer   e;
+
+    always @(*) begin
+        target       = 4'h0;
+        target_found = 1'b0;
+        for (e = 0; e < 4; e = e + 1) begin
+            if (!target_found && held[e] == 2'd0) begin
+                target       = 4'h1 << e;
+                target_found = 1'b1;
+            end
+        end
+        for (e = 0; e < 4; e = e + 1) begin
+            if (!target_found && held[e] == 2'd1) begin
+                target       = 4'h1 << e;
+                target_found = 1'b1;
+            end
+        end
+    end
+
+    wire send = dispatch_open && !dispatched && target_found;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            dispatch_open <= 1'b0;
+            dispatched    <= 1'b0;
+            next_bx       <= 5'd0;
+            next_by       <= 4'd0;
+            job_valid     <= 4'h0;
+            job_bx        <= 5'd0;
+            job_by        <= 4'd0;
+            done_in       <= 4'h0;
+            held[0]       <= 2'd0;
+            held[1]       <= 2'd0;
+            held[2]       <= 2'd0;
+            held[3]       <= 2'd0;
+        end else begin
+            done_in   <= done_valid;
+            job_valid <= send ? target : 4'h0;
+
+            if (ready_to_process) begin
+                dispatch_open <= 1'b1;
+                dispatched    <= 1'b0;
+                next_bx       <= 5'd0;
+                next_by       <= 4'd0;
+            end else if (frame_finished) begin
+                dispatch_open <= 1'b0;
+            end else if (send) begin
+                job_bx <= next_bx;
+                job_by <= next_by;
+                if (next_bx == cfg_width) begin
+                    next_bx <= 5'd0;
+                    next_by <= next_by + 1'b1;
+                    if (next_by == cfg_height)
+                        dispatched <= 1'b1;
+                end else begin
+                    next_bx <= next_bx + 1'b1;
+                end
+            end
+
+            for (e = 0; e < 4; e = e + 1) begin
+                held[e] <= held[e] + {1'b0, send && target[e]} - {1'b0, done_in[e]};
+            end
+        end
+    end
+
+    assign busy = (inflight != 2'd0);
+
+endmodule
