@@ -84,7 +84,7 @@ port                dir   width clock      description
 =================== ===== ===== ========== ===============================================
 
 Every output is driven from a register. Inputs are registered before any
-logic except ``px_ready`` and the AXI4 ``*ready`` and ``*valid`` handshakes,
+logic except ``px_valid`` and the AXI4 ``*ready`` and ``*valid`` handshakes,
 which follow the AXI4 and valid/ready rules exactly: a transfer takes place at
 a rising edge of ``clk`` at which both valid and ready are high.
 
@@ -148,9 +148,9 @@ where a frame ends.
 
 A frame starts at an accepted pixel with ``px_sof`` high when the input is
 waiting for a frame. Its W times H pixels are then taken in order. After the
-last one, and at all times when the input is not in a frame, pixels are
-accepted and discarded until the next ``px_sof``, so the estimator is never
-held by a missing or early marker. The table below gives the outcome of each
+last one, and whenever the input is between frames and a frame may start
+(3.3), pixels are accepted and discarded until the next ``px_sof``, so the
+estimator is never held by a missing or early marker. The table below gives the outcome of each
 marker condition.
 
 ============================================ ========================================
@@ -160,7 +160,7 @@ condition                                    outcome
 ``px_sof`` inside a frame                    taken as a normal pixel, ``PIXEL_ERROR``
 ``px_eol`` not on sample W-1                 ignored, ``PIXEL_ERROR``
 no ``px_eol`` on sample W-1                  line ends anyway, ``PIXEL_ERROR``
-pixels before the first ``px_sof``           accepted and discarded, no error
+pixels between frames without ``px_sof``     accepted and discarded, no error
 ``CTRL.ENABLE`` low                          frames are not started, pixels discarded
 ============================================ ========================================
 
@@ -220,7 +220,9 @@ its destination SRAM has room for all of its beats.
 Every read beat accepted at the boundary is written into its engine SRAM
 within 5 cycles: the SRAM's write edge comes at most 5 rising edges of
 ``clk`` after the edge at which ``m_axi_rvalid`` and ``m_axi_rready`` were
-high.
+high. The design takes 4 (the top's input register, the fan-out register,
+the engine's input register and the SRAM's input register), so the bound
+also holds when the transfer edge itself is counted as the first.
 
 A response other than OKAY (``RRESP`` or ``BRESP`` not 0) sets
 ``IRQ_STATUS.RD_ERROR`` or ``WR_ERROR``. The data of a read beat with an error
@@ -349,8 +351,7 @@ unsigned 16-bit number and no step overflows.
 ----------
 
 The register file is an APB4 slave on ``apb_pclk``. Every access completes
-with one wait state or none: writes and reads of the registers below complete
-in the access phase's first cycle. ``apb_pslverr`` is high for an access to
+without wait states, in the first cycle of its access phase. ``apb_pslverr`` is high for an access to
 an address that is not in the table, whose write is dropped and whose read
 data is 0. ``apb_pstrb`` selects the bytes that a write changes. While
 ``apb_presetn`` is asserted and until its synchronized release,
