@@ -321,10 +321,10 @@ class Device:
 
     # Pixels
     def pixel(self, position, bmode, power, sof, eol):
-        """Takes one accepted pixel; returns the frame started at it, if any."""
+        """Takes one accepted pixel; returns the frame started at it and whether it is an error."""
         if self.input is None:
             if not sof or not self.enabled():
-                return None
+                return None, False
             width, height = self.geometry()
             key = (self.registers["BASE"], self.registers["GEOMETRY"])
             if self.restart_pending or (self.previous_key is not None and key != self.previous_key):
@@ -345,21 +345,23 @@ class Device:
             }
             self.accepted_frames.append(self.input)
             started = self.input
+            error = False
         else:
             started = None
-            if sof:
-                self.irq_status |= IRQ_PIXEL_ERROR
+            error = sof
         frame = self.input
         width = frame["width"]
         y, x = divmod(frame["count"], width)
         if eol != (x == width - 1):
+            error = True
+        if error:
             self.irq_status |= IRQ_PIXEL_ERROR
         frame["bmode"][y][x] = bmode
         frame["power"][y][x] = power
         frame["count"] += 1
         if frame["count"] == width * frame["height"]:
             self.finish_input()
-        return started
+        return started, error
 
     def finish_input(self):
         frame = self.input
@@ -498,7 +500,7 @@ def self_test():
         width, height = device.geometry()
         for index in range(width * height):
             y, x = divmod(index, width)
-            started = device.pixel(index, 10, 300, index == 0, x == width - 1)
+            started, _ = device.pixel(index, 10, 300, index == 0, x == width - 1)
             if started:
                 frames.append(started)
     numbers = [frame["number"] for frame in frames]
