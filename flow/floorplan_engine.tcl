@@ -120,7 +120,8 @@ foreach {name pattern orient row column} $macros {
     } else {
         set y1 [expr {$y1 + $pin_side_halo}]
     }
-    create_blockage -region [clip_to_core [list [expr {$x0 - $macro_halo}] $y0 [expr {$x1 + $macro_halo}] $y1]]
+    create_blockage -region [clip_to_core [list [expr {$x0 - $macro_halo}] [expr {$y0 - $macro_halo}] \
+        [expr {$x1 + $macro_halo}] [expr {$y1 + $macro_halo}]]]
 }
 
 # Corridor

@@ -12,7 +12,6 @@ set sram_masters {
 set block_lefs     {}
 set block_libs     {}
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
-set ocv_derate     0.05
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -82,6 +81,7 @@ set scan_masters {
     sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
 }
 set scan_enable       scan_en
+set scan_mode_port    scan_mode
 set scan_strip_height 30.24
 set sync_first_stage  *stage_1*
 

@@ -62,10 +62,9 @@ proc set_layout_rules {} {
 }
 
 # Timing setup of a session
+# The constraints carry the clocks, uncertainties and the 5% derates.
 proc read_constraints {} {
     read_sdc $::env(SDC)
-    set_timing_derate -late  [expr {1.0 + $::ocv_derate}]
-    set_timing_derate -early [expr {1.0 - $::ocv_derate}]
 }
 
 # ----------------------------------------------------------------------------
@@ -130,4 +129,39 @@ proc port_bits {name} {
 
 proc snap {value pitch} {
     expr {floor($value / $pitch + 1e-6) * $pitch}
+}
+
+# ----------------------------------------------------------------------------
+# Clock of a flop, traced back through buffers and clock gates
+# ----------------------------------------------------------------------------
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc clock_of {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    for {set depth 0} {$depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            return unknown
+        }
+        set inst [$driver getInst]
+        set input [$inst findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm A]
+        }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return unknown
+        }
+        set net [$input getNet]
+    }
+    return unknown
 }

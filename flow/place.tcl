@@ -34,9 +34,9 @@ set report $layout_dir/4_placed_timing.rpt
 report_design_area                                                  >  $report
 report_wns -digits 3                                                >> $report
 report_tns -digits 3                                                >> $report
-report_checks -path_delay max -group_path_count 10 -format full \
+report_checks -path_delay max -sort_by_slack -group_path_count 3 -format full \
     -fields {capacitance slew fanout} -digits 3                     >> $report
-report_checks -path_delay max -group_path_count 20 -format end      >> $report
+report_checks -path_delay max -sort_by_slack -group_path_count 20 -format end >> $report
 report_checks -path_delay min -group_path_count 5  -format end      >> $report
 report_wns -digits 3
 report_tns -digits 3

@@ -48,4 +48,54 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Clock gates
+# Gates that synthesis inferred have their test enable tied low, which would
+# stop the clock of their registers during shift. Each such SCE is moved to
+# scan_mode, as the gates of the RTL have it.
+set test_mode [[$block findBTerm $scan_mode_port] getNet]
+set opened 0
+foreach inst [$block getInsts] {
+    set sce [$inst findITerm SCE]
+    if {$sce eq "NULL" || [lsearch -exact [dict values $scan_masters] [[$inst getMaster] getName]] >= 0} {
+        continue
+    }
+    set net [$sce getNet]
+    if {$net ne "NULL" && $net eq $test_mode} {
+        continue
+    }
+    set driver NULL
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+    }
+    if {$net ne "NULL" && ($driver eq "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]])} {
+        error "scan: clock gate [$inst getName] has its test enable on [$net getName]"
+    }
+    if {$net ne "NULL"} {
+        $sce disconnect
+    }
+    $sce connect $test_mode
+    incr opened
+}
+puts [format "scan: %6d clock gates moved to %s" $opened $scan_mode_port]
+
+# Tie cells left without a load
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+        set used 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+                set used 1
+            }
+        }
+        if {!$used} {
+            odb::dbInst_destroy $inst
+        }
+    }
+}
+
 write_stage 2_scan

@@ -10,41 +10,6 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
-# Clock of a flop, traced back through buffers and clock gates
-# ----------------------------------------------------------------------------
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-
-proc clock_of {flop} {
-    set net [[$flop findITerm CLK] getNet]
-    for {set depth 0} {$depth < 32} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            return [$bterm getName]
-        }
-        set driver [net_driver $net]
-        if {$driver eq "NULL"} {
-            return unknown
-        }
-        set inst [$driver getInst]
-        set input [$inst findITerm CLK]
-        if {$input eq "NULL"} {
-            set input [$inst findITerm A]
-        }
-        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-            return unknown
-        }
-        set net [$input getNet]
-    }
-    return unknown
-}
-
-# ----------------------------------------------------------------------------
 # Connections
 # ----------------------------------------------------------------------------
 proc output_net {iterm} {

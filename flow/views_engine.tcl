@@ -14,17 +14,9 @@ read_stage 4_placed
 read_libraries $corner
 
 # The model counts the clock port's driving cell into every arc, so the
-# views are written from a copy of the constraints without set_driving_cell.
-set source [open $::env(SDC)]
-set copy   [open $layout_dir/5_views_$corner.sdc w]
-foreach line [split [read $source] \n] {
-    if {![regexp {^\s*set_driving_cell} $line]} {
-        puts $copy $line
-    }
-}
-close $source
-close $copy
-read_sdc $layout_dir/5_views_$corner.sdc
+# views are written with the constraints' drivers left out.
+set ::fsp_no_drivers 1
+read_constraints
 set_layout_rules
 estimate_parasitics -placement
 

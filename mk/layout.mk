@@ -94,3 +94,73 @@ $(ENGINE_DIR)/5_views_%.stamp: $(ENGINE_DIR)/4_placed.stamp FORCE
 	$(run_stage)
 
 views-engine: $(ENGINE_VIEWS)
+
+# ----------------------------------------------------------------------------
+# Top level
+# ----------------------------------------------------------------------------
+$(TOP_DIR)/%.stamp: STAGE_LEVEL   := esposende_fsp
+$(TOP_DIR)/%.stamp: STAGE_NETLIST := $(TOP_NETLIST)
+$(TOP_DIR)/%.stamp: STAGE_SDC     := $(TOP_SDC)
+$(TOP_DIR)/%.stamp: STAGE_OUTPUT   = $(@:.stamp=.def)
+
+$(TOP_DIR)/1_floorplan.stamp: STAGE_SCRIPT := flow/floorplan_top.tcl
+$(TOP_DIR)/1_floorplan.stamp: STAGE_INPUTS := $(TOP_FLOW) $(TOP_NETLIST) $(TOP_SDC)
+$(TOP_DIR)/1_floorplan.stamp: $(ENGINE_VIEWS) FORCE
+	$(run_stage)
+
+$(TOP_DIR)/2_scan.stamp: STAGE_SCRIPT := flow/scan_replace.tcl
+$(TOP_DIR)/2_scan.stamp: STAGE_INPUTS := $(TOP_FLOW)
+$(TOP_DIR)/2_scan.stamp: $(TOP_DIR)/1_floorplan.stamp FORCE
+	$(run_stage)
+
+$(TOP_DIR)/3_grid.stamp: STAGE_SCRIPT := flow/power_grid_top.tcl
+$(TOP_DIR)/3_grid.stamp: STAGE_INPUTS := $(TOP_FLOW)
+$(TOP_DIR)/3_grid.stamp: $(TOP_DIR)/2_scan.stamp FORCE
+	$(run_stage)
+
+$(TOP_DIR)/4_placed.stamp: STAGE_SCRIPT := flow/place.tcl
+$(TOP_DIR)/4_placed.stamp: STAGE_INPUTS := $(TOP_FLOW) flow/scan_stitch.tcl $(TOP_SDC)
+$(TOP_DIR)/4_placed.stamp: $(TOP_DIR)/3_grid.stamp FORCE
+	$(run_stage)
+
+place-top: $(TOP_DIR)/4_placed.stamp
+
+place: place-engine place-top
+
+# ----------------------------------------------------------------------------
+# Floorplan check
+# ----------------------------------------------------------------------------
+# The check reads the placed DEF and the scan stage's DEF of each level with
+# the flow's settings and the specification's layer limits.
+check-floorplan: place
+	@test -n "$(PNR)" || { echo "layout: PNR is empty" >&2; exit 1; }
+	@status=0; \
+	for level in fsp_engine esposende_fsp; do \
+	    dir=$(LAYOUT)/$$level; \
+	    LEVEL=$$level LAYOUT_DIR=$$dir CHECK_DEF=$$dir/4_placed.def CHECK_SCAN_DEF=$$dir/2_scan.def \
+	    LIMITS=signoff/$$level.limits.toml PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+	    VIEWS_DIR=$(VIEWS_DIR) THREADS=$(THREADS) \
+	    $(PNR) -exit flow/check_floorplan.tcl > $$dir/check_floorplan.log 2>&1 || status=1; \
+	    grep '^check:' $$dir/check_floorplan.log || { tail -5 $$dir/check_floorplan.log; status=1; }; \
+	done; \
+	exit $$status
+
+# The check must fail on a partition whose clk pin is moved to the west
+# edge; this target passes only when it does.
+check-floorplan-fails: place-engine
+	@test -n "$(PNR)" || { echo "layout: PNR is empty" >&2; exit 1; }
+	@dir=$(ENGINE_DIR); \
+	awk '/^PINS/ {pins = 1} /^END PINS/ {pins = 0} \
+	     pins && /^ *- clk / {moved = 1} \
+	     moved && /(FIXED|PLACED)/ {sub(/\( [0-9-]+ [0-9-]+ \) [A-Z]+/, "( 0 100000 ) E"); moved = 0} {print}' \
+	    $$dir/4_placed.def > $$dir/check_altered.def; \
+	if LEVEL=fsp_engine LAYOUT_DIR=$$dir CHECK_DEF=$$dir/check_altered.def CHECK_SCAN_DEF=$$dir/2_scan.def \
+	    LIMITS=signoff/fsp_engine.limits.toml PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+	    VIEWS_DIR=$(VIEWS_DIR) THREADS=$(THREADS) \
+	    $(PNR) -exit flow/check_floorplan.tcl > $$dir/check_altered.log 2>&1; then \
+	    echo "layout: the check passed a partition with clk moved to the west edge" >&2; exit 1; \
+	fi; \
+	grep 'check: FAIL' $$dir/check_altered.log; \
+	grep -q 'check: FAIL  all .* pins on the north edge.*clk' $$dir/check_altered.log || \
+	    { echo "layout: the check failed for another reason" >&2; tail -5 $$dir/check_altered.log; exit 1; }; \
+	echo "layout: the check fails on the altered partition, as it must"

@@ -1,0 +1,118 @@
+# ============================================================================
+# esposende_fsp.tcl : layout settings of the top level, by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+set sram_masters {
+    RM_IHPSG13_1P_256x32_c2_bm_bist
+    RM_IHPSG13_2P_256x32_c2_bm_bist
+}
+set block_lefs     [list $::env(VIEWS_DIR)/fsp_engine.lef]
+set block_libs     [list $::env(VIEWS_DIR)/fsp_engine_CORNER.lib]
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set site_width        0.48
+set row_height        3.78
+set die_margin_x      2.88
+set die_margin_y      3.78
+set port_strip        30.24
+set channel_width     39.84
+set band_utilization  0.66
+set band_min_height   332.64
+set macro_halo        3.78
+set pin_side_halo     7.56
+
+# Partitions: instance, orientation, row, column. Each orientation turns the
+# partition's pin segment to the die's centre line, facing the band.
+set engines {
+    u_engine0  MX    north  west
+    u_engine1  R180  north  east
+    u_engine2  R0    south  west
+    u_engine3  MY    south  east
+}
+
+# SRAMs of the band: name, instance pattern, orientation, offset of the west
+# edge from the die's centre, band edge. The histogram pair is stacked with
+# the pins facing each other; the line buffer sits west of the centre.
+set macros {
+    line    *u_sram_line*    R0  -1320.0  top
+    hist_0  *u_sram_hist_0*  R0    360.0  top
+    hist_1  *u_sram_hist_1*  MX    360.0  bottom
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+# AXI4, APB, clock and reset on the north edge about the centre line, the
+# pixel stream on the west and status and test on the east, both within the
+# band.
+set north_pins      {m_axi_* apb_* clk rst_n}
+set west_pins       {px_*}
+set east_pins       {status_* scan_*}
+set north_pin_span  2200.0
+set north_pin_layer TopMetal1
+set side_pin_layer  Metal3
+
+# ----------------------------------------------------------------------------
+# Tracks and layers
+# ----------------------------------------------------------------------------
+set track_pitch_x    0.48
+set track_pitch_y    0.42
+set signal_layers    Metal2-TopMetal1
+set max_signal_layer TopMetal1
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_masters {
+    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set scan_enable       scan_en
+set scan_mode_port    scan_mode
+set scan_strip_height 30.24
+set sync_first_stage  *stage_1*
+
+# Chains of each clock: scan input, scan output, blocks passed through.
+# Chain c holds a quarter of the clk registers and then the four chains of
+# engine c; chain 4 holds the apb_pclk registers.
+set scan_clocks {
+    clk {
+        {scan_in[0] scan_out[0] {u_engine0 4}}
+        {scan_in[1] scan_out[1] {u_engine1 4}}
+        {scan_in[2] scan_out[2] {u_engine2 4}}
+        {scan_in[3] scan_out[3] {u_engine3 4}}
+    }
+    apb_pclk {
+        {scan_in[4] scan_out[4] {}}
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set grid_pin_layers   {TopMetal2}
+set top_supply_layer  TopMetal2
+set rail_width        0.44
+set strap_tm1_width   2.2
+set strap_tm1_pitch   75.6
+set strap_tm1_offset  13.6
+set strap_tm2_width   4.0
+set strap_tm2_pitch   80.0
+set strap_tm2_offset  20.0
+set sram_m5_width     2.0
+set sram_m5_pitch     15.0
+set sram_m5_offset    4.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density     0.72
+set timing_driven     1
