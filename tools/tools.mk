@@ -2,8 +2,8 @@
 # tools.mk : tool commands and their recipes
 # ============================================================================
 
-.PHONY: synth synth-engine synth-top synth-engine-lanes early early-engine early-top \
-        equiv equiv-engine equiv-top tool-versions FORCE
+.PHONY: synth synth-engine synth-top synth-engine-lanes timing-engine timing-top early early-engine early-top \
+        equiv equiv-engine equiv-top sim-engine-4state tool-versions FORCE
 
 # ----------------------------------------------------------------------------
 # Commands
@@ -53,6 +53,18 @@ synth: synth-engine synth-top
 # Another size of the partition, for the cell count only (make synth-engine-lanes LANES=16)
 synth-engine-lanes: $(SYNTH_DIR)/fsp_engine_lanes$(LANES)/synth.v
 
+# Slow-corner timing of the netlists under their constraints, with ideal
+# clocks; the top is linked with the partition's netlist in place of its view
+timing-engine: $(SYNTH_DIR)/fsp_engine/synth.v
+	TOP=fsp_engine NETLISTS="$<" SDC=constraints/fsp_engine_func.sdc \
+	    nice $(PNR) -exit tools/synth_timing.tcl > $(SYNTH_DIR)/fsp_engine/timing.txt 2>&1
+	@grep -E '^(tns|wns)' $(SYNTH_DIR)/fsp_engine/timing.txt
+
+timing-top: $(SYNTH_DIR)/esposende_fsp/synth.v $(SYNTH_DIR)/fsp_engine/synth.v
+	TOP=esposende_fsp NETLISTS="$^" SDC=constraints/esposende_fsp_func.sdc \
+	    nice $(PNR) -exit tools/synth_timing.tcl > $(SYNTH_DIR)/esposende_fsp/timing.txt 2>&1
+	@grep -E '^(tns|wns)' $(SYNTH_DIR)/esposende_fsp/timing.txt
+
 # ----------------------------------------------------------------------------
 # Early sign-off of the synthesized netlists
 # ----------------------------------------------------------------------------
@@ -94,12 +106,13 @@ $(2)/equiv.yaml: $(2)/synth.v
 	   echo "control_rule: off"; \
 	   echo "clock_gates: as_enables"; \
 	   echo "hints: ['stages']"; \
+	   echo "threads: $(THREADS)"; \
 	   echo "budget_wall_s: 3600"; \
 	   echo "report_json: equiv.json"; \
 	   echo "log_file: equiv.log"; } > $$@
 
 equiv-$(5): $(2)/equiv.yaml
-	cd $$$$(realpath $(2)) && nice $(EQCHECK) --config equiv.yaml --threads $(THREADS)
+	cd $$$$(realpath $(2)) && nice $(EQCHECK) --config equiv.yaml
 endef
 
 comma := ,
@@ -108,6 +121,27 @@ $(eval $(call equiv_level,fsp_engine,$(SYNTH_DIR)/fsp_engine,clk,,engine))
 $(eval $(call equiv_level,esposende_fsp,$(SYNTH_DIR)/esposende_fsp,clk$(comma) apb_pclk,--blackbox fsp_engine,top))
 
 equiv: equiv-engine equiv-top
+
+# ----------------------------------------------------------------------------
+# Four-state simulation
+# ----------------------------------------------------------------------------
+# The partition's bench on its RTL, from X, with the SRAMs' behavioural models
+# and the bench's own clock-gate cell (make sim-engine-4state RUN='+test=reset')
+POPPY_DIR    := $(BUILD)/poppy
+POPPY_SRAM   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+POPPY_MODELS := $(POPPY_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                $(POPPY_SRAM)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+                $(POPPY_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+                tb/fsp_tb_cells.v
+POPPY_ENGINE_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/fsp_engine.json"))["bench"]["files"]))')
+RUN ?= +test=reset
+
+sim-engine-4state:
+	@mkdir -p $(POPPY_DIR)
+	nice $(POPPY) sim --threads $(THREADS) -DFUNCTIONAL --timescale 1ns/1ps $(POPPY_MODELS) $(SYNTH_RTL) \
+	    $(POPPY_ENGINE_BENCH) --top fsp_engine_tb $(RUN) +period_ns=6.666 > $(POPPY_DIR)/engine.log 2>&1 \
+	    || { tail -5 $(POPPY_DIR)/engine.log; exit 1; }
+	@tail -1 $(POPPY_DIR)/engine.log
 
 # ----------------------------------------------------------------------------
 # Versions
