@@ -113,3 +113,4 @@ set sram_m5_offset    4.0
 # ----------------------------------------------------------------------------
 set place_density     0.72
 set timing_driven     1
+set place_repair_timing 1

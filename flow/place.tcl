@@ -24,6 +24,13 @@ source $flow_dir/scan_stitch.tcl
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# Setup repair at the slow corner, with ideal clocks
+if {$place_repair_timing} {
+    estimate_parasitics -placement
+    repair_timing -setup -skip_pin_swap
+    detailed_placement
+}
 check_placement
 
 # ----------------------------------------------------------------------------
@@ -33,6 +40,8 @@ estimate_parasitics -placement
 set report $layout_dir/4_placed_timing.rpt
 report_design_area                                                  >  $report
 report_wns -digits 3                                                >> $report
+report_worst_slack -max -digits 3                                   >> $report
+report_worst_slack -min -digits 3                                   >> $report
 report_tns -digits 3                                                >> $report
 report_checks -path_delay max -sort_by_slack -group_path_count 3 -format full \
     -fields {capacitance slew fanout} -digits 3                     >> $report
@@ -40,6 +49,7 @@ report_checks -path_delay max -sort_by_slack -group_path_count 20 -format end >>
 report_checks -path_delay min -group_path_count 5  -format end      >> $report
 report_wns -digits 3
 report_tns -digits 3
+report_worst_slack -max -digits 3
 report_design_area
 
 write_stage 4_placed

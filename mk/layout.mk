@@ -164,3 +164,21 @@ check-floorplan-fails: place-engine
 	grep -q 'check: FAIL  all .* pins on the north edge.*clk' $$dir/check_altered.log || \
 	    { echo "layout: the check failed for another reason" >&2; tail -5 $$dir/check_altered.log; exit 1; }; \
 	echo "layout: the check fails on the altered partition, as it must"
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+# Small pictures of both placed levels for runs/, drawn by OpenROAD from the
+# DEF, since the router draws none.
+PICTURE_WIDTH ?= 800
+
+runs/%_placed.png: FORCE
+	@mkdir -p runs
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+	BLOCK_LEFS="$(if $(filter esposende_fsp,$*),$(VIEWS_DIR)/fsp_engine.lef)" \
+	PICTURE_DEF=$(LAYOUT)/$*/4_placed.def PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	    $(OPENROAD) -no_init -exit flow/picture.tcl > $(LAYOUT)/$*/picture.log 2>&1 \
+	    || { tail -5 $(LAYOUT)/$*/picture.log; exit 1; }
+
+pictures: place
+	$(MAKE) --no-print-directory runs/fsp_engine_placed.png runs/esposende_fsp_placed.png
