@@ -36,8 +36,12 @@ if {$sdc_mode eq "shift"} {
 } else {
     # Functional use holds test mode off
     set_case_analysis 0 [get_ports scan_mode]
-    # Functional use holds the scan enable off
-    set_case_analysis 0 [get_ports scan_en]
+    # Functional use holds the scan enable off. A layout flow may set
+    # fsp_scan_free to leave it free, so that repair also fixes hold on the
+    # shift paths.
+    if {![info exists ::fsp_scan_free]} {
+        set_case_analysis 0 [get_ports scan_en]
+    }
 }
 
 # ----------------------------------------------------------------------------
