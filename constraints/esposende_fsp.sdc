@@ -59,7 +59,7 @@ if {![info exists ::fsp_no_drivers]} {
     set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
 }
 set_load 0.021 [get_ports px_ready]
-set_load 0.177 [get_ports {m_axi_* apb_*}]
+set_load 0.177 [get_ports {m_axi_* apb_*} -filter "direction == output"]
 set_load 0.090 [get_ports {status_* scan_out*}]
 
 set_max_fanout 8 [current_design]
