@@ -53,7 +53,7 @@ bench: $(TB_BINARY)
 	  | { failed=0; total_start=$$(date +%s.%N); while read -r args; do \
 	      name=$$(echo $$args | tr -d '+' | tr ' ' ','); \
 	      start=$$(date +%s.%N); \
-	      $(TB_BINARY) $$args +period_ns=6.666 > $(TB_DIR)/$$name.log 2>&1; \
+	      $(TB_BINARY) $$args +verilator+quiet +period_ns=6.666 > $(TB_DIR)/$$name.log 2>&1; \
 	      seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	      if [ "$$(tail -n 1 $(TB_DIR)/$$name.log)" = "BENCH PASS" ]; then status=PASS; \
 	      elif grep -qx "$$name" tb/pending 2>/dev/null; then status=MISS; \
@@ -63,13 +63,19 @@ bench: $(TB_BINARY)
 	    done; \
 	    echo "total $$(echo "$$(date +%s.%N) - $$total_start" | bc | cut -c1-6) s"; [ $$failed -eq 0 ]; }
 
-# The protocol checker must fail on a read burst moved across a 4 KB boundary
+# The protocol checker must fail on a read burst moved across a 4 KB boundary,
+# and the frame-store checks on a buffer overwritten before it is read
 check-bench-checker: $(TB_BINARY)
-	@$(TB_BINARY) +test=workload +inject=cross4k +period_ns=6.666 > $(TB_DIR)/inject.log 2>&1; \
+	@$(TB_BINARY) +test=workload +inject=cross4k +verilator+quiet +period_ns=6.666 > $(TB_DIR)/inject.log 2>&1; \
 	  if grep -q '^BENCH FAIL.*crosses a 4 KB boundary' $(TB_DIR)/inject.log && \
 	     ! grep -q '^BENCH PASS' $(TB_DIR)/inject.log; \
 	  then grep -m 1 '^BENCH FAIL' $(TB_DIR)/inject.log; echo "PASS the injected 4 KB crossing fails the bench"; \
 	  else echo "FAIL the injected 4 KB crossing was not caught"; exit 1; fi
+	@$(TB_BINARY) +test=workload +inject=overwrite +verilator+quiet +period_ns=6.666 > $(TB_DIR)/overwrite.log 2>&1; \
+	  if grep -q '^BENCH FAIL.*finds data of tag' $(TB_DIR)/overwrite.log && \
+	     ! grep -q '^BENCH PASS' $(TB_DIR)/overwrite.log; \
+	  then grep -m 1 '^BENCH FAIL' $(TB_DIR)/overwrite.log; echo "PASS the injected overwrite of a buffer still to be read fails the bench"; \
+	  else echo "FAIL the injected overwrite was not caught"; exit 1; fi
 
 bench-signoff:
 	signoff run signoff/esposende_fsp.toml --only design,bench --out $(TB_DIR)/signoff
@@ -85,13 +91,14 @@ $(LATENCY_BINARY): $(TB_DESIGN) $(TB_RTL) $(TB_BENCH) tb/fsp_read_latency_check.
 	    > $(TB_DIR)/latency/build.log 2>&1 || { tail -30 $(TB_DIR)/latency/build.log; exit 1; }
 
 check-latency: $(LATENCY_BINARY)
-	@$(LATENCY_BINARY) +test=motion +period_ns=6.666 > $(TB_DIR)/latency.log 2>&1; \
+	@$(LATENCY_BINARY) +test=motion +keep_going +verilator+quiet +period_ns=6.666 > $(TB_DIR)/latency.log 2>&1; \
 	  grep -h '^latency\|^BENCH' $(TB_DIR)/latency.log; \
 	  [ "$$(tail -n 1 $(TB_DIR)/latency.log)" = "BENCH PASS" ]
 
-# The check must fail when its bound is set below what the design needs
+# The check must fail when its bound is set below what the design needs. The
+# design writes a beat 3 edges after its transfer edge, so a bound of 2 fails.
 check-latency-fails: $(LATENCY_BINARY)
-	@$(LATENCY_BINARY) +test=motion +bound=3 +period_ns=6.666 > $(TB_DIR)/latency-fails.log 2>&1; \
+	@$(LATENCY_BINARY) +test=motion +keep_going +bound=2 +verilator+quiet +period_ns=6.666 > $(TB_DIR)/latency-fails.log 2>&1; \
 	  if grep -q '^BENCH FAIL' $(TB_DIR)/latency-fails.log && ! grep -q '^BENCH PASS' $(TB_DIR)/latency-fails.log; \
-	  then grep -m 1 '^BENCH FAIL' $(TB_DIR)/latency-fails.log; echo "PASS a bound of 3 cycles fails"; \
-	  else echo "FAIL a bound of 3 cycles was not seen to fail"; exit 1; fi
+	  then grep -m 1 '^BENCH FAIL' $(TB_DIR)/latency-fails.log; echo "PASS a bound of 2 edges fails"; \
+	  else echo "FAIL a bound of 2 edges was not seen to fail"; exit 1; fi

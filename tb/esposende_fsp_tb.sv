@@ -312,9 +312,11 @@ module esposende_fsp_tb;
             if (!rst_n) begin
                 since_release = 0;
                 if (px_ready !== 1'b0 || m_axi_rready !== 1'b0 || m_axi_bready !== 1'b0)
-                    fail("px_ready, m_axi_rready or m_axi_bready not low while rst_n is low");
+                    fail($sformatf("px_ready %b, m_axi_rready %b, m_axi_bready %b while rst_n is low",
+                                   px_ready, m_axi_rready, m_axi_bready));
                 if (m_axi_awvalid !== 1'b0 || m_axi_wvalid !== 1'b0 || m_axi_arvalid !== 1'b0)
-                    fail("an AXI4 valid not low while rst_n is low");
+                    fail($sformatf("m_axi_awvalid %b, m_axi_wvalid %b, m_axi_arvalid %b while rst_n is low",
+                                   m_axi_awvalid, m_axi_wvalid, m_axi_arvalid));
             end else begin
                 since_release++;
                 if (since_release <= RESET_RELEASE_QUIET && px_ready !== 1'b0)
@@ -355,7 +357,7 @@ module esposende_fsp_tb;
     initial trace = $test$plusargs("trace");
 
     always @(posedge clk) begin
-        if (trace && armed && rst_n) begin
+        if (trace && armed && rst_n === 1'b1) begin
             if (m_axi_arvalid && m_axi_arready)
                 $display("%0d AR id %0d addr 0x%08x len %0d size %0d", cycle, m_axi_arid, araddr_seen,
                          m_axi_arlen, m_axi_arsize);
@@ -367,6 +369,10 @@ module esposende_fsp_tb;
                 $display("%0d B  id %0d resp %0d", cycle, m_axi_bid, m_axi_bresp);
             if (status_frame_done)
                 $display("%0d frame-done", cycle);
+        end
+        if (trace && armed && !rst_n) begin
+            $display("%0d in reset: px_ready %b rready %b bready %b awvalid %b wvalid %b arvalid %b",
+                     cycle, px_ready, m_axi_rready, m_axi_bready, m_axi_awvalid, m_axi_wvalid, m_axi_arvalid);
         end
     end
 
@@ -399,6 +405,7 @@ module esposende_fsp_tb;
                                 input logic [3:0] strobe, output logic [31:0] read_data,
                                 output logic error, input bit first);
         int waits;
+        bit settled;
         if (!first) begin
             @(posedge apb_pclk);
             apb_psel    <= 1'b1;
@@ -410,6 +417,7 @@ module esposende_fsp_tb;
         end
         @(posedge apb_pclk);
         apb_penable <= 1'b1;
+        settled = apb_presetn && apb_since_release > 2;
         waits = 0;
         forever begin
             @(posedge apb_pclk);
@@ -425,7 +433,7 @@ module esposende_fsp_tb;
         error = apb_pslverr;
         apb_psel    <= 1'b0;
         apb_penable <= 1'b0;
-        if (!first && waits > 1)
+        if (settled && waits > 0)
             fail($sformatf("APB access to 0x%03x took %0d wait states", address, waits));
     endtask
 
@@ -497,8 +505,12 @@ module esposende_fsp_tb;
         length_ns = real'(word[39:8]) / 1000.0;
         first     = word[40];
         phase_ns  = real'(extra[47:16]) / 1000.0;
+
+        // Assert between edges so that no sampling races the reset
+        while (phase_ns >= period_ns - 0.6)
+            phase_ns -= period_ns;
         @(posedge clk);
-        #(phase_ns);
+        #(0.3 + phase_ns);
         if (which[0])
             rst_n = 1'b0;
         if (which[1])

@@ -239,6 +239,29 @@ module fsp_tb_memory
         endcase
     endfunction
 
+    // +inject=overwrite copies each B-mode write into the previous frame's
+    // buffer, as a design that overwrites a buffer still to be read would, so
+    // that the frame-tag check is seen to fail.
+    bit inject_overwrite;
+
+    initial begin
+        string inject;
+        inject_overwrite = 1'b0;
+        if ($value$plusargs("inject=%s", inject))
+            inject_overwrite = (inject == "overwrite");
+    end
+
+    function automatic void overwrite_previous(Burst burst, int word, logic [63:0] data);
+        int          previous;
+        logic [31:0] offset;
+        int          target;
+        previous = burst.source - 1;
+        offset = {word, 3'b000} - input_base(burst.source) - buffer_offset(burst.buffer);
+        target = int'((input_base(previous) + buffer_offset(input_number(previous) % 3) + offset) >> 3);
+        store[target] = data;
+        tags[target]  = burst.tag;
+    endfunction
+
     // A write into words that an outstanding read still has to return
     function automatic void check_overlap(int word, Burst writer);
         foreach (reads[i]) begin
@@ -384,6 +407,8 @@ module fsp_tb_memory
                     check_write(burst, word, beat.data);
                 store[word] = beat.data;
                 tags[word]  = burst.tag | PENDING;
+                if (inject_overwrite && burst.kind == KIND_BMODE_IN && burst.source >= 1)
+                    overwrite_previous(burst, word, beat.data);
                 burst.words.push_back(word);
                 burst.beat++;
                 if (beat.last !== (burst.beat == burst.length + 1))
@@ -437,7 +462,7 @@ module fsp_tb_memory
                                            byte_address, buffer_name(read_burst.buffer),
                                            read_burst.frame, tags[word], read_burst.tag));
                     end
-                    if (read_burst.size == 2)
+                    if (read_burst.size == 2 && !$test$plusargs("narrow_full"))
                         data = byte_address[2] ? {data[63:32], ~data[63:32]} : {~data[31:0], data[31:0]};
                     rvalid <= 1'b1;
                     rid    <= 4'(read_burst.id);
