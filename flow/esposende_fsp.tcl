@@ -81,8 +81,8 @@ set scan_strip_height 30.24
 set sync_first_stage  *stage_1*
 
 # Chains of each clock: scan input, scan output, blocks passed through.
-# Chain c holds a quarter of the clk registers and then the four chains of
-# engine c; chain 4 holds the apb_pclk registers.
+# Chain c passes the four chains of engine c and then a quarter of the clk
+# registers; chain 4 holds the apb_pclk registers.
 set scan_clocks {
     clk {
         {scan_in[0] scan_out[0] {u_engine0 4}}

@@ -165,3 +165,24 @@ proc clock_of {flop} {
     }
     return unknown
 }
+
+proc remove_idle_ties {} {
+    set removed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set used 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+                set used 1
+            }
+        }
+        if {!$used} {
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+    }
+    return $removed
+}

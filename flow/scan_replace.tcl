@@ -83,19 +83,6 @@ foreach inst [$block getInsts] {
 puts [format "scan: %6d clock gates moved to %s" $opened $scan_mode_port]
 
 # Tie cells left without a load
-foreach inst [$block getInsts] {
-    if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
-        set used 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
-                set used 1
-            }
-        }
-        if {!$used} {
-            odb::dbInst_destroy $inst
-        }
-    }
-}
+remove_idle_ties
 
 write_stage 2_scan

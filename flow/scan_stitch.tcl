@@ -85,8 +85,17 @@ dict for {clock flops} $by_clock {
 # Chains
 # ----------------------------------------------------------------------------
 # Every clock's flops are cut into the chains listed for it in the level's
-# settings. A chain that would end on a synchronizer's first stage swaps its
-# last two flops.
+# settings. A top chain passes through its engine's chains first, so that its
+# own flops come last. Each run of flops is turned so that its last flop is
+# the one nearer the scan output, whose path to the port is timed in
+# functional mode, and a chain that would end on a synchronizer's first
+# stage swaps its last two flops.
+proc distance_to_port {inst port} {
+    lassign [$inst getLocation] x y
+    set box [[lindex [$port getBPins] 0] getBBox]
+    expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}
+}
+
 set stitched 0
 dict for {clock chains} $scan_clocks {
     set flops [lmap entry [lsort -integer -index 1 [lsort -integer -index 0 [dict get $by_clock $clock]]] {lindex $entry 2}]
@@ -97,22 +106,26 @@ dict for {clock chains} $scan_clocks {
         set first [expr {$index * $total / $count}]
         set last  [expr {($index + 1) * $total / $count - 1}]
         set members [lrange $flops $first $last]
+        set out_port [$block findBTerm $chain_out]
+        if {[llength $members] > 1 && [distance_to_port [lindex $members 0] $out_port] < [distance_to_port [lindex $members end] $out_port]} {
+            set members [lreverse $members]
+        }
         if {[llength $members] > 1 && [string match $sync_first_stage [[lindex $members end] getName]]} {
             set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
         }
 
         set net [port_net $chain_in]
-        foreach flop $members {
-            connect_input [$flop findITerm SCD] $net
-            set net [output_net [$flop findITerm Q]]
-            incr stitched
-        }
         foreach {instance chain_count} $blocks {
             set inst [$block findInst $instance]
             for {set chain 0} {$chain < $chain_count} {incr chain} {
                 connect_input [$inst findITerm "scan_in\[$chain\]"] $net
                 set net [output_net [$inst findITerm "scan_out\[$chain\]"]]
             }
+        }
+        foreach flop $members {
+            connect_input [$flop findITerm SCD] $net
+            set net [output_net [$flop findITerm Q]]
+            incr stitched
         }
         connect_port [$block findBTerm $chain_out] $net
         puts [format "scan: chain %s to %s, %d flops%s" $chain_in $chain_out [llength $members] \
@@ -123,3 +136,6 @@ dict for {clock chains} $scan_clocks {
 if {$stitched != [llength [concat {*}[dict values $by_clock]]]} {
     error "scan: $stitched flops stitched of [llength [concat {*}[dict values $by_clock]]]"
 }
+
+# Tie cells that held the scan inputs of the partitions
+puts "scan: [remove_idle_ties] idle tie cells removed"

@@ -169,16 +169,20 @@ check-floorplan-fails: place-engine
 # Pictures
 # ----------------------------------------------------------------------------
 # Small pictures of both placed levels for runs/, drawn by OpenROAD from the
-# DEF, since the router draws none.
+# DEF, since the router draws none. The drawing is made twice as wide as the
+# picture, because cells narrower than a pixel are left out of it, and is
+# then scaled down to a few colours.
 PICTURE_WIDTH ?= 800
 
 runs/%_placed.png: FORCE
 	@mkdir -p runs
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
 	BLOCK_LEFS="$(if $(filter esposende_fsp,$*),$(VIEWS_DIR)/fsp_engine.lef)" \
-	PICTURE_DEF=$(LAYOUT)/$*/4_placed.def PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	PICTURE_DEF=$(LAYOUT)/$*/4_placed.def PICTURE_PNG=$(LAYOUT)/$*/picture.png \
+	PICTURE_WIDTH=$$(( 2 * $(PICTURE_WIDTH) )) \
 	    $(OPENROAD) -no_init -exit flow/picture.tcl > $(LAYOUT)/$*/picture.log 2>&1 \
 	    || { tail -5 $(LAYOUT)/$*/picture.log; exit 1; }
+	convert $(LAYOUT)/$*/picture.png -resize $(PICTURE_WIDTH)x -colors 32 $@
 
 pictures: place
 	$(MAKE) --no-print-directory runs/fsp_engine_placed.png runs/esposende_fsp_placed.png
