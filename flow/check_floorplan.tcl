@@ -168,6 +168,21 @@ if {$level eq "fsp_engine"} {
         }
         check [expr {$facing == $pins && $near == $pins}] \
             "$name pins on its band edge ($facing of $pins) in the half next to the centre line ($near of $pins)"
+
+        # Bus order outward from the centre line
+        set order {}
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+                continue
+            }
+            lassign [box_um [$iterm getBBox]] px0 py0 px1 py1
+            lappend order [list [expr {abs(($px0 + $px1) / 2.0 - $centre_x)}] [[$iterm getMTerm] getName]]
+        }
+        dict set pin_order_of $name [lmap entry [lsort -real -index 0 $order] {lindex $entry 1}]
+    }
+    foreach name {u_engine1 u_engine2 u_engine3} {
+        check [expr {[dict get $pin_order_of $name] eq [dict get $pin_order_of u_engine0]}] \
+            "$name presents the pin order of u_engine0 outward from the centre line"
     }
     set band_y0 [lindex [dict get $engine_box u_engine2] 3]
     set band_y1 [lindex [dict get $engine_box u_engine0] 1]

@@ -112,6 +112,7 @@ foreach {name pattern orient row column} $macros {
 # Keep-outs
 # Every SRAM keeps a halo free of rows, and a wider strip on its pin edge is
 # closed to cells so that the pins can be reached.
+# The kit needs no tap cells, so rows are only cut around the macros.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 foreach {name pattern orient row column} $macros {
     lassign [inst_box [dict get $macro_inst $name]] x0 y0 x1 y1

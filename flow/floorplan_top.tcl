@@ -117,6 +117,7 @@ foreach {name pattern orient offset edge} $macros {
 # Keep-outs
 # Rows are cut under the partitions and around the SRAMs; the channels
 # between partitions carry routing and top power only.
+# The kit needs no tap cells, so rows are only cut around the macros.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 foreach {name pattern orient offset edge} $macros {
     lassign [inst_box [dict get $macro_inst $name]] x0 y0 x1 y1

@@ -2,7 +2,8 @@
 # layout.mk : floorplan, power grid, scan and placement of both levels
 # ============================================================================
 
-.PHONY: place-engine place-top place views-engine check-floorplan check-floorplan-fails pictures FORCE
+.PHONY: place-engine place-top place views-engine check-floorplan check-floorplan-fails pictures \
+        early-placed early-placed-engine early-placed-top FORCE
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -186,3 +187,16 @@ runs/%_placed.png: FORCE
 
 pictures: place
 	$(MAKE) --no-print-directory runs/fsp_engine_placed.png runs/esposende_fsp_placed.png
+
+# ----------------------------------------------------------------------------
+# Early sign-off of the placed levels
+# ----------------------------------------------------------------------------
+SIGNOFF ?= signoff
+
+early-placed-engine: place-engine
+	$(SIGNOFF) run signoff/fsp_engine.toml --early $(ENGINE_DIR)/4_placed.def --out $(LAYOUT)/early_fsp_engine
+
+early-placed-top: place-top
+	$(SIGNOFF) run signoff/esposende_fsp.toml --early $(TOP_DIR)/4_placed.def --out $(LAYOUT)/early_esposende_fsp
+
+early-placed: early-placed-engine early-placed-top
