@@ -41,6 +41,8 @@ RESET_BOTH = 3
 
 NONE16 = 0xFFFF
 
+MAIN_DOMAIN = ("IRQ_STATUS", "STATUS", "FRAMES", "LAST")
+
 # Reset lengths in ps: 8 cycles of the slower clock, 160 ns, and a margin
 RESET_MINIMUM_PS = 160000
 CLK_PS           = 6666
@@ -114,6 +116,9 @@ class Case:
             self.cycles(80)
 
     def read(self, name, expected, mask=0xFFFFFFFF):
+        if name in MAIN_DOMAIN:
+            # Main-domain values reach the read data up to 16 apb_pclk cycles late
+            self.cycles(60)
         self.command(OP_READ, (model.REGISTER[name] << 32) | expected, mask)
 
     def read_address(self, address, expected, error):
@@ -133,9 +138,13 @@ class Case:
         self.advance()
         self.read("IRQ_STATUS", self.device.irq_status & mask, mask)
 
-    def status(self):
+    def status(self, interrupts=True):
+        """Checks status_surge, and status_irq and status_error where no AXI4 error is injected."""
         self.advance()
-        self.command(OP_STATUS, 0, int(self.device.results[-1].surge) if self.device.results else 0)
+        surge = int(self.device.results[-1].surge) if self.device.results else 0
+        irq = int(bool(self.device.irq_status & self.device.registers["IRQ_ENABLE"]))
+        error = int(bool(self.device.irq_status & 0x1C))
+        self.command(OP_STATUS, 0, surge | (irq << 1) | (error << 2) | (int(interrupts) << 3))
 
     def pixels_wait(self):
         self.command(OP_PIXEL_WAIT)
@@ -364,6 +373,29 @@ def histogram_power(case, kind, width, height):
     if kind == "repeat":
         return [[0x4000 + 0x100 * (x // 16) + case.random.randrange(4) for x in range(width)]
                 for y in range(height)]
+    if kind == "period3":
+        return [[0x5000 + 0x100 * ((x + 3 * y) % 3) + x for x in range(width)] for y in range(height)]
+    if kind in ("edge_low", "edge_high"):
+        # Exactly enough samples in bin 0x20 to hold the 95th percentile there,
+        # or one short, placed between others at distances 1 to 4
+        pixels = width * height
+        needed = (19 * pixels + 19) // 20
+        low = needed if kind == "edge_low" else needed - 1
+        others = pixels - low
+        flat = []
+        spacing = [1, 2, 3, 4]
+        index = 0
+        while len(flat) < pixels:
+            if others > 0:
+                flat += [0x2000 + index % 256] * spacing[index % 4]
+                flat.append(0x2100 + (index * 7) % 0x500)
+                others -= 1
+            else:
+                flat.append(0x20FF - (len(flat) % 200))
+            index += 1
+        flat = flat[:pixels]
+        assert sum(1 for sample in flat if sample >> 8 == 0x20) == low
+        return [flat[y * width:(y + 1) * width] for y in range(height)]
     if kind == "full":
         return [[0xFFFF if (x + y) % 3 else 0x1234 + x for x in range(width)] for y in range(height)]
     return [[0x0000 if x < 2 else 0x8000 + 0x40 * y for x in range(width)] for y in range(height)]
@@ -374,13 +406,42 @@ def case_tie():
     width, height = 64, 64
     start(case, width, height, alpha=0xE0)
     case.memory(latency=3, r_gap=10, interleave=True)
-    for kind in ("alternate", "repeat", "full", "mixed", "full", "alternate"):
+
+    # Register map: reset values, unmapped addresses, byte strobes, read-only fields
+    case.read("STATUS", 0)
+    case.read("LAST", 0x00008000)
+    case.read_address(0x02C, 0, True)
+    case.read_address(0xFFC, 0, True)
+    case.write_address(0x040, 0xFFFFFFFF, True)
+    case.write("ID", 0x12345678, settle=False)
+    case.read("ID", 0x46535001)
+    case.write("PERSIST", 0xFFFF5AFF, strobe=0x2, settle=False)
+    case.read("PERSIST", 0xE0)
+    case.write("SURGE", 0xFFFFFF23, strobe=0x1, settle=False)
+    case.read("SURGE", 0x23)
+    case.write("SURGE", 0x10, settle=False)
+    case.write("BASE", 0x123FFFFF, settle=False)
+    case.read("BASE", 0x12300000)
+    case.write("BASE", 0x00000000, settle=False)
+    case.write("GEOMETRY", 0xFFFFFFFF, settle=False)
+    case.read("GEOMETRY", 0x00000F1F)
+    case.write("GEOMETRY", geometry_value(width, height), settle=False)
+    case.write("IRQ_ENABLE", 0xFFFFFFFF, settle=False)
+    case.read("IRQ_ENABLE", 0x1F)
+    case.write("CTRL", 0xFFFFFFFF)
+    case.read("CTRL", 0x1)
+
+    # Histograms with repeated bins, bins at distances 2 to 4 and full-scale samples
+    kinds = ("alternate", "repeat", "edge_low", "full", "period3", "edge_high", "mixed", "full")
+    for kind in kinds:
         case.send(constant(90, width, height), histogram_power(case, kind, width, height))
         case.done_all()
         case.read_last()
         case.read_frames()
         case.status()
     case.read_irq(0x13)
+    case.write("IRQ_STATUS", 0x01)
+    case.status()
     case.idle()
     return case
 
@@ -391,11 +452,11 @@ def case_surge():
     start(case, width, height, alpha=0x80, threshold=0x0C)
     case.memory(latency=2, b_delay=4, reorder=True)
     texture = Texture(case.random, 128, 128)
-    flashes = {9: 0x5000, 11: 0x3800}
+    flashes = {9: 0x5000, 11: 0x1200}
     for index in range(13):
-        bmode = texture.cut(2 * index, 0, width, height)
+        bmode = texture.cut(0, 0, width, height)
         power = random_power(case.random, width, height, 0x3000, 0x6FFF)
-        for y in range(0, 8):
+        for y in range(0, 2):
             power[y] = [0xFFFF] * width
         if index in flashes:
             power = [[min(0xFFFF, sample + flashes[index]) for sample in row] for row in power]
@@ -501,17 +562,23 @@ def case_reset_main():
     case.send(*frames[4])
     case.done_all()
     case.read_frames()
+    case.read_last()
 
-    # rst_n swept over the configuration handshake
-    for step, offset in enumerate(range(0, 64, 4)):
-        small_width = 32 if step % 2 else 64
+    # rst_n swept over the configuration handshake, one clk cycle a step,
+    # with a frame after every third step to show the new geometry arrived
+    for offset in range(48):
+        small_width = 64 if (offset // 3) % 2 else 32
         case.write("GEOMETRY", geometry_value(small_width, 32), settle=False)
         case.cycles(offset)
-        case.reset(RESET_MAIN, length_ps=RESET_MINIMUM_PS + 97 * offset, phase_ps=500 * step)
-        case.send(texture.cut(2 * step, 4 * step, small_width, 32),
-                  random_power(case.random, small_width, 32, 0x1000, 0xF000))
-        case.done_all()
-        case.read_frames()
+        length = RESET_MINIMUM_PS if offset % 2 == 0 else RESET_MINIMUM_PS + 1000 * offset
+        case.reset(RESET_MAIN, length_ps=length, phase_ps=(1709 * offset) % CLK_PS)
+        if offset % 3 == 2 or offset == 47:
+            case.send(texture.cut(2 * offset, 4 * offset, small_width, 32),
+                      random_power(case.random, small_width, 32, 0x1000, 0xF000))
+            case.done_all()
+            case.read_frames()
+        else:
+            case.cycles(270)
     case.idle()
     return case
 
@@ -536,11 +603,12 @@ def case_reset_apb():
     case.done_all()
     case.read_frames()
 
-    # apb_presetn swept over configuration copies
-    for offset in range(0, 24, 2):
+    # apb_presetn swept over configuration copies, one clk cycle a step
+    for offset in range(60):
         case.write("PERSIST", 0x11 + offset, settle=False)
         case.cycles(offset)
-        case.reset(RESET_APB, length_ps=RESET_MINIMUM_PS + 1300 * offset, phase_ps=700 * offset)
+        length = RESET_MINIMUM_PS if offset % 2 == 0 else RESET_MINIMUM_PS + 1300 * offset
+        case.reset(RESET_APB, length_ps=length, phase_ps=(700 * offset) % CLK_PS)
         case.read("PERSIST", 0xC0)
 
     # Enable again, which restarts at frame 0
@@ -573,11 +641,12 @@ def case_reset_both():
     case.read("CTRL", 0)
     case.read("FRAMES", 0)
 
-    # Both swept over a status read's handshake
-    for offset in range(16):
-        case.read("ID", 0x46535001)
+    # Both swept over a status read's handshake, one clk cycle a step
+    for offset in range(48):
+        case.read("FRAMES", 0)
         case.cycles(offset)
-        case.reset(RESET_BOTH, length_ps=RESET_MINIMUM_PS + 700 * offset, phase_ps=1111 * offset)
+        length = RESET_MINIMUM_PS if offset % 2 == 0 else RESET_MINIMUM_PS + 700 * offset
+        case.reset(RESET_BOTH, length_ps=length, phase_ps=(1111 * offset) % CLK_PS)
         case.read("GEOMETRY", 0x0F1F)
     case.pixels_wait()
     case.cycles(300)
@@ -586,6 +655,7 @@ def case_reset_both():
         case.send(*frames[index])
     case.done_all()
     case.read_frames()
+    case.read_last()
     case.idle()
     return case
 

@@ -508,7 +508,7 @@ module esposende_fsp_tb;
 
         // Assert between edges so that no sampling races the reset
         while (phase_ns >= period_ns - 0.6)
-            phase_ns -= period_ns;
+            phase_ns -= period_ns - 0.6;
         @(posedge clk);
         #(0.3 + phase_ns);
         if (which[0])
@@ -607,6 +607,7 @@ module esposende_fsp_tb;
                         $display("FIGURE px_per_kcycle %0d", (pixels * 1000) / span);
                     $display("workload: %0d frames of %0d pixels in %0d cycles between frame-done %0d and %0d",
                              last - first, extra[31:0], span, first, last);
+                    u_memory.report_blocks();
                 end
                 OP_ERRORS:
                     apb_read(ADDRESS_IRQ_STATUS, {28'd0, write_errors > 0, read_errors > 0, 2'b00},
@@ -615,11 +616,19 @@ module esposende_fsp_tb;
                     watch        = (extra[7:0] != 8'd0);
                     watch_window = int'(word[31:0]);
                 end
-                OP_STATUS:
+                OP_STATUS: begin
                     if (status_surge !== extra[0])
                         fail($sformatf("status_surge %b, expected %b", status_surge, extra[0]));
+                    if (extra[3]) begin
+                        repeat (60) @(posedge clk);
+                        if (status_irq !== extra[1] || status_error !== extra[2])
+                            fail($sformatf("status_irq %b status_error %b, expected %b and %b",
+                                           status_irq, status_error, extra[1], extra[2]));
+                    end
+                end
                 OP_IDLE: begin
                     repeat (200) @(posedge clk);
+                    apb_read(12'h020, 32'd0, 32'h0000_000F, 1'b0);
                     if (outstanding != 0)
                         fail($sformatf("%0d AXI4 transactions outstanding at the end", outstanding));
                     if (status_busy !== 1'b0)

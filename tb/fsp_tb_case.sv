@@ -53,6 +53,7 @@ package fsp_tb_case;
     int          accepted;
     int          inputs_started;
     int          inputs_live_from;
+    longint      input_start_cycle [0:INPUT_WORDS/2-1];
 
     // Processing
     int          frame_index;
@@ -86,7 +87,7 @@ package fsp_tb_case;
     function automatic void fail(string reason);
         failures++;
         if ($test$plusargs("keep_going")) begin
-            if (failures <= 8)
+            if (failures <= 8 || $test$plusargs("all_failures"))
                 $display("bench: %s (cycle %0d)", reason, cycle);
             return;
         end

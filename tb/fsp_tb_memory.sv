@@ -276,6 +276,81 @@ module fsp_tb_memory
     endfunction
 
     // ------------------------------------------------------------------------
+    // Input start rules
+    // ------------------------------------------------------------------------
+
+    // The input two frames on, and a frame after a restart, may start only at
+    // this frame-done. The status pulse is registered, so the start may lead
+    // the pulse by a few cycles.
+    function automatic void check_input_order(int frame);
+        int source;
+        if (frame >= frame_count)
+            return;
+        source = frame_input(frame);
+        for (int later = source + 1; later <= source + 2; later++) begin
+            if (later >= inputs_started || later < inputs_live_from)
+                continue;
+            if (input_start_cycle[later] + 4 >= cycle)
+                continue;
+            if (later == source + 2 && input_number(later) >= 2)
+                fail($sformatf("input %0d started in cycle %0d, before frame-done of frame %0d",
+                               later, input_start_cycle[later], frame));
+            if (input_number(later) == 0)
+                fail($sformatf("input %0d after a restart started in cycle %0d, before frame-done of frame %0d",
+                               later, input_start_cycle[later], frame));
+        end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Block period of each engine, from its first warp read of each block
+    // ------------------------------------------------------------------------
+
+    bit     warp_last  [0:3];
+    longint warp_first [0:3];
+    longint period_sum [0:3];
+    longint period_min [0:3];
+    longint period_max [0:3];
+    int     periods    [0:3];
+
+    initial
+        for (int e = 0; e < 4; e++) begin
+            warp_last[e]  = 1'b0;
+            warp_first[e] = 0;
+            period_sum[e] = 0;
+            period_min[e] = 0;
+            period_max[e] = 0;
+            periods[e]    = 0;
+        end
+
+    function automatic void note_block(Burst burst);
+        bit warp;
+        if (burst.id > 3)
+            return;
+        warp = burst.buffer == BUFFER_PERSIST0 || burst.buffer == BUFFER_PERSIST1;
+        if (warp && !warp_last[burst.id]) begin
+            if (warp_first[burst.id] != 0) begin
+                longint period;
+                period = cycle - warp_first[burst.id];
+                period_sum[burst.id] += period;
+                if (periods[burst.id] == 0 || period < period_min[burst.id])
+                    period_min[burst.id] = period;
+                if (period > period_max[burst.id])
+                    period_max[burst.id] = period;
+                periods[burst.id]++;
+            end
+            warp_first[burst.id] = cycle;
+        end
+        warp_last[burst.id] = warp;
+    endfunction
+
+    function automatic void report_blocks();
+        for (int e = 0; e < 4; e++)
+            if (periods[e] > 0)
+                $display("block period engine %0d: %0d blocks, min %0d, mean %0d, max %0d cycles",
+                         e, periods[e], period_min[e], period_sum[e] / periods[e], period_max[e]);
+    endfunction
+
+    // ------------------------------------------------------------------------
     // Beat selection
     // ------------------------------------------------------------------------
 
@@ -343,6 +418,7 @@ module fsp_tb_memory
                         fail($sformatf("frame-done of frame %0d before %0d of its write responses",
                                        frame_index, written[frame_index] - acked[frame_index]));
                 end
+                check_input_order(frame_index);
                 done_cycle[done_count % 1024] = cycle;
                 done_count++;
                 frame_index++;
@@ -371,6 +447,7 @@ module fsp_tb_memory
                 if (fault != "")
                     fail(fault);
                 reads.push_back(burst);
+                note_block(burst);
             end
 
             // Write address and data

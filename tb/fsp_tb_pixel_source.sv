@@ -48,6 +48,7 @@ module fsp_tb_pixel_source
                     if (!px_sof)
                         fail($sformatf("stream position %0d starts input %0d without px_sof",
                                        position, inputs_started));
+                    input_start_cycle[inputs_started] = cycle;
                     inputs_started++;
                 end
                 error_accepted <= watch && stream[position][26];
