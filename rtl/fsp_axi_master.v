@@ -52,8 +52,7 @@ module fsp_axi_master (
     output reg          m_axi_arvalid,
     input  wire         m_axi_arready,
 
-    output reg          write_error,
-    output wire         idle
+    output reg          write_error
 );
 
     assign m_axi_awsize  = 3'd3;
@@ -324,7 +323,5 @@ module fsp_axi_master (
         b_in_id   <= m_axi_bid;
         b_in_resp <= m_axi_bresp;
     end
-
-    assign idle = !m_axi_arvalid && !m_axi_awvalid && !m_axi_wvalid && !w_busy;
 
 endmodule

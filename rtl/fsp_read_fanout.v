@@ -81,10 +81,11 @@ module fsp_read_fanout (
 
 `ifndef SYNTHESIS
             // Two register stages from the boundary to the engine pins
-            wire boundary_beat = m_axi_rvalid && m_axi_rready && (m_axi_rid == e);
+            assert property (@(posedge clk) disable iff (!rst_n)
+                eng_r_valid[e] == $past(m_axi_rvalid && m_axi_rready && (m_axi_rid == e), 2));
 
-            assert property (@(posedge clk) disable iff (!rst_n) eng_r_valid[e] == $past(boundary_beat, 2));
-            assert property (@(posedge clk) disable iff (!rst_n) eng_r_valid[e] |-> (data == $past(m_axi_rdata, 2)));
+            assert property (@(posedge clk) disable iff (!rst_n)
+                eng_r_valid[e] |-> (data == $past(m_axi_rdata, 2)));
 `endif
         end
     endgenerate
