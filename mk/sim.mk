@@ -30,7 +30,7 @@ LATENCY_BINARY := $(TB_DIR)/latency/Vfsp_read_latency_check
 
 model-self-test:
 	python3 model/fsp_model.py --self-test
-	@if python3 model/fsp_model.py --self-test --fault tie_last > $(TB_DIR)-fault.log 2>&1; \
+	@mkdir -p $(TB_DIR); if python3 model/fsp_model.py --self-test --fault tie_last > $(TB_DIR)/model-fault.log 2>&1; \
 	  then echo "FAIL the self-test passed a model with the tie rule flipped"; exit 1; \
 	  else echo "PASS the self-test fails with the tie rule flipped"; fi
 
@@ -56,7 +56,7 @@ bench: $(TB_BINARY)
 	      $(TB_BINARY) $$args +verilator+quiet +period_ns=6.666 > $(TB_DIR)/$$name.log 2>&1; \
 	      seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	      if [ "$$(tail -n 1 $(TB_DIR)/$$name.log)" = "BENCH PASS" ]; then status=PASS; \
-	      elif grep -qx "$$name" tb/pending 2>/dev/null; then status=MISS; \
+	      elif grep -q "^esposende_fsp:bench:run/$$name " tb/pending 2>/dev/null; then status=MISS; \
 	      else status=FAIL; failed=$$((failed + 1)); fi; \
 	      printf "%-4s %-24s %6.2f s\n" $$status $$name $$seconds; \
 	      grep -h '^FIGURE\|^BENCH FAIL' $(TB_DIR)/$$name.log | head -3 | sed 's/^/     /'; \
@@ -64,7 +64,8 @@ bench: $(TB_BINARY)
 	    echo "total $$(echo "$$(date +%s.%N) - $$total_start" | bc | cut -c1-6) s"; [ $$failed -eq 0 ]; }
 
 # The protocol checker must fail on a read burst moved across a 4 KB boundary,
-# and the frame-store checks on a buffer overwritten before it is read
+# the frame-store checks on a buffer overwritten before it is read, and the
+# set-against-clear watch on a window shorter than any design can meet
 check-bench-checker: $(TB_BINARY)
 	@$(TB_BINARY) +test=workload +inject=cross4k +verilator+quiet +period_ns=6.666 > $(TB_DIR)/inject.log 2>&1; \
 	  if grep -q '^BENCH FAIL.*crosses a 4 KB boundary' $(TB_DIR)/inject.log && \
@@ -76,6 +77,10 @@ check-bench-checker: $(TB_BINARY)
 	     ! grep -q '^BENCH PASS' $(TB_DIR)/overwrite.log; \
 	  then grep -m 1 '^BENCH FAIL' $(TB_DIR)/overwrite.log; echo "PASS the injected overwrite of a buffer still to be read fails the bench"; \
 	  else echo "FAIL the injected overwrite was not caught"; exit 1; fi
+	@$(TB_BINARY) +test=pixel_errors +inject=short_watch +keep_going +all_failures +verilator+quiet +period_ns=6.666 > $(TB_DIR)/short_watch.log 2>&1; \
+	  if grep -q 'never reached status_error' $(TB_DIR)/short_watch.log; \
+	  then grep -m 1 'never reached status_error' $(TB_DIR)/short_watch.log; echo "PASS a one-cycle window fails the set-against-clear watch"; \
+	  else echo "FAIL the set-against-clear watch did not fail with a one-cycle window"; exit 1; fi
 
 bench-signoff:
 	signoff run signoff/esposende_fsp.toml --only design,bench --out $(TB_DIR)/signoff

@@ -184,16 +184,22 @@ module esposende_fsp_tb;
     // ------------------------------------------------------------------------
 
     // +inject=cross4k moves read bursts of two or more beats to the end of a
-    // 4 KB page, so that the protocol checker is seen to fail.
+    // 4 KB page, so that the protocol checker is seen to fail. +inject=short_watch
+    // gives the set-against-clear watch a window that no design can meet.
     logic        inject_cross4k;
     int          read_handshakes;
     logic [31:0] araddr_seen;
 
+    logic        inject_short_watch;
+
     initial begin
         string inject;
-        inject_cross4k = 1'b0;
-        if ($value$plusargs("inject=%s", inject))
-            inject_cross4k = (inject == "cross4k");
+        inject_cross4k     = 1'b0;
+        inject_short_watch = 1'b0;
+        if ($value$plusargs("inject=%s", inject)) begin
+            inject_cross4k     = (inject == "cross4k");
+            inject_short_watch = (inject == "short_watch");
+        end
     end
 
     assign araddr_seen = (inject_cross4k && read_handshakes >= 10 && m_axi_arsize == 3'd3 &&
@@ -615,6 +621,8 @@ module esposende_fsp_tb;
                 OP_SET_WATCH: begin
                     watch        = (extra[7:0] != 8'd0);
                     watch_window = int'(word[31:0]);
+                    if (inject_short_watch)
+                        watch_window = 1;
                 end
                 OP_STATUS: begin
                     if (status_surge !== extra[0])
