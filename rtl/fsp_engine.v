@@ -263,7 +263,7 @@ module fsp_engine #(
         .window_bx             (window_bx),
         .window_by             (window_by),
         .window_ahead_searched (window_ahead_searched),
-        .search_active         (search_active),
+        .search_active         (search_busy),
         .search_dy_done        (search_dy_done),
         .window_issued         (window_issued),
         .power_go              (power_go),
@@ -320,7 +320,20 @@ module fsp_engine #(
     wire [LANES*16-1:0] totals;
     wire                capture;
 
-    assign search_start = search_go & ~search_active & ~search_done;
+    reg                 search_busy;
+
+    // The search is busy from its start until the minimum has scanned the
+    // last pass, which ends a few cycles after the last SRAM read.
+    assign search_start = search_go & ~search_busy & ~search_done;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            search_busy <= 1'b0;
+        else if (search_start)
+            search_busy <= 1'b1;
+        else if (search_done)
+            search_busy <= 1'b0;
+    end
 
     fsp_sad_sequencer #(
         .LANES (LANES)
