@@ -60,13 +60,13 @@ module fsp_tb_axi_checker
     logic        b_held;
     logic [50:0] aw_payload;
     logic [72:0] w_payload;
-    logic [46:0] ar_payload;
+    logic [48:0] ar_payload;
     logic [70:0] r_payload;
     logic [5:0]  b_payload;
 
     wire  [50:0] aw_now = {awid, awaddr, awlen, awsize, awburst, 2'b00};
     wire  [72:0] w_now  = {wdata, wstrb, wlast};
-    wire  [46:0] ar_now = {arid, araddr, arlen, arsize, arburst};
+    wire  [48:0] ar_now = {arid, araddr, arlen, arsize, arburst};
     wire  [70:0] r_now  = {rid, rdata, rresp, rlast};
     wire  [5:0]  b_now  = {bid, bresp};
 

@@ -392,6 +392,7 @@ module fsp_tb_memory
             responses.delete();
             read_burst     = null;
             response_burst = null;
+            written_at.delete();
             awready <= 1'b0;
             wready  <= 1'b0;
             arready <= 1'b0;
