@@ -55,7 +55,7 @@ bench: $(TB_BINARY)
 	      start=$$(date +%s.%N); \
 	      $(TB_BINARY) $$args +verilator+quiet +period_ns=6.666 > $(TB_DIR)/$$name.log 2>&1; \
 	      seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	      if [ "$$(tail -n 1 $(TB_DIR)/$$name.log)" = "BENCH PASS" ]; then status=PASS; \
+	      if [ "$$(grep -v '^- ' $(TB_DIR)/$$name.log | tail -n 1)" = "BENCH PASS" ]; then status=PASS; \
 	      elif grep -q "^esposende_fsp:bench:run/$$name " tb/pending 2>/dev/null; then status=MISS; \
 	      else status=FAIL; failed=$$((failed + 1)); fi; \
 	      printf "%-4s %-24s %6.2f s\n" $$status $$name $$seconds; \
@@ -98,7 +98,7 @@ $(LATENCY_BINARY): $(TB_DESIGN) $(TB_RTL) $(TB_BENCH) tb/fsp_read_latency_check.
 check-latency: $(LATENCY_BINARY)
 	@$(LATENCY_BINARY) +test=motion +keep_going +verilator+quiet +period_ns=6.666 > $(TB_DIR)/latency.log 2>&1; \
 	  grep -h '^latency\|^BENCH' $(TB_DIR)/latency.log; \
-	  [ "$$(tail -n 1 $(TB_DIR)/latency.log)" = "BENCH PASS" ]
+	  [ "$$(grep -v '^- ' $(TB_DIR)/latency.log | tail -n 1)" = "BENCH PASS" ]
 
 # The check must fail when its bound is set below what the design needs. The
 # design writes a beat 3 edges after its transfer edge, so a bound of 2 fails.
