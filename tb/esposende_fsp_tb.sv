@@ -304,7 +304,7 @@ module esposende_fsp_tb;
     // Main-domain monitors
     // ------------------------------------------------------------------------
 
-    int          since_release;
+    int          since_release = 0;
     int          watch_window;
     longint      watch_set [$];
 
@@ -386,7 +386,7 @@ module esposende_fsp_tb;
     // APB domain monitor
     // ------------------------------------------------------------------------
 
-    int          apb_since_release;
+    int          apb_since_release = 0;
 
     always @(posedge apb_pclk) begin
         if (armed) begin

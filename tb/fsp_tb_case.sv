@@ -59,7 +59,7 @@ package fsp_tb_case;
     int          frame_index;
     int          done_count;
     longint      done_cycle [0:1023];
-    longint      cycle;
+    longint      cycle = 0;
 
     // Memory behaviour
     int          aw_stall;
@@ -77,7 +77,7 @@ package fsp_tb_case;
     int          outstanding;
 
     // Failures
-    int          failures;
+    int          failures = 0;
 
     // ------------------------------------------------------------------------
     // Failure report
@@ -104,6 +104,31 @@ package fsp_tb_case;
         string folder;
         case_name = name;
         folder = {"tests/cases/", name, "/"};
+
+        // Every shared variable starts defined, since gate-level runs fill
+        // uninitialised bench variables at random
+        accepted         = 0;
+        inputs_started   = 0;
+        inputs_live_from = 0;
+        frame_index      = 0;
+        done_count       = 0;
+        aw_stall         = 0;
+        w_stall          = 0;
+        ar_stall         = 0;
+        r_gap            = 0;
+        b_delay          = 0;
+        latency          = 2;
+        interleave       = 1'b0;
+        reorder          = 1'b0;
+        read_error_rate  = 0;
+        write_error_rate = 0;
+        read_errors      = 0;
+        write_errors     = 0;
+        outstanding      = 0;
+        pixel_starts.delete();
+        pixel_counts.delete();
+        for (int i = 0; i < INPUT_WORDS / 2; i++) input_start_cycle[i] = 0;
+        for (int i = 0; i < 1024; i++)          done_cycle[i] = 0;
         for (int i = 0; i < PROGRAM_WORDS; i++) program_words[i] = '1;
         for (int i = 0; i < INPUT_WORDS; i++)   input_words[i]   = '1;
         for (int i = 0; i < FRAME_WORDS; i++)   frame_words[i]   = '1;

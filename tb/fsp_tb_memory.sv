@@ -312,6 +312,24 @@ module fsp_tb_memory
     longint period_max [0:3];
     int     periods    [0:3];
 
+    initial begin
+        for (int f = 0; f < FRAME_WORDS / 2; f++) begin
+            written[f] = 0;
+            acked[f]   = 0;
+        end
+        awready = 1'b0;
+        wready  = 1'b0;
+        arready = 1'b0;
+        rvalid  = 1'b0;
+        bvalid  = 1'b0;
+        rid     = 4'd0;
+        rdata   = 64'd0;
+        rresp   = 2'd0;
+        rlast   = 1'b0;
+        bid     = 4'd0;
+        bresp   = 2'd0;
+    end
+
     initial
         for (int e = 0; e < 4; e++) begin
             warp_last[e]  = 1'b0;
