@@ -661,8 +661,8 @@ module esposende_fsp_tb;
     initial begin
         string name;
         int    idle_cycles;
-        rst_n         = 1'b1;
-        apb_presetn   = 1'b1;
+        rst_n         = 1'b0;
+        apb_presetn   = 1'b0;
         armed         = 1'b0;
         apb_psel      = 1'b0;
         apb_penable   = 1'b0;
@@ -684,7 +684,8 @@ module esposende_fsp_tb;
         $display("bench: case %s, %0d inputs, %0d processed frames, clk %0.3f ns",
                  name, input_count, frame_count, period_ns);
 
-        // The design runs from its start state before the first reset acts
+        // Both resets act on the design's start state from time 0, for a
+        // random number of cycles before the program's first reset releases them
         idle_cycles = 5 + ($urandom % 20);
         repeat (idle_cycles) @(posedge clk);
 
