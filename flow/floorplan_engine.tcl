@@ -83,10 +83,21 @@ set_layout_rules
 # North band on top, then the window row (pins up), the power and persist_0
 # row back to back with it (pins down), the blend band, and persist_1 on the
 # south edge (pins up).
-set free_h    [expr {$core_h - 2 * $wide_h - $macro_gap_back}]
-set north_h   [snap [expr {$north_band_share * $free_h}] $row_height]
-set window_y  [expr {$core_y0 + [snap [expr {$core_h - $north_h - $wide_h}] $row_height]}]
-set back_y    [expr {$core_y0 + [snap [expr {$window_y - $core_y0 - $macro_gap_back - $wide_h}] $row_height]}]
+set blend_cells [blend_band_cells $blend_units]
+set blend_area  0.0
+foreach inst $blend_cells {
+    set blend_area [expr {$blend_area + [master_area [$inst getMaster]]}]
+    if {[dict exists $scan_masters [[$inst getMaster] getName]]} {
+        set scan_master [$db findMaster [dict get $scan_masters [[$inst getMaster] getName]]]
+        set blend_area [expr {$blend_area + [master_area $scan_master] - [master_area [$inst getMaster]]}]
+    }
+}
+set persist_keep_out [expr {($wide_w + 2 * $macro_halo) * ($wide_h + $macro_halo + $pin_side_halo)}]
+set blend_span [expr {($blend_area / $blend_density + $persist_keep_out) / $core_w + $pin_side_halo + 2 * $macro_halo}]
+set back_y    [expr {$core_y0 + [snap [expr {max($blend_span, $wide_h + 4 * $pin_side_halo) + $row_height - 0.01}] $row_height]}]
+set window_y  [expr {$back_y + [snap [expr {$wide_h + $macro_gap_back + $row_height - 0.01}] $row_height]}]
+set north_h   [expr {$core_y1 - $window_y - $wide_h}]
+puts [format "floorplan: blend logic %d cells, %.0f um2 with scan" [llength $blend_cells] $blend_area]
 set row_y [dict create \
     north  [expr {$core_y0 + [snap [expr {$core_h - $template_h}] $row_height]}] \
     window $window_y \

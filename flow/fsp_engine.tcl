@@ -27,9 +27,10 @@ set macro_gap_back    3.78
 set macro_halo        3.78
 set pin_side_halo     7.56
 
-# Share of the free core height given to the north band (SAD array and
-# interface); the rest is the blend band between the persist rows.
-set north_band_share  0.70
+# The blend band between the power row and persist_1 is sized for the
+# blend logic at this density. Space left in it draws the SAD array's cells
+# under the SRAM rows, whose nets then have only the corridor.
+set blend_density     0.62
 
 # Macros, north to south: instance pattern, orientation, row, column.
 # MX turns the pin edge up, R0 keeps it at the bottom.
@@ -41,6 +42,11 @@ set macros {
     persist_0  *u_sram_persist_0*  R0  back     east
     persist_1  *u_sram_persist_1*  MX  south    east
 }
+
+# Blend band
+# These units' registers, the logic that feeds them alone and the clock
+# gates that clock them alone set the blend band's area.
+set blend_units {u_blend.* u_write_back.* u_sram_power.* u_sram_persist_0.* u_sram_persist_1.*}
 
 # ----------------------------------------------------------------------------
 # Pins

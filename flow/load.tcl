@@ -186,3 +186,120 @@ proc remove_idle_ties {} {
     }
     return $removed
 }
+
+# ----------------------------------------------------------------------------
+# Cells of the blend band
+# ----------------------------------------------------------------------------
+# The registers and SRAMs of the given units, and every cell that feeds
+# only them: the cone behind their inputs, less the cone behind the other
+# registers, SRAMs and the outputs.
+proc sequential {inst} {
+    expr {[[$inst getMaster] isBlock] || [$inst findITerm CLK] ne "NULL"}
+}
+
+proc fanin_cone {starts} {
+    set seen [dict create]
+    set queue {}
+    foreach inst $starts {
+        lappend queue $inst
+    }
+    while {$queue ne {}} {
+        set inst  [lindex $queue end]
+        set queue [lreplace $queue end end]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                continue
+            }
+            foreach driver [$net getITerms] {
+                if {![$driver isOutputSignal]} {
+                    continue
+                }
+                set source [$driver getInst]
+                if {[dict exists $seen $source] || [sequential $source]} {
+                    continue
+                }
+                dict set seen $source 1
+                lappend queue $source
+            }
+        }
+    }
+    return $seen
+}
+
+proc blend_band_cells {patterns} {
+    set block [ord::get_db_block]
+    set own {}
+    set others {}
+    foreach inst [$block getInsts] {
+        if {![sequential $inst]} {
+            continue
+        }
+        set mine 0
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                set mine 1
+                break
+            }
+        }
+        if {$mine} {
+            lappend own $inst
+        } else {
+            lappend others $inst
+        }
+    }
+
+    # Cells that drive the outputs belong to the north band
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+            continue
+        }
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal] && ![sequential [$driver getInst]]} {
+                lappend others [$driver getInst]
+            }
+        }
+    }
+
+    set own_cone   [fanin_cone $own]
+    set other_cone [fanin_cone $others]
+    set cells {}
+    foreach inst $own {
+        if {![[$inst getMaster] isBlock]} {
+            lappend cells $inst
+        }
+    }
+    dict for {inst flag} $own_cone {
+        if {![dict exists $other_cone $inst]} {
+            lappend cells $inst
+        }
+    }
+
+    # Clock gates that clock only these cells
+    set members [dict create]
+    foreach inst $cells {
+        dict set members $inst 1
+    }
+    foreach inst [$block getInsts] {
+        set gated [$inst findITerm GCLK]
+        if {$gated eq "NULL" || [dict exists $members $inst] || [$gated getNet] eq "NULL"} {
+            continue
+        }
+        set inside 1
+        foreach load [[$gated getNet] getITerms] {
+            if {$load ne $gated && ![dict exists $members [$load getInst]]} {
+                set inside 0
+                break
+            }
+        }
+        if {$inside} {
+            lappend cells $inst
+            dict set members $inst 1
+        }
+    }
+    return $cells
+}

@@ -4,7 +4,7 @@
 
 # Sourced by place.tcl after global placement. Each chain is a run of the
 # serpentine order through the placed flops of one clock, so its hops stay
-# short; a top chain then passes through the chains of its engine.
+# short; a top chain also passes through the chains of its engine.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -98,7 +98,7 @@ proc distance_to_port {inst port} {
 
 set stitched 0
 dict for {clock chains} $scan_clocks {
-    set flops [lmap entry [lsort -integer -index 1 [lsort -integer -index 0 [dict get $by_clock $clock]]] {lindex $entry 2}]
+    set flops [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [dict get $by_clock $clock]]] {lindex $entry 2}]
     set count [llength $chains]
     set total [llength $flops]
     for {set index 0} {$index < $count} {incr index} {
