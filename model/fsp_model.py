@@ -55,6 +55,20 @@ REGISTER_RESET = {
     "LAST":       0x00008000,
 }
 
+REGISTER_FIELDS = {
+    "ID":         0x00000000,
+    "CTRL":       0x00000001,
+    "IRQ_ENABLE": 0x0000001F,
+    "IRQ_STATUS": 0x0000001F,
+    "BASE":       0xFFF00000,
+    "GEOMETRY":   0x00000F1F,
+    "PERSIST":    0x000000FF,
+    "SURGE":      0x000000FF,
+    "STATUS":     0x00000000,
+    "FRAMES":     0x00000000,
+    "LAST":       0x00000000,
+}
+
 IRQ_FRAME_DONE  = 0x01
 IRQ_SURGE       = 0x02
 IRQ_RD_ERROR    = 0x04
@@ -289,15 +303,15 @@ class Device:
 
     # Registers
     def write(self, name, value):
+        if name in ("ID", "STATUS", "FRAMES", "LAST"):
+            return
         if name == "IRQ_STATUS":
             self.irq_status &= ~value
             return
         if name == "CTRL":
             if (value & 1) and not (self.registers["CTRL"] & 1):
                 self.restart_pending = True
-        if name == "BASE":
-            value &= 0xFFF00000
-        self.registers[name] = value
+        self.registers[name] = value & REGISTER_FIELDS[name]
 
     def enabled(self):
         return bool(self.registers["CTRL"] & 1)
