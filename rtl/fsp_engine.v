@@ -243,6 +243,7 @@ module fsp_engine #(
     wire        load_persist_low_only;
     wire        search_active;
     wire [5:0]  search_dy_done;
+    reg         search_busy;
 
     fsp_read_requester u_read_requester (
         .clk                   (clk),
@@ -319,8 +320,6 @@ module fsp_engine #(
     wire [63:0]         window_b_rdata;
     wire [LANES*16-1:0] totals;
     wire                capture;
-
-    reg                 search_busy;
 
     // The search is busy from its start until the minimum has scanned the
     // last pass, which ends a few cycles after the last SRAM read.
