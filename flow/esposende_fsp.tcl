@@ -27,6 +27,9 @@ set band_min_height   332.64
 set macro_halo        3.78
 set pin_side_halo     7.56
 
+# Rows between the facing pin strips of the histogram SRAMs
+set hist_channel      52.92
+
 # Partitions: instance, orientation, row, column. Each orientation turns the
 # partition's pin segment to the die's centre line, facing the band.
 set engines {

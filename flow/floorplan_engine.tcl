@@ -82,7 +82,8 @@ set_layout_rules
 # ----------------------------------------------------------------------------
 # North band on top, then the window row (pins up), the power and persist_0
 # row back to back with it (pins down), the blend band, and persist_1 on the
-# south edge (pins up).
+# south edge (pins up). The blend band is as tall as its logic needs at the
+# blend density, and the north band takes the rest of the height.
 set blend_cells [blend_band_cells $blend_units]
 set blend_area  0.0
 foreach inst $blend_cells {
@@ -98,6 +99,7 @@ set back_y    [expr {$core_y0 + [snap [expr {max($blend_span, $wide_h + 4 * $pin
 set window_y  [expr {$back_y + [snap [expr {$wide_h + $macro_gap_back + $row_height - 0.01}] $row_height]}]
 set north_h   [expr {$core_y1 - $window_y - $wide_h}]
 puts [format "floorplan: blend logic %d cells, %.0f um2 with scan" [llength $blend_cells] $blend_area]
+
 set row_y [dict create \
     north  [expr {$core_y0 + [snap [expr {$core_h - $template_h}] $row_height]}] \
     window $window_y \
@@ -122,8 +124,8 @@ foreach {name pattern orient row column} $macros {
 
 # Keep-outs
 # Every SRAM keeps a halo free of rows, and a wider strip on its pin edge is
-# closed to cells so that the pins can be reached.
-# The kit needs no tap cells, so rows are only cut around the macros.
+# closed to cells so that the pins can be reached. The kit needs no tap
+# cells, so the rows are only cut.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 foreach {name pattern orient row column} $macros {
     lassign [inst_box [dict get $macro_inst $name]] x0 y0 x1 y1

@@ -53,7 +53,7 @@ foreach {name pattern orient offset edge} $macros {
 lassign [inst_size [dict get $macro_inst hist_0]] hist_w hist_h
 
 set die_w   [expr {2 * $die_margin_x + 2 * $engine_w + $channel_width}]
-set stack_h [expr {2 * ($hist_h + $macro_halo) + 4 * $pin_side_halo + 10 * $row_height}]
+set stack_h [expr {2 * ($hist_h + $macro_halo + $pin_side_halo) + $hist_channel}]
 set area_h  [expr {($cell_area + $scan_area + $sram_area) / $band_utilization / ($die_w - 2 * $die_margin_x)}]
 set band_h  [expr {ceil(max($band_min_height, $stack_h, $area_h) / $row_height) * $row_height}]
 set core_h  [expr {ceil((2 * $engine_h + $band_h + $port_strip) / $row_height) * $row_height}]
@@ -115,9 +115,9 @@ foreach {name pattern orient offset edge} $macros {
 }
 
 # Keep-outs
-# Rows are cut under the partitions and around the SRAMs; the channels
-# between partitions carry routing and top power only.
-# The kit needs no tap cells, so rows are only cut around the macros.
+# Rows are cut under the partitions and around the SRAMs, since the kit
+# needs no tap cells. The channels between partitions carry routing and top
+# power only.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 foreach {name pattern orient offset edge} $macros {
     lassign [inst_box [dict get $macro_inst $name]] x0 y0 x1 y1
