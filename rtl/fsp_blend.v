@@ -30,8 +30,10 @@ module fsp_blend (
     // ------------------------------------------------------------------------
 
     // Each word takes a slot of four cycles: the first word of an odd row is
-    // read in phase 0, the power word and the next map word in phase 1, and
-    // the result of three slots earlier is written in phase 2.
+    // read in phase 0, the next map word in phase 1, the power word in phase
+    // 2, and the result of three slots earlier is written in phase 2. The
+    // power SRAM's read register then holds the word for exactly the four
+    // cycles in which its pixels enter the pipeline.
     reg         running;
     reg  [8:0]  slot;
     reg  [1:0]  phase;
@@ -46,6 +48,7 @@ module fsp_blend (
     wire        row_start_read;
     wire        main_read;
     wire        map_read;
+    wire        power_fetch;
     wire        done_next;
     reg         row_start_read_late;
     wire        gated_clk;
@@ -56,8 +59,9 @@ module fsp_blend (
     assign row_start_read = reading & (phase == 2'd0) & shifted & ~first & (word == 3'd0);
     assign main_read      = reading & (phase == 2'd1);
     assign map_read       = main_read & ~first & (~shifted | (word != 3'd7));
+    assign power_fetch    = reading & (phase == 2'd2);
 
-    assign power_read     = main_read;
+    assign power_read     = power_fetch;
     assign power_addr     = {row, word};
 
     fsp_clock_gate u_clock_gate (
@@ -106,7 +110,6 @@ module fsp_blend (
     reg  [31:0] row_end;
     reg         captured;
     reg         captured_last;
-    reg  [63:0] power_word;
     reg  [63:0] map_word;
     reg         word_valid;
 
@@ -118,7 +121,6 @@ module fsp_blend (
             previous_high <= persist_rdata[63:32];
         end
         if (captured & (phase == 2'd0)) begin
-            power_word <= power_rdata;
             if (first)
                 map_word <= 64'd0;
             else if (!shifted)
@@ -176,7 +178,7 @@ module fsp_blend (
     assign mixed   = {1'b0, map_term} + power_term + 25'd128;
 
     always @(posedge gated_clk) begin
-        power_pixel  <= power_word[pixel*16 +: 16];
+        power_pixel  <= power_rdata[pixel*16 +: 16];
         map_pixel_0  <= map_word[pixel*16 +: 16];
         product_low  <= power_pixel * weight[7:0];
         product_high <= power_pixel * weight[15:8];

@@ -63,9 +63,10 @@ module fsp_write_back (
     // Row reads
     // ------------------------------------------------------------------------
 
-    // Four places cover the reads in flight, so a beat always has a place
-    // when its data returns three cycles after the request.
-    reg  [63:0] queue [0:3];
+    // Three places cover the reads in flight, so a beat always has a place
+    // when its data returns three cycles after the request. A place comes
+    // round every five cycles, more than the credit limit of one beat in two.
+    reg  [63:0] queue [0:2];
     reg  [1:0]  queue_write;
     reg  [1:0]  queue_read;
     reg  [2:0]  queue_count;
@@ -77,7 +78,7 @@ module fsp_write_back (
     wire        gated_clk;
 
     assign pending      = queue_count + {2'd0, in_flight[0]} + {2'd0, in_flight[1]} + {2'd0, in_flight[2]};
-    assign persist_read = busy & ~read_words[8] & (pending < 3'd4);
+    assign persist_read = busy & ~read_words[8] & (pending < 3'd3);
     assign persist_addr = read_words[7:0];
     assign data_valid   = in_flight[2];
 
@@ -149,9 +150,9 @@ module fsp_write_back (
             if (persist_read)
                 read_words <= read_words + 9'd1;
             if (data_valid)
-                queue_write <= queue_write + 2'd1;
+                queue_write <= (queue_write == 2'd2) ? 2'd0 : queue_write + 2'd1;
             if (data_grant) begin
-                queue_read <= queue_read + 2'd1;
+                queue_read <= (queue_read == 2'd2) ? 2'd0 : queue_read + 2'd1;
                 sent_words <= sent_words + 9'd1;
                 if (sent_words == 9'd255) begin
                     busy <= 1'b0;
