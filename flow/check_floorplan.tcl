@@ -125,9 +125,10 @@ if {$level eq "fsp_engine"} {
         "window row above the power and persist_0 row"
     check [expr {[lindex [dict get $row_tops south] 0] < [lindex [dict get $row_bottoms back] 0]}] \
         "blend band between the power row and persist_1"
-    check [expr {abs([tcl::mathfunc::min {*}[dict get $column_lefts west]] - $core_x0) < $tolerance}] \
-        "west SRAMs at the west edge of the core"
+    lassign [dict get $macro_box window_a] ax0 ay0 ax1 ay1
     lassign [dict get $macro_box window_b] bx0 by0 bx1 by1
+    check [expr {abs([tcl::mathfunc::min {*}[dict get $column_lefts west]] - $core_x0 - $west_corridor_width) < $tolerance}] \
+        [format "west SRAMs %.2f um from the west edge of the core, the west corridor" [expr {$ax0 - $core_x0}]]
     check [expr {$core_x1 - $bx1 >= $corridor_width - $tolerance}] \
         [format "east corridor %.2f um wide, at least %.2f" [expr {$core_x1 - $bx1}] $corridor_width]
 } else {

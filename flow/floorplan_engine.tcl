@@ -38,7 +38,7 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# The width is set by two 256x64 SRAMs side by side and the corridor, and
+# The width is set by two 256x64 SRAMs side by side and the corridors, and
 # the height by the area at the target utilization.
 foreach {name pattern orient row column} $macros {
     dict set macro_inst $name [find_macro $pattern]
@@ -46,7 +46,7 @@ foreach {name pattern orient row column} $macros {
 lassign [inst_size [dict get $macro_inst template]] template_w template_h
 lassign [inst_size [dict get $macro_inst window_a]] wide_w wide_h
 
-set core_w [expr {ceil((2 * $wide_w + $macro_gap_x + $corridor_width) / $site_width) * $site_width}]
+set core_w [expr {ceil((2 * $wide_w + $macro_gap_x + $corridor_width + $west_corridor_width) / $site_width) * $site_width}]
 set needed [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
 set rows   [expr {int(ceil($needed / $core_w / $row_height))}]
 set core_h [expr {$rows * $row_height}]
@@ -106,8 +106,8 @@ set row_y [dict create \
     back   $back_y \
     south  $core_y0]
 set column_x [dict create \
-    west $core_x0 \
-    east [expr {$core_x0 + [snap [expr {$wide_w + $macro_gap_x}] $site_width]}]]
+    west [expr {$core_x0 + $west_corridor_width}] \
+    east [expr {$core_x0 + $west_corridor_width + [snap [expr {$wide_w + $macro_gap_x}] $site_width]}]]
 
 set blend_h [expr {$back_y - $core_y0 - $wide_h}]
 puts [format "floorplan: north band %.2f um, blend band %.2f um between power row and persist_1" $north_h $blend_h]
@@ -138,9 +138,9 @@ foreach {name pattern orient row column} $macros {
         [expr {$x1 + $macro_halo}] [expr {$y1 + $macro_halo}]]]
 }
 
-# Corridor
-# The east corridor beside the SRAM rows carries the buses between the two
-# bands; a soft blockage keeps the placer from filling it.
+# Corridors
+# The corridors beside the SRAM rows carry the nets between the two bands;
+# soft blockages keep the placer from filling them.
 lassign [inst_box [dict get $macro_inst window_b]] wx0 wy0 wx1 wy1
 lassign [inst_box [dict get $macro_inst persist_0]] px0 py0 px1 py1
 create_blockage -soft -region [list [expr {$wx1 + $macro_halo}] $py0 $core_x1 $wy1]

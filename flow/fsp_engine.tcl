@@ -21,7 +21,12 @@ set site_width        0.48
 set row_height        3.78
 set die_margin_x      4.80
 set die_margin_y      3.78
-set corridor_width    70.0
+# Corridors joining the north and blend bands at the east and west ends.
+# With the east one alone, global routing left 17% of the partition over
+# capacity; with a second one at the west end, kept free of blockages, it
+# routed within capacity.
+set corridor_width      70.0
+set west_corridor_width 70.08
 set macro_gap_x       4.80
 set macro_gap_back    3.78
 set macro_halo        3.78
@@ -29,7 +34,7 @@ set pin_side_halo     7.56
 
 # The blend band between the power row and persist_1 is sized for the
 # blend logic at this density. Space left in it draws the SAD array's cells
-# under the SRAM rows, whose nets then have only the corridor.
+# under the SRAM rows, whose nets then have only the corridors.
 set blend_density     0.62
 
 # Macros, north to south: instance pattern, orientation, row, column.
