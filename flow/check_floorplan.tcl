@@ -119,7 +119,9 @@ if {$level eq "fsp_engine"} {
     }
     set top_of    [lindex [dict get $row_tops north] 0]
     set bottom_of [lindex [dict get $row_bottoms south] 0]
-    check [expr {abs($top_of - $core_y1) < $row_height}] "template SRAM at the north edge of the core"
+    lassign [dict get $macro_box template] tx0 ty0 tx1 ty1
+    check [expr {abs($top_of - $core_y1) < $row_height && abs($tx0 - $core_x0) < $tolerance}] \
+        "template SRAM at the north-west corner of the core"
     check [expr {abs($bottom_of - $core_y0) < $tolerance}] "persist_1 at the south edge of the core"
     check [expr {[lindex [dict get $row_bottoms window] 0] >= [lindex [dict get $row_tops back] 0] - $tolerance}] \
         "window row above the power and persist_0 row"

@@ -106,6 +106,7 @@ set row_y [dict create \
     back   $back_y \
     south  $core_y0]
 set column_x [dict create \
+    corner $core_x0 \
     west [expr {$core_x0 + $west_corridor_width}] \
     east [expr {$core_x0 + $west_corridor_width + [snap [expr {$wide_w + $macro_gap_x}] $site_width]}]]
 

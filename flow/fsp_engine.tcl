@@ -40,7 +40,7 @@ set blend_density     0.62
 # Macros, north to south: instance pattern, orientation, row, column.
 # MX turns the pin edge up, R0 keeps it at the bottom.
 set macros {
-    template   *u_sram_template*   R0  north    west
+    template   *u_sram_template*   R0  north    corner
     window_a   *u_sram_window_a*   MX  window   west
     window_b   *u_sram_window_b*   MX  window   east
     power      *u_sram_power*      R0  back     west
