@@ -1,0 +1,40 @@
+{
+  "top": "fsp_engine",
+  "files": [
+    "rtl/fsp_sram_1p_256x32.v",
+    "rtl/fsp_sram_1p_256x64.v",
+    "rtl/fsp_clock_gate.v",
+    "rtl/fsp_engine.v"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 6.666, "target_ns": 6.666}],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "fsp_engine_tb",
+    "files": ["tb/fsp_engine_tb_reference.sv", "tb/fsp_engine_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=interior",
+      "+test=edges",
+      "+test=geometry",
+      "+test=warp",
+      "+test=ties",
+      "+test=first",
+      "+test=stream_slow",
+      "+test=stream_fast",
+      "+test=blend",
+      "+test=reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": null,
+  "macros": ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/fsp_engine.tcl", "sdc": ["constraints/fsp_engine_func.sdc"]},
+  "goal": {"figure": "area", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
