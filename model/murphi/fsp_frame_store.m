@@ -23,6 +23,7 @@ const
   --   6 two B-mode buffers instead of three
   --   7 processing of N starts once N-1 is fully dispatched
   --   8 processing waits for ENABLE
+  --   9 frame start checked on registers older than those it copies
   FAULT    : 0;
 
 -- ----------------------------------------------------------------------------
@@ -78,6 +79,7 @@ var
   newest        : Tag;
   newest_number : Number;
   last_geometry : Geometry;
+  ready         : boolean;
 
 -- ----------------------------------------------------------------------------
 -- Buffer rotation
@@ -321,6 +323,35 @@ begin
   end;
 end;
 
+-- Tags only meet in equality and in age from the newest frame, so every
+-- state is renumbered to make the newest frame tag 0.
+procedure rotate(shift : Tag);
+var old : array [Tag] of Frame;
+begin
+  old := frames;
+  for f : Tag do
+    frames[(f + TAGS - shift) % TAGS] := old[f];
+  end;
+  for f : Tag do
+    if !isundefined(frames[f].previous) then
+      frames[f].previous := (frames[f].previous + TAGS - shift) % TAGS;
+    end;
+  end;
+  for e : Engine do
+    if jobs[e].phase != IDLE then
+      jobs[e].frame := (jobs[e].frame + TAGS - shift) % TAGS;
+    end;
+  end;
+  for buffer : Buffer do
+    for region : Block do
+      if memory[buffer][region] != STALE then
+        memory[buffer][region] := (memory[buffer][region] + TAGS - shift) % TAGS;
+      end;
+    end;
+  end;
+  newest := 0;
+end;
+
 procedure frame_done(f : Tag);
 begin
   assert frames[f].dispatched = frames[f].blocks "frame-done before every block is written";
@@ -454,13 +485,28 @@ end;
 -- Frame writer
 -- ----------------------------------------------------------------------------
 
+function start_allowed() : boolean;
+begin
+  if restart | !started | geometry != last_geometry then
+    return FAULT = 2 | drained();
+  end;
+  return live_count() <= (FAULT = 1 ? 2 : 1);
+end;
+
+-- The intended design decides px_ready and copies the frame context from one
+-- snapshot of the registers, which this rule does atomically. Fault 9 decides
+-- px_ready first, so a register change can slip in before the first pixel.
+rule "px_ready decided"
+  FAULT = 9 & !ready
+  & (!enable | !exists f : Tag do frames[f].phase = INPUT endexists & start_allowed())
+==>
+  ready := true;
+end;
+
 rule "frame starts"
   enable
   & !exists f : Tag do frames[f].phase = INPUT endexists
-  & ((restart | !started | geometry != last_geometry)
-       -> (FAULT = 2 | drained()))
-  & (!(restart | !started | geometry != last_geometry)
-       -> live_count() <= (FAULT = 1 ? 2 : 1))
+  & (FAULT = 9 ? ready : start_allowed())
 ==>
   var t          : Tag;
   var is_restart : boolean;
@@ -487,7 +533,9 @@ begin
   started       := true;
   restart       := false;
   last_geometry := geometry;
+  ready         := false;
   tidy();
+  rotate(t);
 end;
 
 ruleset f : Tag do
@@ -649,6 +697,7 @@ begin
   undefine newest;
   undefine newest_number;
   undefine last_geometry;
+  ready    := false;
 end;
 
 -- ----------------------------------------------------------------------------

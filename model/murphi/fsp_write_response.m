@@ -18,6 +18,7 @@ const
   TAGS         : 4;
   STALE        : TAGS;
   PERFORMS     : DEPTH + ENGINES * JOB_BURSTS;
+  ACCESSES     : PERFORMS + 2 * ENGINES;
 
   -- FAULT selects one broken stage, 0 is the intended pipeline:
   --   1 input complete when no writer burst is outstanding, counted at grant
@@ -268,6 +269,15 @@ begin
   return s.links[(read - 1) / 2].read_issued & s.engines[(read - 1) / 2].unread[(read - 1) % 2];
 end;
 
+-- The frame store performs one access a cycle, a write burst or a read.
+function access_valid(access : 0..ACCESSES) : boolean;
+begin
+  if access <= PERFORMS then
+    return perform_valid(access);
+  end;
+  return read_valid(access - PERFORMS);
+end;
+
 function answer_valid(answer : 0..SOURCES) : boolean;
 begin
   if answer = 0 then
@@ -312,13 +322,15 @@ end;
 -- Clock cycle
 -- ----------------------------------------------------------------------------
 
-ruleset pixel : boolean; accept : boolean; perform : 0..PERFORMS; read : 0..2 * ENGINES;
+ruleset pixel : boolean; accept : boolean; access : 0..ACCESSES;
         answer : 0..SOURCES; rdata : 0..ENGINES do
   rule "cycle"
-    perform_valid(perform) & read_valid(read) & answer_valid(answer) & rdata_valid(rdata)
+    access_valid(access) & answer_valid(answer) & rdata_valid(rdata)
     & (accept -> s.aw.valid)
   ==>
-    var n      : State;
+    var n       : State;
+    var perform : 0..PERFORMS;
+    var read    : 0..2 * ENGINES;
     var p      : Parity;
     var t      : Tag;
     var id     : Source;
@@ -329,6 +341,8 @@ ruleset pixel : boolean; accept : boolean; perform : 0..PERFORMS; read : 0..2 * 
     var fewest : 0..2;
   begin
     n := s;
+    perform := access <= PERFORMS ? access : 0;
+    read    := access > PERFORMS ? access - PERFORMS : 0;
 
     -- Frame start
     if pixel & s.started then
