@@ -51,6 +51,7 @@ puts [format "check: %s from %s, die %.2f x %.2f um" $level $placed_def [expr {$
 # macros, over the core. The cells are those listed in the scan stage's DEF.
 set netlist_area 0.0
 set macro_area   0.0
+set block_area   0.0
 set source [open $scan_def]
 set in_components 0
 while {[gets $source line] >= 0} {
@@ -60,7 +61,9 @@ while {[gets $source line] >= 0} {
         break
     } elseif {$in_components && [regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> name master_name]} {
         set master [$db findMaster $master_name]
-        if {[$master isBlock]} {
+        if {[$master getName] eq "fsp_engine"} {
+            set block_area [expr {$block_area + [master_area $master]}]
+        } elseif {[$master isBlock]} {
             set macro_area [expr {$macro_area + [master_area $master]}]
         } else {
             set netlist_area [expr {$netlist_area + [master_area $master]}]
@@ -75,7 +78,9 @@ if {[info exists utilization]} {
         [format "utilization %.2f%% of the core (cells %.0f um2 and macros %.0f um2 of %.0f um2), target %.0f%% +- 1" \
             $measured $netlist_area $macro_area $core_area [expr {100.0 * $utilization}]]
 } else {
-    puts [format "check: note  utilization %.2f%% of the core, no target at this level" $measured]
+    set free_area [expr {$core_area - $block_area}]
+    puts [format "check: note  utilization %.2f%% of the core outside the partitions (cells %.0f um2 and SRAMs %.0f um2 of %.0f um2), no target at this level" \
+        [expr {100.0 * ($netlist_area + $macro_area) / $free_area}] $netlist_area $macro_area $free_area]
 }
 
 # ----------------------------------------------------------------------------
