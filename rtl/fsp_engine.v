@@ -172,10 +172,12 @@ module fsp_engine #(
     wire        blend_odd;
     wire        blend_done;
     wire        write_back_go;
-    wire [4:0]  write_back_bx;
-    wire [3:0]  write_back_by;
     wire        write_back_slot;
     wire        write_back_done;
+    wire        write_address_go;
+    wire [4:0]  write_address_bx;
+    wire [3:0]  write_address_by;
+    wire        write_address_done;
 
     fsp_engine_ctrl u_ctrl (
         .clk                   (clk),
@@ -221,10 +223,12 @@ module fsp_engine #(
         .blend_odd             (blend_odd),
         .blend_done            (blend_done),
         .write_back_go         (write_back_go),
-        .write_back_bx         (write_back_bx),
-        .write_back_by         (write_back_by),
         .write_back_slot       (write_back_slot),
         .write_back_done       (write_back_done),
+        .write_address_go      (write_address_go),
+        .write_address_bx      (write_address_bx),
+        .write_address_by      (write_address_by),
+        .write_address_done    (write_address_done),
         .b_valid               (b_valid_q),
         .done_valid            (done_valid)
     );
@@ -399,6 +403,26 @@ module fsp_engine #(
     );
 
     // ------------------------------------------------------------------------
+    // Write addresses
+    // ------------------------------------------------------------------------
+
+    // The addresses are formed beside the ports, so only the job's start and
+    // end cross to the blend band.
+    fsp_engine_write_address u_write_address (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .go          (write_address_go),
+        .bx          (write_address_bx),
+        .by          (write_address_by),
+        .cfg_base    (cfg_base_q),
+        .cfg_parity  (cfg_parity_q),
+        .done        (write_address_done),
+        .aw_ready    (aw_ready_q),
+        .aw_valid    (aw_valid),
+        .aw_addr     (aw_addr)
+    );
+
+    // ------------------------------------------------------------------------
     // SAD band SRAM ports
     // ------------------------------------------------------------------------
 
@@ -480,19 +504,16 @@ module fsp_engine #(
     reg  [7:0]  blend_alpha;
     reg  [15:0] blend_weight;
     reg         blend_first;
-    reg  [11:0] persist_write_base;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            blend_alpha        <= 8'd0;
-            blend_weight       <= 16'd0;
-            blend_first        <= 1'b0;
-            persist_write_base <= 12'd0;
+            blend_alpha  <= 8'd0;
+            blend_weight <= 16'd0;
+            blend_first  <= 1'b0;
         end else begin
-            blend_alpha        <= cfg_alpha_q;
-            blend_weight       <= cfg_weight_q;
-            blend_first        <= cfg_first_q;
-            persist_write_base <= cfg_base_q + {9'd0, cfg_parity_q, ~cfg_parity_q, ~cfg_parity_q};
+            blend_alpha  <= cfg_alpha_q;
+            blend_weight <= cfg_weight_q;
+            blend_first  <= cfg_first_q;
         end
     end
 
@@ -529,24 +550,18 @@ module fsp_engine #(
     );
 
     fsp_write_back u_write_back (
-        .clk                (clk),
-        .rst_n              (rst_n),
-        .scan_mode          (scan_mode),
-        .go                 (write_back_go),
-        .bx                 (write_back_bx),
-        .by                 (write_back_by),
-        .persist_write_base (persist_write_base),
-        .done               (write_back_done),
-        .persist_read       (write_back_read),
-        .persist_addr       (write_back_addr),
-        .persist_rdata      (write_back_slot ? persist_1_rdata : persist_0_rdata),
-        .aw_ready           (aw_ready_q),
-        .aw_valid           (aw_valid),
-        .aw_addr            (aw_addr),
-        .w_ready            (w_ready_q),
-        .w_valid            (w_valid),
-        .w_data             (w_data),
-        .w_last             (w_last)
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .scan_mode     (scan_mode),
+        .go            (write_back_go),
+        .done          (write_back_done),
+        .persist_read  (write_back_read),
+        .persist_addr  (write_back_addr),
+        .persist_rdata (write_back_slot ? persist_1_rdata : persist_0_rdata),
+        .w_ready       (w_ready_q),
+        .w_valid       (w_valid),
+        .w_data        (w_data),
+        .w_last        (w_last)
     );
 
     // ------------------------------------------------------------------------

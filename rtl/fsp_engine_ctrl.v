@@ -54,10 +54,13 @@ module fsp_engine_ctrl (
     input  wire       blend_done,
 
     output wire       write_back_go,
-    output wire [4:0] write_back_bx,
-    output wire [3:0] write_back_by,
     output wire       write_back_slot,
     input  wire       write_back_done,
+
+    output wire       write_address_go,
+    output wire [4:0] write_address_bx,
+    output wire [3:0] write_address_by,
+    input  wire       write_address_done,
 
     input  wire       b_valid,
     output reg        done_valid
@@ -85,6 +88,7 @@ module fsp_engine_ctrl (
     reg  [1:0] power_land_seq;
     reg  [1:0] blend_seq;
     reg  [1:0] write_back_seq;
+    reg  [1:0] write_address_seq;
     reg  [4:0] response_count;
 
     wire       skip_template;
@@ -125,6 +129,10 @@ module fsp_engine_ctrl (
     assign blend_go      = (blend_seq != received) & (power_land_seq != blend_seq) & (warp_land_seq != blend_seq);
     assign write_back_go = (write_back_seq != blend_seq);
 
+    // Addresses run on their own count, so data that ends first while the
+    // address channel is held never loses a job's addresses.
+    assign write_address_go = (write_address_seq != blend_seq);
+
     assign window_ahead_searched = (search_seq == window_issue_seq);
 
     assign template_bx     = slot_bx[template_issue_seq[0]];
@@ -144,9 +152,9 @@ module fsp_engine_ctrl (
     assign power_by        = slot_by[power_issue_seq[0]];
     assign blend_slot      = blend_seq[0];
     assign blend_odd       = slot_dx[blend_seq[0]][0];
-    assign write_back_bx   = slot_bx[write_back_seq[0]];
-    assign write_back_by   = slot_by[write_back_seq[0]];
     assign write_back_slot = write_back_seq[0];
+    assign write_address_bx = slot_bx[write_address_seq[0]];
+    assign write_address_by = slot_by[write_address_seq[0]];
 
     // ------------------------------------------------------------------------
     // Sequence counters
@@ -166,6 +174,7 @@ module fsp_engine_ctrl (
             power_land_seq     <= 2'd0;
             blend_seq          <= 2'd0;
             write_back_seq     <= 2'd0;
+            write_address_seq  <= 2'd0;
         end else begin
             if (job_valid)
                 received <= received + 2'd1;
@@ -191,6 +200,8 @@ module fsp_engine_ctrl (
                 blend_seq <= blend_seq + 2'd1;
             if (write_back_done)
                 write_back_seq <= write_back_seq + 2'd1;
+            if (write_address_done)
+                write_address_seq <= write_address_seq + 2'd1;
         end
     end
 

@@ -8,18 +8,11 @@ module fsp_write_back (
     input  wire        scan_mode,
 
     input  wire        go,
-    input  wire [4:0]  bx,
-    input  wire [3:0]  by,
-    input  wire [11:0] persist_write_base,
     output reg         done,
 
     output wire        persist_read,
     output wire [7:0]  persist_addr,
     input  wire [63:0] persist_rdata,
-
-    input  wire        aw_ready,
-    output reg         aw_valid,
-    output reg  [25:0] aw_addr,
 
     input  wire        w_ready,
     output reg         w_valid,
@@ -27,37 +20,9 @@ module fsp_write_back (
     output reg         w_last
 );
 
-    // ------------------------------------------------------------------------
-    // Write addresses
-    // ------------------------------------------------------------------------
-
     reg         busy;
-    reg  [5:0]  address_rows;
     reg  [8:0]  read_words;
     reg  [8:0]  sent_words;
-    wire        address_request;
-    wire        address_grant;
-
-    assign address_request = busy & ~address_rows[5];
-
-    fsp_engine_credit u_address_credit (
-        .clk     (clk),
-        .rst_n   (rst_n),
-        .ready   (aw_ready),
-        .request (address_request),
-        .grant   (address_grant)
-    );
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            aw_valid <= 1'b0;
-            aw_addr  <= 26'd0;
-        end else begin
-            aw_valid <= address_grant;
-            if (address_grant)
-                aw_addr <= {persist_write_base, by, address_rows[4:0], bx};
-        end
-    end
 
     // ------------------------------------------------------------------------
     // Row reads
@@ -94,8 +59,9 @@ module fsp_write_back (
             queue[queue_write] <= persist_rdata;
     end
 
-    // A beat of row r waits for the address of row r
-    assign data_request = busy & (queue_count != 3'd0) & (sent_words[8:3] < address_rows);
+    // The top holds a burst until its address has come, so the data needs
+    // no wait for the address sequencer.
+    assign data_request = busy & (queue_count != 3'd0);
 
     fsp_engine_credit u_data_credit (
         .clk     (clk),
@@ -128,7 +94,6 @@ module fsp_write_back (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             busy         <= 1'b0;
-            address_rows <= 6'd0;
             read_words   <= 9'd0;
             sent_words   <= 9'd0;
             queue_write  <= 2'd0;
@@ -141,12 +106,9 @@ module fsp_write_back (
             in_flight <= {in_flight[1:0], persist_read};
             if (go & ~busy & ~done) begin
                 busy         <= 1'b1;
-                address_rows <= 6'd0;
                 read_words   <= 9'd0;
                 sent_words   <= 9'd0;
             end
-            if (address_grant)
-                address_rows <= address_rows + 6'd1;
             if (persist_read)
                 read_words <= read_words + 9'd1;
             if (data_valid)
