@@ -589,11 +589,34 @@ module fsp_engine #(
     wire        blend_on_1;
     wire        write_back_on_0;
     wire        write_back_on_1;
+    wire [7:0]  persist_load_target;
+
+    // Load address counters of the blend band
+    // Every job loads 256 power words and 256 whole warp beats, so the counts
+    // wrap at each job. A ninth beat goes to the first word of its row.
+    reg  [7:0]  power_load_addr;
+    reg  [7:0]  persist_load_addr;
+    wire [7:0]  persist_row_addr;
+
+    assign persist_row_addr = {persist_load_addr[7:3] - 5'd1, 3'b000};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            power_load_addr   <= 8'd0;
+            persist_load_addr <= 8'd0;
+        end else begin
+            if (load_power_we)
+                power_load_addr <= power_load_addr + 8'd1;
+            if ((|load_persist_we) & ~load_persist_low_only)
+                persist_load_addr <= persist_load_addr + 8'd1;
+        end
+    end
 
     assign blend_on_0      = (blend_persist_read | blend_persist_write) & ~blend_slot;
     assign blend_on_1      = (blend_persist_read | blend_persist_write) & blend_slot;
     assign write_back_on_0 = write_back_read & ~write_back_slot;
     assign write_back_on_1 = write_back_read & write_back_slot;
+    assign persist_load_target = load_persist_low_only ? persist_row_addr : persist_load_addr;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -622,10 +645,10 @@ module fsp_engine #(
     end
 
     always @(posedge clk) begin
-        power_addr     <= load_power_we ? load_addr : blend_power_addr;
+        power_addr     <= load_power_we ? power_load_addr : blend_power_addr;
         load_wdata     <= r_data_q;
-        persist_0_addr <= load_persist_we[0] ? load_addr : blend_on_0 ? blend_persist_addr : write_back_addr;
-        persist_1_addr <= load_persist_we[1] ? load_addr : blend_on_1 ? blend_persist_addr : write_back_addr;
+        persist_0_addr <= load_persist_we[0] ? persist_load_target : blend_on_0 ? blend_persist_addr : write_back_addr;
+        persist_1_addr <= load_persist_we[1] ? persist_load_target : blend_on_1 ? blend_persist_addr : write_back_addr;
     end
 
     fsp_sram_1p_256x64 u_sram_power (
@@ -700,6 +723,8 @@ module fsp_engine #(
             assert (~(blend_on_0 & write_back_on_0));
             assert (~(blend_on_1 & write_back_on_1));
             assert (~(load_power_we & blend_power_read));
+            assert (~load_power_we | (load_addr == power_load_addr));
+            assert (~(|load_persist_we) | (load_addr == persist_load_target));
             assert (~(r_valid_q & ~(load_template_we | load_window_a_we | load_window_b_we | load_power_we | (|load_persist_we))));
         end
     end
