@@ -15,6 +15,7 @@
     "rtl/fsp_engine.v",
     "rtl/fsp_engine_credit.v",
     "rtl/fsp_engine_ctrl.v",
+    "rtl/fsp_engine_write_address.v",
     "rtl/fsp_fifo.v",
     "rtl/fsp_frame_writer.v",
     "rtl/fsp_histogram.v",

@@ -67,6 +67,13 @@ class Texture:
                  for x in range(width)] for y in range(height)]
 
 
+def fragile(generator, width, height):
+    """Independent low-contrast noise, constant in 2x2 groups, so that many
+    candidates come within a few counts of the least SAD."""
+    half = [[generator.randrange(96, 104) for _ in range(width // 2)] for _ in range(height // 2)]
+    return [[half[y // 2][x // 2] for x in range(width)] for y in range(height)]
+
+
 def constant(value, width, height):
     return [[value] * width for _ in range(height)]
 
@@ -451,16 +458,20 @@ def case_surge():
     width, height = 64, 64
     start(case, width, height, alpha=0x80, threshold=0x0C)
     case.memory(latency=2, b_delay=4, reorder=True)
-    texture = Texture(case.random, 128, 128)
     flashes = {9: 0x5000, 11: 0x1200}
     for index in range(13):
-        bmode = texture.cut(0, 0, width, height)
+        # Low-contrast B-mode leaves near-ties in every search
+        bmode = fragile(case.random, width, height)
         power = random_power(case.random, width, height, 0x3000, 0x6FFF)
         for y in range(0, 2):
             power[y] = [0xFFFF] * width
         if index in flashes:
             power = [[min(0xFFFF, sample + flashes[index]) for sample in row] for row in power]
         case.send(bmode, power)
+
+        # Frames 0 to 7 back to back fill the history, later ones one at a time
+        if index < 7:
+            continue
         case.done_all()
         case.read_last()
         case.status()
@@ -507,6 +518,8 @@ def case_reconfig():
     texture = Texture(case.random, 160, 160)
     motions = [(0, 0), (2, 2), (0, -6), (-2, 2), (2, 0), (0, 2), (-2, -2), (2, 2), (0, 2)]
     frames = moving_frames(case, texture, 128, 128, motions)
+    for index in (2, 3, 5, 7, 8):
+        frames[index] = (fragile(case.random, 128, 128), frames[index][1])
 
     # Factor and threshold between overlapping frames
     for index in range(4):
@@ -551,7 +564,7 @@ def case_reset_main():
     case.send(*frames[1])
     first = case.send(*frames[2])
     case.done(1)
-    case.pixel_at(first + 200 * width + 5)
+    case.pixel_at(first + 201 * width + 7)
     case.reset(RESET_MAIN)
     case.cycles(300)
     case.read("FRAMES", 0)
@@ -633,7 +646,7 @@ def case_reset_both():
     frames = moving_frames(case, texture, width, height, [(0, 0), (2, 2), (2, -2), (0, 4)])
     case.send(*frames[0])
     first = case.send(*frames[1])
-    case.pixel_at(first + 700)
+    case.pixel_at(first + 11 * width + 33)
 
     # Both together in mid-traffic, minimum length, at an odd phase
     case.reset(RESET_BOTH, phase_ps=3333)
@@ -688,13 +701,18 @@ def case_pixel_errors():
     case.read_irq(0x10)
     case.write("IRQ_STATUS", 0x1F)
 
-    # Enable low: frames are discarded
+    # Enable low: frames are discarded, also a short one with marker faults
     case.write("CTRL", 0)
     case.send(*frames[3])
+    half = [row for row in frames[2][0][:height // 2]], [row for row in frames[2][1][:height // 2]]
+    case.send(*half, eol_faults=(4, 40), extra_sof=(100,))
     case.pixels_wait()
     case.cycles(200)
     case.read_frames()
+    case.read_irq(0x10)
     case.write("CTRL", 1)
+    case.send(*frames[3])
+    case.done_all()
 
     # Interrupt set against clear, with clears back to back
     case.set_watch(0x10, 24)
