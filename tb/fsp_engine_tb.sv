@@ -129,6 +129,8 @@ module fsp_engine_tb;
         int job_gap_max;
         int cfg_lead;
         bit idle_noise;
+        int stall_period;
+        int stall_length;
     } behaviour_t;
 
     typedef struct {
@@ -236,6 +238,9 @@ module fsp_engine_tb;
     write_beat_t write_beats [$];
     int          aw_fifo_count;
     int          w_fifo_count;
+    int          ar_arrived;
+    int          aw_arrived;
+    int          w_arrived;
     int          aw_sampled;
     int          aw_drained;
     int          w_drained;
@@ -368,6 +373,8 @@ module fsp_engine_tb;
         b.job_gap_max          = 0;
         b.cfg_lead             = 0;
         b.idle_noise           = 1'b0;
+        b.stall_period         = 1;
+        b.stall_length         = 0;
         return b;
     endfunction
 
@@ -385,6 +392,8 @@ module fsp_engine_tb;
         b.job_gap_max          = 40;
         b.cfg_lead             = 5;
         b.idle_noise           = 1'b0;
+        b.stall_period         = 300;
+        b.stall_length         = 60;
         return b;
     endfunction
 
@@ -402,6 +411,8 @@ module fsp_engine_tb;
         b.job_gap_max          = random_range(0, 30);
         b.cfg_lead             = chance(50) ? 0 : random_range(1, 6);
         b.idle_noise           = (b.cfg_lead == 0) && chance(70);
+        b.stall_period         = random_range(100, 1000);
+        b.stall_length         = chance(50) ? 0 : random_range(10, 80);
         return b;
     endfunction
 
@@ -821,6 +832,9 @@ module fsp_engine_tb;
         burst_t      burst;
         write_beat_t beat;
 
+        ar_arrived = 0;
+        aw_arrived = 0;
+        w_arrived  = 0;
         if (!rst_n) begin
             if (reset_was_low && (ar_valid || aw_valid || w_valid || done_valid))
                 fail($sformatf("valid output in reset: ar %0d aw %0d w %0d done %0d", ar_valid, aw_valid,
@@ -837,6 +851,9 @@ module fsp_engine_tb;
                 complete_job(held.pop_front());
         end
 
+        ar_arrived = ar_valid;
+        aw_arrived = aw_valid;
+        w_arrived  = w_valid;
         if (ar_valid) begin
             if (ar_fifo.size() >= AR_DEPTH)
                 fail("read request beyond the ar_ready credit");
@@ -902,6 +919,7 @@ module fsp_engine_tb;
         read_t     rd;
         response_t response;
         pending_t  p;
+        bit        stalled;
 
         noise_next     = {random_word(), random_word()};
         job_valid_next = 1'b0;
@@ -932,13 +950,18 @@ module fsp_engine_tb;
         end
         cfg_noise_next = behaviour.idle_noise && held.size() == 0;
 
+        // Whole stalls of the top's queues fill them to the credit limit
+        stalled = (cycle % behaviour.stall_period) < behaviour.stall_length;
+
         // Read requests to the frame store
-        if (ar_fifo.size() > 0 && chance(behaviour.ar_drain_pct)) begin
+        // A transfer that arrived at this edge is still in the top's input
+        // register, so it neither drains nor counts against the credit yet.
+        if (ar_fifo.size() > ar_arrived && !stalled && chance(behaviour.ar_drain_pct)) begin
             rd       = ar_fifo.pop_front();
             rd.ready = cycle + random_range(behaviour.read_latency_min, behaviour.read_latency_max);
             reads_issued.push_back(rd);
         end
-        ar_ready_next = (AR_DEPTH - ar_fifo.size()) >= 4;
+        ar_ready_next = (AR_DEPTH - (ar_fifo.size() - ar_arrived)) >= 4;
 
         // Read data in request order, with gaps
         if (reads_issued.size() > 0 && reads_issued[0].ready <= cycle && !chance(behaviour.read_gap_pct)) begin
@@ -957,16 +980,16 @@ module fsp_engine_tb;
         end
 
         // Write requests and data
-        if (aw_fifo_count > 0 && chance(behaviour.aw_drain_pct)) begin
+        if (aw_fifo_count > aw_arrived && !stalled && chance(behaviour.aw_drain_pct)) begin
             aw_fifo_count--;
             aw_drained++;
         end
-        if (w_fifo_count > 0 && chance(behaviour.w_drain_pct)) begin
+        if (w_fifo_count > w_arrived && !stalled && chance(behaviour.w_drain_pct)) begin
             w_fifo_count--;
             w_drained++;
         end
-        aw_ready_next = (AW_DEPTH - aw_fifo_count) >= 4;
-        w_ready_next  = (W_DEPTH - w_fifo_count) >= 4;
+        aw_ready_next = (AW_DEPTH - (aw_fifo_count - aw_arrived)) >= 4;
+        w_ready_next  = (W_DEPTH - (w_fifo_count - w_arrived)) >= 4;
 
         // Write responses in request order
         while (responses_scheduled < aw_drained && w_drained >= 8 * (responses_scheduled + 1)) begin
@@ -1176,7 +1199,7 @@ module fsp_engine_tb;
         int     blocks  [5][4][2];
         motions = '{'{3, 1}, '{-2, -1}, '{-16, 0}, '{0, 3}, '{4, 0}};
         blocks  = '{'{'{0, 0}, '{1, 0}, '{0, 1}, '{1, 3}},
-                    '{'{1, 3}, '{0, 3}, '{1, 1}, '{0, 2}},
+                    '{'{1, 1}, '{0, 2}, '{0, 3}, '{1, 3}},
                     '{'{0, 1}, '{1, 1}, '{1, 2}, '{0, 3}},
                     '{'{0, 3}, '{1, 3}, '{0, 0}, '{1, 0}},
                     '{'{0, 0}, '{0, 2}, '{1, 1}, '{1, 2}}};
@@ -1208,16 +1231,16 @@ module fsp_engine_tb;
         f = new_frame(3, 31, 0, 12'h3C0, seed ^ 32'h5555);
         f.motion_x = 6;
         k = add_frame(f);
-        queue_job(k, 31, 0);
         queue_job(k, 0, 0);
         queue_job(k, 17, 0);
+        queue_job(k, 31, 0);
         f = new_frame(4, 31, 15, 12'hFFB, seed ^ 32'h6666);
         f.motion_y = 9;
         f.motion_x = -13;
         k = add_frame(f);
-        queue_job(k, 31, 15);
-        queue_job(k, 0, 15);
         queue_job(k, 13, 7);
+        queue_job(k, 0, 15);
+        queue_job(k, 31, 15);
         wait_idle();
     endtask
 
@@ -1250,8 +1273,8 @@ module fsp_engine_tb;
         f.scene   = SCENE_UNIFORM;
         f.uniform = 77;
         k = add_frame(f);
-        queue_job(k, 1, 1);
         queue_job(k, 0, 0);
+        queue_job(k, 1, 1);
         queue_job(k, 3, 3);
         f = new_frame(2, 3, 3, 12'h201, seed ^ 32'h8002);
         f.scene    = SCENE_DIAGONAL;
@@ -1271,8 +1294,8 @@ module fsp_engine_tb;
         f = new_frame(5, 3, 3, 12'h204, seed ^ 32'h8005);
         f.scene = SCENE_CHECKER;
         k = add_frame(f);
-        queue_job(k, 2, 2);
         queue_job(k, 0, 0);
+        queue_job(k, 2, 2);
         f = new_frame(6, 3, 3, 12'h205, seed ^ 32'h8006);
         f.scene = SCENE_FULL_SAD;
         k = add_frame(f);
@@ -1291,15 +1314,15 @@ module fsp_engine_tb;
         f.weight = 16'h6000;
         k = add_frame(f);
         queue_job(k, 0, 0);
-        queue_job(k, 3, 1);
         queue_job(k, 1, 0);
         queue_job(k, 2, 1);
+        queue_job(k, 3, 1);
         f = new_frame(1, 3, 1, 12'h321, seed ^ 32'h9002);
         f.motion_y = 2;
         f.motion_x = -3;
         k = add_frame(f);
-        queue_job(k, 1, 1);
         queue_job(k, 2, 0);
+        queue_job(k, 1, 1);
         wait_idle();
     endtask
 
@@ -1422,6 +1445,7 @@ module fsp_engine_tb;
         int     k;
         int     frames_in_run;
         int     blocks;
+        int     picks [$];
         behaviour = random_memory();
         frames_in_run = random_range(2, 3);
         for (int n = 0; n < frames_in_run; n++) begin
@@ -1438,9 +1462,15 @@ module fsp_engine_tb;
             f.power_level   = level_e'(chance(70) ? 0 : random_range(1, 3));
             f.persist_level = level_e'(chance(70) ? 0 : random_range(1, 3));
             k = add_frame(f);
+            // Distinct blocks in raster order, as the dispatcher sends them
+            picks.delete();
             blocks = random_range(2, 3);
             for (int b = 0; b < blocks; b++)
-                queue_job(k, random_range(0, f.width_m1), random_range(0, f.height_m1));
+                picks.push_back(random_range(0, (f.width_m1 + 1) * (f.height_m1 + 1) - 1));
+            picks.sort();
+            for (int b = 0; b < blocks; b++)
+                if (b == 0 || picks[b] != picks[b - 1])
+                    queue_job(k, picks[b] % (f.width_m1 + 1), picks[b] / (f.width_m1 + 1));
             $display("frame %0d: %0d x %0d, first %0d, scene %0d, motion (%0d,%0d), alpha %0d, weight 0x%04h",
                      f.number, width(f), height(f), f.first, f.scene, f.motion_y, f.motion_x, f.alpha, f.weight);
         end
