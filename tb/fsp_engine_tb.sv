@@ -207,16 +207,16 @@ module fsp_engine_tb;
 
     string       run_name;
     string       test_name;
-    int unsigned seed;
-    int unsigned rng_state;
-    int          cycle;
-    int          fail_count;
-    bit          search_check;
+    int unsigned seed                = 0;
+    int unsigned rng_state           = 0;
+    int          cycle               = 0;
+    int          fail_count          = 0;
+    bit          search_check        = 0;
     behaviour_t  behaviour;
 
     frame_t      frames [MAX_FRAMES];
-    int          frame_count;
-    int          cfg_frame;
+    int          frame_count         = 0;
+    int          cfg_frame           = 0;
 
     job_t        jobs           [MAX_JOBS];
     bit          template_seen  [MAX_JOBS][16];
@@ -226,52 +226,52 @@ module fsp_engine_tb;
     int          warp_landed    [MAX_JOBS][32];
     bit          row_written    [MAX_JOBS][32];
     int          expected       [MAX_JOBS][32][32];
-    int          job_count;
+    int          job_count           = 0;
     int          held [$];
     pending_t    pending [$];
-    int          next_job_cycle;
+    int          next_job_cycle      = 0;
 
     read_t       ar_fifo [$];
     read_t       reads_issued [$];
-    int          read_beat;
+    int          read_beat           = 0;
     burst_t      bursts_open [$];
     write_beat_t write_beats [$];
-    int          aw_fifo_count;
-    int          w_fifo_count;
-    int          ar_arrived;
-    int          aw_arrived;
-    int          w_arrived;
-    int          aw_sampled;
-    int          aw_drained;
-    int          w_drained;
-    int          responses_scheduled;
+    int          aw_fifo_count       = 0;
+    int          w_fifo_count        = 0;
+    int          ar_arrived          = 0;
+    int          aw_arrived          = 0;
+    int          w_arrived           = 0;
+    int          aw_sampled          = 0;
+    int          aw_drained          = 0;
+    int          w_drained           = 0;
+    int          responses_scheduled = 0;
     int          burst_job [int];
     response_t   responses [$];
 
-    bit          in_reset;
-    bit          reset_was_low;
-    int          reset_until;
-    int          reset_count;
+    bit          in_reset            = 1'b1;
+    bit          reset_was_low       = 0;
+    int          reset_until         = 10;
+    int          reset_count         = 0;
 
     // Values for the next cycle, driven at the falling edge
-    bit          job_valid_next;
-    logic [4:0]  job_bx_next;
-    logic [3:0]  job_by_next;
-    int          job_next_id;
-    bit          r_valid_next;
-    logic [63:0] r_data_next;
+    bit          job_valid_next      = 0;
+    logic [4:0]  job_bx_next         = 0;
+    logic [3:0]  job_by_next         = 0;
+    int          job_next_id         = 0;
+    bit          r_valid_next        = 0;
+    logic [63:0] r_data_next         = 0;
     beat_info_t  r_info_next;
-    bit          b_valid_next;
-    int          b_job_next;
-    bit          ar_ready_next;
-    bit          aw_ready_next;
-    bit          w_ready_next;
-    bit          cfg_noise_next;
-    logic [63:0] noise_next;
+    bit          b_valid_next        = 0;
+    int          b_job_next          = 0;
+    bit          ar_ready_next       = 0;
+    bit          aw_ready_next       = 0;
+    bit          w_ready_next        = 0;
+    bit          cfg_noise_next      = 0;
+    logic [63:0] noise_next          = 0;
 
     // Figures
-    int          figure_cycles;
-    int          search_worst;
+    int          figure_cycles       = 0;
+    int          search_worst        = 0;
 
     // ------------------------------------------------------------------------
     // Random numbers
@@ -1490,8 +1490,7 @@ module fsp_engine_tb;
         rng_state  = seed * 32'h9E37_79B9 + 32'h1234_5677;
         behaviour  = fast_memory();
         cfg_frame  = add_frame(new_frame(1, 3, 3, 0, seed));
-        in_reset   = 1'b1;
-        reset_until = 10;
+        r_info_next.job = -1;
         for (int j = 0; j < MAX_JOBS; j++)
             jobs[j].taken = NEVER;
 
