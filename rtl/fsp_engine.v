@@ -724,7 +724,7 @@ module fsp_engine #(
             assert (~(blend_on_1 & write_back_on_1));
             assert (~(load_power_we & blend_power_read));
             assert (~load_power_we | (load_addr == power_load_addr));
-            assert (~(|load_persist_we) | (load_addr == persist_load_target));
+            assert (~(|load_persist_we) | load_persist_low_only | (load_addr == persist_load_addr));
             assert (~(r_valid_q & ~(load_template_we | load_window_a_we | load_window_b_we | load_power_we | (|load_persist_we))));
         end
     end

@@ -340,7 +340,6 @@ module fsp_read_requester (
     reg  [3:0]  burst_left;
     reg  [3:0]  burst_beat;
     reg  [7:0]  burst_addr;
-    reg  [7:0]  burst_start;
     reg         burst_odd_word;
     wire        beat;
     wire        burst_end;
@@ -354,7 +353,7 @@ module fsp_read_requester (
     assign ninth     = (burst_beat == 4'd8);
 
     // Write port requests for the beat in the input register
-    assign load_addr        = (burst_kind == KIND_WARP) & ninth ? burst_start : burst_addr;
+    assign load_addr        = burst_addr;
     assign template_we      = beat & (burst_kind == KIND_TEMPLATE);
     assign template_high    = burst_addr[0];
     assign window_a_we      = beat & (burst_kind == KIND_WINDOW) & ~burst_odd_word;
@@ -373,7 +372,6 @@ module fsp_read_requester (
             burst_left      <= 4'd0;
             burst_beat      <= 4'd0;
             burst_addr      <= 8'd0;
-            burst_start     <= 8'd0;
             burst_odd_word  <= 1'b0;
             template_landed <= 1'b0;
             window_landed   <= 1'b0;
@@ -392,7 +390,6 @@ module fsp_read_requester (
                 burst_left     <= head[11:8];
                 burst_beat     <= 4'd0;
                 burst_addr     <= head[7:0];
-                burst_start    <= head[7:0];
                 burst_odd_word <= 1'b0;
             end else if (burst_end) begin
                 burst_valid <= 1'b0;
