@@ -612,10 +612,10 @@ module fsp_engine #(
         end
     end
 
-    assign blend_on_0      = (blend_persist_read | blend_persist_write) & ~blend_slot;
-    assign blend_on_1      = (blend_persist_read | blend_persist_write) & blend_slot;
-    assign write_back_on_0 = write_back_read & ~write_back_slot;
-    assign write_back_on_1 = write_back_read & write_back_slot;
+    assign blend_on_0          = (blend_persist_read | blend_persist_write) & ~blend_slot;
+    assign blend_on_1          = (blend_persist_read | blend_persist_write) & blend_slot;
+    assign write_back_on_0     = write_back_read & ~write_back_slot;
+    assign write_back_on_1     = write_back_read & write_back_slot;
     assign persist_load_target = load_persist_low_only ? persist_row_addr : persist_load_addr;
 
     always @(posedge clk or negedge rst_n) begin
