@@ -4,6 +4,16 @@
     "rtl/fsp_sram_1p_256x32.v",
     "rtl/fsp_sram_1p_256x64.v",
     "rtl/fsp_clock_gate.v",
+    "rtl/fsp_engine_credit.v",
+    "rtl/fsp_engine_ctrl.v",
+    "rtl/fsp_engine_write_address.v",
+    "rtl/fsp_read_requester.v",
+    "rtl/fsp_sad_sequencer.v",
+    "rtl/fsp_sad_lane.v",
+    "rtl/fsp_sad_array.v",
+    "rtl/fsp_sad_minimum.v",
+    "rtl/fsp_blend.v",
+    "rtl/fsp_write_back.v",
     "rtl/fsp_engine.v"
   ],
   "inc": [],
