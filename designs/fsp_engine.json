@@ -24,7 +24,7 @@
     "files": ["tb/fsp_engine_tb_reference.sv", "tb/fsp_engine_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 3,
     "plusargs": [
       "+test=interior",
       "+test=edges",

@@ -269,7 +269,11 @@ module fsp_engine_tb;
     bit          cfg_noise_next      = 0;
     logic [63:0] noise_next          = 0;
 
-    // Figures
+    // Figures and what the run exercised
+    int          held_peak           = 0;
+    int          ar_held_off         = 0;
+    int          aw_held_off         = 0;
+    int          w_held_off          = 0;
     int          figure_cycles       = 0;
     int          search_worst        = 0;
 
@@ -769,6 +773,8 @@ module fsp_engine_tb;
         job_count++;
         prepare_job(j, p);
         held.push_back(j);
+        if (held.size() > held_peak)
+            held_peak = held.size();
         void'(pending.pop_front());
         job_valid_next = 1'b1;
         job_bx_next    = 5'(p.bx);
@@ -962,6 +968,7 @@ module fsp_engine_tb;
             reads_issued.push_back(rd);
         end
         ar_ready_next = (AR_DEPTH - (ar_fifo.size() - ar_arrived)) >= 4;
+        ar_held_off  += !ar_ready_next;
 
         // Read data in request order, with gaps
         if (reads_issued.size() > 0 && reads_issued[0].ready <= cycle && !chance(behaviour.read_gap_pct)) begin
@@ -990,6 +997,8 @@ module fsp_engine_tb;
         end
         aw_ready_next = (AW_DEPTH - (aw_fifo_count - aw_arrived)) >= 4;
         w_ready_next  = (W_DEPTH - (w_fifo_count - w_arrived)) >= 4;
+        aw_held_off  += !aw_ready_next;
+        w_held_off   += !w_ready_next;
 
         // Write responses in request order
         while (responses_scheduled < aw_drained && w_drained >= 8 * (responses_scheduled + 1)) begin
@@ -1348,6 +1357,14 @@ module fsp_engine_tb;
         wait_idle();
         if (!slow)
             $display("search cycles per block %0d, limit %0d at %0d lanes", search_worst, SEARCH_LIMIT, LANES);
+
+        // The run must have held two jobs, and the slow one held off every channel
+        $display("two jobs held: %0d, cycles held off: ar %0d, aw %0d, w %0d", held_peak == 2, ar_held_off,
+                 aw_held_off, w_held_off);
+        if (held_peak != 2)
+            fail("the engine never held two jobs");
+        if (slow && (ar_held_off == 0 || aw_held_off == 0 || w_held_off == 0))
+            fail("a channel was never held off");
     endtask
 
     // Weight and alpha at their extremes
