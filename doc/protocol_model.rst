@@ -149,8 +149,8 @@ the model.
    start moves a frame forward through a finite number of steps, so a state
    with a frame in flight and no hardware rule enabled is a deadlock. The
    software rules are always enabled, so the checker's own test for a state
-   without successors never fires, and the rumur liveness check proved
-   about 3,000 states a second and did not finish.
+   without successors never fires. The rumur liveness check was tried
+   instead and did not finish within the five-minute limit.
 8. The frame start decides ``px_ready`` and copies the frame context in one
    step. Section 6.1 explains why the design must do the same.
 
@@ -242,13 +242,15 @@ jobs shared it. Times are wall-clock times of the verifier alone.
 ======================== ============ ================ ========= ============ ========
 model                    states       rules fired      time      state size   result
 ======================== ============ ================ ========= ============ ========
-``fsp_frame_store``      1,666,342    12,573,894       32 s      228 bits     no error
-``fsp_write_response``   444,382      3,892,390        37 s      417 bits     no error
+``fsp_frame_store``      1,666,342    12,573,894       29 s      228 bits     no error
+``fsp_write_response``   444,382      3,892,390        32 s      417 bits     no error
 ======================== ============ ================ ========= ============ ========
 
-Before the renumbering of tags (section 2.4), the message model had
-6,665,350 states and ran for 153 to 159 s. Both models stay well inside
-the five-minute limit, so neither was cut down.
+Repeated runs under other loads took up to 32 s and 42 s. Before the
+renumbering of tags (section 2.4), the message model had 6,665,350 states
+and ran for 153 to 159 s. Both models stay well inside the five-minute
+limit at the sizes of section 1, so neither was cut down. ``make
+model-faults`` takes about 2.5 minutes.
 
 5 Broken rules
 ==============
@@ -397,6 +399,11 @@ The models leave out the following, each for the reason given.
   no request to check.
 * The statistics unit and the histogram, which do not use the frame store.
 * An engine's second job. It does not arise at two blocks a frame.
+* Engines 2 and 3. The write arbiter is written for any number of sources
+  and runs with three. With two blocks a frame the fewest-jobs rule never
+  sends a job to engines 2 and 3, and with four engines and four blocks a
+  frame the pipeline model had explored 1.6 million states, with 245,000
+  still queued, when it was stopped at five minutes.
 * Restarts and ``ENABLE`` in the pipeline model, which the message model
   covers. The pipeline model runs one sequence from reset.
 * The B-mode buffers, template and window reads in the pipeline model. Its

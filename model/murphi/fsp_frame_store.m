@@ -236,11 +236,6 @@ begin
   return true;
 end;
 
-function dispatch_blocks(f : Tag) : Count;
-begin
-  return frames[f].blocks;
-end;
-
 function done_blocks(f : Tag) : Count;
 begin
   if FAULT = 5 then
@@ -404,10 +399,10 @@ begin
          & (FAULT = 3 | frames[f].answered = frames[f].issued)
          & (frames[f].first | frames[frames[f].previous].phase = DONE
             | FAULT = 7 & frames[frames[f].previous].phase = PROCESSING
-              & frames[frames[f].previous].dispatched = dispatch_blocks(frames[f].previous))
+              & frames[frames[f].previous].dispatched = frames[frames[f].previous].blocks)
          & !exists g : Tag do
               g != f & frames[g].phase = PROCESSING
-              & !(FAULT = 7 & frames[g].dispatched = dispatch_blocks(g))
+              & !(FAULT = 7 & frames[g].dispatched = frames[g].blocks)
             endexists
          & !exists g : Tag do g != f & frames[g].phase = WAITING & age(g) > age(f) endexists;
 end;
@@ -415,7 +410,7 @@ end;
 function can_send_job(f : Tag; e : Engine) : boolean;
 begin
   return frames[f].phase = PROCESSING
-         & frames[f].dispatched < dispatch_blocks(f)
+         & frames[f].dispatched < frames[f].blocks
          & jobs[e].phase = IDLE
          & !exists other : Engine do other < e & jobs[other].phase = IDLE endexists;
 end;

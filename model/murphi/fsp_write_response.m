@@ -14,7 +14,7 @@ const
   INPUT_BURSTS : BLOCKS;
   JOB_BURSTS   : 2;
   QUEUE        : 2;
-  DEPTH        : 4;
+  DEPTH        : 2 * INPUT_BURSTS;
   TAGS         : 4;
   STALE        : TAGS;
   PERFORMS     : DEPTH + ENGINES * JOB_BURSTS;
