@@ -74,6 +74,7 @@
     "plusargs": [
       "+test=workload",
       "+test=motion",
+      "+test=lanes",
       "+test=tie",
       "+test=surge",
       "+test=axi_stress",

@@ -74,6 +74,39 @@ def fragile(generator, width, height):
     return [[half[y // 2][x // 2] for x in range(width)] for y in range(height)]
 
 
+def upsample(half):
+    return [[row[x // 2] for x in range(2 * len(row))] for row in half for _ in range(2)]
+
+
+def feature_pair(generator, width, height, mark_y, mark_x):
+    """A previous frame with one marked pixel in each block's region and a
+    current frame whose every block matches it exactly at a chosen
+    displacement, while every other candidate differs by at least one.
+
+    The marks sit at the start, centre or end of their regions, which keeps
+    each winning window clear of the neighbours' marks; the marks' values
+    differ between neighbours, so no other candidate reaches a SAD of 0.
+    """
+    half_width, half_height = width // 2, height // 2
+    ranges = {0: (-15, 0), 8: (-7, 7), 15: (0, 15)}
+    previous = [[100] * half_width for _ in range(half_height)]
+    current = [[100] * half_width for _ in range(half_height)]
+    motion = {}
+    for by in range(height // 32):
+        for bx in range(width // 32):
+            value = 100 + 1 + (bx % 2) + 2 * (by % 2)
+            previous[16 * by + mark_y][16 * bx + mark_x] = value
+            low_y = max(ranges[mark_y][0], -16 * by)
+            high_y = min(ranges[mark_y][1], half_height - 16 - 16 * by)
+            low_x = max(ranges[mark_x][0], -16 * bx)
+            high_x = min(ranges[mark_x][1], half_width - 16 - 16 * bx)
+            dy = generator.randrange(low_y, high_y + 1)
+            dx = generator.randrange(low_x, high_x + 1)
+            current[16 * by + mark_y - dy][16 * bx + mark_x - dx] = value
+            motion[(bx, by)] = (dy, dx)
+    return upsample(previous), upsample(current), motion
+
+
 def constant(value, width, height):
     return [[value] * width for _ in range(height)]
 
@@ -369,6 +402,24 @@ def case_motion():
     for bmode, power in moving_frames(case, texture, width, height, motions):
         case.send(bmode, power)
     case.done_all()
+    case.idle()
+    return case
+
+
+def case_lanes():
+    case = Case("lanes", 21)
+    width, height = 128, 128
+    start(case, width, height, alpha=0x66)
+    case.memory(latency=3, r_gap=5, interleave=True)
+    crafted = []
+    for pair, (mark_y, mark_x) in enumerate(((15, 0), (0, 15), (8, 0), (8, 15))):
+        previous, current, motion = feature_pair(case.random, width, height, mark_y, mark_x)
+        for bmode in (previous, current):
+            case.send(bmode, random_power(case.random, width, height, 0x0800, 0xE000))
+        crafted.append((2 * pair + 1, motion))
+    case.done_all()
+    for index, motion in crafted:
+        assert case.frames[index][1].motion == motion, "a crafted search has another winner"
     case.idle()
     return case
 
@@ -736,6 +787,7 @@ CASES = {
     "reset_apb":    case_reset_apb,
     "reset_both":   case_reset_both,
     "pixel_errors": case_pixel_errors,
+    "lanes":        case_lanes,
 }
 
 
