@@ -35,7 +35,7 @@ set pin_side_halo     7.56
 # The blend band between the power row and persist_1 is sized for the
 # blend logic at this density. Space left in it draws the SAD array's cells
 # under the SRAM rows, whose nets then have only the corridors.
-set blend_density     0.62
+set blend_density     0.50
 
 # Macros, north to south: instance pattern, orientation, row, column.
 # MX turns the pin edge up, R0 keeps it at the bottom.
