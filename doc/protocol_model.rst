@@ -16,11 +16,11 @@ and the AXI4 fabric. The pipeline model follows the write-response path of
 the AXI master cycle by cycle. Both models check four properties:
 
 * ownership: no write lands in a buffer region that a live frame has still to
-  read for another frame's data, whether that read is issued yet or not;
+  read for another frame's data, whether that read is issued yet or not.
 * data: every read returns the data of the frame that the reader expects,
-  tracked as a frame tag in every buffer region;
+  tracked as a frame tag in every buffer region.
 * order: frame-done rises in frame order and only after every write response
-  of the frame;
+  of the frame.
 * deadlock: no state with a frame in flight is without a way forward.
 
 ``make model`` builds and runs both models. ``make model-faults`` builds each
@@ -171,8 +171,8 @@ The stages are listed below.
 stage                             behaviour in the model
 ================================= ======================================================================
 packer                            forms the frame's next input burst, pushes it into the writer's
-                                  request queue one cycle later; the last pixel of the frame is
-                                  accepted when the last burst is formed
+                                  request queue one cycle later. The last pixel of the frame is
+                                  accepted when the last burst is formed.
 engine write request              engine output register, then the top's input register, then the
                                   engine's request queue of depth 2
 write arbiter                     round robin over the non-empty queues, loads the AW register only
@@ -265,7 +265,7 @@ model                  fault broken rule                                        
 ====================== ===== ======================================================== ========================================================= =======
 ``fsp_frame_store``    1     input of N starts before frame-done of N-2               input write overwrites a buffer still to be read          401
 ``fsp_frame_store``    2     restart without drain                                    input write overwrites a buffer still to be read          144
-``fsp_frame_store``    3     processing starts before the input write responses      read returns another frame's data                         182
+``fsp_frame_store``    3     processing starts before the input write responses       read returns another frame's data                         182
 ``fsp_frame_store``    4     engine done before its write response                    frame-done before every write response                    1,266
 ``fsp_frame_store``    5     frame-done counts blocks against the live ``GEOMETRY``   no deadlock with a frame in flight                        3,341
 ``fsp_frame_store``    6     two B-mode buffers instead of three                      input write overwrites a buffer still to be read          8,641
