@@ -29,12 +29,12 @@
       "+test=interior",
       "+test=edges",
       "+test=geometry",
-      "+test=warp",
+      "+test=odd_warp",
       "+test=ties",
-      "+test=first",
-      "+test=stream_slow",
-      "+test=stream_fast",
-      "+test=blend",
+      "+test=first_frame",
+      "+test=backpressure",
+      "+test=stalls",
+      "+test=full_scale",
       "+test=reset",
       "+test=random +seed=1",
       "+test=random +seed=2"

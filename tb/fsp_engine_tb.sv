@@ -15,6 +15,7 @@ module fsp_engine_tb;
     // LANES must follow the partition's default, which the bench never overrides
     localparam int LANES        = 32;
     localparam int SEARCH_LIMIT = 65536 / LANES + 400;
+    localparam int BLOCK_LIMIT  = 65536 / LANES + 512;
     localparam int MAX_JOBS     = 128;
     localparam int MAX_FRAMES   = 64;
     localparam int AR_DEPTH     = 8;
@@ -1309,6 +1310,17 @@ module fsp_engine_tb;
         f.scene = SCENE_FULL_SAD;
         k = add_frame(f);
         queue_job(k, 1, 1);
+
+        // Near-equal SADs, so an error of one unit in any lane moves the winner
+        for (int g = 0; g < 3; g++) begin
+            f = new_frame(7 + g, 3, 3, 12'h206 + g, seed ^ (32'h8010 + g));
+            f.scene   = SCENE_GRAIN;
+            f.uniform = (g == 0) ? 0 : (g == 1) ? 101 : 252;
+            k = add_frame(f);
+            queue_job(k, g, 0);
+            queue_job(k, 1 + g, 1);
+            queue_job(k, 2, 2 + g % 2);
+        end
         wait_idle();
     endtask
 
@@ -1339,6 +1351,8 @@ module fsp_engine_tb;
     task automatic run_stream(input bit slow);
         frame_t f;
         int     k;
+        int     first_job;
+        int     interval_worst;
         behaviour    = slow ? slow_memory() : fast_memory();
         search_check = !slow;
         if (!slow) begin
@@ -1352,11 +1366,21 @@ module fsp_engine_tb;
         f.motion_x = 4;
         f.alpha    = 200;
         k = add_frame(f);
+        first_job = job_count;
         for (int b = 0; b < 6; b++)
             queue_job(k, b % 4, b / 4);
         wait_idle();
         if (!slow)
             $display("search cycles per block %0d, limit %0d at %0d lanes", search_worst, SEARCH_LIMIT, LANES);
+
+        // Steady block rate, from one done_valid to the next
+        interval_worst = 0;
+        for (int j = first_job + 2; j < job_count; j++)
+            if (jobs[j].finished - jobs[j - 1].finished > interval_worst)
+                interval_worst = jobs[j].finished - jobs[j - 1].finished;
+        $display("block interval %0d cycles, limit %0d", interval_worst, BLOCK_LIMIT);
+        if (!slow && interval_worst > BLOCK_LIMIT)
+            fail($sformatf("one block every %0d cycles on fast memory, limit %0d", interval_worst, BLOCK_LIMIT));
 
         // The run must have held two jobs, and the slow one held off every channel
         $display("two jobs held: %0d, cycles held off: ar %0d, aw %0d, w %0d", held_peak == 2, ar_held_off,
@@ -1468,11 +1492,11 @@ module fsp_engine_tb;
         for (int n = 0; n < frames_in_run; n++) begin
             f = new_frame(random_range(0, 5), random_range(0, 7), random_range(0, 7),
                           random_range(0, 12'hFFB), random_word());
-            f.scene         = scene_e'(chance(70) ? 0 : random_range(1, 4));
+            f.scene         = scene_e'(chance(50) ? 0 : random_range(1, 5));
             f.motion_y      = random_range(-16, 15);
             f.motion_x      = random_range(-16, 15);
             f.noise         = random_range(0, 6);
-            f.uniform       = random_range(0, 255);
+            f.uniform       = random_range(0, f.scene == SCENE_GRAIN ? 252 : 255);
             f.diagonal      = random_range(-20, 20);
             f.alpha         = random_range(0, 255);
             f.weight        = chance(30) ? 16'h8000 : random_range(0, 16'h8000);
@@ -1519,18 +1543,18 @@ module fsp_engine_tb;
             @(posedge clk);
 
         case (test_name)
-            "interior":    run_interior();
-            "edges":       run_edges();
-            "geometry":    run_geometry();
-            "warp":        run_warp();
-            "ties":        run_ties();
-            "first":       run_first();
-            "stream_slow": run_stream(1'b1);
-            "stream_fast": run_stream(1'b0);
-            "blend":       run_blend();
-            "reset":       run_reset();
-            "random":      run_random();
-            default:       fail($sformatf("unknown test %s", test_name));
+            "interior":     run_interior();
+            "edges":        run_edges();
+            "geometry":     run_geometry();
+            "odd_warp":     run_warp();
+            "ties":         run_ties();
+            "first_frame":  run_first();
+            "backpressure": run_stream(1'b1);
+            "stalls":       run_stream(1'b0);
+            "full_scale":   run_blend();
+            "reset":        run_reset();
+            "random":       run_random();
+            default:        fail($sformatf("unknown test %s", test_name));
         endcase
 
         $display("%0d jobs in %0d cycles", job_count, cycle);

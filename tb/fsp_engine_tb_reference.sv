@@ -34,7 +34,8 @@ package fsp_engine_tb_reference;
         SCENE_UNIFORM,      // D and P hold one value
         SCENE_DIAGONAL,     // D(i,j) = g(i+j), P(i,j) = g(i+j-diagonal)
         SCENE_CHECKER,      // D and P are opposite 0/255 checkerboards
-        SCENE_FULL_SAD      // D = 255, P small, so every SAD is near 65,280
+        SCENE_FULL_SAD,     // D = 255, P small, so every SAD is near 65,280
+        SCENE_GRAIN         // D and P independent in uniform..uniform+3, many near-equal SADs
     } scene_e;
 
     // Power (Q) and previous persisted map (M) content
@@ -118,6 +119,7 @@ package fsp_engine_tb_reference;
             SCENE_UNIFORM:  return f.uniform;
             SCENE_DIAGONAL: return diagonal_texture(f, i + j);
             SCENE_CHECKER:  return ((i + j) & 1) ? 255 : 0;
+            SCENE_GRAIN:    return f.uniform + (mix(f.seed, 8, i, j) & 3);
             default:        return 255;
         endcase
     endfunction
@@ -139,6 +141,7 @@ package fsp_engine_tb_reference;
             SCENE_UNIFORM:  return f.uniform;
             SCENE_DIAGONAL: return diagonal_texture(f, i + j - f.diagonal);
             SCENE_CHECKER:  return ((i + j) & 1) ? 0 : 255;
+            SCENE_GRAIN:    return f.uniform + (mix(f.seed, 9, i, j) & 3);
             default:        return mix(f.seed, 4, i, j) & 7;
         endcase
     endfunction
