@@ -245,6 +245,12 @@ processing of frame N starts    input of N complete with every write response, s
 frame-done of frame N           every block of N written, with every write response received
 =============================== ===============================================================
 
+Input of frame N is complete with every write response when the responses
+counted for frame N equal the number of its input bursts, which the geometry
+gives. Each response to ID 4 belongs to the frame whose burst it answers, in
+the order in which the bursts were issued, not to the frame in input when it
+arrives.
+
 At frame-done, ``status_frame_done`` pulses for one cycle, ``FRAMES``
 increments and ``IRQ_STATUS.FRAME_DONE`` is set.
 
@@ -254,9 +260,13 @@ increments and ``IRQ_STATUS.FRAME_DONE`` is set.
 The configuration registers (``BASE``, ``GEOMETRY``, ``PERSIST``, ``SURGE``)
 are copied into a frame context when a frame's first pixel is accepted. The
 context, with the buffer indices and the frame's weight, serves that frame
-through statistics and processing. A register write therefore takes effect
-from the next frame that starts after it reaches the main domain (section
-7.3).
+through statistics and processing. Because ``px_ready`` is decided one cycle
+ahead of the pixel it admits, the restart test (5.3), the ``px_ready``
+decision for a frame's first pixel and the copy into the frame context all
+use the configuration as it was registered in the cycle before that pixel. An
+update that reaches the main domain in that cycle takes effect from the next
+frame. A register write therefore takes effect from the next frame that starts
+after it reaches the main domain (section 7.3).
 
 5.3 Restart
 -------------
