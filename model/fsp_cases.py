@@ -46,7 +46,6 @@ MAIN_DOMAIN = ("IRQ_STATUS", "STATUS", "FRAMES", "LAST")
 # Reset lengths in ps: 8 cycles of the slower clock, 160 ns, and a margin
 RESET_MINIMUM_PS = 160000
 CLK_PS           = 6666
-APB_PS           = 20000
 
 
 # ----------------------------------------------------------------------------
@@ -540,6 +539,7 @@ def case_axi_stress():
     start(case, width, height, alpha=0x70)
     case.memory(aw_stall=40, w_stall=40, ar_stall=40, r_gap=40, b_delay=12, latency=20,
                 interleave=True, reorder=True, read_error=97, write_error=23)
+    case.pixel_gaps(15)
     texture = Texture(case.random, 160, 256)
     motions = [(0, 0), (2, -2), (-2, 6), (4, 2), (2, 2)]
     frames = moving_frames(case, texture, width, height, motions)
@@ -566,6 +566,7 @@ def case_reconfig():
     width, height = 64, 64
     start(case, width, height, alpha=0x40, threshold=0x20)
     case.memory(latency=4, r_gap=15, interleave=True, reorder=True)
+    case.pixel_gaps(5)
     texture = Texture(case.random, 160, 160)
     motions = [(0, 0), (2, 2), (0, -6), (-2, 2), (2, 0), (0, 2), (-2, -2), (2, 2), (0, 2)]
     frames = moving_frames(case, texture, 128, 128, motions)
