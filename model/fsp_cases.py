@@ -489,9 +489,13 @@ def case_tie():
     case.read("CTRL", 0x1)
 
     # Histograms with repeated bins, bins at distances 2 to 4 and full-scale samples
+    # From the fifth frame the level alternates between 90 and 91, so every
+    # candidate of every lane ties at a SAD of 256 and any lane that counts one
+    # less takes the win from (0, 0)
     kinds = ("alternate", "repeat", "edge_low", "full", "period3", "edge_high", "mixed", "full")
-    for kind in kinds:
-        case.send(constant(90, width, height), histogram_power(case, kind, width, height))
+    for index, kind in enumerate(kinds):
+        level = 90 + (index % 2 if index >= 4 else 0)
+        case.send(constant(level, width, height), histogram_power(case, kind, width, height))
         case.done_all()
         case.read_last()
         case.read_frames()
