@@ -220,14 +220,14 @@ module fsp_axi_master (
     reg  [2:0] wr_choice;
     reg  [3:0] wr_index;
     reg        wr_found;
-    reg  [4:0] wr_waiting;
+    reg  [7:0] wr_waiting;
     reg        w_busy;
     reg  [2:0] w_source;
     reg  [2:0] w_remaining;
     integer    j;
 
     always @(*) begin
-        wr_waiting = {fw_request, write_waiting};
+        wr_waiting = {3'b000, fw_request, write_waiting};
         wr_choice  = wr_last;
         wr_found   = 1'b0;
         for (j = 1; j <= 5; j = j + 1) begin

@@ -22,9 +22,11 @@ module fsp_fifo #(
     localparam integer         LAST_INDEX = DEPTH - 1;
     localparam [PTR_WIDTH-1:0] LAST_ENTRY = LAST_INDEX[PTR_WIDTH-1:0];
 
+    localparam integer SLOTS = 1 << PTR_WIDTH;
+
     reg  [PTR_WIDTH-1:0]   write_ptr;
     reg  [PTR_WIDTH-1:0]   read_ptr;
-    wire [WIDTH*DEPTH-1:0] storage;
+    wire [WIDTH*SLOTS-1:0] storage;
 
     // ------------------------------------------------------------------------
     // Pointers and count
@@ -79,6 +81,11 @@ module fsp_fifo #(
             end
 
             assign storage[i*WIDTH +: WIDTH] = entry;
+        end
+
+        // Pointers never reach the slots above DEPTH
+        for (i = DEPTH; i < SLOTS; i = i + 1) begin : g_unused
+            assign storage[i*WIDTH +: WIDTH] = {WIDTH{1'b0}};
         end
     endgenerate
 
