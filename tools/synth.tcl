@@ -68,6 +68,7 @@ read_sdc -read_dir /opt/signoff [dict get $options sdc]
 synthesize -stages $out/stages -removed $out/removed.txt
 
 write_netlist $out/synth.v
+write_hints $out/hints
 report_results                > $out/results.txt
 report_cell_usage             > $out/cells.txt
 report_estimate -path_count 4 > $out/estimate.txt

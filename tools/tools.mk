@@ -81,12 +81,12 @@ early: early-engine early-top
 # ----------------------------------------------------------------------------
 # The checker refuses inputs in its working folder and paths through a
 # link, so each job runs in the real folder of its level, with its inputs in
-# in/ and the synthesis stages in stages/.
+# in/ and the synthesis hints and stages in hints/.
 EQUIV_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
               $(foreach macro,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist, \
                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
-# Arguments: level, folder, clocks, extra words for the reference, target
+# Arguments: level, folder, clocks, extra words for the reference, target, pairing
 define equiv_level
 $(2)/equiv.yaml: $(2)/synth.v
 	@mkdir -p $(2)/in
@@ -99,13 +99,13 @@ $(2)/equiv.yaml: $(2)/synth.v
 	   echo "verilog_design1_top: '$(1)'"; \
 	   echo "verilog_design2_top: '$(1)'"; \
 	   echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))]"; \
-	   echo "mode: replace"; \
+	   printf '%b\n' "$(6)"; \
 	   echo "golden_x: free"; \
 	   echo "coarse_cells: true"; \
 	   echo "clock: [$(3)]"; \
 	   echo "control_rule: off"; \
 	   echo "clock_gates: as_enables"; \
-	   echo "hints: ['stages']"; \
+	   echo "hints: ['hints']"; \
 	   echo "threads: $(THREADS)"; \
 	   echo "budget_wall_s: 3600"; \
 	   echo "report_json: equiv.json"; \
@@ -117,8 +117,8 @@ endef
 
 comma := ,
 space := $(subst ,, )
-$(eval $(call equiv_level,fsp_engine,$(SYNTH_DIR)/fsp_engine,clk,,engine))
-$(eval $(call equiv_level,esposende_fsp,$(SYNTH_DIR)/esposende_fsp,clk$(comma) apb_pclk,--blackbox fsp_engine,top))
+$(eval $(call equiv_level,fsp_engine,$(SYNTH_DIR)/fsp_engine,clk,,engine,mode: replace))
+$(eval $(call equiv_level,esposende_fsp,$(SYNTH_DIR)/esposende_fsp,clk$(comma) apb_pclk,--blackbox fsp_engine,top,mode: reset\nreset: {rst_n: 0$(comma) apb_presetn: 0}\nreset_cycles: 4))
 
 equiv: equiv-engine equiv-top
 
