@@ -190,6 +190,8 @@ module esposende_fsp (
     wire [11:0] frame_base;
     wire [4:0]  frame_width;
     wire [3:0]  frame_height;
+    wire [7:0]  frame_alpha;
+    wire [7:0]  frame_threshold;
     wire        pix_valid;
     wire [7:0]  pix_bmode;
     wire [15:0] pix_power;
@@ -211,6 +213,8 @@ module esposende_fsp (
         .cfg_base           (cfg_base),
         .cfg_width          (cfg_width),
         .cfg_height         (cfg_height),
+        .cfg_alpha          (cfg_alpha),
+        .cfg_threshold      (cfg_threshold),
         .inflight_zero      (inflight_zero),
         .inflight_below_two (inflight_below_two),
         .writer_almost_full (writer_almost_full),
@@ -220,6 +224,8 @@ module esposende_fsp (
         .frame_base         (frame_base),
         .frame_width        (frame_width),
         .frame_height       (frame_height),
+        .frame_alpha        (frame_alpha),
+        .frame_threshold    (frame_threshold),
         .pix_valid          (pix_valid),
         .pix_bmode          (pix_bmode),
         .pix_power          (pix_power),
@@ -529,8 +535,8 @@ module esposende_fsp (
         .frame_base         (frame_base),
         .frame_width        (frame_width),
         .frame_height       (frame_height),
-        .frame_alpha        (cfg_alpha),
-        .frame_threshold    (cfg_threshold),
+        .frame_alpha        (frame_alpha),
+        .frame_threshold    (frame_threshold),
         .inflight_zero      (inflight_zero),
         .inflight_below_two (inflight_below_two),
         .input_slot         (input_slot),

@@ -17,6 +17,8 @@ module fsp_pixel_in (
     input  wire [11:0] cfg_base,
     input  wire [4:0]  cfg_width,
     input  wire [3:0]  cfg_height,
+    input  wire [7:0]  cfg_alpha,
+    input  wire [7:0]  cfg_threshold,
     input  wire        inflight_zero,
     input  wire        inflight_below_two,
     input  wire        writer_almost_full,
@@ -27,6 +29,8 @@ module fsp_pixel_in (
     output reg  [11:0] frame_base,
     output reg  [4:0]  frame_width,
     output reg  [3:0]  frame_height,
+    output reg  [7:0]  frame_alpha,
+    output reg  [7:0]  frame_threshold,
 
     output reg         pix_valid,
     output reg  [7:0]  pix_bmode,
@@ -71,8 +75,9 @@ module fsp_pixel_in (
     // ------------------------------------------------------------------------
     // px_ready is registered, so the configuration that decided it is kept
     // for the two cycles until the pixel it admitted reaches the counters.
+    // The restart test, the ready decision and the frame context all come
+    // from that one snapshot.
     reg        restart_pending;
-    reg        enable_seen;
     reg [11:0] last_base;
     reg [4:0]  last_width;
     reg [3:0]  last_height;
@@ -82,6 +87,8 @@ module fsp_pixel_in (
     reg [11:0] armed_base;
     reg [4:0]  armed_width;
     reg [3:0]  armed_height;
+    reg [7:0]  armed_alpha;
+    reg [7:0]  armed_threshold;
     reg        start_enable;
 
     wire config_changed = (cfg_base != last_base) || (cfg_width != last_width) || (cfg_height != last_height);
@@ -90,27 +97,35 @@ module fsp_pixel_in (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            armed_enable  <= 1'b0;
-            armed_restart <= 1'b1;
-            armed_base    <= 12'h000;
-            armed_width   <= 5'h00;
-            armed_height  <= 4'h0;
-            start_enable  <= 1'b0;
-            frame_restart <= 1'b1;
-            frame_base    <= 12'h000;
-            frame_width   <= 5'h00;
-            frame_height  <= 4'h0;
+            armed_enable    <= 1'b0;
+            armed_restart   <= 1'b1;
+            armed_base      <= 12'h000;
+            armed_width     <= 5'h00;
+            armed_height    <= 4'h0;
+            armed_alpha     <= 8'h00;
+            armed_threshold <= 8'h00;
+            start_enable    <= 1'b0;
+            frame_restart   <= 1'b1;
+            frame_base      <= 12'h000;
+            frame_width     <= 5'h00;
+            frame_height    <= 4'h0;
+            frame_alpha     <= 8'h00;
+            frame_threshold <= 8'h00;
         end else begin
-            armed_enable  <= cfg_enable;
-            armed_restart <= restart_needed;
-            armed_base    <= cfg_base;
-            armed_width   <= cfg_width;
-            armed_height  <= cfg_height;
-            start_enable  <= armed_enable;
-            frame_restart <= armed_restart;
-            frame_base    <= armed_base;
-            frame_width   <= armed_width;
-            frame_height  <= armed_height;
+            armed_enable    <= cfg_enable;
+            armed_restart   <= restart_needed;
+            armed_base      <= cfg_base;
+            armed_width     <= cfg_width;
+            armed_height    <= cfg_height;
+            armed_alpha     <= cfg_alpha;
+            armed_threshold <= cfg_threshold;
+            start_enable    <= armed_enable;
+            frame_restart   <= armed_restart;
+            frame_base      <= armed_base;
+            frame_width     <= armed_width;
+            frame_height    <= armed_height;
+            frame_alpha     <= armed_alpha;
+            frame_threshold <= armed_threshold;
         end
     end
 
@@ -159,17 +174,17 @@ module fsp_pixel_in (
     end
 
     // Restart bookkeeping
+    // A restart is pending from any cycle with ENABLE low, not from the
+    // rising edge, so a snapshot taken in the cycle ENABLE rises already
+    // holds it. A start clears it only while ENABLE stays high.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             restart_pending <= 1'b1;
-            enable_seen     <= 1'b0;
             last_base       <= 12'h000;
             last_width      <= 5'h00;
             last_height     <= 4'h0;
         end else begin
-            enable_seen <= cfg_enable;
-
-            if (cfg_enable && !enable_seen)
+            if (!cfg_enable)
                 restart_pending <= 1'b1;
             else if (frame_start)
                 restart_pending <= 1'b0;
@@ -227,5 +242,42 @@ module fsp_pixel_in (
         pix_x     <= frame_start ? 10'd0 : x;
         pix_y     <= frame_start ? 9'd0 : y;
     end
+
+`ifndef SYNTHESIS
+    // ------------------------------------------------------------------------
+    // Frame start rules
+    // ------------------------------------------------------------------------
+    reg checking;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            checking <= 1'b0;
+        else
+            checking <= 1'b1;
+    end
+
+    // The first pixel was accepted the cycle before frame_start, so the
+    // snapshot that decided px_ready for it is two cycles back.
+    assert property (@(posedge clk) disable iff (!checking)
+        frame_start |-> $past(restart_needed ? inflight_zero : inflight_below_two, 2));
+
+    assert property (@(posedge clk) disable iff (!checking)
+        frame_start |-> (frame_restart == $past(restart_needed, 2)));
+
+    assert property (@(posedge clk) disable iff (!checking)
+        frame_start |-> ({frame_base, frame_width, frame_height, frame_alpha, frame_threshold}
+                         == $past({cfg_base, cfg_width, cfg_height, cfg_alpha, cfg_threshold}, 2)));
+
+    // A restart waits for every earlier frame, any start for frame-done of N-2
+    assert property (@(posedge clk) disable iff (!checking)
+        frame_start && frame_restart |-> inflight_zero);
+
+    assert property (@(posedge clk) disable iff (!checking)
+        frame_start |-> inflight_below_two);
+
+    // ENABLE low just before the snapshot makes the start a restart
+    assert property (@(posedge clk) disable iff (!checking)
+        frame_start && !$past(cfg_enable, 3) |-> frame_restart);
+`endif
 
 endmodule
