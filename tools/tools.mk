@@ -117,7 +117,7 @@ endef
 
 comma := ,
 space := $(subst ,, )
-$(eval $(call equiv_level,fsp_engine,$(SYNTH_DIR)/fsp_engine,clk,,engine,mode: replace))
+$(eval $(call equiv_level,fsp_engine,$(SYNTH_DIR)/fsp_engine,clk,,engine,mode: reset\nreset: {rst_n: 0}\nreset_cycles: 4))
 $(eval $(call equiv_level,esposende_fsp,$(SYNTH_DIR)/esposende_fsp,clk$(comma) apb_pclk,--blackbox fsp_engine,top,mode: reset\nreset: {rst_n: 0$(comma) apb_presetn: 0}\nreset_cycles: 4))
 
 equiv: equiv-engine equiv-top
