@@ -724,4 +724,34 @@ module esposende_fsp (
     // Scan chains are stitched in the layout
     assign scan_out = 5'b00000;
 
+`ifndef SYNTHESIS
+    // ------------------------------------------------------------------------
+    // Checks
+    // ------------------------------------------------------------------------
+    reg checking;
+    reg statistics_pending;
+
+    always @(posedge clk or negedge main_rst_n) begin
+        if (!main_rst_n) begin
+            checking           <= 1'b0;
+            statistics_pending <= 1'b0;
+        end else begin
+            checking <= 1'b1;
+
+            if (pix_valid && pix_last)
+                statistics_pending <= 1'b1;
+            else if (stats_done)
+                statistics_pending <= 1'b0;
+        end
+    end
+
+    // The histogram scan and statistics of a frame, about 290 cycles, end
+    // before the next frame's input does, since one scan runs at a time.
+    assert property (@(posedge clk) disable iff (!checking)
+        pix_valid && pix_last |-> !statistics_pending);
+
+    assert property (@(posedge clk) disable iff (!checking)
+        stats_done |-> statistics_pending);
+`endif
+
 endmodule

@@ -274,4 +274,31 @@ module fsp_dispatcher (
 
     assign busy = (inflight != 2'd0);
 
+`ifndef SYNTHESIS
+    // ------------------------------------------------------------------------
+    // Checks
+    // ------------------------------------------------------------------------
+    reg checking;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            checking <= 1'b0;
+        else
+            checking <= 1'b1;
+    end
+
+    // Processing of N starts with its input answered and its statistics
+    // ready, after frame-done of N-1, with no engine holding a job
+    assert property (@(posedge clk) disable iff (!checking)
+        ready_to_process |-> input_complete[process_slot] && stats_ready[process_slot] && all_idle && !dispatch_open);
+
+    // At most two frames in flight, and a frame-done only for one of them
+    assert property (@(posedge clk) disable iff (!checking)
+        (inflight != 2'd3) && (!frame_done || (inflight != 2'd0)));
+
+    // No engine holds more than two jobs
+    assert property (@(posedge clk) disable iff (!checking)
+        (held[0] != 2'd3) && (held[1] != 2'd3) && (held[2] != 2'd3) && (held[3] != 2'd3));
+`endif
+
 endmodule

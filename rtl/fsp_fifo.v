@@ -91,4 +91,24 @@ module fsp_fifo #(
 
     assign head = storage[read_ptr*WIDTH +: WIDTH];
 
+`ifndef SYNTHESIS
+    // ------------------------------------------------------------------------
+    // Checks
+    // ------------------------------------------------------------------------
+    reg checking;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            checking <= 1'b0;
+        else
+            checking <= 1'b1;
+    end
+
+    assert property (@(posedge clk) disable iff (!checking)
+        push && !pop |-> count < DEPTH[COUNT_WIDTH-1:0]);
+
+    assert property (@(posedge clk) disable iff (!checking)
+        pop |-> count != {COUNT_WIDTH{1'b0}});
+`endif
+
 endmodule

@@ -251,4 +251,68 @@ module fsp_frame_writer (
     assign input_complete[1] = power_done[1] && bmode_done[1] && (outstanding_1 == 6'd0);
     assign busy              = (outstanding_0 != 6'd0) || (outstanding_1 != 6'd0);
 
+`ifndef SYNTHESIS
+    // ------------------------------------------------------------------------
+    // Checks
+    // ------------------------------------------------------------------------
+    reg checking;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            checking <= 1'b0;
+        else
+            checking <= 1'b1;
+    end
+
+    // Responses of each slot against the bursts its geometry gives: W/32
+    // power bursts a line and ceil(W/128) B-mode bursts a half line. The
+    // height is taken from the last pixel's line.
+    reg [14:0] answered       [0:1];
+    reg [14:0] expected       [0:1];
+    reg [1:0]  expected_known;
+
+    wire [14:0] frame_lines    = {6'd0, pix_y} + 15'd1;
+    wire [14:0] power_per_line = {10'd0, frame_width} + 15'd1;
+    wire [14:0] bmode_per_half = {12'd0, frame_width[4:2]} + 15'd1;
+    wire [14:0] frame_bursts   = power_per_line * frame_lines + bmode_per_half * {1'b0, frame_lines[14:1]};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            answered[0]    <= 15'd0;
+            answered[1]    <= 15'd0;
+            expected[0]    <= 15'd0;
+            expected[1]    <= 15'd0;
+            expected_known <= 2'b00;
+        end else begin
+            if (response)
+                answered[tag_head] <= answered[tag_head] + 15'd1;
+
+            if (pix_valid && pix_first) begin
+                answered[frame_slot]       <= 15'd0;
+                expected_known[frame_slot] <= 1'b0;
+            end
+
+            if (pix_valid && pix_last) begin
+                expected[power_slot]       <= frame_bursts;
+                expected_known[power_slot] <= 1'b1;
+            end
+        end
+    end
+
+    // Input is complete only with every response that the geometry gives
+    assert property (@(posedge clk) disable iff (!checking)
+        input_complete[0] |-> expected_known[0] && (answered[0] == expected[0]));
+
+    assert property (@(posedge clk) disable iff (!checking)
+        input_complete[1] |-> expected_known[1] && (answered[1] == expected[1]));
+
+    // Every ID-4 response finds the tag of its burst, pushed at the grant
+    assert property (@(posedge clk) disable iff (!checking)
+        response |-> (tags != 5'd0) && (tag_head ? (outstanding_1 != 6'd0) : (outstanding_0 != 6'd0)));
+
+    // A new frame on a slot never meets a response of the slot's last frame
+    assert property (@(posedge clk) disable iff (!checking)
+        pix_valid && pix_first |-> (frame_slot ? (outstanding_1 == 6'd0) : (outstanding_0 == 6'd0)));
+`endif
+
 endmodule
