@@ -690,6 +690,8 @@ module esposende_fsp_tb;
         repeat (idle_cycles) @(posedge clk);
 
         run_program();
+        $display("bench: %0d frames done, %0d input words and %0d persisted words checked, %0d read beats checked",
+                 frame_index, u_memory.checked_inputs, u_memory.checked_outputs, u_memory.checked_reads);
         if (failures == 0)
             $display("BENCH PASS");
         else

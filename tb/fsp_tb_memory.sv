@@ -80,6 +80,9 @@ module fsp_tb_memory
     Burst        read_burst;
     Burst        response_burst;
 
+    int          checked_inputs;
+    int          checked_outputs;
+    int          checked_reads;
     int          written    [0:FRAME_WORDS/2-1];
     int          acked      [0:FRAME_WORDS/2-1];
     bit          written_at [int];
@@ -206,6 +209,10 @@ module fsp_tb_memory
         offset = int'({word, 3'b000} - input_base(source) - buffer_offset(burst.buffer));
         line   = offset / buffer_stride(burst.buffer);
         column = offset % buffer_stride(burst.buffer);
+        if (burst.kind == KIND_PERSIST)
+            checked_outputs++;
+        else
+            checked_inputs++;
         case (burst.kind)
             KIND_POWER_IN: begin
                 int position;
@@ -313,6 +320,9 @@ module fsp_tb_memory
     int     periods    [0:3];
 
     initial begin
+        checked_inputs  = 0;
+        checked_outputs = 0;
+        checked_reads   = 0;
         for (int f = 0; f < FRAME_WORDS / 2; f++) begin
             written[f] = 0;
             acked[f]   = 0;
@@ -550,6 +560,7 @@ module fsp_tb_memory
                         data = 64'd0;
                     end else begin
                         data = store[word];
+                        checked_reads++;
                         if (tags[word] & PENDING)
                             fail($sformatf("read of 0x%08x (%s) before the write response of its data",
                                            byte_address, buffer_name(read_burst.buffer)));
