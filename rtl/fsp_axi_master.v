@@ -113,7 +113,7 @@ module fsp_axi_master (
             wire [2:0] aw_next = aw_count[e*3 +: 3] + {2'd0, aw_in_valid[e]} - {2'd0, aw_pop[e]};
             wire [3:0] w_next  = w_count[e*4 +: 4] + {3'd0, w_in_valid[e]} - {3'd0, w_pop[e]};
 
-            fsp_fifo #(.WIDTH(35), .DEPTH(6), .PTR_WIDTH(3), .COUNT_WIDTH(3)) u_ar (
+            fsp_fifo #(.WIDTH(35), .DEPTH(4), .PTR_WIDTH(2), .COUNT_WIDTH(3)) u_ar (
                 .clk         (clk),
                 .rst_n       (rst_n),
                 .test_enable (test_enable),
@@ -124,7 +124,7 @@ module fsp_axi_master (
                 .count       (ar_count[e*3 +: 3])
             );
 
-            fsp_fifo #(.WIDTH(26), .DEPTH(6), .PTR_WIDTH(3), .COUNT_WIDTH(3)) u_aw (
+            fsp_fifo #(.WIDTH(26), .DEPTH(4), .PTR_WIDTH(2), .COUNT_WIDTH(3)) u_aw (
                 .clk         (clk),
                 .rst_n       (rst_n),
                 .test_enable (test_enable),
@@ -135,7 +135,7 @@ module fsp_axi_master (
                 .count       (aw_count[e*3 +: 3])
             );
 
-            fsp_fifo #(.WIDTH(64), .DEPTH(12), .PTR_WIDTH(4), .COUNT_WIDTH(4)) u_w (
+            fsp_fifo #(.WIDTH(64), .DEPTH(8), .PTR_WIDTH(3), .COUNT_WIDTH(4)) u_w (
                 .clk         (clk),
                 .rst_n       (rst_n),
                 .test_enable (test_enable),
@@ -152,15 +152,17 @@ module fsp_axi_master (
                     eng_aw_ready[e] <= 1'b0;
                     eng_w_ready[e]  <= 1'b0;
                 end else begin
-                    eng_ar_ready[e] <= ar_next <= 3'd2;
-                    eng_aw_ready[e] <= aw_next <= 3'd2;
-                    eng_w_ready[e]  <= w_next <= 4'd8;
+                    eng_ar_ready[e] <= ar_next == 3'd0;
+                    eng_aw_ready[e] <= aw_next == 3'd0;
+                    eng_w_ready[e]  <= w_next <= 4'd4;
                 end
             end
 
-            // A write burst is offered only once all eight beats are here
+            // An engine's write burst is offered once four of its beats are
+            // here, and the rest pass as they arrive. Ready holds up to four
+            // queued beats, so the fourth always comes.
             assign ar_waiting[e]    = ar_count[e*3 +: 3] != 3'd0;
-            assign write_waiting[e] = (aw_count[e*3 +: 3] != 3'd0) && (w_count[e*4 +: 4] >= 4'd8);
+            assign write_waiting[e] = (aw_count[e*3 +: 3] != 3'd0) && (w_count[e*4 +: 4] >= 4'd4);
         end
     endgenerate
 
@@ -215,7 +217,8 @@ module fsp_axi_master (
     // Write arbiter
     // ------------------------------------------------------------------------
     // A burst is granted whole: its address, then its beats from the same
-    // source, before the next source is chosen.
+    // source, before the next source is chosen. The frame writer's bursts
+    // are complete in its buffer when offered.
     reg  [2:0] wr_last;
     reg  [2:0] wr_choice;
     reg  [3:0] wr_index;
@@ -244,7 +247,8 @@ module fsp_axi_master (
     wire aw_free  = !m_axi_awvalid || m_axi_awready;
     wire wr_grant = aw_free && !w_busy && wr_found;
     wire w_free   = !m_axi_wvalid || m_axi_wready;
-    wire w_take   = w_busy && w_free;
+    wire w_has    = (w_source == 3'd4) || (w_count[w_source[1:0]*4 +: 4] != 4'd0);
+    wire w_take   = w_busy && w_free && w_has;
 
     wire [25:0] wr_addr = (wr_choice == 3'd4) ? fw_addr : aw_head[wr_choice[1:0]*26 +: 26];
     wire [2:0]  wr_len  = (wr_choice == 3'd4) ? fw_len : 3'd7;
@@ -279,8 +283,8 @@ module fsp_axi_master (
             end
 
             if (w_free) begin
-                m_axi_wvalid <= w_busy;
-                m_axi_wlast  <= w_busy && (w_remaining == 3'd0);
+                m_axi_wvalid <= w_take;
+                m_axi_wlast  <= w_take && (w_remaining == 3'd0);
             end
         end
     end
@@ -323,5 +327,33 @@ module fsp_axi_master (
         b_in_id   <= m_axi_bid;
         b_in_resp <= m_axi_bresp;
     end
+
+`ifndef SYNTHESIS
+    // ------------------------------------------------------------------------
+    // Checks
+    // ------------------------------------------------------------------------
+    reg checking;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            checking <= 1'b0;
+        else
+            checking <= 1'b1;
+    end
+
+    // Ready only while four more transfers fit
+    generate
+        for (e = 0; e < 4; e = e + 1) begin : g_credit_check
+            assert property (@(posedge clk) disable iff (!checking)
+                eng_ar_ready[e] |-> ar_count[e*3 +: 3] == 3'd0);
+
+            assert property (@(posedge clk) disable iff (!checking)
+                eng_aw_ready[e] |-> aw_count[e*3 +: 3] == 3'd0);
+
+            assert property (@(posedge clk) disable iff (!checking)
+                eng_w_ready[e] |-> w_count[e*4 +: 4] <= 4'd4);
+        end
+    endgenerate
+`endif
 
 endmodule
