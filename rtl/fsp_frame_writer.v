@@ -117,11 +117,11 @@ module fsp_frame_writer (
     reg         active_bmode;
     reg         last_bmode;
 
-    wire [4:0]  power_beats;
+    wire [3:0]  power_beats;
     wire [63:0] power_head;
     wire [2:0]  power_descs;
     wire [29:0] power_next;
-    wire [4:0]  bmode_beats;
+    wire [3:0]  bmode_beats;
     wire [63:0] bmode_head;
     wire [2:0]  bmode_descs;
     wire [29:0] bmode_next;
@@ -134,7 +134,7 @@ module fsp_frame_writer (
     wire grant_power = source_grant && !choose;
     wire grant_bmode = source_grant && choose;
 
-    fsp_fifo #(.WIDTH(64), .DEPTH(16), .PTR_WIDTH(4), .COUNT_WIDTH(5)) u_power_beats (
+    fsp_fifo #(.WIDTH(64), .DEPTH(12), .PTR_WIDTH(4), .COUNT_WIDTH(4)) u_power_beats (
         .clk         (clk),
         .rst_n       (rst_n),
         .test_enable (test_enable),
@@ -156,7 +156,7 @@ module fsp_frame_writer (
         .count       (power_descs)
     );
 
-    fsp_fifo #(.WIDTH(64), .DEPTH(16), .PTR_WIDTH(4), .COUNT_WIDTH(5)) u_bmode_beats (
+    fsp_fifo #(.WIDTH(64), .DEPTH(11), .PTR_WIDTH(4), .COUNT_WIDTH(4)) u_bmode_beats (
         .clk         (clk),
         .rst_n       (rst_n),
         .test_enable (test_enable),
@@ -201,8 +201,11 @@ module fsp_frame_writer (
                 last_bmode   <= choose;
             end
 
-            almost_full <= (power_beats >= 5'd12) || (power_descs >= 3'd3)
-                        || (bmode_beats >= 5'd12) || (bmode_descs >= 3'd3);
+            // The link is held only once a whole burst of eight beats is
+            // queued, so a grant always frees room. Up to two power beats and
+            // one B-mode beat still arrive after the count is seen.
+            almost_full <= (power_beats >= 4'd10) || (power_descs >= 3'd3)
+                        || (bmode_beats >= 4'd9) || (bmode_descs >= 3'd3);
         end
     end
 
