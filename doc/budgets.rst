@@ -137,13 +137,13 @@ offset of the capturing clock from the mean     0.10 ns     0.10 ns
 total                                           1.33 ns     1.33 ns
 =============================================== =========== ===========
 
-The path needs about 1.3 ns of the 6.466 ns that remain after the
-uncertainty, so the budget is set near the middle of the period, at 3.3 ns.
-The launching level keeps about 2.4 ns of margin and the capturing level
-about 2.7 ns, which covers a dispatcher or frame-constant register of the top
-up to about 800 um from the pin segment. ``rst_n`` drives about 5,300 reset pins in the engine through a
-buffer tree across the partition, so the engine gets 1.0 ns more of the
-period for it, and the top, whose reset synchronizer stands at the band's
+The path needs about 1.3 ns of the 6.466 ns that remain after the uncertainty,
+so the budget is set near the middle of the period, at 3.3 ns. The launching
+level keeps about 2.4 ns of margin and the capturing level about 2.7 ns, which
+covers a dispatcher or frame-constant register of the top up to about 800 um
+from the pin segment. ``rst_n`` drives about 5,300 reset pins in the engine
+through a buffer tree across the partition, so the engine gets 1.0 ns more of
+the period for it, and the top, whose reset synchronizer stands at the band's
 centre within 500 um of every engine pin segment, keeps 2.5 ns.
 
 4.2 Hold at the fast corner
