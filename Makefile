@@ -6,7 +6,7 @@ SHELL      := /bin/bash
 BUILD      := build
 THREADS    ?= 4
 
-.PHONY: all test model synth place route signoff clean
+.PHONY: all test ci ci-function ci-layout clean
 
 all: place
 
@@ -15,6 +15,28 @@ include tools/tools.mk
 
 # Area fragments
 include $(sort $(wildcard mk/*.mk))
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# Sign-off's function checks at both levels, then the flow through placement
+# at full size, held to the floorplan targets and to early sign-off.
+CI_DIR     := $(BUILD)/ci
+CI_CHECKS  ?= lock,design,bench
+
+ci-function:
+	signoff run signoff/fsp_engine.toml --only $(CI_CHECKS) --out $(CI_DIR)/fsp_engine
+	signoff run signoff/esposende_fsp.toml --only $(CI_CHECKS) --out $(CI_DIR)/esposende_fsp
+
+ci-layout:
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory early-placed
+
+ci: ci-function ci-layout
+
+test: ci
 
 clean:
 	rm -rf $(BUILD)/*
