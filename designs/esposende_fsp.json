@@ -82,7 +82,8 @@
       "+test=reset_main",
       "+test=reset_apb",
       "+test=reset_both",
-      "+test=pixel_errors"
+      "+test=pixel_errors",
+      "+test=restart_window"
     ]
   },
   "spec": "doc/specification.rst",

@@ -64,8 +64,9 @@ bench: $(TB_BINARY)
 	    echo "total $$(echo "$$(date +%s.%N) - $$total_start" | bc | cut -c1-6) s"; [ $$failed -eq 0 ]; }
 
 # The protocol checker must fail on a read burst moved across a 4 KB boundary,
-# the frame-store checks on a buffer overwritten before it is read, and the
-# set-against-clear watch on a window shorter than any design can meet
+# the frame-store checks on a buffer overwritten before it is read, the
+# set-against-clear watch on a window shorter than any design can meet, and
+# the input start checks on frame-done pulses seen 64 cycles late
 check-bench-checker: $(TB_BINARY)
 	@$(TB_BINARY) +test=workload +inject=cross4k +verilator+quiet +period_ns=6.666 > $(TB_DIR)/inject.log 2>&1; \
 	  if grep -q '^BENCH FAIL.*crosses a 4 KB boundary' $(TB_DIR)/inject.log && \
@@ -81,6 +82,10 @@ check-bench-checker: $(TB_BINARY)
 	  if grep -q 'never reached status_error' $(TB_DIR)/short_watch.log; \
 	  then grep -m 1 'never reached status_error' $(TB_DIR)/short_watch.log; echo "PASS a one-cycle window fails the set-against-clear watch"; \
 	  else echo "FAIL the set-against-clear watch did not fail with a one-cycle window"; exit 1; fi
+	@$(TB_BINARY) +test=workload +inject=late_done +keep_going +all_failures +verilator+quiet +period_ns=6.666 > $(TB_DIR)/late_done.log 2>&1; \
+	  if grep -q 'started in cycle .* before frame-done' $(TB_DIR)/late_done.log; \
+	  then grep -m 1 'started in cycle' $(TB_DIR)/late_done.log; echo "PASS late frame-done pulses fail the input start checks"; \
+	  else echo "FAIL the input start checks did not fail with late frame-done pulses"; exit 1; fi
 
 bench-signoff:
 	signoff run signoff/esposende_fsp.toml --only design,bench --out $(TB_DIR)/signoff

@@ -205,10 +205,10 @@ class Case:
         self.done(len(self.frames) - self.frame_index_at_reset)
 
     def memory(self, aw_stall=0, w_stall=0, ar_stall=0, r_gap=0, b_delay=0, latency=2,
-               interleave=False, reorder=False, read_error=0, write_error=0):
+               interleave=False, reorder=False, read_error=0, write_error=0, hold_input=False):
         extra = (aw_stall | (w_stall << 8) | (ar_stall << 16) | (r_gap << 24) |
                  (b_delay << 32) | (latency << 40) | (read_error << 48) | (write_error << 56))
-        flags = (1 if interleave else 0) | (2 if reorder else 0)
+        flags = (1 if interleave else 0) | (2 if reorder else 0) | (4 if hold_input else 0)
         self.command(OP_MEMORY, flags, extra)
 
     def pixel_gaps(self, percent):
@@ -257,6 +257,22 @@ class Case:
         self.command(OP_PIXELS, (len(words) << 24) | start)
         return start + before
 
+    def send_probes(self, bmode, power, probes, body, filler=0):
+        """Queues `filler` pixels without markers, `probes` constant pixels that
+        all carry px_sof and `body` constant pixels with px_eol every 32;
+        returns the position of the first probe."""
+        words = []
+        for _ in range(filler):
+            words.append((self.random.randrange(256) << 16) | self.random.randrange(65536))
+        for _ in range(probes):
+            words.append((1 << 25) | (bmode << 16) | power)
+        for index in range(body):
+            words.append((int(index % 32 == 31) << 24) | (bmode << 16) | power)
+        start = len(self.stream)
+        self.stream.extend(words)
+        self.command(OP_PIXELS, (len(words) << 24) | start)
+        return start + filler
+
     def advance(self, position=None):
         """Runs the model over the pixels that the bench has accepted at this point."""
         position = self.reached if position is None else position
@@ -294,6 +310,9 @@ class Case:
                     ((frame["height"] // 32 - 1) << 32) | ((frame["base"] >> 20) << 36) |
                     (frame["number"] << 48))
             offset = len(self.bmode_words)
+            if "alternate" in frame:
+                width, height, number = frame["alternate"]
+                offset |= (1 << 32) | ((width // 32 - 1) << 33) | ((height // 32 - 1) << 38) | (number << 42)
             if "result" in frame:
                 decimated = frame["result"].decimated
             else:
@@ -310,7 +329,7 @@ class Case:
             for row in result.persisted:
                 for x in range(0, len(row), 4):
                     self.persist_words.append(sum(row[x + i] << (16 * i) for i in range(4)))
-            previous = None
+            previous = frame.get("alternate_previous")
             if result.number > 0:
                 previous = index - 1
                 assert self.frames[previous][1].number == result.number - 1
@@ -503,6 +522,18 @@ def case_tie():
     case.read_irq(0x13)
     case.write("IRQ_STATUS", 0x01)
     case.status()
+
+    # A restart after an odd frame, then frames 0 and 1 back to back, so that
+    # frame 1's first pixels are counted while frame 0's scan begins. Each
+    # frame holds exactly enough samples in bin 0x20 for the 95th percentile,
+    # the first of them repeated two pixels later.
+    case.write("GEOMETRY", geometry_value(32, 32))
+    for index in range(2):
+        case.send(constant(90, 32, 32), histogram_power(case, "edge_low", 32, 32))
+    case.done_all()
+    case.read_last()
+    case.read_frames()
+    case.status()
     case.idle()
     return case
 
@@ -648,6 +679,19 @@ def case_reset_main():
             case.read_frames()
         else:
             case.cycles(270)
+
+    # rst_n swept over the first decimated pixel of a frame, then a whole frame
+    case.write("GEOMETRY", geometry_value(64, 32))
+    for offset in range(8):
+        first = case.send(texture.cut(offset, 3 * offset, 64, 32),
+                          random_power(case.random, 64, 32, 0x1000, 0xF000))
+        case.pixel_at(first + 64 + offset // 2)
+        case.reset(RESET_MAIN, phase_ps=(2222 * offset) % CLK_PS)
+        case.cycles(270)
+        case.send(texture.cut(2 * offset, offset, 64, 32),
+                  random_power(case.random, 64, 32, 0x1000, 0xF000))
+        case.done_all()
+    case.read_frames()
     case.idle()
     return case
 
@@ -781,6 +825,63 @@ def case_pixel_errors():
     return case
 
 
+def case_restart_window():
+    case = Case("restart_window", 22)
+    wide, tall = (64, 32), (32, 64)
+    start(case, *wide, alpha=0x00)
+    texture = Texture(case.random, 128, 128)
+
+    # ENABLE rises while the old sequence is still processed with slow read
+    # data. Every pixel around the update carries px_sof, so one lands in each
+    # cycle in which the update can reach the main domain. The constant frame
+    # that follows is the same whichever of them starts it.
+    case.memory(latency=120, r_gap=10)
+    for step in range(6):
+        case.pixel_gaps((0, 20, 50)[step % 3])
+        first = case.send(texture.cut(4 * step, 2 * step, *wide),
+                          random_power(case.random, *wide, 0x1000, 0xF000))
+        case.pixel_at(first + 64)
+        case.write("CTRL", 0, settle=False)
+        case.pixels_wait()
+        case.send_probes(0x40 + step, 0x2000 + 0x111 * step, 200, wide[0] * wide[1])
+        case.cycles(step * 7)
+        case.write("CTRL", 1, settle=False)
+        case.done_all()
+    case.pixel_gaps(0)
+
+    # GEOMETRY changes while frame 0's input responses are held. A px_sof is
+    # swept over the cycles in which the update can arrive, after a run of
+    # unmarked pixels that are discarded. A frame that starts before the
+    # update runs as frame 1 with the old geometry, one after it as frame 0
+    # after the drain. ALPHA 0 and constant pixels give both the same data.
+    case.memory(latency=2)
+    for step in range(24):
+        case.write("CTRL", 0, settle=False)
+        case.write("GEOMETRY", geometry_value(*wide), settle=False)
+        case.write("CTRL", 1)
+        first = case.send(texture.cut(3 * step, 5 * step, *wide),
+                          random_power(case.random, *wide, 0x1000, 0xF000))
+
+        # Hold only the last few bursts' responses, since the writer takes no
+        # more than a buffer's worth of bursts without them
+        case.pixel_at(first + wide[0] * wide[1] - 96)
+        case.memory(latency=2, hold_input=True)
+        case.pixels_wait()
+        case.advance()
+        old = len(case.inputs) - 1
+        case.send_probes(0x55, 0x3456 + step, 40, wide[0] * wide[1], filler=3 * step)
+        case.write("GEOMETRY", geometry_value(*tall), settle=False)
+        case.cycles(150)
+        case.memory(latency=2)
+        case.done_all()
+        window = case.inputs[-1]
+        assert window["number"] == 0 and window["width"] == tall[0]
+        window["alternate"] = (wide[0], wide[1], 1)
+        window["alternate_previous"] = case.inputs[old]["frame_index"]
+    case.idle()
+    return case
+
+
 CASES = {
     "workload":     case_workload,
     "motion":       case_motion,
@@ -793,6 +894,7 @@ CASES = {
     "reset_both":   case_reset_both,
     "pixel_errors": case_pixel_errors,
     "lanes":        case_lanes,
+    "restart_window": case_restart_window,
 }
 
 

@@ -576,6 +576,7 @@ module esposende_fsp_tb;
                 OP_MEMORY: begin
                     interleave       = word[0];
                     reorder          = word[1];
+                    hold_input       = word[2];
                     aw_stall         = int'(extra[7:0]);
                     w_stall          = int'(extra[15:8]);
                     ar_stall         = int'(extra[23:16]);
@@ -692,6 +693,9 @@ module esposende_fsp_tb;
         run_program();
         $display("bench: %0d frames done, %0d input words and %0d persisted words checked, %0d read beats checked",
                  frame_index, u_memory.checked_inputs, u_memory.checked_outputs, u_memory.checked_reads);
+        if (alternates[0] + alternates[1] > 0)
+            $display("bench: %0d frames in an update window ran as a restart, %0d with the old geometry",
+                     alternates[0], alternates[1]);
         if (failures == 0)
             $display("BENCH PASS");
         else

@@ -54,6 +54,10 @@ package fsp_tb_case;
     int          inputs_started;
     int          inputs_live_from;
     longint      input_start_cycle [0:INPUT_WORDS/2-1];
+    int          sof_run_input;
+    int          sof_run_length;
+    bit          alternate_taken   [0:INPUT_WORDS/2-1];
+    int          alternates        [0:1];
 
     // Processing
     int          frame_index;
@@ -70,6 +74,7 @@ package fsp_tb_case;
     int          latency;
     bit          interleave;
     bit          reorder;
+    bit          hold_input;
     int          read_error_rate;
     int          write_error_rate;
     int          read_errors;
@@ -110,6 +115,8 @@ package fsp_tb_case;
         accepted         = 0;
         inputs_started   = 0;
         inputs_live_from = 0;
+        sof_run_input    = -1;
+        sof_run_length   = 0;
         frame_index      = 0;
         done_count       = 0;
         aw_stall         = 0;
@@ -120,6 +127,7 @@ package fsp_tb_case;
         latency          = 2;
         interleave       = 1'b0;
         reorder          = 1'b0;
+        hold_input       = 1'b0;
         read_error_rate  = 0;
         write_error_rate = 0;
         read_errors      = 0;
@@ -128,6 +136,9 @@ package fsp_tb_case;
         pixel_starts.delete();
         pixel_counts.delete();
         for (int i = 0; i < INPUT_WORDS / 2; i++) input_start_cycle[i] = 0;
+        for (int i = 0; i < INPUT_WORDS / 2; i++) alternate_taken[i]   = 1'b0;
+        alternates[0]    = 0;
+        alternates[1]    = 0;
         for (int i = 0; i < 1024; i++)          done_cycle[i] = 0;
         for (int i = 0; i < PROGRAM_WORDS; i++) program_words[i] = '1;
         for (int i = 0; i < INPUT_WORDS; i++)   input_words[i]   = '1;
@@ -157,10 +168,14 @@ package fsp_tb_case;
     endfunction
 
     function automatic int input_width(int index);
+        if (alternate_taken[index])
+            return 32 * (int'(input_words[2 * index + 1][37:33]) + 1);
         return 32 * (int'(input_words[2 * index][28:24]) + 1);
     endfunction
 
     function automatic int input_height(int index);
+        if (alternate_taken[index])
+            return 32 * (int'(input_words[2 * index + 1][41:38]) + 1);
         return 32 * (int'(input_words[2 * index][35:32]) + 1);
     endfunction
 
@@ -169,11 +184,34 @@ package fsp_tb_case;
     endfunction
 
     function automatic int input_number(int index);
+        if (alternate_taken[index])
+            return int'(input_words[2 * index + 1][49:42]);
         return int'(input_words[2 * index][63:48]);
+    endfunction
+
+    // A frame that starts in the window of a GEOMETRY update runs either as
+    // the next frame with the old geometry or as a restart after the drain.
+    // The bench holds the input write responses over the window, so the drain
+    // cannot end before they are released, and a frame that starts while they
+    // are held must take the old geometry.
+    function automatic bit input_has_alternate(int index);
+        return input_words[2 * index + 1][32];
     endfunction
 
     function automatic int input_bmode_offset(int index);
         return int'(input_words[2 * index + 1][31:0]);
+    endfunction
+
+    // A restart frame whose start lies in a run of px_sof pixels is checked
+    // when the run ends, since the bench cannot tell which pixel of the run
+    // started it: every earlier frame must be done by then.
+    function automatic void check_run_start(int index);
+        if (index <= inputs_live_from || input_number(index) != 0)
+            return;
+        for (int frame = 0; frame < frame_count; frame++)
+            if (int'(frame_words[2 * frame][15:0]) == index - 1 && frame_index <= frame)
+                fail($sformatf("input %0d after a restart started in a px_sof run before frame-done of frame %0d",
+                               index, frame));
     endfunction
 
     // ------------------------------------------------------------------------

@@ -83,6 +83,7 @@ module fsp_tb_memory
     int          checked_inputs;
     int          checked_outputs;
     int          checked_reads;
+    int          input_bursts [0:INPUT_WORDS/2-1];
     int          written    [0:FRAME_WORDS/2-1];
     int          acked      [0:FRAME_WORDS/2-1];
     bit          written_at [int];
@@ -95,6 +96,14 @@ module fsp_tb_memory
         int source;
         source = frame_input(frame);
         return input_width(source) * input_height(source) / 4;
+    endfunction
+
+    function automatic int input_bursts_expected(int source);
+        int width;
+        int height;
+        width  = input_width(source);
+        height = input_height(source);
+        return height * (width / 32) + (height / 2) * ((width / 16 + 7) / 8);
     endfunction
 
     function automatic bit frame_complete(int frame);
@@ -148,13 +157,18 @@ module fsp_tb_memory
         string fault;
         burst.kind = -1;
         if (burst.id == 4) begin
-            for (int back = 1; back <= 2; back++) begin
+
+            // Input bursts are issued in frame order, so an older input that
+            // still has bursts to come takes a burst that both could own
+            for (int back = 2; back >= 1; back--) begin
                 int          source;
                 int          number;
                 int          buffer;
                 logic [31:0] base;
                 source = inputs_started - back;
                 if (source < inputs_live_from || source < 0)
+                    continue;
+                if (input_bursts[source] >= input_bursts_expected(source))
                     continue;
                 number = input_number(source);
                 base   = input_base(source);
@@ -164,6 +178,7 @@ module fsp_tb_memory
                     burst.buffer = buffer;
                     burst.source = source;
                     burst.tag    = source;
+                    input_bursts[source]++;
                     return burst_fault(burst.address, 8 * (burst.length + 1), buffer, base,
                                        input_width(source), input_height(source));
                 end
@@ -249,13 +264,22 @@ module fsp_tb_memory
     // +inject=overwrite copies each B-mode write into the previous frame's
     // buffer, as a design that overwrites a buffer still to be read would, so
     // that the frame-tag check is seen to fail.
-    bit inject_overwrite;
+    // +inject=late_done applies the input start checks 64 cycles after each
+    // frame-done, as if the design had started the inputs that wait for it
+    // that much early, so that those checks are seen to fail.
+    bit     inject_overwrite;
+    bit     inject_late_done;
+    int     late_frames [$];
+    longint late_due    [$];
 
     initial begin
         string inject;
         inject_overwrite = 1'b0;
-        if ($value$plusargs("inject=%s", inject))
+        inject_late_done = 1'b0;
+        if ($value$plusargs("inject=%s", inject)) begin
             inject_overwrite = (inject == "overwrite");
+            inject_late_done = (inject == "late_done");
+        end
     end
 
     function automatic void overwrite_previous(Burst burst, int word, logic [63:0] data);
@@ -297,6 +321,8 @@ module fsp_tb_memory
         for (int later = source + 1; later <= source + 2; later++) begin
             if (later >= inputs_started || later < inputs_live_from)
                 continue;
+            if (later == sof_run_input && sof_run_length > 1)
+                continue;
             if (input_start_cycle[later] + 4 >= cycle)
                 continue;
             if (later == source + 2 && input_number(later) >= 2)
@@ -323,6 +349,8 @@ module fsp_tb_memory
         checked_inputs  = 0;
         checked_outputs = 0;
         checked_reads   = 0;
+        for (int i = 0; i < INPUT_WORDS / 2; i++)
+            input_bursts[i] = 0;
         for (int f = 0; f < FRAME_WORDS / 2; f++) begin
             written[f] = 0;
             acked[f]   = 0;
@@ -447,11 +475,21 @@ module fsp_tb_memory
                         fail($sformatf("frame-done of frame %0d before %0d of its write responses",
                                        frame_index, written[frame_index] - acked[frame_index]));
                 end
-                check_input_order(frame_index);
+                if (inject_late_done) begin
+                    late_frames.push_back(frame_index);
+                    late_due.push_back(cycle + 64);
+                end else begin
+                    check_input_order(frame_index);
+                end
                 done_cycle[done_count % 1024] = cycle;
                 done_count++;
                 frame_index++;
                 written_at.delete();
+            end
+
+            while (late_due.size() > 0 && late_due[0] <= cycle) begin
+                void'(late_due.pop_front());
+                check_input_order(late_frames.pop_front());
             end
 
             // Read address
@@ -601,6 +639,15 @@ module fsp_tb_memory
             if (!(bvalid && !bready)) begin
                 int index;
                 index = (b_delay > 0 && $urandom % 100 < 20) ? -1 : pick(responses, reorder);
+
+                // Input responses held: the first other response that is due
+                if (hold_input) begin
+                    index = -1;
+                    foreach (responses[i])
+                        if (index < 0 && responses[i].id != 4 && responses[i].ready <= cycle &&
+                            first_of_id(responses, i))
+                            index = i;
+                end
                 if (index >= 0) begin
                     response_burst = responses[index];
                     bvalid <= 1'b1;

@@ -25,6 +25,7 @@ module fsp_tb_pixel_source
 
     int position;
     int remaining;
+    bit sof_run;
 
     initial begin
         px_valid       = 1'b0;
@@ -36,6 +37,7 @@ module fsp_tb_pixel_source
         idle           = 1'b1;
         position       = 0;
         remaining      = 0;
+        sof_run        = 1'b0;
     end
 
     // The source keeps offering its pixel through either reset, since the
@@ -44,11 +46,29 @@ module fsp_tb_pixel_source
         error_accepted <= 1'b0;
         if (armed) begin
             if (px_valid && px_ready === 1'b1) begin
+
+                // Where every pixel of a run carries px_sof, the design may
+                // discard the first ones, so the start is taken at the run's last
+                if (sof_run && px_sof) begin
+                    input_start_cycle[inputs_started - 1] = cycle;
+                    sof_run_length++;
+                end else if (sof_run) begin
+                    sof_run = 1'b0;
+                    if (sof_run_length > 1)
+                        check_run_start(sof_run_input);
+                    sof_run_input = -1;
+                end
                 if (inputs_started < input_count && input_position(inputs_started) == position) begin
                     if (!px_sof)
                         fail($sformatf("stream position %0d starts input %0d without px_sof",
                                        position, inputs_started));
                     input_start_cycle[inputs_started] = cycle;
+                    alternate_taken[inputs_started] = input_has_alternate(inputs_started) && hold_input;
+                    if (input_has_alternate(inputs_started))
+                        alternates[alternate_taken[inputs_started]]++;
+                    sof_run        = 1'b1;
+                    sof_run_input  = inputs_started;
+                    sof_run_length = 1;
                     inputs_started++;
                 end
                 error_accepted <= watch && stream[position][26];
