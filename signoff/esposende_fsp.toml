@@ -16,3 +16,143 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Files, modes, ports, crossings and inserted logic
+# ----------------------------------------------------------------------------
+[files]
+synth = "build/synth/esposende_fsp/synth.v"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/esposende_fsp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/esposende_fsp_shift.sdc"]
+
+[[macro]]
+name = "fsp_engine"
+lef = "build/layout/views/fsp_engine.lef"
+lib = { slow = "build/layout/views/fsp_engine_slow.lib", typical = "build/layout/views/fsp_engine_typ.lib", fast = "build/layout/views/fsp_engine_fast.lib" }
+
+# Drivers and loads, and the budgets of shift mode
+[[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "apb_pclk"
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "px_*"
+driver = "sg13g2_buf_4"
+load_ff = 21
+
+[[timing.port]]
+name = "m_axi_*"
+driver = "sg13g2_buf_4"
+load_ff = 177
+
+[[timing.port]]
+name = "status_*"
+load_ff = 90
+
+[[timing.port]]
+name = "apb_*"
+driver = "sg13g2_buf_4"
+load_ff = 177
+
+[[timing.port]]
+name = "rst_n"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_*"
+driver = "sg13g2_buf_4"
+load_ff = 90
+
+[[timing.port]]
+name = "px_*"
+modes = ["shift"]
+input_ns = [0.0, 2.7]
+output_ns = [0.0, 2.7]
+
+[[timing.port]]
+name = "m_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = "status_*"
+modes = ["shift"]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "main reset, asserted asynchronously and released through the two-stage synchronizer u_reset_main; scan mode bypasses it and shift times it as data"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_presetn"]
+modes = ["func"]
+reason = "APB reset, asserted asynchronously and released through the two-stage synchronizer u_reset_apb; scan mode bypasses it and shift times it as data"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.config_req", "u_apb_regs.config_ack", "u_apb_regs.status_req", "u_apb_regs.status_ack"]
+reason = "four-phase request and acknowledge of the two register-file handshakes, each through fsp_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.config_hold"]
+reason = "configuration payload, loaded only while request and acknowledge are low and captured on clk under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.status_hold"]
+reason = "status payload, loaded only while request and acknowledge are low and captured on apb_pclk under the synchronized request"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arburst", "m_axi_awburst", "m_axi_awsize", "m_axi_wstrb"]
+reason = "constant by the interface: INCR bursts of 8-byte beats with every strobe set"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "m_axi_rlast"]
+reason = "byte-address bits that the interface ignores, write-data bits that no register holds, and RLAST, since each engine counts its own beats"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops and chains are added by the layout's scan step; the RTL ties scan_out low"

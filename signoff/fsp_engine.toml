@@ -13,3 +13,95 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Files, modes, ports, crossings and inserted logic
+# ----------------------------------------------------------------------------
+[files]
+synth = "build/synth/fsp_engine/synth.v"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fsp_engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fsp_engine_shift.sdc"]
+
+# Port budgets of esposende-fsp partition budgets, section 3
+[[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 2.5]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "job_*"
+input_ns = [0.0, 3.3]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 3.3]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "ar_*"
+input_ns = [0.0, 3.3]
+output_ns = [-0.15, 3.3]
+driver = "sg13g2_buf_4"
+load_ff = 21
+
+[[timing.port]]
+name = "r_*"
+input_ns = [0.0, 3.3]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "aw_*"
+input_ns = [0.0, 3.3]
+output_ns = [-0.15, 3.3]
+driver = "sg13g2_buf_4"
+load_ff = 21
+
+[[timing.port]]
+name = "w_*"
+input_ns = [0.0, 3.3]
+output_ns = [-0.15, 3.3]
+driver = "sg13g2_buf_4"
+load_ff = 21
+
+[[timing.port]]
+name = "b_*"
+input_ns = [0.0, 3.3]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "done_*"
+output_ns = [-0.15, 3.3]
+load_ff = 21
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.3]
+output_ns = [-0.15, 3.3]
+driver = "sg13g2_buf_4"
+load_ff = 21
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [-0.15, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 21
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops and chains are added by the layout's scan step; the RTL ties scan_out low"
