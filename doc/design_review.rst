@@ -65,8 +65,9 @@ covering run.
      - Cells and area are counted at the first synthesis, LANES is set
        nearest the planned size, flip-flops are held near 3,300 an engine,
        and the outline is set from the measured areas at RTL freeze.
-     - first synthesis record in the run records, ``make check-floorplan``,
-       planned, outline derivation in the specification, section 10
+     - first synthesis and first placement records of 2026-12-24: 5,280
+       flip-flops an engine, ``LANES`` 32, die 8.00 mm2, still open and
+       listed as pending; ``make check-floorplan`` passes at 65.90%
    * - R4
      - The search reads the template in every cycle and the window SRAMs in
        most, and the read return has no buffer, so the next block's template
@@ -125,7 +126,11 @@ covering run.
      - Blend, a copy of the frame constants and the address counters stay
        in the blend band, so only the two 64-bit buses and about 20
        controls cross a corridor widened to 70 um.
-     - global-route congestion map and overflow of the partition, planned
+     - trial global route of the first placement (2026-12-24): 17%
+       over capacity with one corridor, since about 600 nets cross and not
+       148, and within capacity with a second 70-um corridor at the west end,
+       which the floorplan now has. The committed flow's global route is
+       planned
    * - R10
      - An APB master released by the same reset pin can complete a
        zero-wait access while the synchronized reset still holds the

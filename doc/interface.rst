@@ -21,67 +21,67 @@ derivation of sizes and margins are in *esposende-fsp specification*.
 All signals are active high unless the name ends in ``_n`` or ``n``. The
 ports are listed by interface in the table below.
 
-=================== ===== ===== ========== ===============================================
-port                dir   width clock      description
-=================== ===== ===== ========== ===============================================
-``clk``             in    1                main clock, 150 MHz
-``rst_n``           in    1                main reset, asynchronous assertion
-``px_valid``        in    1     ``clk``    pixel valid
-``px_ready``        out   1     ``clk``    pixel accepted when high with ``px_valid``
-``px_bmode``        in    8     ``clk``    B-mode sample, unsigned
-``px_power``        in    16    ``clk``    log power, unsigned
-``px_sof``          in    1     ``clk``    first pixel of a frame
-``px_eol``          in    1     ``clk``    last pixel of a line
-``m_axi_awid``      out   4     ``clk``    write address ID
-``m_axi_awaddr``    out   32    ``clk``    write address
-``m_axi_awlen``     out   8     ``clk``    burst length minus one
-``m_axi_awsize``    out   3     ``clk``    always 3 (8 bytes)
-``m_axi_awburst``   out   2     ``clk``    always 1 (INCR)
-``m_axi_awvalid``   out   1     ``clk``
-``m_axi_awready``   in    1     ``clk``
-``m_axi_wdata``     out   64    ``clk``
-``m_axi_wstrb``     out   8     ``clk``    always 0xFF
-``m_axi_wlast``     out   1     ``clk``
-``m_axi_wvalid``    out   1     ``clk``
-``m_axi_wready``    in    1     ``clk``
-``m_axi_bid``       in    4     ``clk``
-``m_axi_bresp``     in    2     ``clk``
-``m_axi_bvalid``    in    1     ``clk``
-``m_axi_bready``    out   1     ``clk``
-``m_axi_arid``      out   4     ``clk``    read address ID (engine number)
-``m_axi_araddr``    out   32    ``clk``
-``m_axi_arlen``     out   8     ``clk``
-``m_axi_arsize``    out   3     ``clk``    2 (template rows) or 3
-``m_axi_arburst``   out   2     ``clk``    always 1 (INCR)
-``m_axi_arvalid``   out   1     ``clk``
-``m_axi_arready``   in    1     ``clk``
-``m_axi_rid``       in    4     ``clk``
-``m_axi_rdata``     in    64    ``clk``
-``m_axi_rresp``     in    2     ``clk``
-``m_axi_rlast``     in    1     ``clk``
-``m_axi_rvalid``    in    1     ``clk``
-``m_axi_rready``    out   1     ``clk``
-``apb_pclk``        in    1                APB clock, 50 MHz, asynchronous to ``clk``
-``apb_presetn``     in    1                APB reset, asynchronous assertion
-``apb_paddr``       in    12    ``apb_pclk`` byte address, bits 1:0 ignored
-``apb_psel``        in    1     ``apb_pclk``
-``apb_penable``     in    1     ``apb_pclk``
-``apb_pwrite``      in    1     ``apb_pclk``
-``apb_pwdata``      in    32    ``apb_pclk``
-``apb_pstrb``       in    4     ``apb_pclk`` byte enables of a write
-``apb_prdata``      out   32    ``apb_pclk``
-``apb_pready``      out   1     ``apb_pclk``
-``apb_pslverr``     out   1     ``apb_pclk``
-``status_frame_done`` out 1     ``clk``    one-cycle pulse at each frame-done
-``status_busy``     out   1     ``clk``    a frame is in input, statistics or processing
-``status_surge``    out   1     ``clk``    surge flag of the last frame whose statistics completed
-``status_error``    out   1     ``clk``    an error bit of ``IRQ_STATUS`` is set
-``status_irq``      out   1     ``clk``    ``IRQ_STATUS`` and ``IRQ_ENABLE`` share a set bit
-``scan_mode``       in    1                test mode, 0 in functional use
-``scan_en``         in    1                scan shift enable, 0 in functional use
-``scan_in``         in    5                chain inputs, 0 to 3 on ``clk``, 4 on ``apb_pclk``
-``scan_out``        out   5                chain outputs
-=================== ===== ===== ========== ===============================================
+===================== ===== ===== ============ ============================================================
+port                  dir   width clock        description
+===================== ===== ===== ============ ============================================================
+``clk``               in    1                  main clock, 150 MHz
+``rst_n``             in    1                  main reset, asynchronous assertion
+``px_valid``          in    1     ``clk``      pixel valid
+``px_ready``          out   1     ``clk``      pixel accepted when high with ``px_valid``
+``px_bmode``          in    8     ``clk``      B-mode sample, unsigned
+``px_power``          in    16    ``clk``      log power, unsigned
+``px_sof``            in    1     ``clk``      first pixel of a frame
+``px_eol``            in    1     ``clk``      last pixel of a line
+``m_axi_awid``        out   4     ``clk``      write address ID
+``m_axi_awaddr``      out   32    ``clk``      write address
+``m_axi_awlen``       out   8     ``clk``      burst length minus one
+``m_axi_awsize``      out   3     ``clk``      always 3 (8 bytes)
+``m_axi_awburst``     out   2     ``clk``      always 1 (INCR)
+``m_axi_awvalid``     out   1     ``clk``
+``m_axi_awready``     in    1     ``clk``
+``m_axi_wdata``       out   64    ``clk``
+``m_axi_wstrb``       out   8     ``clk``      always 0xFF
+``m_axi_wlast``       out   1     ``clk``
+``m_axi_wvalid``      out   1     ``clk``
+``m_axi_wready``      in    1     ``clk``
+``m_axi_bid``         in    4     ``clk``
+``m_axi_bresp``       in    2     ``clk``
+``m_axi_bvalid``      in    1     ``clk``
+``m_axi_bready``      out   1     ``clk``
+``m_axi_arid``        out   4     ``clk``      read address ID (engine number)
+``m_axi_araddr``      out   32    ``clk``
+``m_axi_arlen``       out   8     ``clk``
+``m_axi_arsize``      out   3     ``clk``      2 (template rows) or 3
+``m_axi_arburst``     out   2     ``clk``      always 1 (INCR)
+``m_axi_arvalid``     out   1     ``clk``
+``m_axi_arready``     in    1     ``clk``
+``m_axi_rid``         in    4     ``clk``
+``m_axi_rdata``       in    64    ``clk``
+``m_axi_rresp``       in    2     ``clk``
+``m_axi_rlast``       in    1     ``clk``
+``m_axi_rvalid``      in    1     ``clk``
+``m_axi_rready``      out   1     ``clk``
+``apb_pclk``          in    1                  APB clock, 50 MHz, asynchronous to ``clk``
+``apb_presetn``       in    1                  APB reset, asynchronous assertion
+``apb_paddr``         in    12    ``apb_pclk`` byte address, bits 1:0 ignored
+``apb_psel``          in    1     ``apb_pclk``
+``apb_penable``       in    1     ``apb_pclk``
+``apb_pwrite``        in    1     ``apb_pclk``
+``apb_pwdata``        in    32    ``apb_pclk``
+``apb_pstrb``         in    4     ``apb_pclk`` byte enables of a write
+``apb_prdata``        out   32    ``apb_pclk``
+``apb_pready``        out   1     ``apb_pclk``
+``apb_pslverr``       out   1     ``apb_pclk``
+``status_frame_done`` out   1     ``clk``      one-cycle pulse at each frame-done
+``status_busy``       out   1     ``clk``      a frame is in input, statistics or processing
+``status_surge``      out   1     ``clk``      surge flag of the last frame whose statistics completed
+``status_error``      out   1     ``clk``      an error bit of ``IRQ_STATUS`` is set
+``status_irq``        out   1     ``clk``      ``IRQ_STATUS`` and ``IRQ_ENABLE`` share a set bit
+``scan_mode``         in    1                  test mode, 0 in functional use
+``scan_en``           in    1                  scan shift enable, 0 in functional use
+``scan_in``           in    5                  chain inputs, 0 to 3 on ``clk``, 4 on ``apb_pclk``
+``scan_out``          out   5                  chain outputs
+===================== ===== ===== ============ ============================================================
 
 Every output is driven from a register. Inputs are registered before any
 logic except ``px_valid`` and the AXI4 ``*ready`` and ``*valid`` handshakes,
@@ -176,8 +176,9 @@ pixels between frames without ``px_sof``     accepted and discarded, no error
   frame N may not start yet: frame-done of frame N-2 has not been reached, or
   the frame is the first after a restart or enable and an earlier frame is not
   yet done with all its reads and writes complete;
-* inside a frame, when the frame writer's buffer is full (the AXI4 write
-  channel is held off).
+* inside a frame, when the frame writer's buffer is full. This happens when
+  the AXI4 write channel is held off, and when 16 input bursts are waiting
+  for their write responses, the most that the frame writer tracks.
 
 4 AXI4 master
 =============
@@ -475,44 +476,44 @@ Every port of ``fsp_engine`` is registered at its boundary, on both sides, so
 no path crosses the boundary without a register at each end. The ports are
 listed below. ``LANES`` is a parameter of the partition (8, 16 or 32).
 
-=============== ===== ===== ===============================================================
-port            dir   width description
-=============== ===== ===== ===============================================================
-``clk``         in    1     main clock
-``rst_n``       in    1     synchronized main reset from the top
-``job_valid``   in    1     a block descriptor, one cycle
-``job_bx``      in    5     block column
-``job_by``      in    4     block row
-``cfg_base``    in    12    ``BASE[31:20]`` of the frame in processing
-``cfg_bmode_cur`` in  2     B-mode buffer of frame N (N mod 3)
-``cfg_bmode_prev`` in 2     B-mode buffer of frame N-1
-``cfg_parity``  in    1     N mod 2: power and written persisted buffer; reads persisted 1-N mod 2
-``cfg_width``   in    5     ``WIDTH_M1``
-``cfg_height``  in    4     ``HEIGHT_M1``
-``cfg_alpha``   in    8     ``ALPHA``
-``cfg_weight``  in    16    the frame's weight
-``cfg_first``   in    1     frame 0: no search and no warp fetch
-``ar_valid``    out   1     read request
-``ar_ready``    in    1     the top can take four more requests
-``ar_addr``     out   30    byte address bits 31:2
-``ar_len``      out   4     burst length minus one (0 to 8)
-``ar_narrow``   out   1     32-bit transfers (template rows)
-``r_valid``     in    1     a read beat for this engine, in request order
-``r_data``      in    64    read data
-``aw_valid``    out   1     write request of 8 beats
-``aw_ready``    in    1     the top can take four more requests
-``aw_addr``     out   26    byte address bits 31:6
-``w_valid``     out   1     write beat
-``w_ready``     in    1     the top can take four more beats
-``w_data``      out   64    write data
-``w_last``      out   1     last beat of a burst
-``b_valid``     in    1     a write response for this engine, in request order
-``done_valid``  out   1     one cycle: the oldest job is written and all its responses are in
-``scan_mode``   in    1
-``scan_en``     in    1
-``scan_in``     in    4     chain inputs
-``scan_out``    out   4     chain outputs
-=============== ===== ===== ===============================================================
+================== ===== ===== ============================================================
+port               dir   width description
+================== ===== ===== ============================================================
+``clk``            in    1     main clock
+``rst_n``          in    1     synchronized main reset from the top
+``job_valid``      in    1     a block descriptor, one cycle
+``job_bx``         in    5     block column
+``job_by``         in    4     block row
+``cfg_base``       in    12    ``BASE[31:20]`` of the frame in processing
+``cfg_bmode_cur``  in    2     B-mode buffer of frame N (N mod 3)
+``cfg_bmode_prev`` in    2     B-mode buffer of frame N-1
+``cfg_parity``     in    1     N mod 2: power and written persisted buffer; reads persisted 1-N mod 2
+``cfg_width``      in    5     ``WIDTH_M1``
+``cfg_height``     in    4     ``HEIGHT_M1``
+``cfg_alpha``      in    8     ``ALPHA``
+``cfg_weight``     in    16    the frame's weight
+``cfg_first``      in    1     frame 0: no search and no warp fetch
+``ar_valid``       out   1     read request
+``ar_ready``       in    1     the top can take four more requests
+``ar_addr``        out   30    byte address bits 31:2
+``ar_len``         out   4     burst length minus one (0 to 8)
+``ar_narrow``      out   1     32-bit transfers (template rows)
+``r_valid``        in    1     a read beat for this engine, in request order
+``r_data``         in    64    read data
+``aw_valid``       out   1     write request of 8 beats
+``aw_ready``       in    1     the top can take four more requests
+``aw_addr``        out   26    byte address bits 31:6
+``w_valid``        out   1     write beat
+``w_ready``        in    1     the top can take four more beats
+``w_data``         out   64    write data
+``w_last``         out   1     last beat of a burst
+``b_valid``        in    1     a write response for this engine, in request order
+``done_valid``     out   1     one cycle: the oldest job is written and all its responses are in
+``scan_mode``      in    1
+``scan_en``        in    1
+``scan_in``        in    4     chain inputs
+``scan_out``       out   4     chain outputs
+================== ===== ===== ============================================================
 
 9.2 Protocol
 ------------

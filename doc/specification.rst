@@ -613,10 +613,14 @@ in R0, so a macro whose pins face north is placed MX and one whose pins face
 south is placed R0.
 
 A 70-um corridor at the east end of the view joins the two bands, beside the
-pin segment. It carries only the two 64-bit data buses and about 20 controls,
-because the blend band keeps a copy of the frame constants and the
+pin segment, and a second 70-um corridor does the same at the west end. The
+plan had the east corridor alone, for the two 64-bit data buses and about 20
+controls, since the blend band keeps a copy of the frame constants and the
 power and persist address counters. Scaled from the 233 vertical tracks of a
-56-um corridor, it offers about 290 tracks (233 x 70/56) for about 148 nets.
+56-um corridor, one corridor offers about 290 tracks (233 x 70/56). The first
+placement showed that about 600 nets cross between the bands, and a trial
+global route with one corridor left 17% of the partition over capacity. With
+both corridors it routed within capacity, so the floorplan has both.
 
 8.5 Layers and power grid
 -------------------------
@@ -793,8 +797,26 @@ review (*esposende-fsp design review*, row R3). The first synthesis counts
 the cells, flip-flops and area of each level. ``LANES`` is then set to the
 value nearest 32 that fits, and no lower than 16 (section 10.1). The
 flip-flop count of an engine is held near 3,300, and the partition and die
-outline are fixed from the measured areas at RTL freeze. No measured figure exists yet, and the run records will carry
-them.
+outline are fixed from the measured areas at RTL freeze.
+
+The first synthesis and placement measured the figures below, with
+``LANES`` at 32, the only size that reaches the throughput goal.
+
+========================== ============================ ========================
+figure                     measured                     estimate
+========================== ============================ ========================
+engine cells               25,765                       25,500
+engine flip-flops          5,280                        3,300
+engine standard cells      0.54 mm2 with scan           0.418 mm2
+partition                  1,723.68 x 945.00 um         1,645 x 860 um
+band                       362.88 um                    330 um
+die                        3,492.96 x 2,290.68 um       3,350 x 2,090 um
+die area, width:height     8.00 mm2, 1.52               7.00 mm2, 1.60
+========================== ============================ ========================
+
+The measured outline is 8.00 mm2, over the 7 mm2 of the requirements, and
+stays open until RTL freeze. A 16-lane partition would give 6.998 mm2 at
+1.74:1 but misses the throughput goal.
 
 11 Changes after the second review
 ==================================

@@ -1,0 +1,75 @@
+.. ===========================================================================
+.. index.rst : table of the runs that decided something
+.. ===========================================================================
+
+======================
+esposende-fsp run log
+======================
+
+Each run below decided something, and each has a record in this folder. The
+figures are those of the run's own reports. Timing before the clock tree is
+taken with ideal clocks at the slow corner (1.08 V, 125 C) with 5% derates
+and 200 ps of setup uncertainty. Hold before the clock tree is not repaired
+and is listed only to show its size. Overflow and DRC counts exist only
+after global and detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area
+   * - first synthesis
+     - 422f7d3
+     - ``fsp_engine``
+     - synthesis
+     - met, 0.02 spare (estimate)
+     - 0
+     - not timed
+     - not run
+     - not run
+     - 982,214 um2 with SRAMs
+   * - first synthesis
+     - 422f7d3
+     - ``esposende_fsp``
+     - synthesis
+     - met, 0.01 spare (estimate)
+     - 0
+     - not timed
+     - not run
+     - not run
+     - 718,133 um2 with SRAMs
+   * - first placement
+     - 422f7d3
+     - ``fsp_engine``
+     - detailed placement
+     - +0.699
+     - 0
+     - -0.643
+     - not run
+     - not run
+     - die 1,723.68 x 945.00 um
+   * - first placement
+     - 422f7d3
+     - ``esposende_fsp``
+     - detailed placement
+     - +0.002
+     - 0
+     - -0.659
+     - not run
+     - not run
+     - die 3,492.96 x 2,290.68 um
+
+The records are listed below.
+
+* ``2026-12-24_first_synthesis.rst``: cell counts, the choice of ``LANES``
+  and the queue depths of the top.
+* ``2026-12-24_first_placement.rst``: floorplans of both levels, the second
+  corridor, placed timing and the outline.
