@@ -22,7 +22,7 @@ include $(sort $(wildcard mk/*.mk))
 # Sign-off's function checks at both levels, then the flow through placement
 # at full size, held to the floorplan targets and to early sign-off.
 CI_DIR     := $(BUILD)/ci
-CI_CHECKS  ?= lock,design,bench
+CI_CHECKS  ?= lock,design,bench,mutants
 
 ci-function:
 	signoff run signoff/fsp_engine.toml --only $(CI_CHECKS) --out $(CI_DIR)/fsp_engine

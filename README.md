@@ -44,7 +44,7 @@ the project's sign-off and judges each level from `signoff/`.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks: sign-off's lock, design and bench checks at both levels, synthesis and placement at full size, the floorplan check and early sign-off |
+| `make test` | the CI checks: sign-off's lock, design, bench and mutant checks at both levels, synthesis and placement at full size, the floorplan check and early sign-off |
 | `make bench`, `make sim-engine` | the top and partition benches in the simulator |
 | `make model` | the protocol models (outside CI) |
 | `make check-latency` | the 5-cycle read-beat bound |
