@@ -44,6 +44,20 @@ proc read_libraries {corner} {
     }
 }
 
+# Slow and fast timing views together, for repair at both corners
+proc read_corner_libraries {} {
+    define_corners slow fast
+    foreach corner {slow fast} {
+        read_liberty -corner $corner [dict get $::cell_libs $corner]
+        foreach sram $::sram_masters {
+            read_liberty -corner $corner $::sram_dir/lib/${sram}_[dict get $::sram_corner $corner].lib
+        }
+        foreach block $::block_libs {
+            read_liberty -corner $corner [string map [list CORNER $corner] $block]
+        }
+    }
+}
+
 # Database of an earlier stage
 proc read_stage {name} {
     read_db $::layout_dir/$name.odb
@@ -65,6 +79,23 @@ proc set_layout_rules {} {
 # The constraints carry the clocks, uncertainties and the 5% derates.
 proc read_constraints {} {
     read_sdc $::env(SDC)
+}
+
+# Slack and clock figures of a stage at each corner, one line a figure
+proc report_corner_figures {stage} {
+    foreach corner {slow fast} {
+        set setup     [worst_slack -max -corner $corner]
+        set setup_tns [total_negative_slack -max -corner $corner]
+        set hold      [worst_slack -min -corner $corner]
+        set hold_tns  [total_negative_slack -min -corner $corner]
+        puts [format "figure %-8s %-4s setup %7.3f tns %9.3f hold %7.3f tns %9.3f" \
+            $stage $corner $setup $setup_tns $hold $hold_tns]
+        if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+            puts [format "figure %-8s %-4s insertion %6.3f" $stage $corner [mean_clock_arrival clk $corner]]
+            report_clock_latency -corner $corner -digits 3
+            report_clock_skew -corner $corner -digits 3
+        }
+    }
 }
 
 # ----------------------------------------------------------------------------

@@ -1,8 +1,8 @@
 # ============================================================================
-# layout.mk : floorplan, power grid, scan and placement of both levels
+# layout.mk : floorplan, power grid, placement and routing of both levels
 # ============================================================================
 
-.PHONY: place-engine place-top place views-engine check-floorplan check-floorplan-fails pictures \
+.PHONY: place-engine cts-engine route-engine timing-engine-routed place-top place views-engine check-floorplan check-floorplan-fails pictures \
         early-placed early-placed-engine early-placed-top FORCE
 
 # ----------------------------------------------------------------------------
@@ -86,6 +86,14 @@ $(ENGINE_DIR)/4_placed.stamp: $(ENGINE_DIR)/3_grid.stamp FORCE
 	$(run_stage)
 
 place-engine: $(ENGINE_DIR)/4_placed.stamp
+
+# Clock tree, routing and routed timing of the partition
+$(ENGINE_DIR)/5_cts.stamp: STAGE_SCRIPT := flow/cts.tcl
+$(ENGINE_DIR)/5_cts.stamp: STAGE_INPUTS := $(ENGINE_FLOW) $(ENGINE_CONSTRAINTS)
+$(ENGINE_DIR)/5_cts.stamp: $(ENGINE_DIR)/4_placed.stamp FORCE
+	$(run_stage)
+
+cts-engine: $(ENGINE_DIR)/5_cts.stamp
 
 # Views for the top, one corner a session
 ENGINE_CORNERS := slow typ fast

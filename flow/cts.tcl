@@ -1,0 +1,225 @@
+# ============================================================================
+# cts.tcl : clock tree, timing repair at both corners
+# ============================================================================
+
+source [file join [file dirname [info script]] load.tcl]
+
+read_stage 4_placed
+read_corner_libraries
+
+# The scan enable stays free in the layout flow, so that repair also fixes
+# hold on the shift paths.
+set ::fsp_scan_free 1
+read_constraints
+set_layout_rules
+estimate_parasitics -placement
+report_corner_figures placed
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+# The SRAMs are taken off the clock before the tree is built and hung on a
+# leaf of the register tree after it. Left on the clock, they form a macro
+# tree of their own whose arrival differs from the registers' by far more
+# than the hold margin.
+proc sram_clock_pins {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] in {A_CLK B_CLK} && [$iterm getNet] ne "NULL"} {
+                lappend pins [list $iterm [$iterm getNet]]
+            }
+        }
+    }
+    return $pins
+}
+
+set sram_clocks [sram_clock_pins]
+foreach pair $sram_clocks {
+    [lindex $pair 0] disconnect
+}
+puts "cts: [llength $sram_clocks] SRAM clock pins taken off the clock"
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters
+# take 8 sinks at most. The clock gates stay inside the tree, and their
+# gated branches are balanced against the free ones.
+set cluster_size 8
+set max_skew     0.15
+set tree_cells   {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+
+clock_tree_synthesis \
+    -sink_clustering_size $cluster_size \
+    -max_skew             $max_skew \
+    -buf_list             $tree_cells \
+    -root_buf             sg13g2_buf_16
+
+# ----------------------------------------------------------------------------
+# SRAMs on the register tree
+# ----------------------------------------------------------------------------
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the net
+# one level above the leaf nearest to the pin. The buffer takes the place of
+# a leaf buffer, so the SRAM is clocked with the registers or a little
+# before them, which the read path, the SRAM's longest, can use. Hung on a
+# leaf directly, its long wire gave 1.7 ns of slew at the pin.
+set sram_clock_cell sg13g2_buf_8
+
+# Net feeding a tree net through buffers and inverters, with the number of
+# inverters passed
+proc tree_source {net} {
+    set inversions 0
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set name [[[$driver getInst] getMaster] getName]
+        if {![string match sg13g2_buf* $name] && ![string match sg13g2_inv* $name]} {
+            break
+        }
+        if {[string match sg13g2_inv* $name]} {
+            incr inversions
+        }
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            break
+        }
+        set net [$input getNet]
+    }
+    list $net $inversions
+}
+
+proc iterm_center {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Tree nets below one source net that drive register clock pins and keep
+# the clock's sense, with the place of their driver
+proc leaf_nets {source} {
+    set leaves {}
+    foreach net [[ord::get_db_block] getNets] {
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+                    && [[$iterm getInst] findITerm GCLK] eq "NULL"} {
+                incr registers
+            }
+        }
+        if {!$registers || $net eq $source} {
+            continue
+        }
+        lassign [tree_source $net] root inversions
+        if {$root ne $source || $inversions % 2 != 0} {
+            continue
+        }
+        lappend leaves [list $net {*}[[[net_driver $net] getInst] getLocation]]
+    }
+    return $leaves
+}
+
+# Parent of a leaf with room for one more load, or NULL
+proc leaf_parent {leaf} {
+    set input [[[net_driver $leaf] getInst] findITerm A]
+    if {$input eq "NULL"} {
+        return NULL
+    }
+    set parent [$input getNet]
+    if {[llength [$parent getITerms]] > $::cluster_size} {
+        return NULL
+    }
+    return $parent
+}
+
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set leaves_of [dict create]
+foreach pair $sram_clocks {
+    lassign $pair iterm source
+    if {![dict exists $leaves_of $source]} {
+        dict set leaves_of $source [leaf_nets $source]
+    }
+    set macro [$iterm getInst]
+    lassign [iterm_center $iterm] pin_x pin_y
+    set ranked {}
+    foreach leaf [dict get $leaves_of $source] {
+        lassign $leaf net x y
+        lappend ranked [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $net]
+    }
+    set parent NULL
+    foreach candidate [lsort -real -index 0 $ranked] {
+        set parent [leaf_parent [lindex $candidate 1]]
+        if {$parent ne "NULL"} {
+            break
+        }
+    }
+    if {$parent eq "NULL"} {
+        error "cts: no tree net near [$macro getName] has room for its clock"
+    }
+    $iterm connect $parent
+
+    # Beside the pin, on the side that faces the rows
+    set macro_box [$macro getBBox]
+    if {$pin_y > ([$macro_box yMin] + [$macro_box yMax]) / 2} {
+        set buffer_y [expr {double([$macro_box yMax]) / $dbu + 2.0}]
+    } else {
+        set buffer_y [expr {double([$macro_box yMin]) / $dbu - 6.0}]
+    }
+    set name [string map {. _} [$macro getName]]
+    set buffer [insert_buffer -buffer_cell $sram_clock_cell -load_pins [get_pins [$macro getName]/[[$iterm getMTerm] getName]] \
+        -location [list [expr {double($pin_x) / $dbu}] $buffer_y] \
+        -buffer_name ${name}_clock_buffer -net_name ${name}_clock]
+    set_dont_touch [get_cells [$buffer getName]]
+    set_dont_touch [get_nets [[[$buffer findITerm X] getNet] getName]]
+    puts [format "cts: %s clocked from %s, %.1f um from the nearest leaf" [$macro getName] [$parent getName] \
+        [expr {[lindex [lsort -real -index 0 $ranked] 0 0] / double($dbu)}]]
+}
+
+# ----------------------------------------------------------------------------
+# Timing repair behind the tree
+# ----------------------------------------------------------------------------
+# Port budgets count from the tree's mean arrival, so the constraints are
+# read again now that it stands.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_corner_figures tree
+
+repair_design
+repair_timing -setup -skip_pin_swap
+detailed_placement
+
+# Hold into the SRAMs needs 0.1 ns more than the registers.
+set hold_margin 0.1
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# ----------------------------------------------------------------------------
+# Figures
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+report_corner_figures cts
+
+set scan_enable_net [[[ord::get_db_block] findBTerm $scan_enable] getNet]
+puts "cts: $scan_enable drives [expr {[llength [$scan_enable_net getITerms]]}] pins"
+report_check_types -max_fanout -max_slew -max_capacitance -violators
+report_cts
+
+set report $layout_dir/5_cts_timing.rpt
+report_design_area                                                           >  $report
+report_checks -path_delay max -corner slow -group_path_count 5 -format full \
+    -fields {capacitance slew fanout} -digits 3                              >> $report
+report_checks -path_delay min -corner fast -group_path_count 5 -format full \
+    -fields {capacitance slew fanout} -digits 3                              >> $report
+report_checks -path_delay max -corner slow -group_path_count 20 -format end  >> $report
+report_checks -path_delay min -corner fast -group_path_count 20 -format end  >> $report
+report_design_area
+
+write_stage 5_cts
+write_sdc $layout_dir/5_cts.sdc
