@@ -45,9 +45,9 @@ proc read_libraries {corner} {
 }
 
 # Slow and fast timing views together, for repair at both corners
-proc read_corner_libraries {} {
-    define_corners slow fast
-    foreach corner {slow fast} {
+proc read_corner_libraries {{corners {slow fast}}} {
+    define_corners {*}$corners
+    foreach corner $corners {
         read_liberty -corner $corner [dict get $::cell_libs $corner]
         foreach sram $::sram_masters {
             read_liberty -corner $corner $::sram_dir/lib/${sram}_[dict get $::sram_corner $corner].lib
@@ -82,8 +82,8 @@ proc read_constraints {} {
 }
 
 # Slack and clock figures of a stage at each corner, one line a figure
-proc report_corner_figures {stage} {
-    foreach corner {slow fast} {
+proc report_corner_figures {stage {corners {slow fast}}} {
+    foreach corner $corners {
         set setup     [worst_slack -max -corner $corner]
         set setup_tns [total_negative_slack -max -corner $corner]
         set hold      [worst_slack -min -corner $corner]

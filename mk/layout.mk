@@ -2,7 +2,7 @@
 # layout.mk : floorplan, power grid, placement and routing of both levels
 # ============================================================================
 
-.PHONY: place-engine cts-engine route-engine timing-engine-routed place-top place views-engine check-floorplan check-floorplan-fails pictures \
+.PHONY: place-engine cts-engine groute-engine route-engine timing-engine-routed place-top place views-engine check-floorplan check-floorplan-fails pictures \
         early-placed early-placed-engine early-placed-top FORCE
 
 # ----------------------------------------------------------------------------
@@ -94,6 +94,31 @@ $(ENGINE_DIR)/5_cts.stamp: $(ENGINE_DIR)/4_placed.stamp FORCE
 	$(run_stage)
 
 cts-engine: $(ENGINE_DIR)/5_cts.stamp
+
+$(ENGINE_DIR)/6_groute.stamp: STAGE_SCRIPT := flow/groute.tcl
+$(ENGINE_DIR)/6_groute.stamp: STAGE_INPUTS := $(ENGINE_FLOW) $(ENGINE_CONSTRAINTS)
+$(ENGINE_DIR)/6_groute.stamp: $(ENGINE_DIR)/5_cts.stamp FORCE
+	$(run_stage)
+
+groute-engine: $(ENGINE_DIR)/6_groute.stamp
+
+$(ENGINE_DIR)/7_droute.stamp: STAGE_SCRIPT := flow/droute.tcl
+$(ENGINE_DIR)/7_droute.stamp: STAGE_INPUTS := $(ENGINE_FLOW) $(ENGINE_CONSTRAINTS)
+$(ENGINE_DIR)/7_droute.stamp: $(ENGINE_DIR)/6_groute.stamp FORCE
+	$(run_stage)
+
+route-engine: $(ENGINE_DIR)/7_droute.stamp
+
+# Routed timing, one corner a session
+$(ENGINE_DIR)/8_timing_%.stamp: STAGE_SCRIPT := flow/timing_routed.tcl
+$(ENGINE_DIR)/8_timing_%.stamp: STAGE_INPUTS := $(ENGINE_FLOW) $(ENGINE_CONSTRAINTS)
+$(ENGINE_DIR)/8_timing_%.stamp: STAGE_CORNER  = $*
+$(ENGINE_DIR)/8_timing_%.stamp: STAGE_OUTPUT  = $(@:.stamp=.rpt)
+$(ENGINE_DIR)/8_timing_%.stamp: $(ENGINE_DIR)/7_droute.stamp FORCE
+	$(run_stage)
+
+timing-engine-routed: $(ENGINE_DIR)/8_timing_slow.stamp $(ENGINE_DIR)/8_timing_fast.stamp
+	@grep -h '^figure' $(ENGINE_DIR)/8_timing_slow.log $(ENGINE_DIR)/8_timing_fast.log
 
 # Views for the top, one corner a session
 ENGINE_CORNERS := slow typ fast

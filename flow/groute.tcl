@@ -1,0 +1,100 @@
+# ============================================================================
+# groute.tcl : global routing, antenna repair, repair on routed wires
+# ============================================================================
+
+source [file join [file dirname [info script]] load.tcl]
+
+read_stage 5_cts
+read_corner_libraries
+set ::fsp_scan_free    1
+set ::clock_tree_built 1
+read_constraints
+set_layout_rules
+
+# ----------------------------------------------------------------------------
+# Input port diodes
+# ----------------------------------------------------------------------------
+# The partition's abstract carries no antenna values, so a long top wire on
+# an input pin would break the rule unseen. Each input gets a diode beside
+# its pin, inside the partition.
+set diode_cell sg13g2_antennanp
+
+proc add_port_diodes {cell} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $cell]
+    set added 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set box [$bterm getBBox]
+        set name [string map {[ _ ] _} [$bterm getName]]
+        set diode [odb::dbInst_create $block $master port_diode_$name]
+        $diode setLocation [$box xMin] [expr {[$box yMin] - 8000}]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+        incr added
+    }
+    return $added
+}
+
+puts "groute: [add_port_diodes $diode_cell] input port diodes"
+detailed_placement
+global_connect
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# Metal2 is kept light, because crowding it slows detailed routing most.
+set_global_routing_layer_adjustment Metal2        0.65
+set_global_routing_layer_adjustment Metal3        0.50
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+global_route -congestion_report_file $layout_dir/6_groute_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_corner_figures groute
+
+# ----------------------------------------------------------------------------
+# Repair on global routes
+# ----------------------------------------------------------------------------
+set hold_margin 0.1
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $layout_dir/6_groute_congestion.rpt
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+repair_antennas $diode_cell -ratio_margin 10
+detailed_placement
+check_placement
+global_connect
+puts "groute: [check_antennas -report_file $layout_dir/6_groute_antenna.rpt] antenna violations left"
+
+# ----------------------------------------------------------------------------
+# Figures
+# ----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+report_corner_figures groute_repaired
+report_check_types -max_fanout -max_slew -max_capacitance -violators
+
+set report $layout_dir/6_groute_timing.rpt
+report_design_area                                                           >  $report
+report_checks -path_delay max -corner slow -group_path_count 5 -format full \
+    -fields {capacitance slew fanout} -digits 3                              >> $report
+report_checks -path_delay min -corner fast -group_path_count 5 -format full \
+    -fields {capacitance slew fanout} -digits 3                              >> $report
+report_checks -path_delay max -corner slow -group_path_count 20 -format end  >> $report
+report_checks -path_delay min -corner fast -group_path_count 20 -format end  >> $report
+report_design_area
+
+write_stage 6_groute
+write_guides $layout_dir/6_groute.guide
+write_sdc $layout_dir/6_groute.sdc
