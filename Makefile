@@ -25,8 +25,8 @@ CI_DIR     := $(BUILD)/ci
 CI_CHECKS  ?= lock,design,bench,mutants
 
 ci-function:
-	signoff run signoff/fsp_engine.toml --only $(CI_CHECKS) --out $(CI_DIR)/fsp_engine
-	signoff run signoff/esposende_fsp.toml --only $(CI_CHECKS) --out $(CI_DIR)/esposende_fsp
+	signoff run signoff/fsp_engine.toml -j $(THREADS) --only $(CI_CHECKS) --out $(CI_DIR)/fsp_engine
+	signoff run signoff/esposende_fsp.toml -j $(THREADS) --only $(CI_CHECKS) --out $(CI_DIR)/esposende_fsp
 
 ci-layout:
 	$(MAKE) --no-print-directory synth
