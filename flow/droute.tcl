@@ -28,6 +28,24 @@ detailed_route \
     -verbose              1
 
 global_connect
+
+# ----------------------------------------------------------------------------
+# Checks on the routed wires
+# ----------------------------------------------------------------------------
+# The rule check runs afresh on the whole layout, fixed wires and fill
+# included, so the count does not rest on the router's own last pass.
+drt::check_drc -output_file $layout_dir/7_droute_drc_check.rpt
+set markers 0
+if {[file exists $layout_dir/7_droute_drc_check.rpt]} {
+    set source [open $layout_dir/7_droute_drc_check.rpt]
+    foreach line [split [read $source] \n] {
+        if {[string match "violation type:*" $line]} {
+            incr markers
+        }
+    }
+    close $source
+}
+puts "droute: $markers rule violations in the fresh check"
 puts "droute: [check_antennas -report_file $layout_dir/7_droute_antenna.rpt] antenna violations left"
 
 write_stage 7_droute
