@@ -17,6 +17,24 @@ set_layout_rules
 # timed on the same parasitics.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 
+# Register clock arrivals
+# Each is taken midway between its early and late arrival, as the port
+# budgets count it. SRAMs and clock gates are left out.
+set arrivals {}
+foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [llength [get_pins -quiet -of_objects $cell -filter "name == GCLK"]]} {
+        continue
+    }
+    lappend arrivals [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+}
+set arrivals [lsort -real $arrivals]
+set earliest [lindex $arrivals 0]
+set latest   [lindex $arrivals end]
+set mean     [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+puts [format "figure routed   %-4s registers %d arrival %.3f to %.3f mean %.3f spread %.3f" \
+    $corner [llength $arrivals] $earliest $latest $mean [expr {$latest - $earliest}]]
+
 set report $layout_dir/8_timing_$corner.rpt
 report_design_area                                                           >  $report
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
