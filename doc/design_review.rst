@@ -13,12 +13,14 @@ The plan of esposende-fsp, which became *esposende-fsp specification*, was
 reviewed once before design work and a second time, again from the plan and
 the requirements alone. Each finding was shown on a concrete case worked
 through the plan by hand. Nothing was run in either review, so each finding
-is to be covered by the run or check named in its row. The fixes are part of the
+is covered by the run or check named in its row. The fixes are part of the
 specification and of *esposende-fsp interface*.
 
 Rows R1 to R11 come from the first review and rows S1 to S5 from the second.
-A run or check marked planned does not exist yet. The run names are those of
-*esposende-fsp test plan*, section 2, which keeps their status.
+The runs are named as in *esposende-fsp test plan*, section 2, by bench and
+plusargs. A run marked "passes" was seen to pass on the current design, one
+marked "not run yet" is planned and has no result, and a case marked "not
+covered yet" has no run that shows it.
 
 2 Findings
 ==========
@@ -42,8 +44,9 @@ covering run.
      - high
      - A second 48-pixel register loads during the shifts and is copied at
        each row boundary.
-     - engine ``test=stalls`` (search cycles against 65,536/LANES plus
-       stalls), top ``test=workload``, planned
+     - partition bench ``test=stalls`` and ``test=interior`` (search cycles
+       within 65,536/LANES plus 400), top bench ``test=workload``
+       (894 px/kcycle), passes
    * - R2
      - At an odd winning dx a warp row arrives as 9 beats, 4 bytes out of
        alignment. Joining halves of two beats before the write puts it at
@@ -53,9 +56,9 @@ covering run.
      - Each beat is written whole into one word, the ninth beat's lower half
        joins the row's first word under the bit mask, and the blend
        realigns on read.
-     - ``make check-latency`` on top ``test=workload`` and
-       ``test=backpressure`` (odd offsets, R-channel gaps, interleaved IDs),
-       engine ``test=odd_warp``, planned
+     - ``make check-latency`` on top bench ``test=motion`` (odd offsets,
+       R-channel gaps, interleaved and reordered IDs), worst 3 edges over
+       44,064 beats, partition bench ``test=odd_warp``, passes
    * - R3
      - 66% of a 1,640 by 860 um partition leaves 0.416 mm2 for cells after
        the six SRAMs. A 32-lane engine with about 3,950 scan flip-flops needs
@@ -65,9 +68,9 @@ covering run.
      - Cells and area are counted at the first synthesis, LANES is set
        nearest the planned size, flip-flops are held near 3,300 an engine,
        and the outline is set from the measured areas at RTL freeze.
-     - first synthesis and first placement records of 2026-12-24: 5,280
-       flip-flops an engine, ``LANES`` 32, die 8.00 mm2, still open and
-       listed as pending; ``make check-floorplan`` passes at 65.90%
+     - first synthesis and first placement records of 2026-12-24 (5,280
+       flip-flops an engine, ``LANES`` 32, die 8.00 mm2), still open and on
+       the pending list. ``make check-floorplan`` passes at 65.90%
    * - R4
      - The search reads the template in every cycle and the window SRAMs in
        most, and the read return has no buffer, so the next block's template
@@ -76,8 +79,9 @@ covering run.
      - medium
      - A write always takes the SRAM's port and the search stalls for that
        cycle. The next window goes into rows the search has finished with.
-     - engine ``test=stalls`` (each load beat lands), top
-       ``test=workload`` (sustained rate), planned
+     - partition bench ``test=stalls`` (next block's loads during the
+       search, each load beat landing), top bench ``test=workload``
+       (sustained rate), passes
    * - R5
      - For bx = 0 each window row starts 16 bytes before its line, so 6 of
        48 rows cross 4 KB (about 192 illegal bursts a frame), and top-row
@@ -85,8 +89,10 @@ covering run.
      - medium
      - Window rows are clipped to the frame, rows outside it are skipped,
        and candidates that need missing pixels are not eligible.
-     - top ``test=edges`` with the AXI4 protocol checker, engine
-       ``test=edges``, planned
+     - the AXI4 protocol and buffer checks of all top bench runs, with
+       32-wide frames in ``test=tie``, ``test=reset_main`` and
+       ``test=pixel_errors`` and a base of 1 MB in ``test=workload``,
+       partition bench ``test=edges`` and ``test=geometry``, passes
    * - R6
      - Processing of frame N and input of N+1 share one configuration and
        weight. A width change for N+1 makes N's block count wrong and
@@ -96,7 +102,7 @@ covering run.
      - Two frame contexts, filled by input and statistics and passed to
        processing when it starts. A change of geometry or base restarts the
        sequence.
-     - top ``test=reconfig``, planned
+     - top bench ``test=reconfig`` and ``test=restart_window``, passes
    * - R7
      - After power-up or a mid-frame reset the histogram holds old counts,
        so the first percentile is unknown. A zero-filled history flags frame
@@ -106,9 +112,10 @@ covering run.
      - Both SRAMs are cleared after each main reset with ``px_ready`` low,
        the weight is 1.0 until eight frames are in, and surge frames enter
        the history clipped.
-     - top ``test=reset_main`` (mid-input, random start state),
-       ``test=histogram``, ``test=surge`` (two flashes in eight-plus
-       frames), four-state reset simulation, planned
+     - top bench ``test=reset_main`` (mid-input), ``test=tie``
+       (histograms) and ``test=surge`` (two flashes in thirteen frames),
+       passes. A random start state is not covered yet, and the four-state
+       reset simulation is not run yet
    * - R8
      - The 256x64 macro's read data takes 5.15 to 5.46 ns at the slow
        corner, which leaves 0.2 to 0.5 ns for wire into a register 750 um
@@ -116,8 +123,9 @@ covering run.
      - medium
      - Each SRAM read is registered at the SRAM's pins inside its wrapper,
        and the second row register of R1 hides the extra cycle.
-     - placed timing at the slow corner with the SRAM-to-register paths,
-       planned
+     - placed timing of the first placement record, with setup met at the
+       slow corner with ideal clocks and the SRAM read into its read
+       register worst at +0.699 ns. Routed timing is not run yet
    * - R9
      - The window and power rows cover 1,569 of 1,640 um and block Metal1 to
        Metal4, so a 56-um corridor gives 233 vertical tracks for about
@@ -126,25 +134,26 @@ covering run.
      - Blend, a copy of the frame constants and the address counters stay
        in the blend band, so only the two 64-bit buses and about 20
        controls cross a corridor widened to 70 um.
-     - trial global route of the first placement (2026-12-24): 17%
-       over capacity with one corridor, since about 600 nets cross and not
-       148, and within capacity with a second 70-um corridor at the west end,
+     - trial global route of the first placement record, 17% over
+       capacity with one corridor, since about 600 nets cross and not 148,
+       and within capacity with a second 70-um corridor at the west end,
        which the floorplan now has. The committed flow's global route is
-       planned
+       not run yet
    * - R10
      - An APB master released by the same reset pin can complete a
        zero-wait access while the synchronized reset still holds the
        register file, which drops it.
      - low
      - ``apb_pready`` stays low until the synchronized reset is released.
-     - top ``test=reset_apb`` and ``test=reset_both`` (access in the first
-       cycle after each reset), planned
+     - top bench ``test=reset_apb`` and ``test=reset_both`` (access in the
+       first cycle after each reset), passes
    * - R11
      - Read as signed, Q1.15 tops out at 1 - 2^-15, so a frame without a
        surge is still scaled (65,535 becomes 65,533).
      - low
      - The weight is unsigned Q1.15, and 0x8000 is 1.0.
-     - engine ``test=full_scale``, reference model, planned
+     - partition bench ``test=full_scale``, reference model self-test
+       (``--fault weight_signed``), passes
    * - S1
      - A uniform, stationary block (B-mode 0 in both frames) has all 1,024
        SADs equal. With ties to the first candidate in scan order,
@@ -154,8 +163,9 @@ covering run.
      - high
      - (0, 0) wins every tie that includes it, and other ties go to scan
        order.
-     - top ``test=ties`` and engine ``test=ties`` (uniform stationary
-       B-mode, non-uniform persisted map), planned
+     - top bench ``test=tie`` (uniform stationary B-mode, non-uniform
+       persisted map) and partition bench ``test=ties`` (ties with and
+       without (0, 0)), passes
    * - S2
      - Frame 4 in processing reads power buffer 0 and B-mode buffers 1 and
        0. A geometry change restarts the sequence, and the next input is
@@ -165,8 +175,8 @@ covering run.
      - high
      - After a restart or enable, ``px_ready`` stays low until every earlier
        frame is done with all its reads and writes complete.
-     - ``make model`` (restart during processing), top ``test=reconfig``,
-       planned
+     - ``make model`` (restart during processing), top bench
+       ``test=reconfig`` and ``test=restart_window``, passes
    * - S3
      - ``apb_presetn`` asserted just before the main domain samples the
        configuration clears its bits at different times, and the main
@@ -177,8 +187,10 @@ covering run.
        sending domain's reset does not clear, rewritten only when the
        receiver cannot be sampling. The minimum reset length covers both
        handshakes.
-     - top ``test=reset_apb`` and ``test=reset_both`` (reset at its minimum
-       length in each cycle of a transfer), planned
+     - top bench ``test=reset_apb`` and ``test=reset_both`` (reset at its
+       minimum length in each cycle of a transfer), passes. A mixed capture
+       is not covered yet, since ``BASE`` stays 0 in these runs and no frame
+       uses the value in flight
    * - S4
      - ``rst_n`` pulses while the estimator sends line 200, and the
        estimator next offers line 200 without ``px_sof``. Holding
@@ -187,8 +199,8 @@ covering run.
      - medium
      - After reset, pixels are accepted and discarded until ``px_sof``. The
        outcomes of an early and a missing ``px_sof`` are defined.
-     - top ``test=reset_main`` (source keeps running), ``test=pixel_errors``,
-       planned
+     - top bench ``test=reset_main`` (source keeps running) and
+       ``test=pixel_errors``, passes
    * - S5
      - The plan budgets only top-level ports. With an engine tree of 0.8 ns
        and the engine clock pin balanced as a leaf, the fan-out register
@@ -199,6 +211,6 @@ covering run.
      - Each engine port has setup and hold budgets at both corners with a
        target engine insertion delay. The top's tree is balanced to it, and
        the budgets enter the engine's sign-off.
-     - the engine's sign-off with the budgets of *esposende-fsp partition
-       budgets*, flat timing with extracted parasitics across both levels,
-       planned
+     - the partition's sign-off with the budgets of *esposende-fsp
+       partition budgets* and flat timing with extracted parasitics across
+       both levels, not run yet, so not covered yet
