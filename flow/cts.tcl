@@ -49,13 +49,13 @@ puts "cts: [llength $sram_clocks] SRAM clock pins taken off the clock"
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters
 # take 8 sinks at most. The clock gates stay inside the tree, and their
 # gated branches are balanced against the free ones.
+# The smallest buffers are left out of the tree, because chains of them
+# only added delay on the long ways across the partition.
 set cluster_size 8
-set max_skew     0.15
 set tree_cells   {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 
 clock_tree_synthesis \
     -sink_clustering_size $cluster_size \
-    -max_skew             $max_skew \
     -buf_list             $tree_cells \
     -root_buf             sg13g2_buf_16
 
@@ -63,11 +63,12 @@ clock_tree_synthesis \
 # SRAMs on the register tree
 # ----------------------------------------------------------------------------
 # Each SRAM gets a buffer of its own beside its clock pin, fed from the net
-# one level above the leaf nearest to the pin. The buffer takes the place of
-# a leaf buffer, so the SRAM is clocked with the registers or a little
-# before them, which the read path, the SRAM's longest, can use. Hung on a
+# two levels above the leaf nearest to the pin, so the SRAM is clocked a
+# little before the registers. Its read path, its longest, and hold at its
+# inputs both gain from that, and its inputs have time to spare. Hung on a
 # leaf directly, its long wire gave 1.7 ns of slew at the pin.
-set sram_clock_cell sg13g2_buf_8
+set sram_clock_cell   sg13g2_buf_8
+set sram_clock_levels 2
 
 # Net feeding a tree net through buffers and inverters, with the number of
 # inverters passed
@@ -123,17 +124,20 @@ proc leaf_nets {source} {
     return $leaves
 }
 
-# Parent of a leaf with room for one more load, or NULL
-proc leaf_parent {leaf} {
-    set input [[[net_driver $leaf] getInst] findITerm A]
-    if {$input eq "NULL"} {
+# Net some levels above a leaf, with room for one more load, or NULL
+proc leaf_parent {leaf levels} {
+    set net $leaf
+    for {set level 0} {$level < $levels} {incr level} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+            return NULL
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {[llength [$net getITerms]] > $::cluster_size} {
         return NULL
     }
-    set parent [$input getNet]
-    if {[llength [$parent getITerms]] > $::cluster_size} {
-        return NULL
-    }
-    return $parent
+    return $net
 }
 
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -152,7 +156,7 @@ foreach pair $sram_clocks {
     }
     set parent NULL
     foreach candidate [lsort -real -index 0 $ranked] {
-        set parent [leaf_parent [lindex $candidate 1]]
+        set parent [leaf_parent [lindex $candidate 1] $sram_clock_levels]
         if {$parent ne "NULL"} {
             break
         }

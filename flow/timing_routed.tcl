@@ -15,7 +15,9 @@ set_layout_rules
 
 # The kit's extraction rules hold one nominal set, so both corners are
 # timed on the same parasitics.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $layout_dir/8_timing_$corner.spef
+read_spef  $layout_dir/8_timing_$corner.spef
 
 # Register clock arrivals
 # Each is taken midway between its early and late arrival, as the port
