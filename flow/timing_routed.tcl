@@ -25,7 +25,7 @@ read_spef  $layout_dir/8_timing_$corner.spef
 set arrivals {}
 foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_macro] || [llength [get_pins -quiet -of_objects $cell -filter "name == GCLK"]]} {
+    if {[get_property $cell ref_name] in $sram_masters || [llength [get_pins -quiet -of_objects $cell -filter "name == GCLK"]]} {
         continue
     }
     lappend arrivals [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
