@@ -63,10 +63,10 @@ clock_tree_synthesis \
 # SRAMs on the register tree
 # ----------------------------------------------------------------------------
 # Each SRAM gets a buffer of its own beside its clock pin, fed from the net
-# two levels above the leaf nearest to the pin, so the SRAM is clocked a
-# little before the registers. Its read path, its longest, and hold at its
-# inputs both gain from that, and its inputs have time to spare. Hung on a
-# leaf directly, its long wire gave 1.7 ns of slew at the pin.
+# two levels above the leaf nearest to the pin, so the SRAM is clocked ahead
+# of that leaf. Its read path, its longest, and hold at its inputs both gain
+# from an early clock, and its inputs have time to spare. Hung on a leaf
+# directly, its long wire gave 1.7 ns of slew at the pin.
 set sram_clock_cell   sg13g2_buf_8
 set sram_clock_levels 2
 
