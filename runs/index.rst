@@ -11,7 +11,9 @@ figures are those of the run's own reports. Timing before the clock tree is
 taken with ideal clocks at the slow corner (1.08 V, 125 C) with 5% derates
 and 200 ps of setup uncertainty. Hold before the clock tree is not repaired
 and is listed only to show its size. Overflow and DRC counts exist only
-after global and detailed routing.
+after global and detailed routing. From the clock tree on, timing is taken
+with propagated clocks at the slow corner for setup and at both corners for
+hold, whose worst is listed with its corner.
 
 .. list-table::
    :header-rows: 1
@@ -67,9 +69,42 @@ after global and detailed routing.
      - not run
      - die 3,492.96 x 2,290.68 um
 
+   * - partition route
+     - 7ee60f4
+     - ``fsp_engine``
+     - clock tree
+     - +0.573
+     - 0
+     - +0.100 (both corners)
+     - not run
+     - not run
+     - 1,127,267 um2 with SRAMs, 70%
+   * - partition route
+     - 7ee60f4
+     - ``fsp_engine``
+     - global route
+     - +0.290
+     - 0
+     - -0.138 (fast, estimate)
+     - 5,177 tracks over the reduced capacity, none over the tracks
+     - not run
+     - 1,135,413 um2 with SRAMs, 71%
+   * - partition route
+     - 7ee60f4
+     - ``fsp_engine``
+     - detailed route
+     - +0.315
+     - 0
+     - +0.047 (fast, extracted)
+     - none
+     - 0
+     - 1,135,413 um2 with SRAMs, 71%
+
 The records are listed below.
 
 * ``2026-12-24_first_synthesis.rst``: cell counts, the choice of ``LANES``
   and the queue depths of the top.
 * ``2026-12-24_first_placement.rst``: floorplans of both levels, the second
   corridor, placed timing and the outline.
+* ``2026-12-24_partition_route.rst``: clock tree, SRAM clocks, insertion
+  delay, global and detailed routing and routed timing of the partition.
