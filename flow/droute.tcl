@@ -1,5 +1,5 @@
 # ============================================================================
-# droute.tcl : fill cells and detailed routing
+# droute.tcl : fill cells, detailed routing and hold repair
 # ============================================================================
 
 source [file join [file dirname [info script]] load.tcl]
@@ -21,6 +21,38 @@ check_placement
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
+detailed_route \
+    -bottom_routing_layer Metal2 \
+    -top_routing_layer    $max_signal_layer \
+    -output_drc           $layout_dir/7_droute_drc.rpt \
+    -verbose              1
+
+# ----------------------------------------------------------------------------
+# Hold repair on extracted wires
+# ----------------------------------------------------------------------------
+# The global-route estimates read hold into the SRAMs about 0.05 ns better
+# than the extracted wires, which left 0.047 ns at the fast corner. Hold is
+# repaired once more on the extracted wires, and the changed nets are routed
+# again around the standing wires.
+set hold_margin 0.1
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $layout_dir/7_droute_first.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $layout_dir/7_droute_first.spef
+}
+report_corner_figures routed_first
+
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_route -end_incremental
+
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+
 detailed_route \
     -bottom_routing_layer Metal2 \
     -top_routing_layer    $max_signal_layer \
