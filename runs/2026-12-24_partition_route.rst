@@ -10,11 +10,11 @@ Run record: clock tree and routing of fsp_engine
 =====
 
 The partition was taken from its placed database through the clock tree,
-timing repair, global routing with antenna repair, fill and detailed routing
-with ``make route-engine``, and timed on extracted wires at the slow and fast
-corners with ``make timing-engine-routed``, at commit 7ee60f4 with four
-threads. The placed database is the one of the first placement, unchanged.
-The stages after placement took under a minute in all, and no stage used more
+timing repair, global routing with antenna repair, fill, detailed routing
+and a hold repair on the extracted wires with ``make route-engine``, and
+timed on extracted wires at the slow and fast corners with
+``make timing-engine-routed``, at commit 1d92520 with four threads. The placed database is the one of the first placement, unchanged.
+The stages after placement took about 70 s in all, and no stage used more
 than 0.9 GB.
 
 Every repair loads the slow corner (1.08 V, 125 C, SRAMs at 1.08 V, 125 C)
@@ -33,20 +33,22 @@ stage                       setup     setup TNS  hold      setup     hold      r
 =========================== ========= ========== ========= ========= ========= ======== ========
 placed, ideal clocks        -4.317    -5,438.2   -0.643    +0.050    -0.266    5.5 s    305 MB
 tree, before repair         -4.455    -5,995.4   -0.488    +0.003    -0.216
-tree, after repair          +0.573    0          +0.100    +2.074    +0.100    12.5 s   396 MB
+tree, after repair          +0.573    0          +0.100    +2.074    +0.100    11.7 s   392 MB
 global route, before repair -0.219    -0.276     -0.412    +2.165    -0.678
-global route, after repair  +0.290    0          -0.095    +1.915    -0.138    18.5 s   420 MB
-detailed route, extracted   +0.315    0          +0.064    +2.166    +0.047    23.0 s   893 MB
+global route, after repair  +0.290    0          -0.095    +1.915    -0.138    19.8 s   420 MB
+detailed route, extracted   +0.315    0          +0.064    +2.166    +0.047
+hold repair, routed again   +0.297    0          +0.351    +2.166    +0.134    36.2 s   895 MB
 =========================== ========= ========== ========= ========= ========= ======== ========
 
-The routed reports ended with these lines.
+The detailed route and its hold repair are one stage, whose time and memory
+are listed in the last row. The routed reports ended with these lines.
 
 ::
 
     figure routed   slow registers 5280 arrival 1.353 to 1.817 mean 1.477 spread 0.463
-    figure routed   slow setup   0.315 tns     0.000 hold   0.064 tns     0.000
-    figure routed   fast registers 5280 arrival 0.604 to 0.910 mean 0.647 spread 0.305
-    figure routed   fast setup   2.166 tns     0.000 hold   0.047 tns     0.000
+    figure routed   slow setup   0.297 tns     0.000 hold   0.351 tns     0.000
+    figure routed   fast registers 5280 arrival 0.604 to 0.910 mean 0.648 spread 0.305
+    figure routed   fast setup   2.166 tns     0.000 hold   0.134 tns     0.000
 
 2 Clock tree
 ============
@@ -104,8 +106,9 @@ SRAM buffers two levels above the leaf      1.57         0.75         10     +0.
 =========================================== ============ ============ ====== =============
 
 The final tree has 1,526 buffers and inverters and 10 levels. Repair added
-698 hold buffers after the tree and 373 on the global routes. Cell and SRAM
-area grew from 1,088,783 um2 (68%) after placement to 1,135,413 um2 (71%).
+698 hold buffers after the tree, 373 on the global routes and 811 on the
+extracted wires. Cell and SRAM area grew from 1,088,783 um2 (68%) after
+placement to 1,141,452 um2 (71%).
 
 3 Insertion delay
 =================
@@ -168,41 +171,52 @@ and cost 0.05 ns of setup, and was dropped too.
 5 Detailed route
 ================
 
-Fill cells (``sg13g2_fill_1`` to ``_8``, no decap, 40,439 cells) are placed
-before detailed routing and joined to the supplies. The router's violations
-fell from 2,776 in the first pass to 0 in the tenth. It then cured the
-antenna violations with metal bridges on 70 nets and ended with none. A
-fresh rule check of the whole routed layout finds 0 violations. The same
+Fill cells (``sg13g2_fill_1`` to ``_8``, no decap) are placed before
+detailed routing and joined to the supplies. The router's violations fell
+from 2,776 in the first pass to 0 in the tenth. It then cured the antenna
+violations with metal bridges on 70 nets and ended with none.
+
+On the extracted wires hold was met by only 0.047 ns at the fast corner, at
+the inputs of ``window_a`` and ``power`` and on some shift paths, against the
+0.1 ns that the flow aims at. The global-route estimates had read these
+paths about 0.05 ns better. Hold is therefore repaired once more on the
+extracted wires: the fill is taken out, 811 hold buffers go in, the changed
+nets are routed again around the standing wires and the fill is put back.
+The second route fell from 327 violations to 0 in seven passes and bridged
+5 nets for antennas. Fast-corner hold rose to 0.134 ns for 0.5% of area, and
+setup fell by 0.018 ns.
+
+A fresh rule check of the whole routed layout finds 0 violations. The same
 count reads 22 on a copy with three cells moved by 0.96 um, so the check does
-report faults. Antenna check after routing finds none.
+report faults. Antenna check after routing finds none. The layout holds
+40,115 fill cells and no decap cell.
 
 The wire lengths are listed below. No signal uses Metal1 or TopMetal1.
 
 ========= ==============
 layer     wire (um)
 ========= ==============
-Metal2    470,017
-Metal3    727,725
-Metal4    408,879
-Metal5    651,936
-total     2,258,558
+Metal2    473,205
+Metal3    732,337
+Metal4    411,144
+Metal5    652,038
+total     2,268,726
 ========= ==============
 
-There are 258,735 vias. The routed report lists no slew, capacitance or
+There are 261,838 vias. The routed report lists no slew, capacitance or
 fanout violation at either corner.
 
-The ``scan_en`` net has a buffer tree of 1,147 buffers, inverters and delay
+The ``scan_en`` net has a buffer tree of 1,149 buffers, inverters and delay
 cells, with a fanout of at most 8 and up to 17 levels, reaching all 5,280
-scan flip-flops.
+scan flip-flops. With ``scan_en`` left free, its paths into the flip-flops
+miss the functional period by 0.192 ns on the extracted wires (its 3.3 ns
+budget plus the tree). Functional mode holds ``scan_en`` at 0 and shift runs
+at 40 ns, so no mode of the sign-off times these paths at 6.666 ns.
 
 6 Open items and checks not run
 ===============================
 
 * The insertion delay misses the budget, as section 3 describes.
-* Hold into the SRAMs and on some shift paths is met by only 0.047 ns at the
-  fast corner on extracted wires, against the 0.1 ns that the flow aims at.
-  A hold repair on the extracted wires, as an incremental route, is the next
-  step.
 * Both corners are timed on the kit's single set of extraction rules. The
   sign-off timing with its own minimum and maximum parasitics was not run,
   because the sign-off configuration does not yet name a routed layout.
