@@ -18,10 +18,9 @@ report_corner_figures placed
 # ----------------------------------------------------------------------------
 # SRAM clock pins
 # ----------------------------------------------------------------------------
-# The SRAMs are taken off the clock before the tree is built and hung on a
-# leaf of the register tree after it. Left on the clock, they form a macro
-# tree of their own whose arrival differs from the registers' by far more
-# than the hold margin.
+# The SRAMs are taken off the clock before the tree is built and hung on
+# the register tree after it, so that their arrival is set against their
+# registers' rather than balanced as sinks of their own.
 proc sram_clock_pins {} {
     set pins {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -124,8 +123,9 @@ proc leaf_nets {source} {
     return $leaves
 }
 
-# Net some levels above a leaf, with room for one more load, or NULL
-proc leaf_parent {leaf levels} {
+# Net some levels above a leaf that keeps the clock's sense and has room
+# for one more load, or NULL
+proc leaf_parent {leaf levels source} {
     set net $leaf
     for {set level 0} {$level < $levels} {incr level} {
         set driver [net_driver $net]
@@ -134,7 +134,8 @@ proc leaf_parent {leaf levels} {
         }
         set net [[[$driver getInst] findITerm A] getNet]
     }
-    if {[llength [$net getITerms]] > $::cluster_size} {
+    lassign [tree_source $net] root inversions
+    if {$root ne $source || $inversions % 2 != 0 || [llength [$net getITerms]] > $::cluster_size} {
         return NULL
     }
     return $net
@@ -156,7 +157,7 @@ foreach pair $sram_clocks {
     }
     set parent NULL
     foreach candidate [lsort -real -index 0 $ranked] {
-        set parent [leaf_parent [lindex $candidate 1] $sram_clock_levels]
+        set parent [leaf_parent [lindex $candidate 1] $sram_clock_levels $source]
         if {$parent ne "NULL"} {
             break
         }
@@ -197,7 +198,7 @@ repair_design
 repair_timing -setup -skip_pin_swap
 detailed_placement
 
-# Hold into the SRAMs needs 0.1 ns more than the registers.
+# Hold into the SRAMs needs a margin of 0.1 ns.
 set hold_margin 0.1
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
