@@ -13,7 +13,7 @@ The partition was taken from its placed database through the clock tree,
 timing repair, global routing with antenna repair, fill, detailed routing
 and a hold repair on the extracted wires with ``make route-engine``, and
 timed on extracted wires at the slow and fast corners with
-``make timing-engine-routed``, at commit 1d92520 with four threads. The placed database is the one of the first placement, unchanged.
+``make timing-engine-routed``, at commit c44b221 with four threads. The placed database is the one of the first placement, unchanged.
 The stages after placement took about 70 s in all, and no stage used more
 than 0.9 GB.
 

@@ -70,7 +70,7 @@ hold, whose worst is listed with its corner.
      - die 3,492.96 x 2,290.68 um
 
    * - partition route
-     - 1d92520
+     - c44b221
      - ``fsp_engine``
      - clock tree
      - +0.573
@@ -80,7 +80,7 @@ hold, whose worst is listed with its corner.
      - not run
      - 1,127,267 um2 with SRAMs, 70%
    * - partition route
-     - 1d92520
+     - c44b221
      - ``fsp_engine``
      - global route
      - +0.290
@@ -90,7 +90,7 @@ hold, whose worst is listed with its corner.
      - not run
      - 1,135,413 um2 with SRAMs, 71%
    * - partition route
-     - 1d92520
+     - c44b221
      - ``fsp_engine``
      - detailed route
      - +0.297
