@@ -188,9 +188,13 @@ covering run.
        receiver cannot be sampling. The minimum reset length covers both
        handshakes.
      - top bench ``test=reset_apb`` and ``test=reset_both`` (reset at its
-       minimum length in each cycle of a transfer), passes. A mixed capture
-       is not covered yet, since ``BASE`` stays 0 in these runs and no frame
-       uses the value in flight
+       minimum length in each cycle of a transfer), passes. In
+       ``test=reset_apb``, 64 steps move ``apb_presetn`` over 21 ``apb_pclk``
+       cycles after a ``BASE`` write of 0xA5A00000 or 0x5A500000 while a frame
+       starts inside each reset, and every address and frame is checked
+       against the whole old or new configuration, passes. Simulation has
+       no skew between bits, so a payload that the reset clears shows there
+       as a frame that fails to start with the old configuration
    * - S4
      - ``rst_n`` pulses while the estimator sends line 200, and the
        estimator next offers line 200 without ``px_sof``. Holding

@@ -65,8 +65,9 @@ bench: $(TB_BINARY)
 
 # The protocol checker must fail on a read burst moved across a 4 KB boundary,
 # the frame-store checks on a buffer overwritten before it is read, the
-# set-against-clear watch on a window shorter than any design can meet, and
-# the input start checks on frame-done pulses seen 64 cycles late
+# set-against-clear watch on a window shorter than any design can meet, the
+# input start checks on frame-done pulses seen 64 cycles late, and the address
+# check on an expected BASE of 0xA1000000 where 0xA5A00000 is programmed
 check-bench-checker: $(TB_BINARY)
 	@$(TB_BINARY) +test=workload +inject=cross4k +verilator+quiet +period_ns=6.666 > $(TB_DIR)/inject.log 2>&1; \
 	  if grep -q '^BENCH FAIL.*crosses a 4 KB boundary' $(TB_DIR)/inject.log && \
@@ -86,6 +87,11 @@ check-bench-checker: $(TB_BINARY)
 	  if grep -q 'started in cycle .* before frame-done' $(TB_DIR)/late_done.log; \
 	  then grep -m 1 'started in cycle' $(TB_DIR)/late_done.log; echo "PASS late frame-done pulses fail the input start checks"; \
 	  else echo "FAIL the input start checks did not fail with late frame-done pulses"; exit 1; fi
+	@$(TB_BINARY) +test=reset_apb +inject=base +verilator+quiet +period_ns=6.666 > $(TB_DIR)/base.log 2>&1; \
+	  if grep -q '^BENCH FAIL.*outside the frame store at the BASE of every frame in flight' $(TB_DIR)/base.log && \
+	     ! grep -q '^BENCH PASS' $(TB_DIR)/base.log; \
+	  then grep -m 1 '^BENCH FAIL' $(TB_DIR)/base.log; echo "PASS a BASE other than the programmed one fails the address check"; \
+	  else echo "FAIL the address check did not fail with a BASE other than the programmed one"; exit 1; fi
 
 bench-signoff:
 	signoff run signoff/esposende_fsp.toml --only design,bench --out $(TB_DIR)/signoff

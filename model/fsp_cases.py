@@ -47,6 +47,9 @@ MAIN_DOMAIN = ("IRQ_STATUS", "STATUS", "FRAMES", "LAST")
 RESET_MINIMUM_PS = 160000
 CLK_PS           = 6666
 
+# Steps of one clk cycle over the copy window, 21 apb_pclk cycles
+SWEEP_STEPS      = 64
+
 
 # ----------------------------------------------------------------------------
 # Images
@@ -733,8 +736,53 @@ def case_reset_apb():
         case.send(*frames[index])
     case.done_all()
     case.read_frames()
+    reset_apb_base_sweep(case)
     case.idle()
     return case
+
+
+def reset_apb_base_sweep(case):
+    """apb_presetn swept over the configuration copy after a write, while a
+    frame starts, with bases whose upper bits reset to 0."""
+    bases = (0xA5A00000, 0x5A500000)
+    settings = ((32, 32, 0x3A, 0x07), (64, 32, 0x9C, 0x2B))
+    texture = Texture(case.random, 128, 64)
+    program_base(case, bases[0], settings[0])
+    for step in range(SWEEP_STEPS):
+        base = bases[step % 2]
+        width, height = settings[step % 2][:2]
+        case.done_all()
+
+        # A rewrite of BASE with its own value sets the copy window. The
+        # frame's px_sof lands while apb_presetn is low, when the main domain
+        # still holds the whole old configuration, so the frame starts with it.
+        lead = 1 + (7 * step) % 17
+        case.write("BASE", base, settle=False)
+        first = case.send(texture.cut(step, 2 * step, width, height),
+                          random_power(case.random, width, height, 0x1000, 0xF000),
+                          before=step + lead)
+        case.cycles(step)
+        case.reached = first + 1
+        case.reset(RESET_APB, phase_ps=1000 * (step % 6))
+        case.read("CTRL", 0)
+        case.read("BASE", 0)
+
+        # Pixels with px_sof after ENABLE has fallen are discarded
+        case.send_probes(0x33, 0x4321, 24, 0)
+        case.pixels_wait()
+        case.cycles(20)
+        program_base(case, bases[(step + 1) % 2], settings[(step + 1) % 2])
+    case.done_all()
+    case.read_frames()
+
+
+def program_base(case, base, setting):
+    width, height, alpha, threshold = setting
+    case.write("GEOMETRY", geometry_value(width, height), settle=False)
+    case.write("BASE", base, settle=False)
+    case.write("PERSIST", alpha, settle=False)
+    case.write("SURGE", threshold, settle=False)
+    case.write("CTRL", 1)
 
 
 def case_reset_both():

@@ -186,6 +186,8 @@ module esposende_fsp_tb;
     // +inject=cross4k moves read bursts of two or more beats to the end of a
     // 4 KB page, so that the protocol checker is seen to fail. +inject=short_watch
     // gives the set-against-clear watch a window that no design can meet.
+    // +inject=base makes the address check expect every nonzero BASE with
+    // bits 26, 23 and 21 inverted, so 0xA5A00000 becomes 0xA1000000.
     logic        inject_cross4k;
     int          read_handshakes;
     logic [31:0] araddr_seen;
@@ -196,9 +198,12 @@ module esposende_fsp_tb;
         string inject;
         inject_cross4k     = 1'b0;
         inject_short_watch = 1'b0;
+        base_flip          = 32'h0;
         if ($value$plusargs("inject=%s", inject)) begin
             inject_cross4k     = (inject == "cross4k");
             inject_short_watch = (inject == "short_watch");
+            if (inject == "base")
+                base_flip = 32'h04A0_0000;
         end
     end
 

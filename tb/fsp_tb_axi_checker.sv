@@ -80,6 +80,13 @@ module fsp_tb_axi_checker
                            channel, address, bytes));
     endfunction
 
+    function automatic void check_region(string channel, logic [31:0] address, int bytes);
+        string fault;
+        fault = region_fault(channel, address, bytes);
+        if (fault != "")
+            fail(fault);
+    endfunction
+
     function automatic void check_write_address();
         if (awsize != 3'd3 || awburst != 2'd1)
             fail($sformatf("AWSIZE %0d AWBURST %0d, expected 3 and INCR", awsize, awburst));
@@ -92,6 +99,7 @@ module fsp_tb_axi_checker
         else if (awid == 4'd4 && awlen > 8'd7)
             fail($sformatf("frame writer burst with AWLEN %0d, more than 7", awlen));
         check_page("write", awaddr, 8 * (int'(awlen) + 1));
+        check_region("write", awaddr, 8 * (int'(awlen) + 1));
     endfunction
 
     function automatic void check_read_address();
@@ -113,6 +121,7 @@ module fsp_tb_axi_checker
             fail($sformatf("ARSIZE %0d, expected 2 or 3", arsize));
         end
         check_page("read", araddr, (int'(arlen) + 1) << arsize);
+        check_region("read", araddr, (int'(arlen) + 1) << arsize);
     endfunction
 
     // ------------------------------------------------------------------------

@@ -84,6 +84,9 @@ package fsp_tb_case;
     // Failures
     int          failures = 0;
 
+    // Frame-store bases the address check expects, altered by +inject=base
+    logic [31:0] base_flip = 32'h0;
+
     // ------------------------------------------------------------------------
     // Failure report
     // ------------------------------------------------------------------------
@@ -267,6 +270,27 @@ package fsp_tb_case;
                 return buffer;
         end
         return -1;
+    endfunction
+
+    // Every address lies in the 5 MB region at the BASE of one of the last
+    // four inputs started, which hold every frame still in flight
+    function automatic string region_fault(string channel, logic [31:0] address, int bytes);
+        string bases;
+        bit    listed [logic [31:0]];
+        bases = "";
+        for (int index = (inputs_started > 4) ? inputs_started - 4 : 0; index < inputs_started; index++) begin
+            logic [31:0] base;
+            base = input_base(index);
+            if (base != 32'h0)
+                base ^= base_flip;
+            if (address >= base && {1'b0, address} + 33'(bytes) <= {1'b0, base} + 33'h50_0000)
+                return "";
+            if (!listed.exists(base))
+                bases = {bases, $sformatf(" 0x%08x", base)};
+            listed[base] = 1'b1;
+        end
+        return $sformatf("%s burst at 0x%08x lies outside the frame store at the BASE of every frame in flight (%s )",
+                         channel, address, bases);
     endfunction
 
     function automatic string buffer_name(int buffer);

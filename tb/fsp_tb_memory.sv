@@ -587,11 +587,11 @@ module fsp_tb_memory
                 end
                 if (index >= 0) begin
                     int          word;
-                    int          byte_address;
+                    logic [31:0] byte_address;
                     logic [63:0] data;
                     read_burst = reads[index];
-                    byte_address = int'(read_burst.address) + read_burst.beat * (1 << read_burst.size);
-                    word = byte_address >> 3;
+                    byte_address = read_burst.address + read_burst.beat * (1 << read_burst.size);
+                    word = int'(byte_address >> 3);
                     if (!store.exists(word)) begin
                         fail($sformatf("read of 0x%08x (%s), which was never written",
                                        byte_address, buffer_name(read_burst.buffer)));
