@@ -20,7 +20,8 @@ include $(sort $(wildcard mk/*.mk))
 # Continuous integration
 # ----------------------------------------------------------------------------
 # Sign-off's function checks at both levels, then the flow through placement
-# at full size, held to the floorplan targets and to early sign-off.
+# at full size, held to the floorplan targets and to early sign-off, and the
+# partition through detailed routing with no rule or antenna violation.
 CI_DIR     := $(BUILD)/ci
 CI_CHECKS  ?= lock,design,bench,mutants
 
@@ -33,6 +34,11 @@ ci-layout:
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory early-placed
+	$(MAKE) --no-print-directory route-engine
+	@grep -q '^droute: 0 rule violations' $(BUILD)/layout/fsp_engine/7_droute.log \
+	    || { echo "ci: the routed partition has rule violations" >&2; exit 1; }
+	@grep -q '^droute: 0 antenna violations' $(BUILD)/layout/fsp_engine/7_droute.log \
+	    || { echo "ci: the routed partition has antenna violations" >&2; exit 1; }
 
 ci: ci-function ci-layout
 

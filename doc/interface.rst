@@ -448,7 +448,7 @@ what each does alone.
 reset                        effect
 ============================ ================================================================
 ``rst_n`` alone              every frame in flight is lost, no AXI4 transaction is outstanding afterwards (the fabric is reset with it), histograms are cleared (3.3), history cleared, ``IRQ_STATUS``, ``FRAMES`` and ``LAST`` return to reset values. Configuration registers keep their values, and if ``CTRL.ENABLE`` is set the next frame is frame 0 of a new sequence.
-``apb_presetn`` alone        configuration registers return to their reset values, so ``ENABLE`` falls in the main domain within 16 ``apb_pclk`` cycles of the release (5.3). The main domain keeps its frames and state.
+``apb_presetn`` alone        configuration registers return to their reset values, so ``ENABLE`` falls in the main domain within 16 ``apb_pclk`` cycles of the release (5.3). Until then the main domain keeps the last configuration it received, ``ENABLE`` included, with its frames and state.
 ============================ ================================================================
 
 While a domain is in reset, and until its synchronized release, no port of

@@ -19,6 +19,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 # ----------------------------------------------------------------------------
 [files]
 synth = "build/synth/fsp_engine/synth.v"
+def   = "build/layout/fsp_engine/7_droute.def"
 
 [[mode]]
 name = "func"
