@@ -213,13 +213,33 @@ miss the functional period by 0.192 ns on the extracted wires (its 3.3 ns
 budget plus the tree). Functional mode holds ``scan_en`` at 0 and shift runs
 at 40 ns, so no mode of the sign-off times these paths at 6.666 ns.
 
-6 Open items and checks not run
+6 Sign-off timing of the routed partition
+==========================================
+
+Sign-off's slack, electrical and clock checks were then run on the routed
+DEF (commit c71c1ba, ``signoff run signoff/fsp_engine.toml --only
+slack,electrical,clocks``, 2 minutes), with its own extraction at the slow
+corner with maximum RC and the fast corner with minimum RC, in both modes.
+The run ended with the lines below.
+
+::
+
+    PASS  slack        42 of 42 items passed, 72 s
+    PASS  electrical   19 of 19 items passed, 72 s
+    FAIL  clocks       8 of 10 items passed, 116 s
+            fail slew/func/typ_1p20V_25C: 531.37 ps (at most 150), load_wdata[13]$_DFF_P_/CLK; 2 of 5280 pins over
+    figures: period_ns=6.666 setup_slack_ns=0.12941 hold_slack_ns=0.10319
+
+Setup and hold are met in every mode at both corners, by 0.129 ns and
+0.103 ns. Two register clock pins are over the clock slew limit at the
+typical corner, and stand in the pending list until the tree is mended.
+
+7 Open items and checks not run
 ===============================
 
 * The insertion delay misses the budget, as section 3 describes.
-* Both corners are timed on the kit's single set of extraction rules. The
-  sign-off timing with its own minimum and maximum parasitics was not run,
-  because the sign-off configuration does not yet name a routed layout.
+* The flow times both corners on the kit's single set of extraction rules.
+  Sign-off's own timing of the routed layout is in section 6.
 * The shift mode was not timed separately on the routed layout. Its paths
   are covered by the free ``scan_en`` during repair only.
 * The partition's timing views were not written again from the routed
