@@ -14,19 +14,23 @@ partition `fsp_engine`, which search, warp and blend 32x32-pixel blocks.
 ## Status
 
 The design is not signed off. Both levels are synthesized and placed at full
-size, and both benches pass on the RTL. Clock trees, routing, GDS and the
-whole sign-off runs have not been done yet. The figures below come from the
-commit named in each run record under `runs/`.
+size, both benches pass on the RTL, and the partition is routed with no rule
+or antenna violation. The top's clock tree and routing, GDS, flat timing and
+the whole sign-off runs have not been done yet. The figures below come from
+the commit named in each run record under `runs/`.
 
 The targets of the requirements and the figures measured so far are listed
 below. Synthesis and placement figures come from commit 422f7d3
-(`runs/2026-12-24_first_synthesis.rst` and
-`runs/2026-12-24_first_placement.rst`); bench figures from the same RTL.
+(`runs/2026-12-24_first_synthesis.rst`, `runs/2026-12-24_first_placement.rst`),
+the partition's route from commit c71c1ba
+(`runs/2026-12-24_partition_route.rst`), and bench figures from the same RTL.
 
 | target | requirement | measured | state |
 |---|---|---|---|
 | main clock, slow corner, placed | 6.666 ns with OCV, 200 ps setup uncertainty | WNS +0.699 ns (partition), +0.002 ns (top), ideal clocks | met before clock tree and routing |
-| hold, fast corner | 50 ps uncertainty | not yet timed after a clock tree | open |
+| main clock and hold, routed partition | setup and hold in both modes at both corners | setup +0.129 ns, hold +0.103 ns (sign-off's slack check, `runs/2026-12-24_partition_route.rst`) | met at the partition; top not routed |
+| clock pin slew, routed partition | 150 ps at the typical corner | 531 ps at 2 of 5,280 pins | missed, listed in `signoff/pending` |
+| partition insertion delay | 1.00 ns slow, 0.45 ns fast (partition budgets) | 1.48 ns slow, 0.65 ns fast | missed, listed in `signoff/pending` |
 | sustained rate | 0.8 px/cycle (`bench_px_per_kcycle` at least 800) | 894 on the top bench's workload | met on the bench |
 | read beat to engine SRAM write | 5 cycles | 3 edges after the transfer edge (`make check-latency`, worst of 44,064 beats) | met |
 | partition utilization | 66% | 65.90% before tree and repair | met |
@@ -44,7 +48,7 @@ the project's sign-off and judges each level from `signoff/`.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks: sign-off's lock, design, bench and mutant checks at both levels, synthesis and placement at full size, the floorplan check and early sign-off |
+| `make test` | the CI checks: sign-off's lock, design, bench and mutant checks at both levels, synthesis and placement at full size, the floorplan check, early sign-off, and the partition's route with no rule or antenna violation |
 | `make bench`, `make sim-engine` | the top and partition benches in the simulator |
 | `make model` | the protocol models (outside CI) |
 | `make check-latency` | the 5-cycle read-beat bound |
