@@ -11,7 +11,7 @@ THREADS    ?= 4
 all: place
 
 # Tool commands and their recipes
-include tools/tools.mk
+include $(sort $(wildcard tools/*.mk))
 
 # Area fragments
 include $(sort $(wildcard mk/*.mk))
