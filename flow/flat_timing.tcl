@@ -143,15 +143,15 @@ set period [get_property [get_clocks $main_clock] period]
 # Each path group is a capture clock, or one of the asynchronous and path
 # delay groups of the constraints.
 proc group_slacks {side} {
-    set text [with_output_to_variable text {
+    with_output_to_variable violations {
         report_checks -path_delay $side -format end -group_path_count 100000 -endpoint_path_count 1 \
             -slack_max 0.0 -digits 3
-    }; set text]
-    set worst [with_output_to_variable text {
+    }
+    with_output_to_variable worst {
         report_checks -path_delay $side -format end -group_path_count 1 -digits 3
-    }; set text]
+    }
     set groups {}
-    foreach {body tns} [list $worst 0 $text 1] {
+    foreach {body tns} [list $worst 0 $violations 1] {
         set group ""
         foreach line [split $body \n] {
             if {[regexp {^(?:max_delay/setup|min_delay/hold) group (.+)$} $line -> group]} {

@@ -45,6 +45,7 @@ $(FLAT_DIR)/%.spef: FORCE
 	    nice $(PNR) -exit flow/flat_timing.tcl > $(FLAT_DIR)/views_$*.log 2>&1 \
 	    || { tail -20 $(FLAT_DIR)/views_$*.log; echo "flat: views of $* failed, see $(FLAT_DIR)/views_$*.log" >&2; exit 1; }
 	@grep '^views:' $(FLAT_DIR)/views_$*.log
+	@echo "views: $* database sha256 $$(sha256sum $(FLAT_LEVEL_DB) | cut -c1-16)" | tee -a $(FLAT_DIR)/views_$*.log
 
 flat-views: $(FLAT_VIEWS)
 
@@ -52,15 +53,18 @@ flat-views: $(FLAT_VIEWS)
 # Flat timing, one session for each mode and corner
 # ----------------------------------------------------------------------------
 # A run's log ends in flat: PASS or flat: FAIL; the four run side by side.
+# Arguments: log, mode, corner, constraints, budgets, skew share, skew floor
+define flat_run
+FLAT_STEP=timing MODE=$(2) CORNER=$(3) SDC=$(4) REPORT=$(1:.log=.rpt) BUDGETS=$(5) FLAT_DIR=$(FLAT_DIR) \
+SKEW_PCT=$(6) SKEW_NS=$(7) SKEW_MACRO_PCT=$(SKEW_MACRO_PCT) SKEW_MACRO_NS=$(SKEW_MACRO_NS) \
+PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) THREADS=$(FLAT_THREADS) \
+/usr/bin/time -f "$(notdir $(1:.log=)) %e s %M kB" -o $(1:.log=.time) \
+    nice $(PNR) -exit flow/flat_timing.tcl > $(1).new 2>&1; \
+mv $(1).new $(1); cat $(1:.log=.time)
+endef
+
 $(FLAT_DIR)/%.log: $(FLAT_VIEWS) FORCE
-	@mode=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2); \
-	FLAT_STEP=timing MODE=$$mode CORNER=$$corner SDC=constraints/esposende_fsp_$$mode.sdc \
-	REPORT=$(FLAT_DIR)/$*.rpt BUDGETS=$(FLAT_BUDGETS) FLAT_DIR=$(FLAT_DIR) \
-	SKEW_PCT=$(SKEW_PCT) SKEW_NS=$(SKEW_NS) SKEW_MACRO_PCT=$(SKEW_MACRO_PCT) SKEW_MACRO_NS=$(SKEW_MACRO_NS) \
-	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) THREADS=$(FLAT_THREADS) \
-	/usr/bin/time -f "$* %e s %M kB" -o $(FLAT_DIR)/$*.time \
-	    nice $(PNR) -exit flow/flat_timing.tcl > $@.new 2>&1; \
-	mv $@.new $@; cat $(FLAT_DIR)/$*.time
+	@$(call flat_run,$@,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),constraints/esposende_fsp_$(word 1,$(subst _, ,$*)).sdc,$(FLAT_BUDGETS),$(SKEW_PCT),$(SKEW_NS))
 
 FLAT_LOGS := $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run).log)
 
@@ -81,3 +85,66 @@ flat-timing: $(FLAT_LOGS)
 
 flat-skew: $(FLAT_LOGS)
 	@$(call flat_verdict,^skew:,skew)
+
+# ----------------------------------------------------------------------------
+# Partition utilization
+# ----------------------------------------------------------------------------
+# Cells and macros over the core at placement, within the band about the
+# specification's 66%. The figures after the scan swap and after routing are
+# printed beside it.
+UTIL_MIN        ?= 0.65
+UTIL_MAX        ?= 0.67
+UTIL_SCAN_DEF   ?= $(ENGINE_DIR)/2_scan.def
+UTIL_PLACED_DEF ?= $(ENGINE_DIR)/4_placed.def
+UTIL_ROUTED_DEF ?= $(ENGINE_DIR)/7_droute.def
+
+define utilization_run
+UTIL_STAGE=$(1) UTIL_DEF=$(2) UTIL_MIN=$(UTIL_MIN) UTIL_MAX=$(UTIL_MAX) \
+PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+    $(PNR) -exit flow/check_utilization.tcl > $(FLAT_DIR)/utilization_$(1).log 2>&1 \
+    || { tail -5 $(FLAT_DIR)/utilization_$(1).log; exit 1; }; \
+grep '^utilization:' $(FLAT_DIR)/utilization_$(1).log
+endef
+
+check-utilization:
+	@test -n "$(PNR)" || { echo "flat: PNR is empty" >&2; exit 1; }
+	@mkdir -p $(FLAT_DIR)
+	@test -f $(UTIL_PLACED_DEF) || { echo "flat: no placed partition $(UTIL_PLACED_DEF)" >&2; exit 1; }
+	@$(call utilization_run,placed,$(UTIL_PLACED_DEF))
+	@if [ -f $(UTIL_SCAN_DEF) ]; then $(call utilization_run,scan,$(UTIL_SCAN_DEF)); fi
+	@if [ -f $(UTIL_ROUTED_DEF) ]; then $(call utilization_run,routed,$(UTIL_ROUTED_DEF)); \
+	 else echo "utilization: routed  no routed partition"; fi
+	@grep -q '^utilization: band .* PASS$$' $(FLAT_DIR)/utilization_placed.log
+
+# ----------------------------------------------------------------------------
+# Each check on a bad input
+# ----------------------------------------------------------------------------
+# Flat timing must fail with the main period cut to 6.0 ns and with the
+# partition's w_* output budget cut to 1.0 ns, skew with a limit of 0.1 ns,
+# and utilization on a band that the placed partition misses, while it
+# passes the same band on the scan stage. Each line that must turn is
+# checked, since the normal runs can fail for other reasons.
+FAILS_DIR := $(FLAT_DIR)/fails
+
+flat-timing-fails: $(FLAT_VIEWS)
+	@mkdir -p $(FAILS_DIR)
+	@sed 's/set main_period 6.666/set main_period 6.0/' constraints/esposende_fsp.sdc > $(FAILS_DIR)/esposende_fsp.sdc
+	@cp constraints/esposende_fsp_func.sdc $(FAILS_DIR)/
+	@sed '/^name = "w_\*"/,/^$$/ s/^output_ns = .*/output_ns = [-0.15, 1.0]/' $(FLAT_BUDGETS) > $(FAILS_DIR)/budgets.toml
+	@$(call flat_run,$(FAILS_DIR)/period.log,func,slow,$(FAILS_DIR)/esposende_fsp_func.sdc,$(FLAT_BUDGETS),$(SKEW_PCT),$(SKEW_NS))
+	@$(call flat_run,$(FAILS_DIR)/budget.log,func,slow,constraints/esposende_fsp_func.sdc,$(FAILS_DIR)/budgets.toml,$(SKEW_PCT),$(SKEW_NS))
+	@$(call flat_run,$(FAILS_DIR)/skew.log,func,fast,constraints/esposende_fsp_func.sdc,$(FLAT_BUDGETS),0,0.1)
+	@status=0; \
+	grep -E '^slack: setup clk .* FAIL$$' $(FAILS_DIR)/period.log || { echo "flat: a 6.0 ns period passed setup" >&2; status=1; }; \
+	grep -E '^budget: u_engine[0-3] +w_\* +out .* FAIL$$' $(FAILS_DIR)/budget.log || { echo "flat: a 1.0 ns w_* budget passed" >&2; status=1; }; \
+	grep -E '^skew: [0-9]+ register .* [1-9][0-9]* over$$' $(FAILS_DIR)/skew.log || { echo "flat: a 0.1 ns skew limit passed" >&2; status=1; }; \
+	for log in period budget skew; do grep -q '^flat: FAIL$$' $(FAILS_DIR)/$$log.log || { echo "flat: $$log run did not fail" >&2; status=1; }; done; \
+	grep -q '^skew: FAIL$$' $(FAILS_DIR)/skew.log || status=1; \
+	if $(MAKE) --no-print-directory check-utilization UTIL_MIN=0.68 UTIL_MAX=0.70 > $(FAILS_DIR)/utilization.log 2>&1; then \
+	    echo "flat: utilization passed 67.8% against a band of 68% to 70%" >&2; status=1; fi; \
+	grep 'band' $(FAILS_DIR)/utilization.log; \
+	$(MAKE) --no-print-directory check-utilization UTIL_PLACED_DEF=$(UTIL_SCAN_DEF) > $(FAILS_DIR)/utilization_scan.log 2>&1 \
+	    || { echo "flat: utilization failed the scan stage's figure" >&2; status=1; }; \
+	grep 'band' $(FAILS_DIR)/utilization_scan.log; \
+	if [ $$status = 0 ]; then echo "flat: every check fails on its bad input, as it must"; fi; \
+	exit $$status
