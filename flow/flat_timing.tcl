@@ -158,11 +158,11 @@ proc group_slacks {side} {
                 continue
             }
             if {$group ne "" && [regexp {\s(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> slack]} {
-                if {$tns && $slack < 0} {
-                    dict set groups $group tns [expr {[dict get $groups $group tns] + $slack}]
-                } else {
+                if {!$tns} {
                     dict set groups $group worst $slack
                     dict set groups $group tns 0.0
+                } elseif {$slack < 0} {
+                    dict set groups $group tns [expr {[dict get $groups $group tns] + $slack}]
                 }
             }
         }
