@@ -232,9 +232,10 @@ class Case:
     def idle(self):
         self.command(OP_IDLE)
 
-    def reset(self, which, length_ps=RESET_MINIMUM_PS, phase_ps=0, first_access=True):
+    def reset(self, which, length_ps=RESET_MINIMUM_PS, phase_ps=0, first_access=True, bypass=False):
         self.advance()
-        argument = which | (length_ps << 8) | ((1 if first_access else 0) << 40)
+        argument = (which | (length_ps << 8) | ((1 if first_access else 0) << 40) |
+                    ((1 if bypass else 0) << 41))
         if which & RESET_MAIN:
             self.device.reset_main()
             self.frame_index_at_reset = len(self.frames)
@@ -811,6 +812,11 @@ def case_reset_both():
         case.read("GEOMETRY", 0x0F1F)
     case.pixels_wait()
     case.cycles(300)
+
+    # Both in scan mode, which bypasses the synchronizers, then a restart
+    case.reset(RESET_BOTH, phase_ps=2000, bypass=True)
+    case.cycles(300)
+    case.read("CTRL", 0)
     start(case, width, height, alpha=0x30)
     for index in (2, 3):
         case.send(*frames[index])

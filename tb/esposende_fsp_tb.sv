@@ -45,6 +45,7 @@ module esposende_fsp_tb;
     logic        apb_pclk;
     logic        rst_n;
     logic        apb_presetn;
+    logic        scan_mode;
     logic        armed;
 
     initial begin
@@ -173,7 +174,7 @@ module esposende_fsp_tb;
         .status_surge      (status_surge),
         .status_error      (status_error),
         .status_irq        (status_irq),
-        .scan_mode         (1'b0),
+        .scan_mode         (scan_mode),
         .scan_en           (1'b0),
         .scan_in           (5'b00000),
         .scan_out          (scan_out)
@@ -333,9 +334,12 @@ module esposende_fsp_tb;
                 if (since_release <= RESET_RELEASE_QUIET && px_ready !== 1'b0)
                     fail($sformatf("px_ready high %0d cycles after rst_n release, before the histogram clear",
                                    since_release));
-                if (since_release <= 2 && (m_axi_rready !== 1'b0 || m_axi_bready !== 1'b0 ||
-                                           m_axi_awvalid !== 1'b0 || m_axi_arvalid !== 1'b0))
+                if (since_release <= 2 && scan_mode !== 1'b1 &&
+                    (m_axi_rready !== 1'b0 || m_axi_bready !== 1'b0 ||
+                     m_axi_awvalid !== 1'b0 || m_axi_arvalid !== 1'b0))
                     fail("AXI4 port active before the synchronized release of rst_n");
+                if (since_release == 2 && scan_mode === 1'b1 && m_axi_bready !== 1'b1)
+                    fail("m_axi_bready low one cycle after rst_n release in scan mode, so the synchronizer is not bypassed");
                 if (since_release > 8 && (m_axi_rready !== 1'b1 || m_axi_bready !== 1'b1))
                     fail("m_axi_rready or m_axi_bready low while out of reset");
                 if (since_release > 8 && ($isunknown(px_ready) || $isunknown(status_frame_done) ||
@@ -401,7 +405,7 @@ module esposende_fsp_tb;
                     fail("apb_pready not low while apb_presetn is low");
             end else begin
                 apb_since_release++;
-                if (apb_since_release <= 2 && apb_pready !== 1'b0)
+                if (apb_since_release <= 2 && scan_mode !== 1'b1 && apb_pready !== 1'b0)
                     fail($sformatf("apb_pready high %0d cycles after apb_presetn release, before the synchronized release",
                                    apb_since_release));
             end
@@ -428,7 +432,7 @@ module esposende_fsp_tb;
         end
         @(posedge apb_pclk);
         apb_penable <= 1'b1;
-        settled = apb_presetn && apb_since_release > 2;
+        settled = apb_presetn && (apb_since_release > 2 || scan_mode === 1'b1);
         waits = 0;
         forever begin
             @(posedge apb_pclk);
@@ -512,9 +516,11 @@ module esposende_fsp_tb;
         real length_ns;
         real phase_ns;
         bit  first;
+        bit  bypass;
         which     = int'(word[1:0]);
         length_ns = real'(word[39:8]) / 1000.0;
         first     = word[40];
+        bypass    = word[41];
         phase_ns  = real'(extra[47:16]) / 1000.0;
 
         // Assert between edges so that no sampling races the reset
@@ -526,6 +532,8 @@ module esposende_fsp_tb;
             rst_n = 1'b0;
         if (which[1])
             apb_presetn = 1'b0;
+        if (bypass)
+            scan_mode = 1'b1;
         apb_psel    = 1'b0;
         apb_penable = 1'b0;
         armed = 1'b1;
@@ -543,6 +551,14 @@ module esposende_fsp_tb;
             apb_presetn = 1'b1;
         if (which[1] && first)
             apb_first_access();
+
+        // Leave scan mode only once both synchronizers have passed the
+        // release, so that neither domain sees its reset again
+        if (bypass) begin
+            repeat (4) @(posedge apb_pclk);
+            #1.0;
+            scan_mode = 1'b0;
+        end
     endtask
 
     task automatic run_program();
@@ -667,8 +683,9 @@ module esposende_fsp_tb;
     initial begin
         string name;
         int    idle_cycles;
-        rst_n         = 1'b0;
-        apb_presetn   = 1'b0;
+        rst_n         = 1'b1;
+        apb_presetn   = 1'b1;
+        scan_mode     = 1'b0;
         armed         = 1'b0;
         apb_psel      = 1'b0;
         apb_penable   = 1'b0;
@@ -690,8 +707,12 @@ module esposende_fsp_tb;
         $display("bench: case %s, %0d inputs, %0d processed frames, clk %0.3f ns",
                  name, input_count, frame_count, period_ns);
 
-        // Both resets act on the design's start state from time 0, for a
-        // random number of cycles before the program's first reset releases them
+        // Both resets fall before the first clock edge, as an edge that the
+        // asynchronous clears see from any start state, and act for a random
+        // number of cycles before the program's first reset releases them
+        #1.0;
+        rst_n       = 1'b0;
+        apb_presetn = 1'b0;
         idle_cycles = 5 + ($urandom % 20);
         repeat (idle_cycles) @(posedge clk);
 
