@@ -25,6 +25,7 @@ module fsp_reset_x_tb;
     localparam logic [11:0] ADDRESS_GEOMETRY   = 12'h014;
     localparam logic [11:0] ADDRESS_STATUS     = 12'h020;
     localparam logic [11:0] ADDRESS_FRAMES     = 12'h024;
+    localparam logic [11:0] ADDRESS_LAST       = 12'h028;
     localparam logic [31:0] ID_VALUE           = 32'h4653_5001;
 
     // ------------------------------------------------------------------------
@@ -548,6 +549,9 @@ module fsp_reset_x_tb;
             $error("FRAMES reads 0x%08x, expected %0d", data, FRAMES);
         end
         apb_read(ADDRESS_IRQ_STATUS, data);
+
+        // The percentile and weight of the last frame, from histograms cleared after reset
+        apb_read(ADDRESS_LAST, data);
 
         $display("reset: %0d clk and %0d apb_pclk cycles checked, %0d AW, %0d W, %0d AR cycles, %0d engine and %0d frame-done pulses",
                  main_checked, apb_checked, aw_seen, w_seen, ar_seen, done_seen, frames_done);
