@@ -44,6 +44,10 @@ if {$sdc_mode eq "shift"} {
     # shift paths.
     if {![info exists ::fsp_scan_free]} {
         set_case_analysis 0 [get_ports scan_en]
+    } else {
+        # Both modes hold scan_en constant, so its paths have no setup check
+        # in either; the flow repairs only their hold.
+        set_false_path -setup -from [get_ports scan_en]
     }
 }
 
