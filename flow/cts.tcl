@@ -185,6 +185,93 @@ foreach pair $sram_clocks {
 }
 
 # ----------------------------------------------------------------------------
+# Partition clock pins
+# ----------------------------------------------------------------------------
+# The tree drives each partition's clk pin ahead of the top's registers by
+# the latest register arrival of the partition's view, but the budgets count
+# from its mean arrival, which lies earlier. Buffers beside the pin delay it
+# until the partition's mean register arrival meets the top registers' mean
+# at the slow corner.
+if {[info exists block_insertion]} {
+    set_cmd_units -time ns
+    estimate_parasitics -placement
+    set top_arrivals {}
+    foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] in $block_masters} {
+            continue
+        }
+        lappend top_arrivals [get_property $pin arrival_max_rise]
+    }
+    set top_mean [expr {[tcl::mathop::+ {*}$top_arrivals] / [llength $top_arrivals]}]
+    puts [format "cts: top registers' mean clock arrival %.3f ns at the slow corner" $top_mean]
+
+    foreach inst [get_cells -filter "ref_name == [lindex $block_masters 0]"] {
+        set name [get_full_name $inst]
+        set target [expr {$top_mean - $block_insertion}]
+        set added 0
+        while {[get_property [get_pins $name/clk] arrival_max_rise] < $target - $block_step / 2 && $added < 16} {
+            set location [[[ord::get_db_block] findInst $name] getLocation]
+            set pin_box [[[[ord::get_db_block] findInst $name] findITerm clk] getBBox]
+            insert_buffer -buffer_cell $block_delay_cell -load_pins [get_pins $name/clk] \
+                -location [list [expr {double([$pin_box xMin]) / $dbu}] [expr {double([$pin_box yMin]) / $dbu}]] \
+                -buffer_name ${name}_clock_delay_$added -net_name ${name}_clock_$added
+            incr added
+            estimate_parasitics -placement
+        }
+        puts [format "cts: %s clk pin at %.3f ns after %d delay buffers, aim %.3f ns" $name \
+            [get_property [get_pins $name/clk] arrival_max_rise] $added $target]
+    }
+    detailed_placement
+}
+
+# ----------------------------------------------------------------------------
+# Far sinks of a leaf
+# ----------------------------------------------------------------------------
+# A cluster can take a few registers from the far side of an SRAM row. Their
+# wire then runs round the row through a corridor, and the first routed tree
+# gave two of them 0.53 ns of slew against sign-off's 0.15 ns. Registers far
+# from their leaf buffer get a buffer of their own beside them. Clock gates
+# are left out, because the delay of such a buffer would shift their whole
+# branch.
+set far_sink_distance 200.0
+set far_sink_cell     sg13g2_buf_4
+
+set far_groups 0
+foreach net [[ord::get_db_block] getNets] {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match clkbuf_leaf_* [[$driver getInst] getName]]} {
+        continue
+    }
+    lassign [iterm_center $driver] driver_x driver_y
+    set far {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $driver || [[$iterm getMTerm] getName] ne "CLK" || [[$iterm getInst] findITerm GCLK] ne "NULL"} {
+            continue
+        }
+        lassign [iterm_center $iterm] x y
+        if {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) > $far_sink_distance} {
+            lappend far [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            incr sum_x $x
+            incr sum_y $y
+        }
+    }
+    if {$far eq {}} {
+        continue
+    }
+    set count [llength $far]
+    set name  [$net getName]_far
+    insert_buffer -buffer_cell $far_sink_cell -load_pins $far \
+        -location [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]] \
+        -buffer_name ${name}_buffer -net_name $name
+    incr far_groups
+    puts [format "cts: %d sinks of %s far from its buffer get their own" $count [$net getName]]
+}
+puts "cts: $far_groups far sink buffers"
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Timing repair behind the tree
 # ----------------------------------------------------------------------------
 # Port budgets count from the tree's mean arrival, so the constraints are

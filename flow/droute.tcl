@@ -28,12 +28,13 @@ detailed_route \
     -verbose              1
 
 # ----------------------------------------------------------------------------
-# Hold repair on extracted wires
+# Repair on extracted wires
 # ----------------------------------------------------------------------------
 # The global-route estimates read hold into the SRAMs about 0.05 ns better
-# than the extracted wires, which left 0.047 ns at the fast corner. Hold is
-# repaired once more on the extracted wires, and the changed nets are routed
-# again around the standing wires.
+# than the extracted wires, which left 0.047 ns at the fast corner, one net's
+# capacitance 4% over its driver's limit and, at the top, the AXI4 ready
+# inputs 0.14 ns short of setup. All are repaired once more on the extracted
+# wires, and the changed nets are routed again around the standing wires.
 set hold_margin 0.1
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $layout_dir/7_droute_first.spef
@@ -44,6 +45,8 @@ report_corner_figures routed_first
 
 remove_fillers
 global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

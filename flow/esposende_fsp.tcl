@@ -120,3 +120,13 @@ set sram_m5_offset    4.0
 set place_density     0.72
 set timing_driven     1
 set place_repair_timing 1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Mean register arrival behind the partition's clk pin at the slow corner,
+# the target of the partition budgets, and the buffer that delays the pin
+set block_masters    {fsp_engine}
+set block_insertion  1.48
+set block_delay_cell sg13g2_buf_4
+set block_step       0.08

@@ -157,6 +157,17 @@ set side_y1  [expr {$band_y1 - $row_height}]
 set_io_pin_constraint -pin_names [pins_of $north_pins] -region top:$north_x0-$north_x1
 set_io_pin_constraint -pin_names [pins_of $west_pins]  -region left:$side_y0-$side_y1
 set_io_pin_constraint -pin_names [pins_of $east_pins]  -region right:$side_y0-$side_y1
-place_pins -ver_layers $north_pin_layer -hor_layers $side_pin_layer -min_distance 2 -min_distance_in_tracks
+
+# The grid's TopMetal1 straps end at the core's edge, closer to the north
+# pins than the layer's spacing of 1.64 um, so the edge above each strap of
+# either net stays free of pins.
+set strap_clearance 3.0
+set excludes {}
+for {set x [expr {$core_x0 + $strap_tm1_offset}]} {$x < $core_x1} {set x [expr {$x + $strap_tm1_pitch / 2.0}]} {
+    lappend excludes -exclude [format "top:%.2f-%.2f" [expr {$x - $strap_clearance}] \
+        [expr {$x + $strap_tm1_width + $strap_clearance}]]
+}
+place_pins -ver_layers $north_pin_layer -hor_layers $side_pin_layer -min_distance 2 -min_distance_in_tracks \
+    {*}$excludes
 
 write_stage 1_floorplan

@@ -40,6 +40,59 @@ proc add_port_diodes {cell} {
 }
 
 puts "groute: [add_port_diodes $diode_cell] input port diodes"
+
+# Partition diodes
+# Nor does the partition's abstract tell the top of the gates behind its
+# inputs or of the drivers of its outputs. Each partition input gets a diode
+# beside its pin, outside the partition, and each top gate that a partition
+# output drives gets one beside it.
+proc add_block_diodes {cell} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $cell]
+    set added 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] || [string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set inst_box [$inst getBBox]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+                continue
+            }
+            if {[$iterm isInputSignal]} {
+                set box [$iterm getBBox]
+                if {abs([$box yMax] - [$inst_box yMax]) < abs([$box yMin] - [$inst_box yMin])} {
+                    set y [expr {[$inst_box yMax] + 4000}]
+                } else {
+                    set y [expr {[$inst_box yMin] - 8000}]
+                }
+                set name [string map {[ _ ] _ / _ . _} [$inst getName]_[[$iterm getMTerm] getName]]
+                set diode [odb::dbInst_create $block $master block_diode_$name]
+                $diode setLocation [$box xMin] $y
+                $diode setPlacementStatus PLACED
+                [$diode findITerm A] connect $net
+                incr added
+            } elseif {[$iterm isOutputSignal]} {
+                foreach load [$net getITerms] {
+                    if {![$load isInputSignal] || [[$load getInst] getMaster] eq [$inst getMaster]} {
+                        continue
+                    }
+                    set gate [$load getInst]
+                    set name [string map {[ _ ] _ / _ . _} [$gate getName]_[[$load getMTerm] getName]]
+                    set diode [odb::dbInst_create $block $master gate_diode_$name]
+                    $diode setLocation {*}[$gate getLocation]
+                    $diode setPlacementStatus PLACED
+                    [$diode findITerm A] connect $net
+                    incr added
+                }
+            }
+        }
+    }
+    return $added
+}
+
+puts "groute: [add_block_diodes $diode_cell] partition diodes"
 detailed_placement
 global_connect
 

@@ -19,6 +19,11 @@ if {$timing_driven} {
 # Scan chains
 source $flow_dir/scan_stitch.tcl
 
+# Port buffers
+# Every port that switches gets a buffer of its own, so that the level's
+# timing and the budgets do not rest on the wire beyond the pin.
+buffer_ports -inputs -outputs
+
 # Buffer trees and legal sites
 # repair_design builds the trees of scan_en, the resets and other wide nets.
 estimate_parasitics -placement

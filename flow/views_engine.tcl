@@ -1,5 +1,5 @@
 # ============================================================================
-# views_engine.tcl : abstract and timing view of the placed partition
+# views_engine.tcl : abstract and timing view of the routed partition
 # ============================================================================
 
 source [file join [file dirname [info script]] load.tcl]
@@ -10,15 +10,18 @@ set corner    $::env(CORNER)
 set views_dir $::env(VIEWS_DIR)
 file mkdir $views_dir
 
-read_stage 4_placed
+read_stage 7_droute
 read_libraries $corner
 
 # The model counts the clock port's driving cell into every arc, so the
 # views are written with the constraints' drivers left out.
-set ::fsp_no_drivers 1
+set ::fsp_no_drivers   1
+set ::clock_tree_built 1
 read_constraints
 set_layout_rules
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $layout_dir/8_views_$corner.spef
+read_spef  $layout_dir/8_views_$corner.spef
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $views_dir/${level}_$corner.lib
 # Abstract
