@@ -2,7 +2,7 @@
 # layout.mk : floorplan, power grid, placement and routing of both levels
 # ============================================================================
 
-.PHONY: place-engine cts-engine groute-engine route-engine timing-engine-routed place-top place views-engine check-floorplan check-floorplan-fails pictures \
+.PHONY: place-engine cts-engine groute-engine route-engine timing-engine-routed gds-engine place-top cts-top groute-top route-top timing-top-routed route gds-top gds place views-engine check-floorplan check-floorplan-fails pictures \
         early-placed early-placed-engine early-placed-top FORCE
 
 # ----------------------------------------------------------------------------
@@ -128,10 +128,53 @@ $(ENGINE_DIR)/5_views_%.stamp: STAGE_SCRIPT := flow/views_engine.tcl
 $(ENGINE_DIR)/5_views_%.stamp: STAGE_INPUTS := $(ENGINE_FLOW) $(ENGINE_CONSTRAINTS)
 $(ENGINE_DIR)/5_views_%.stamp: STAGE_CORNER  = $*
 $(ENGINE_DIR)/5_views_%.stamp: STAGE_OUTPUT  = $(VIEWS_DIR)/fsp_engine_$*.lib
-$(ENGINE_DIR)/5_views_%.stamp: $(ENGINE_DIR)/4_placed.stamp FORCE
+$(ENGINE_DIR)/5_views_%.stamp: $(ENGINE_DIR)/7_droute.stamp FORCE
 	$(run_stage)
 
 views-engine: $(ENGINE_VIEWS)
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# The routed DEF is streamed with the kit's cell and SRAM layouts and, at the
+# top, the partition's own GDS. Like the stages, it is streamed again only
+# when the content of its inputs changes.
+PYTHON_EXE  ?= python3
+GDS_MAP     := $(PLATFORM_DIR)/sg13g2.map
+GDS_LEFS     = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+               $(foreach macro,1P_256x32 1P_256x64 2P_256x32,$(SRAM_DIR)/lef/RM_IHPSG13_$(macro)_c2_bm_bist.lef)
+GDS_CELLS    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+               $(foreach macro,1P_256x32 1P_256x64 2P_256x32,$(SRAM_DIR)/gds/RM_IHPSG13_$(macro)_c2_bm_bist.gds)
+
+# Arguments: DEF, extra LEFs, extra GDS files
+define stream_gds
+@mkdir -p $(@D)
+@set -o pipefail; \
+hash=$$(cat flow/gds.py $(1) $(2) $(3) $(GDS_LEFS) | sha256sum | cut -d' ' -f1) || exit 1; \
+if [ -f $(@:.gds=.stamp) ] && [ "$$(cat $(@:.gds=.stamp))" = "$$hash" ] && [ -f $@ ]; then \
+    echo "layout: $@ unchanged"; \
+else \
+    rm -f $(@:.gds=.stamp); \
+    echo "layout: streaming $@"; \
+    nice $(PYTHON_EXE) flow/gds.py --def $(1) --map $(GDS_MAP) $(foreach lef,$(GDS_LEFS) $(2),--lef $(lef)) \
+        $(foreach gds,$(GDS_CELLS) $(3),--gds $(gds)) --out $@ > $(@:.gds=.log) 2>&1 \
+        || { tail -5 $(@:.gds=.log); exit 1; }; \
+    tail -1 $(@:.gds=.log); \
+    echo $$hash > $(@:.gds=.stamp); \
+fi
+endef
+
+$(ENGINE_DIR)/8_final.gds: $(ENGINE_DIR)/7_droute.stamp FORCE
+	$(call stream_gds,$(ENGINE_DIR)/7_droute.def,,)
+
+gds-engine: $(ENGINE_DIR)/8_final.gds
+
+$(TOP_DIR)/8_final.gds: $(TOP_DIR)/7_droute.stamp $(ENGINE_DIR)/8_final.gds FORCE
+	$(call stream_gds,$(TOP_DIR)/7_droute.def,$(VIEWS_DIR)/fsp_engine.lef,$(ENGINE_DIR)/8_final.gds)
+
+gds-top: $(TOP_DIR)/8_final.gds
+
+gds: gds-engine gds-top
 
 # ----------------------------------------------------------------------------
 # Top level
@@ -162,6 +205,40 @@ $(TOP_DIR)/4_placed.stamp: $(TOP_DIR)/3_grid.stamp FORCE
 	$(run_stage)
 
 place-top: $(TOP_DIR)/4_placed.stamp
+
+# Clock tree, routing and routed timing of the top
+$(TOP_DIR)/5_cts.stamp: STAGE_SCRIPT := flow/cts.tcl
+$(TOP_DIR)/5_cts.stamp: STAGE_INPUTS := $(TOP_FLOW) $(TOP_CONSTRAINTS)
+$(TOP_DIR)/5_cts.stamp: $(TOP_DIR)/4_placed.stamp FORCE
+	$(run_stage)
+
+cts-top: $(TOP_DIR)/5_cts.stamp
+
+$(TOP_DIR)/6_groute.stamp: STAGE_SCRIPT := flow/groute.tcl
+$(TOP_DIR)/6_groute.stamp: STAGE_INPUTS := $(TOP_FLOW) $(TOP_CONSTRAINTS)
+$(TOP_DIR)/6_groute.stamp: $(TOP_DIR)/5_cts.stamp FORCE
+	$(run_stage)
+
+groute-top: $(TOP_DIR)/6_groute.stamp
+
+$(TOP_DIR)/7_droute.stamp: STAGE_SCRIPT := flow/droute.tcl
+$(TOP_DIR)/7_droute.stamp: STAGE_INPUTS := $(TOP_FLOW) $(TOP_CONSTRAINTS)
+$(TOP_DIR)/7_droute.stamp: $(TOP_DIR)/6_groute.stamp FORCE
+	$(run_stage)
+
+route-top: $(TOP_DIR)/7_droute.stamp
+
+$(TOP_DIR)/8_timing_%.stamp: STAGE_SCRIPT := flow/timing_routed.tcl
+$(TOP_DIR)/8_timing_%.stamp: STAGE_INPUTS := $(TOP_FLOW) $(TOP_CONSTRAINTS)
+$(TOP_DIR)/8_timing_%.stamp: STAGE_CORNER  = $*
+$(TOP_DIR)/8_timing_%.stamp: STAGE_OUTPUT  = $(@:.stamp=.rpt)
+$(TOP_DIR)/8_timing_%.stamp: $(TOP_DIR)/7_droute.stamp FORCE
+	$(run_stage)
+
+timing-top-routed: $(TOP_DIR)/8_timing_slow.stamp $(TOP_DIR)/8_timing_fast.stamp
+	@grep -h '^figure' $(TOP_DIR)/8_timing_slow.log $(TOP_DIR)/8_timing_fast.log
+
+route: route-engine route-top
 
 place: place-engine place-top
 
