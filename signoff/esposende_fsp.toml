@@ -22,6 +22,8 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 # ----------------------------------------------------------------------------
 [files]
 synth = "build/synth/esposende_fsp/synth.v"
+def   = "build/layout/esposende_fsp/7_droute.def"
+gds   = "build/layout/esposende_fsp/8_final.gds"
 
 [[mode]]
 name = "func"
@@ -34,6 +36,7 @@ sdc = ["constraints/esposende_fsp_shift.sdc"]
 [[macro]]
 name = "fsp_engine"
 lef = "build/layout/views/fsp_engine.lef"
+gds = "build/layout/fsp_engine/8_final.gds"
 lib = { slow = "build/layout/views/fsp_engine_slow.lib", typical = "build/layout/views/fsp_engine_typ.lib", fast = "build/layout/views/fsp_engine_fast.lib" }
 
 # Drivers and loads, and the budgets of shift mode
@@ -152,7 +155,7 @@ names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[12]", "apb_pwdata[13]", "ap
 reason = "byte-address bits that the interface ignores, write-data bits that no register holds, and RLAST, since each engine counts its own beats"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops and chains are added by the layout's scan step; the RTL ties scan_out low"
+reason = "scan flip-flops and chains are added by the layout's scan step, which also joins the test enable of the clock gates that synthesis inferred to scan_mode; the RTL ties scan_out low"

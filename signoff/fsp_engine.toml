@@ -20,6 +20,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [files]
 synth = "build/synth/fsp_engine/synth.v"
 def   = "build/layout/fsp_engine/7_droute.def"
+gds   = "build/layout/fsp_engine/8_final.gds"
 
 [[mode]]
 name = "func"
@@ -102,7 +103,7 @@ driver = "sg13g2_buf_4"
 load_ff = 21
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops and chains are added by the layout's scan step; the RTL ties scan_out low"
+reason = "scan flip-flops and chains are added by the layout's scan step, which also joins the test enable of the clock gates that synthesis inferred to scan_mode; the RTL ties scan_out low"
