@@ -30,16 +30,20 @@ the top needs from the engine pin to its own register. The clock is ``clk`` at
 --------------------------
 
 The engine's clock tree is built to a target insertion delay, from the
-``clk`` pin to the mean clock pin of its registers, listed below. The fast
-figure follows from the slow one by the ratio of the cells' delays at the two
-corners (0.13 ns against 0.29 ns for the clock-to-output of
-``sg13g2_dfrbpq_1``).
+``clk`` pin to the mean clock pin of its registers, listed below. The first
+target of 1.00 ns was an estimate made before the engine was laid out. The
+routed tree needs 10 levels to reach 5,280 registers and six SRAMs from a pin
+at the north-east corner, up to 2.6 mm away, and gives 1.48 ns at the slow
+corner and 0.65 ns at the fast corner (partition route record of 2026-12-24).
+The target is set to those figures, because the top's tree is balanced to
+whatever the routed engine's views give (section 2.2), and no port budget
+depends on the insertion delay itself.
 
 ============ ===================== ==============
 corner       target insertion      tolerance
 ============ ===================== ==============
-slow         1.00 ns               +/- 0.10 ns
-fast         0.45 ns               +/- 0.05 ns
+slow         1.48 ns               +/- 0.10 ns
+fast         0.65 ns               +/- 0.05 ns
 ============ ===================== ==============
 
 All four instances share one layout and one set of timing views, so they have
@@ -49,11 +53,15 @@ the same insertion delay at each corner.
 ----------------------
 
 The top's tree treats each engine ``clk`` pin as a sink that lies the
-engine's insertion delay before its registers. It drives the pin earlier than
-the top's own registers by the insertion delay that the routed engine's timing
-view gives at that corner, so that the top's registers beside a pin segment
-and the engine's registers see the clock edge within 0.10 ns of each other.
-The budgets below assume this offset of at most 0.10 ns either way.
+engine's insertion delay before its registers. The tree builder takes that
+delay as the latest register arrival of the engine's view (1.99 ns at the slow
+corner), not the mean, and so drives the pin about 0.5 ns too early. The top's
+clock-tree stage measures the mean clock arrival at the top's registers and
+puts buffers ahead of each engine's ``clk`` pin until the pin lies the target
+insertion delay of section 2.1 before that mean, so that the top's registers
+beside a pin segment and the engine's registers see the clock edge within
+0.10 ns of each other. The budgets below assume this offset of at most
+0.10 ns either way.
 
 Without the balance, the top would clock its fan-out register and the engine
 pin at the same time, and the fan-out register would launch a full insertion
