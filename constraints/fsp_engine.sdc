@@ -80,16 +80,22 @@ set data_outputs [get_ports {ar_valid ar_addr* ar_len* ar_narrow aw_valid aw_add
 set_output_delay {*}$outside -max 3.3   $data_outputs
 set_output_delay {*}$outside -min -0.15 $data_outputs
 
-# Synchronized reset from the top, checked for recovery and removal
-set_input_delay {*}$outside -max 2.5 [get_ports rst_n]
-set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
-
 # Scan
+# The top drives each partition's scan_in from its own port, 3.3 ns or
+# 10 ns outside, across the band, and in shift its rst_n likewise, since
+# test mode bypasses the synchronizer.
 if {$sdc_mode eq "shift"} {
-    set scan_budget 10.0
+    set scan_budget  15.0
+    set reset_budget 15.0
 } else {
-    set scan_budget 3.3
+    set scan_budget  5.0
+    set reset_budget 2.5
 }
+
+# Synchronized reset from the top, checked for recovery and removal
+set_input_delay {*}$outside -max $reset_budget [get_ports rst_n]
+set_input_delay {*}$outside -min 0.0           [get_ports rst_n]
+
 set_input_delay {*}$outside -max $scan_budget [get_ports {scan_in* scan_en scan_mode}]
 set_input_delay {*}$outside -min 0.0          [get_ports {scan_in* scan_en scan_mode}]
 set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]

@@ -95,8 +95,8 @@ ports                                       dir    setup budget   internal share
 ``w_valid``, ``w_data``, ``w_last``         out    3.3 ns         3.166 ns        -0.15 ns
 ``done_valid``                              out    3.3 ns         3.166 ns        -0.15 ns
 ``rst_n``                                   in     2.5 ns         3.966 ns        0.0 ns
-``scan_in``, ``scan_en``, ``scan_mode``     in     3.3 ns         3.166 ns        0.0 ns
-``scan_out``                                out    3.3 ns         3.166 ns        -0.15 ns
+``scan_in``, ``scan_en``, ``scan_mode``     in     5.0 ns         1.466 ns        0.0 ns
+``scan_out``                                out    5.0 ns         1.466 ns        -0.15 ns
 =========================================== ====== ============== =============== ================
 
 An output hold budget of -0.15 ns means that the engine must hold the old
@@ -106,17 +106,23 @@ uncertainty.
 3.2 Scan shift mode
 -------------------
 
-In scan shift every functional port keeps the budget of section 3.1 at the
-40 ns clock. The scan ports get a larger share, because chain 0 of an engine
-starts at a top register that may lie anywhere in the band, and the chains of
-one engine are joined through the top between ``scan_out`` and ``scan_in``.
-Their budgets are listed below.
+In scan shift every functional port but ``rst_n`` keeps the budget of
+section 3.1 at the 40 ns clock. The top drives each engine's ``scan_in[0]``
+straight from its own ``scan_in`` port, whose budget is 3.3 ns in functional
+mode and 10 ns in shift, across the band. In shift, test mode bypasses the
+top's reset synchronizer, so ``rst_n`` also comes from the top's port. Flat
+timing of the placed top measured 4.36 ns outside the engine at ``scan_in``
+in functional mode, 11.06 ns in shift, and 11.83 ns at ``rst_n`` in shift
+(flat timing record of 2026-12-24), so the scan ports get 5.0 ns in
+functional mode (section 3.1) and these ports 15.0 ns in shift, listed
+below.
 
 =========================================== ====== ============== =============== ================
 ports                                       dir    setup budget   internal share  hold budget
 =========================================== ====== ============== =============== ================
-``scan_in``, ``scan_en``, ``scan_mode``     in     10.0 ns        29.8 ns         0.0 ns
-``scan_out``                                out    10.0 ns        29.8 ns         -0.15 ns
+``rst_n``                                   in     15.0 ns        24.8 ns         0.0 ns
+``scan_in``, ``scan_en``, ``scan_mode``     in     15.0 ns        24.8 ns         0.0 ns
+``scan_out``                                out    15.0 ns        24.8 ns         -0.15 ns
 =========================================== ====== ============== =============== ================
 
 In shift ``scan_mode`` and ``scan_en`` are held at 1 and in functional mode at

@@ -37,7 +37,14 @@ driver = "sg13g2_buf_8"
 
 [[timing.port]]
 name = "rst_n"
+modes = ["func"]
 input_ns = [0.0, 2.5]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 15.0]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
@@ -89,16 +96,16 @@ load_ff = 21
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 3.3]
-output_ns = [-0.15, 3.3]
+input_ns = [0.0, 5.0]
+output_ns = [-0.15, 5.0]
 driver = "sg13g2_buf_4"
 load_ff = 21
 
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [-0.15, 10.0]
+input_ns = [0.0, 15.0]
+output_ns = [-0.15, 15.0]
 driver = "sg13g2_buf_4"
 load_ff = 21
 
