@@ -6,7 +6,7 @@ SHELL      := /bin/bash
 BUILD      := build
 THREADS    ?= 4
 
-.PHONY: all test ci ci-function ci-layout clean
+.PHONY: all test ci ci-function ci-layout ci-equiv clean
 
 all: place
 
@@ -19,11 +19,13 @@ include $(sort $(wildcard mk/*.mk))
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# Sign-off's function checks at both levels, then the flow through placement
-# at full size, held to the floorplan targets and to early sign-off, and the
-# partition through detailed routing with no rule or antenna violation.
+# Sign-off's function checks at both levels, then the flow at full size
+# through detailed routing at both levels, held to the floorplan targets and
+# early sign-off, to no rule or antenna violation and to no negative routed
+# slack that signoff/pending does not list, and the routed netlists proved
+# equal to the RTL.
 CI_DIR     := $(BUILD)/ci
-CI_CHECKS  ?= lock,design,bench,mutants
+CI_CHECKS  ?= lock,design,bench,mutants,coverage
 
 ci-function:
 	signoff run signoff/fsp_engine.toml -j $(THREADS) --only $(CI_CHECKS) --out $(CI_DIR)/fsp_engine
@@ -34,13 +36,36 @@ ci-layout:
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory early-placed
-	$(MAKE) --no-print-directory route-engine
-	@grep -q '^droute: 0 rule violations' $(BUILD)/layout/fsp_engine/7_droute.log \
-	    || { echo "ci: the routed partition has rule violations" >&2; exit 1; }
-	@grep -q '^droute: 0 antenna violations' $(BUILD)/layout/fsp_engine/7_droute.log \
-	    || { echo "ci: the routed partition has antenna violations" >&2; exit 1; }
+	$(MAKE) --no-print-directory route timing-engine-routed timing-top-routed
+	@status=0; \
+	for level in fsp_engine esposende_fsp; do \
+	    dir=$(BUILD)/layout/$$level; \
+	    grep -q '^droute: 0 rule violations' $$dir/7_droute.log \
+	        || { echo "ci: $$level has router rule violations" >&2; status=1; }; \
+	    grep -q '^droute: 0 antenna violations' $$dir/7_droute.log \
+	        || { echo "ci: $$level has antenna violations" >&2; status=1; }; \
+	    for corner in slow fast; do \
+	        line=$$(grep '^figure routed .* setup ' $$dir/8_timing_$$corner.log) \
+	            || { echo "ci: $$level has no routed slack at the $$corner corner" >&2; status=1; continue; }; \
+	        echo "ci: $$level $$line"; \
+	        if echo "$$line" | awk '{ exit !($$5 < 0 || $$9 < 0) }'; then \
+	            grep -q "^routed_slack_$$level " signoff/pending \
+	                && echo "ci: $$level negative routed slack at the $$corner corner, listed in signoff/pending" \
+	                || { echo "ci: $$level negative routed slack at the $$corner corner" >&2; status=1; }; \
+	        fi; \
+	    done; \
+	done; \
+	exit $$status
 
-ci: ci-function ci-layout
+# The top's proof must pass; the partition's may end without an answer only
+# while signoff/pending lists it.
+ci-equiv:
+	$(MAKE) --no-print-directory equiv-routed-top
+	$(MAKE) --no-print-directory equiv-routed-engine \
+	    || { grep -q '^partition_equivalence ' signoff/pending \
+	         && echo "ci: the partition's routed netlist is not proved equal to its RTL, listed in signoff/pending"; }
+
+ci: ci-function ci-layout ci-equiv
 
 test: ci
 

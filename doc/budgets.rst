@@ -35,15 +35,16 @@ target of 1.00 ns was an estimate made before the engine was laid out. The
 routed tree needs 10 levels to reach 5,280 registers and six SRAMs from a pin
 at the north-east corner, up to 2.6 mm away, and gives 1.48 ns at the slow
 corner and 0.65 ns at the fast corner (partition route record of 2026-12-24).
-The target is set to those figures, because the top's tree is balanced to
-whatever the routed engine's views give (section 2.2), and no port budget
-depends on the insertion delay itself.
+Later routes of the same tree gave up to 1.62 ns and 0.70 ns. The target is
+set about those figures, because the top's tree is balanced to the mean
+arrival that the routed engine's views stage measures (section 2.2), and no
+port budget depends on the insertion delay itself.
 
 ============ ===================== ==============
 corner       target insertion      tolerance
 ============ ===================== ==============
-slow         1.48 ns               +/- 0.10 ns
-fast         0.65 ns               +/- 0.05 ns
+slow         1.55 ns               +/- 0.10 ns
+fast         0.68 ns               +/- 0.05 ns
 ============ ===================== ==============
 
 All four instances share one layout and one set of timing views, so they have
@@ -57,8 +58,9 @@ engine's insertion delay before its registers. The tree builder takes that
 delay as the latest register arrival of the engine's view (1.99 ns at the slow
 corner), not the mean, and so drives the pin about 0.5 ns too early. The top's
 clock-tree stage measures the mean clock arrival at the top's registers and
-puts buffers ahead of each engine's ``clk`` pin until the pin lies the target
-insertion delay of section 2.1 before that mean, so that the top's registers
+puts buffers ahead of each engine's ``clk`` pin until the pin lies the
+engine's own mean register arrival at the slow corner, as its views stage
+writes it, before that mean, so that the top's registers
 beside a pin segment and the engine's registers see the clock edge within
 0.10 ns of each other. The budgets below assume this offset of at most
 0.10 ns either way.
@@ -86,7 +88,7 @@ corner.
 ports                                       dir    setup budget   internal share  hold budget
 =========================================== ====== ============== =============== ================
 ``job_valid``, ``job_bx``, ``job_by``       in     3.3 ns         3.166 ns        0.0 ns
-``cfg_*``                                   in     3.3 ns         3.166 ns        0.0 ns
+``cfg_*``                                   in     4.3 ns         2.166 ns        0.0 ns
 ``ar_ready``, ``aw_ready``, ``w_ready``     in     3.3 ns         3.166 ns        0.0 ns
 ``r_valid``, ``r_data``, ``b_valid``        in     3.3 ns         3.166 ns        0.0 ns
 ``ar_valid``, ``ar_addr``, ``ar_len``,      out    3.3 ns         3.166 ns        -0.15 ns
@@ -98,6 +100,12 @@ ports                                       dir    setup budget   internal share
 ``scan_in``, ``scan_en``, ``scan_mode``     in     5.0 ns         1.466 ns        0.0 ns
 ``scan_out``                                out    5.0 ns         1.466 ns        -0.15 ns
 =========================================== ====== ============== =============== ================
+
+The frame constants ``cfg_*`` reach all four engines from one context
+register in the band, and flat timing of the routed top measured up to
+3.88 ns outside the engine (*esposende-fsp flat timing*, runs of 2026-12-24), so they get
+4.3 ns. Each is captured by an input register beside the pin segment, so the
+engine needs well under its 2.166 ns share.
 
 An output hold budget of -0.15 ns means that the engine must hold the old
 value at its pin until 0.15 ns after its mean clock edge, plus the hold
@@ -113,7 +121,7 @@ mode and 10 ns in shift, across the band. In shift, test mode bypasses the
 top's reset synchronizer, so ``rst_n`` also comes from the top's port. Flat
 timing of the placed top measured 4.36 ns outside the engine at ``scan_in``
 in functional mode, 11.06 ns in shift, and 11.83 ns at ``rst_n`` in shift
-(flat timing record of 2026-12-24), so the scan ports get 5.0 ns in
+(*esposende-fsp flat timing*, runs of 2026-12-24), so the scan ports get 5.0 ns in
 functional mode (section 3.1) and these ports 15.0 ns in shift, listed
 below.
 

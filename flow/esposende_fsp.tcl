@@ -125,8 +125,9 @@ set place_repair_timing 1
 # Clock tree
 # ----------------------------------------------------------------------------
 # Mean register arrival behind the partition's clk pin at the slow corner,
-# the target of the partition budgets, and the buffer that delays the pin
+# as the partition's views stage measured it, and the buffer that delays
+# the pin
 set block_masters    {fsp_engine}
-set block_insertion  1.48
+source $::env(VIEWS_DIR)/fsp_engine_insertion_slow.tcl
 set block_delay_cell sg13g2_buf_4
 set block_step       0.08

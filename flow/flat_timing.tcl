@@ -536,6 +536,11 @@ proc register_pins {pins} {
         if {[get_property $cell is_sequential] ne "1" && [get_property $cell ref_name] ni $::sram_masters} {
             continue
         }
+        # A clock gate is no port register: its enable has a gating check
+        # against its own, earlier clock.
+        if {[llength [get_pins -quiet -of_objects $cell -filter "lib_pin_name == GCLK"]]} {
+            continue
+        }
         foreach clock_pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name =~ *CLK"] {
             if {[get_property $clock_pin direction] eq "input"} {
                 dict set found [get_full_name $clock_pin] $clock_pin
@@ -617,7 +622,7 @@ dict for {label pin} $port_registers {
         if {$arrival eq "" || $mean eq ""} {
             continue
         }
-        set limit $skew_limit
+        set limit [expr {max($skew_pct / 100.0 * [get_property $clock period], $skew_floor)}]
         if {[get_property [get_cells -of_objects $pin] ref_name] in $sram_masters} {
             set limit [expr {max($::env(SKEW_MACRO_PCT) / 100.0 * [get_property $clock period], $::env(SKEW_MACRO_NS))}]
         }

@@ -24,6 +24,26 @@ write_spef $layout_dir/8_views_$corner.spef
 read_spef  $layout_dir/8_views_$corner.spef
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $views_dir/${level}_$corner.lib
+
+# Mean register arrival
+# The top's tree delays the partition's clk pin by this figure, not by the
+# view's latest arrival. It is taken with the top's delay buffer driving the
+# pin, and with SRAMs and clock gates left out, as the budgets count
+# registers only.
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports clk]
+set arrivals {}
+foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] in $sram_masters || [llength [get_pins -quiet -of_objects $cell -filter "name == GCLK"]]} {
+        continue
+    }
+    lappend arrivals [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+}
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set file [open $views_dir/${level}_insertion_$corner.tcl w]
+puts $file [format "set block_insertion %.3f" $mean]
+close $file
+puts [format "views: %d registers, mean clock arrival %.3f ns at the %s corner" [llength $arrivals] $mean $corner]
 # Abstract
 # Every layer up to Metal5 is closed over the whole partition, for the wires
 # still to come. The partition routes no signal above Metal5, so TopMetal1

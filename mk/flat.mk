@@ -11,7 +11,7 @@
 # The databases of both levels. The top may be placed or routed: a level
 # without wires is timed on estimated parasitics.
 FLAT_DIR        := $(BUILD)/flat
-TOP_DB          ?= $(TOP_DIR)/4_placed.odb
+TOP_DB          ?= $(TOP_DIR)/7_droute.odb
 ENGINE_DB       ?= $(ENGINE_DIR)/7_droute.odb
 FLAT_BUDGETS    ?= signoff/fsp_engine.toml
 FLAT_MODES      := func shift
