@@ -3,7 +3,7 @@
 # ============================================================================
 
 .PHONY: synth synth-engine synth-top synth-engine-lanes timing-engine timing-top early early-engine early-top \
-        equiv equiv-engine equiv-top sim-engine-4state tool-versions FORCE
+        equiv equiv-engine equiv-top equiv-routed equiv-routed-engine equiv-routed-top sim-engine-4state tool-versions FORCE
 
 # ----------------------------------------------------------------------------
 # Commands
@@ -121,6 +121,53 @@ $(eval $(call equiv_level,fsp_engine,$(SYNTH_DIR)/fsp_engine,clk,,engine,mode: r
 $(eval $(call equiv_level,esposende_fsp,$(SYNTH_DIR)/esposende_fsp,clk$(comma) apb_pclk,--blackbox fsp_engine,top,mode: reset\nreset: {rst_n: 0$(comma) apb_presetn: 0}\nreset_cycles: 4))
 
 equiv: equiv-engine equiv-top
+
+# ----------------------------------------------------------------------------
+# Equivalence of the routed netlists with the RTL
+# ----------------------------------------------------------------------------
+# The last netlist of the layout flow holds scan, so both designs are
+# compared with scan_en and scan_mode held low and without scan_out. The
+# synthesis hints still name the registers of the routed netlist.
+EQUIV_ROUTED_DIR := $(BUILD)/equiv_routed
+
+# Arguments: level, clocks, extra words for the reference, target, reset, wall seconds, netlist edits
+define equiv_routed_level
+$(EQUIV_ROUTED_DIR)/$(1)/equiv.yaml: $(BUILD)/layout/$(1)/7_droute.stamp $(SYNTH_DIR)/$(1)/synth.v
+	@mkdir -p $$(@D)/in
+	NETLIST_DB=$(BUILD)/layout/$(1)/7_droute.odb NETLIST_OUT=$$(@D)/routed.v nice $(PNR) -exit flow/write_netlist.tcl \
+	    > $$(@D)/netlist.log 2>&1 || { tail -5 $$(@D)/netlist.log; exit 1; }
+	python3 flow/drop_ports.py --port scan_out $(7) < $$(@D)/routed.v > $$(@D)/in/routed.v
+	$(GATESYN) ref --top $(1) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) $(3) --remove-port scan_out \
+	    -o $$(@D)/in/reference.v $(SYNTH_RTL) > $$(@D)/reference.log 2>&1
+	rm -rf $$(@D)/hints && cp -r $(SYNTH_DIR)/$(1)/hints $$(@D)/hints
+	@{ echo "input_paths:"; \
+	   echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	   echo "  - ['in/routed.v', 'in/reference.v.boxes']"; \
+	   echo "verilog_design1_top: '$(1)'"; \
+	   echo "verilog_design2_top: '$(1)'"; \
+	   echo "liberty_files: [$$(subst $$(space),$$(comma) ,$$(strip $(EQUIV_LIBS)))]"; \
+	   printf '%b\n' "$(5)"; \
+	   echo "constants: {scan_en: 0, scan_mode: 0}"; \
+	   echo "golden_x: free"; \
+	   echo "coarse_cells: true"; \
+	   echo "clock: [$(2)]"; \
+	   echo "control_rule: off"; \
+	   echo "clock_gates: as_enables"; \
+	   echo "hints: ['hints']"; \
+	   echo "threads: $(THREADS)"; \
+	   echo "budget_wall_s: $(6)"; \
+	   echo "report_json: equiv.json"; \
+	   echo "log_file: equiv.log"; } > $$@
+
+equiv-routed-$(4): $(EQUIV_ROUTED_DIR)/$(1)/equiv.yaml
+	cd $$$$(realpath $(EQUIV_ROUTED_DIR)/$(1)) && nice $(EQCHECK) --config equiv.yaml
+endef
+
+EQUIV_WALL ?= 1200
+$(eval $(call equiv_routed_level,fsp_engine,clk,,engine,mode: reset\nreset: {rst_n: 0}\nreset_cycles: 4,$(EQUIV_WALL)))
+$(eval $(call equiv_routed_level,esposende_fsp,clk$(comma) apb_pclk,--blackbox fsp_engine,top,mode: reset\nreset: {rst_n: 0$(comma) apb_presetn: 0}\nreset_cycles: 4,$(EQUIV_WALL),--tie fsp_engine.scan_in=4\'b0000))
+
+equiv-routed: equiv-routed-engine equiv-routed-top
 
 # ----------------------------------------------------------------------------
 # Four-state simulation
