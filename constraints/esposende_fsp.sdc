@@ -126,9 +126,11 @@ set_input_delay {*}$apb_outside  -min 0.0          -add_delay [get_ports {scan_m
 # ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------
-if {$sdc_mode eq "shift"} {
+if {$sdc_mode eq "shift" || [info exists ::fsp_scan_free]} {
     # Test mode bypasses both synchronizers, so the tester's resets are timed
-    # like data, for recovery and removal.
+    # like data, for recovery and removal. A layout flow that leaves scan_en
+    # free times them so too, so that removal at the synchronizers, which
+    # only shift checks, is repaired.
     set_input_delay {*}$main_outside -max $test_budget [get_ports rst_n]
     set_input_delay {*}$main_outside -min 0.0          [get_ports rst_n]
     set_input_delay {*}$apb_outside  -max $test_budget [get_ports apb_presetn]

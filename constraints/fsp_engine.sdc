@@ -72,9 +72,14 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Block descriptor, frame constants and AXI4 share
-set data_inputs [get_ports {job_* cfg_* ar_ready r_valid r_data* aw_ready w_ready b_valid}]
+set data_inputs [get_ports {job_* ar_ready r_valid r_data* aw_ready w_ready b_valid}]
 set_input_delay {*}$outside -max 3.3 $data_inputs
 set_input_delay {*}$outside -min 0.0 $data_inputs
+
+# The frame constants come from one context register in the band for all
+# four engines, so they get a larger outside share.
+set_input_delay {*}$outside -max 4.8 [get_ports cfg_*]
+set_input_delay {*}$outside -min 0.0 [get_ports cfg_*]
 
 set data_outputs [get_ports {ar_valid ar_addr* ar_len* ar_narrow aw_valid aw_addr* w_valid w_data* w_last done_valid}]
 set_output_delay {*}$outside -max 3.3   $data_outputs

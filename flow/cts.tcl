@@ -281,8 +281,8 @@ read_constraints
 estimate_parasitics -placement
 report_corner_figures tree
 
-repair_design
-repair_timing -setup -skip_pin_swap
+repair_design -cap_margin $repair_margin -slew_margin $repair_margin
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 detailed_placement
 
 # Hold into the SRAMs needs a margin of 0.1 ns.

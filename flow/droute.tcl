@@ -45,8 +45,8 @@ report_corner_figures routed_first
 
 remove_fillers
 global_route -start_incremental
-repair_design
-repair_timing -setup -skip_pin_swap
+repair_design -cap_margin $repair_margin -slew_margin $repair_margin
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

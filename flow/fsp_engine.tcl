@@ -125,3 +125,11 @@ set sram_m5_offset    4.0
 set place_density     0.72
 set timing_driven     1
 set place_repair_timing 1
+set keep_port_buffers   0
+
+# Slack, capacitance and slew that repair after the tree keeps in hand.
+# The flow extracts with the kit's nominal rules, and sign-off's slow corner
+# with its maximum RC, about 11% higher: a path at +0.145 ns here missed by
+# 0.144 ns there, and a net at 290 fF reached 305 fF against 300 fF.
+set setup_margin      0.3
+set repair_margin     10

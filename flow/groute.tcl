@@ -67,7 +67,7 @@ proc add_block_diodes {cell} {
                 } else {
                     set y [expr {[$inst_box yMin] - 8000}]
                 }
-                set name [string map {[ _ ] _ / _ . _} [$inst getName]_[[$iterm getMTerm] getName]]
+                regsub -all {[^A-Za-z0-9_]} [$inst getName]_[[$iterm getMTerm] getName] _ name
                 set diode [odb::dbInst_create $block $master block_diode_$name]
                 $diode setLocation [$box xMin] $y
                 $diode setPlacementStatus PLACED
@@ -79,7 +79,7 @@ proc add_block_diodes {cell} {
                         continue
                     }
                     set gate [$load getInst]
-                    set name [string map {[ _ ] _ / _ . _} [$gate getName]_[[$load getMTerm] getName]]
+                    regsub -all {[^A-Za-z0-9_]} [$gate getName]_[[$load getMTerm] getName] _ name
                     set diode [odb::dbInst_create $block $master gate_diode_$name]
                     $diode setLocation {*}[$gate getLocation]
                     $diode setPlacementStatus PLACED
@@ -113,8 +113,8 @@ report_corner_figures groute
 # Repair on global routes
 # ----------------------------------------------------------------------------
 set hold_margin 0.1
-repair_design
-repair_timing -setup -skip_pin_swap
+repair_design -cap_margin $repair_margin -slew_margin $repair_margin
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

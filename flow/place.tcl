@@ -24,6 +24,17 @@ source $flow_dir/scan_stitch.tcl
 # timing and the budgets do not rest on the wire beyond the pin.
 buffer_ports -inputs -outputs
 
+# Later repair at the top took four port buffers out again, so there each
+# is kept. In the partition, kept buffers stopped hold repair at its inputs.
+foreach port [expr {$keep_port_buffers ? [concat [all_inputs -no_clocks] [all_outputs]] : {}}] {
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]] {
+        set cell [get_cells -of_objects $pin]
+        if {[string match sg13g2_buf* [get_property $cell ref_name]]} {
+            set_dont_touch $cell
+        }
+    }
+}
+
 # Buffer trees and legal sites
 # repair_design builds the trees of scan_en, the resets and other wide nets.
 estimate_parasitics -placement
