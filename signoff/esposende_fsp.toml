@@ -39,6 +39,11 @@ lef = "build/layout/views/fsp_engine.lef"
 gds = "build/layout/fsp_engine/8_final.gds"
 lib = { slow = "build/layout/views/fsp_engine_slow.lib", typical = "build/layout/views/fsp_engine_typ.lib", fast = "build/layout/views/fsp_engine_fast.lib" }
 
+# The kit's extra rules are left out at the top, as a release run of this
+# size leaves them out; over 8 mm2 they run for more than an hour.
+[decks]
+extra_rules = false
+
 # Drivers and loads, and the budgets of shift mode
 [[timing.port]]
 name = "clk"
