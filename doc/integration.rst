@@ -25,23 +25,66 @@ them.
 2 Hand-off views
 ================
 
-``make handoff`` is planned to build the views below from the checkout and
-the installed tools. The target does not exist yet.
+2.1 Views
+---------
 
-=============== =========================================================== ============
-view            contents                                                    per
-=============== =========================================================== ============
-GDS             assembled layout of the top with the four partitions        design
-LEF             abstract of the top: outline, pins, blockages               design
-Liberty         timing model of the top                                     corner
-netlist         final gate-level Verilog of both levels                     design
-SPEF            extracted parasitics of both levels                         corner
-SDC             constraints of the top                                      mode
-=============== =========================================================== ============
+``make handoff`` collects the views below into ``build/handoff/``. It first
+brings the layout and routed timing of both levels up to date, as
+``make route gds timing-engine-routed timing-top-routed`` does, and writes
+the netlist of each level from its routed database.
+
+========================= ========================================================= ========
+file                      contents                                                  per
+========================= ========================================================= ========
+``esposende_fsp.gds``     layout of the top, with the partition's layout merged     design
+                          into its four instances
+``fsp_engine.gds``        layout of the partition                                   design
+``fsp_engine.lef``        abstract of the partition: outline, pins, blockages       design
+``fsp_engine_*.lib``      timing model of the partition, in files for the slow,     corner
+                          typical and fast corners
+``*.v``                   routed gate-level netlist of each level                   level
+``*.spef``                extracted parasitics of each routed level                 level
+``*.sdc``                 constraints of each level, a file for each mode and the   mode
+                          shared file that both source
+``budgets.rst``           *esposende-fsp partition budgets*                         design
+``MANIFEST.txt``          SHA-256 hash of every file, the commit and whether the    design
+                          working tree was clean
+========================= ========================================================= ========
 
 The corners are the kit's slow corner (1.08 V, 125 C) with maximum RC and its
-fast corner with minimum RC. The modes are ``func`` and ``shift``. Budgets
-for the partition ports are given in *esposende-fsp partition budgets*.
+fast corner with minimum RC. The kit's extraction rules for the flow hold one
+nominal set, so each level has one SPEF, which the flow's routed timing uses
+at both corners. The modes are ``func`` and ``shift``.
+
+The top's own abstract and timing model are not produced yet, so the top is
+handed off as GDS, netlist, SPEF and constraints only. The constraints source
+helper procedures from the sign-off installation (``/opt/signoff/sdc.tcl``),
+which the hand-off does not contain.
+
+2.2 Sign-off run
+----------------
+
+``make signoff`` builds both levels from synthesis to GDS and routed timing,
+runs the sign-off of the partition and then that of the top, and runs the
+project's own checks: flat timing and skew, utilization, the scan shift
+simulation of the routed netlists, the four-state reset simulation, the read
+latency and the equivalence of both routed netlists with the RTL. A failing
+step does not stop the steps after it. The table of results is printed and
+written to ``build/signoff/summary.txt``, and the target fails when any step
+fails. Each step ends with one of the results below.
+
+======== ===================================================================
+result   meaning
+======== ===================================================================
+PASS     the step passed
+OPEN     the sign-off failed only on checks listed in ``signoff/pending``
+LISTED   an own check failed, and ``signoff/pending`` lists its row
+FAIL     the step failed, or could not run
+======== ===================================================================
+
+An open or listed step is neither a pass nor a failure of the target. The
+run takes more than an hour, and it waits while another whole sign-off is
+running, since two must not run at once.
 
 3 Clocks and resets
 ===================
