@@ -88,7 +88,7 @@ corner.
 ports                                       dir    setup budget   internal share  hold budget
 =========================================== ====== ============== =============== ================
 ``job_valid``, ``job_bx``, ``job_by``       in     3.3 ns         3.166 ns        0.0 ns
-``cfg_*``                                   in     4.3 ns         2.166 ns        0.0 ns
+``cfg_*``                                   in     4.8 ns         1.666 ns        0.0 ns
 ``ar_ready``, ``aw_ready``, ``w_ready``     in     3.3 ns         3.166 ns        0.0 ns
 ``r_valid``, ``r_data``, ``b_valid``        in     3.3 ns         3.166 ns        0.0 ns
 ``ar_valid``, ``ar_addr``, ``ar_len``,      out    3.3 ns         3.166 ns        -0.15 ns
@@ -103,9 +103,9 @@ ports                                       dir    setup budget   internal share
 
 The frame constants ``cfg_*`` reach all four engines from one context
 register in the band, and flat timing of the routed top measured up to
-3.88 ns outside the engine (*esposende-fsp flat timing*, runs of 2026-12-24), so they get
-4.3 ns. Each is captured by an input register beside the pin segment, so the
-engine needs well under its 2.166 ns share.
+3.88 to 4.36 ns outside the engine (*esposende-fsp flat timing*, runs of
+2026-12-24), so they get 4.8 ns. Each is captured by an input register beside
+the pin segment, so the engine needs well under its 1.666 ns share.
 
 An output hold budget of -0.15 ns means that the engine must hold the old
 value at its pin until 0.15 ns after its mean clock edge, plus the hold

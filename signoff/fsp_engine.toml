@@ -54,7 +54,7 @@ driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "cfg_*"
-input_ns = [0.0, 3.3]
+input_ns = [0.0, 4.8]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
