@@ -543,18 +543,19 @@ lists the outcome of each marker condition.
 8.1 Die
 -------
 
-The die is about 3,350 um by 2,090 um. The four partitions stand in two rows
-with the top's band between them, so each engine faces the band and the AXI4
-master at its centre. The regions are listed below from north to south.
+The die is 3,492.96 um by 2,290.68 um (section 8.6). The four partitions
+stand in two rows with the top's band between them, so each engine faces the
+band and the AXI4 master at its centre. The regions are listed below from
+north to south.
 
 ====================== ========================================= ===========================================
 region                 place                                     contents
 ====================== ========================================= ===========================================
-north port strip       30 um along the north edge                AXI4 and APB port buffers
+north port strip       30.24 um along the north edge             AXI4 and APB port buffers
 north row              ``u_engine0`` west, ``u_engine1`` east    partitions
-band                   about 330 um across the die's middle      all top logic and its three SRAMs
+band                   362.88 um across the die's middle         all top logic and its three SRAMs
 south row              ``u_engine2`` west, ``u_engine3`` east    partitions
-channels               40 um between the partitions of a row     routing and top power only
+channels               39.84 um between the partitions of a row  routing and top power only
 ====================== ========================================= ===========================================
 
 The pixel stream enters on the west edge, AXI4, APB, clock and reset on the
@@ -638,6 +639,58 @@ The partition's abstract leaves TopMetal1 free between its straps. The top
 carries the AXI4 and APB nets from the north edge to the band on TopMetal1,
 over the north partitions and in the channel. The SRAMs need Metal5 straps
 across their Metal4 supply pins.
+
+8.6 Outline
+-----------
+
+The outline was fixed at RTL freeze from the synthesized netlists of the
+frozen RTL at ``LANES`` = 32, with every flip-flop counted at the area of its
+scan replacement and every cell at 66% utilization. The floorplan stages
+compute it from the netlists, and the areas below are theirs.
+
+The partition's width is set by two 256x64 SRAMs side by side (784.48 um
+each), the 4.80 um gap between them and the two 70-um corridors, rounded up to
+whole sites, and its height by the area at 66%.
+
+======================================== ==================
+partition quantity                       value
+======================================== ==================
+standard cells after synthesis           466,932 um2
+scan replacement of 5,280 flip-flops     76,640 um2
+six SRAMs                                515,391 um2
+core width                               1,714.08 um
+core height, 248 rows of 3.78 um         937.44 um
+utilization                              65.90%
+partition with its margins               1,723.68 x 945.00 um
+======================================== ==================
+
+The band's height is the larger of the histogram's SRAM stack (349.54 um) and
+the top's own area at 66% across the core's width, rounded up to whole rows.
+
+======================================== ==================
+top quantity                             value
+======================================== ==================
+standard cells after synthesis           476,236 um2
+scan replacement of 7,740 flip-flops     112,348 um2
+three SRAMs                              242,022 um2
+band height at 66%                       360.89 um
+band, 96 rows                            362.88 um
+die width (2 partitions, one channel)    3,492.96 um
+die height (2 rows, band, port strip)    2,290.68 um
+die area                                 8.00 mm2
+aspect ratio                             1.52 : 1
+======================================== ==================
+
+The outline is about 3:2, but it is 8.00 mm2 against the 7 mm2 of the
+requirements, and the miss is listed as open. The partition holds 5,280
+flip-flops against the 3,300 of the plan, mainly the three pipeline stages of
+the 32 SAD lanes and the two 48-pixel window registers. Two attempts did not
+close the gap. Cutting the top's queues took the top from 9,854 to 7,740
+flip-flops and from 602,716 to 476,111 um2 of standard cells.
+``LANES`` = 16 gives 6.998 mm2 but sustains only 723 output pixels per
+1,000 cycles on the workload, against the goal of 800 (*Run record: first
+synthesis of both levels*, sections 3 and 4, and *Run record: first
+placement of both levels*).
 
 9 Budgets
 =========
