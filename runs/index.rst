@@ -99,6 +99,26 @@ hold, whose worst is listed with its corner.
      - none
      - 0
      - 1,141,452 um2 with SRAMs, 71%
+   * - both levels routed
+     - 45a8654
+     - ``fsp_engine``
+     - detailed route, GDS
+     - +0.091 (sign-off)
+     - 0
+     - +0.106 (sign-off)
+     - 5,040 tracks over the reduced capacity at global route
+     - 0
+     - 1,141,071 um2 with SRAMs, 71%
+   * - both levels routed
+     - 45a8654
+     - ``esposende_fsp``
+     - detailed route, GDS
+     - +0.341 (sign-off)
+     - 0
+     - +0.123 (sign-off)
+     - 976 tracks over the reduced capacity at global route
+     - 0
+     - die 3,492.96 x 2,290.68 um, 8.00 mm2
 
 The records are listed below.
 
@@ -108,3 +128,6 @@ The records are listed below.
   corridor, placed timing and the outline.
 * ``2026-12-24_partition_route.rst``: clock tree, SRAM clocks, insertion
   delay, global and detailed routing and routed timing of the partition.
+* ``2026-12-24_routed_both_levels.rst``: both levels routed to GDS, the
+  clock balance between the levels, the budgets that flat timing raised and
+  sign-off's timing of both layouts.
