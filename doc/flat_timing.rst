@@ -65,118 +65,160 @@ slack, any port over its budget or any port that no entry names.
 2.2 Run
 -------
 
-The results below come from the run of 2026-12-24 at commit 0a4a4ed, on the
-placed top (``4_placed.odb``, sha256 b3740391f9bddb89) with ideal clocks and
-estimated parasitics, and the routed partition (``7_droute.odb``, sha256
-4a32f33afc364c54) with extracted parasitics. The estimate leaves 2,091 top
-drivers without parasitics, mostly the reset and tie nets, which are timed on
-their pin loads alone. The worst slack of each clock is listed below.
+The results below come from the runs of 2026-12-24 at commit a7ecc15, on
+the routed top (``7_droute.odb``, sha256 e309804f608adf03) and the routed
+partition (``7_droute.odb``, sha256 ff830fba19297acc), both with extracted
+parasitics. The top has its clock tree, so every clock is propagated. The
+extraction covers 28,746 routed nets of the top and 34,503 of the
+partition, and 88 drivers without parasitics are timed on their pin loads.
+The worst slack of each clock is listed below.
 
-=========== ========= ========== ========= ========== ========== ==========
-run         clk setup clk hold   clk hold  apb_pclk   async      async
-                                 TNS       setup/hold setup      hold
-=========== ========= ========== ========= ========== ========== ==========
-func slow   0.230     -0.669     -32.430   6.123      1.186      1.007
-                                           / 0.321
-func fast   1.838     -0.271     -13.774   8.295      4.261      0.375
-                                           / 0.098
-shift slow  27.036    -0.669     -32.434   26.123     24.585     0.303
-                                           / 0.321
-shift fast  28.676    -0.271     -13.769   28.295     27.621     0.090
-                                           / 0.098
-=========== ========= ========== ========= ========== ========== ==========
+=========== ========= ========= ========= ========= ========== ==========
+run         clk       clk       apb_pclk  apb_pclk  async      async
+            setup     hold      setup     hold      setup      hold
+=========== ========= ========= ========= ========= ========== ==========
+func slow   0.321     0.338     5.601     0.450     1.089      0.823
+func fast   1.822     0.122     8.010     0.151     4.275      0.300
+shift slow  27.337    0.338     25.601    0.450     23.939     0.518
+shift fast  28.729    0.122     28.010    0.151     27.372     0.180
+=========== ========= ========= ========= ========= ========== ==========
 
-All figures are in ns. The hold misses lie in the top, at the data inputs of
-the histogram SRAMs, which the placed top has not yet had repaired. Every
-path across a partition port meets setup and hold.
+All figures are in ns, and every run passes with no negative slack. The
+worst path across a partition port has a setup slack of 0.916 ns in
+functional mode at the slow corner, from the top's ``scan_in[0]`` into
+``u_engine0``, and a hold slack of 0.224 ns at the fast corner, on ``r_data``
+into ``u_engine3``.
 
-The port budgets hold on every data port. The figures outside the budgets
-are listed below, with the worst data port for comparison.
+Every port meets its budget in every run. The tightest budgets are listed
+below, each with the instance where its share is largest.
 
-================== ============= ========== ============= ===========================
-ports              run           share      budget        result
-================== ============= ========== ============= ===========================
-``cfg_*`` in       func slow     2.923      3.3 max       89% used, the worst data port
-``r_*`` in         func fast     0.128      0.0 min       hold margin 0.128 ns
-``scan_in`` in     func slow     4.356      3.3 max       over in all four instances
-``scan_in`` in     shift slow    11.056     10.0 max      over in all four instances
-``rst_n`` in       shift slow    11.827     2.5 max       over in all four instances
-================== ============= ========== ============= ===========================
+================== ========== ============== ======== ========= ==================
+ports              run        instance       share    budget    use
+================== ========== ============== ======== ========= ==================
+``job_*`` in       func slow  ``u_engine2``  3.266    3.3 max   99%
+``scan_*`` in      func slow  ``u_engine0``  4.424    5.0 max   88%
+``cfg_*`` in       func slow  ``u_engine2``  4.073    4.8 max   85%
+``rst_n`` in       shift slow ``u_engine2``  12.230   15.0 max  82%
+``scan_*`` in      shift slow ``u_engine0``  11.124   15.0 max  74%
+``r_*`` in         func fast  ``u_engine3``  0.042    0.0 min   hold margin 0.042
+``aw_*`` out       func slow  ``u_engine0``  0.001    -0.15 min hold margin 0.151
+================== ========== ============== ======== ========= ==================
 
-Each top scan input drives chain 0 of one partition directly, so the
-partition's ``scan_in`` sees the top's own port budget (3.3 ns in functional
-mode, 10 ns in shift) plus the wire across the band. In shift the top's
-``rst_n`` is timed like data with 10 ns and bypasses the synchronizer, so it
-reaches the partition's ``rst_n`` 11.8 ns after the edge, against a
-partition budget of 2.5 ns that was written for the synchronized reset. The
-paths themselves meet timing. The budgets of ``scan_in`` and of ``rst_n`` in
-shift must be raised in the budgets document and the partition's sign-off
-configuration, or the top must register those inputs before the partition.
+Shares and budgets are in ns. The worst port is ``job_bx[2]`` of
+``u_engine2``, 0.034 ns inside its budget, so a longer dispatcher path to
+that instance would put the partition's sign-off on an input delay that the
+top does not meet.
 
-A session takes 6 to 8 s and about 0.7 GB with 2 threads. The four ran side
-by side in 9.2 s, against 28 s one after another.
+A session takes 9 to 10 s and 0.7 to 0.8 GB with 2 threads, and writing the
+netlist and parasitics of each level about 3 s. With both levels' views and
+the four sessions side by side, ``make -j4 flat-timing flat-skew`` took
+14.5 s.
+
+2.3 Earlier runs
+----------------
+
+The first flat run, of 2026-12-24 at commit 0a4a4ed, timed the placed top
+with ideal clocks and estimated parasitics against the routed partition.
+Every path met setup and hold across the ports, but ``scan_in`` took 4.36 ns
+of its 3.3 ns budget in functional mode and 11.06 ns of 10 ns in shift, and
+``rst_n`` in shift took 11.83 ns of 2.5 ns. These budgets were raised to
+5.0 ns, 15.0 ns and 15.0 ns. A later run measured up to 4.36 ns at
+``cfg_*`` against 3.3 ns, and that budget was raised to 4.8 ns
+(*esposende-fsp partition budgets*, section 3).
 
 3 Skew at port registers
 ========================
 
 Every register on a path across a partition port, on either side, and every
 top register on a path from or to a top port, is compared with the mean
-clock arrival at the registers of its own level and clock. Ports that are
-constant in the mode are left out. A register passes within the larger of 2%
-of the period and 0.3 ns, an SRAM within the larger of 3% and 0.5 ns. Since
-the placed top has no tree, its 1,371 (``func``) and 1,953 (``shift``) port
-registers are not judged and the check fails. The partition registers are
-measured on propagated clocks from each partition's clock pin, driven with
-no net delay and a slew of 0.15 ns. The results are listed below.
+clock arrival at the registers of its own level and clock. Each partition
+instance counts as a level of its own. Ports that are constant in the mode
+are left out. A register passes within the larger of 2% of the period and
+0.3 ns, an SRAM within the larger of 3% and 0.5 ns. The results are listed
+below, with the limit of the worst register.
 
 =========== ============ ============== ============ ==========
 run         registers    worst offset   limit        over
 =========== ============ ============== ============ ==========
-func slow   2,996        0.262 ns       0.300 ns     0
-func fast   2,996        0.213 ns       0.300 ns     0
-shift slow  2,996        0.262 ns       0.800 ns     0
-shift fast  2,996        0.213 ns       0.800 ns     0
+func slow   4,339        0.202 ns       0.300 ns     0
+func fast   4,339        0.074 ns       0.400 ns     0
+shift slow  4,919        0.202 ns       0.800 ns     0
+shift fast  4,919        0.074 ns       0.800 ns     0
 =========== ============ ============== ============ ==========
 
-The worst register, ``u_blend.weight[14]``, is fed by ``cfg_weight``. The
-partition's 5,280 registers arrive from 1.448 to 1.837 ns (mean 1.526 ns) at
-the slow corner and from 0.651 to 0.902 ns (mean 0.689 ns) at the fast
-corner.
+At the slow corner the worst register is ``u_blend.weight[5]`` of
+``u_engine2``, fed by ``cfg_weight``. At the fast corner it is the top's
+``u_apb_regs.apb_pslverr`` on ``apb_pclk``, whose limit is 2% of 20 ns.
+
+The top's tree drives each partition's clock pin the partition's mean
+insertion delay ahead of the top registers' mean arrival, so the registers
+of both levels arrive together on average. The arrivals of the ``clk``
+registers of each level are listed below.
+
+=============== ========== ====================== ======================
+level           registers  slow corner (ns)       fast corner (ns)
+=============== ========== ====================== ======================
+top             7,545      2.373 to 2.660, 2.467  1.005 to 1.136, 1.057
+``u_engine0``   5,280      2.262 to 2.651, 2.384  1.002 to 1.201, 1.039
+``u_engine1``   5,280      2.384 to 2.772, 2.506  1.053 to 1.252, 1.091
+``u_engine2``   5,280      2.263 to 2.651, 2.385  1.002 to 1.201, 1.040
+``u_engine3``   5,280      2.384 to 2.772, 2.506  1.053 to 1.252, 1.091
+=============== ========== ====================== ======================
+
+Each range is followed by its mean. At the slow corner the means of
+``u_engine0`` and ``u_engine2`` lie 0.08 ns before the top's and those of
+``u_engine1`` and ``u_engine3`` 0.04 ns after it. At the fast corner the
+differences are 0.02 ns and 0.03 ns.
 
 4 Partition utilization
 =======================
 
 Utilization is the area of the standard cells and macros over the core area,
 with fill and decap cells left out. The placed figure is judged against a
-band of 65% to 67% about the specification's 66%. The figures are listed
-below.
+band of 65% to 67% about the specification's 66%. The figures of
+``make check-utilization`` on the current partition are listed below.
 
 =================== ============ ============ ============ ==========
 stage               cells        macros       core         share
 =================== ============ ============ ============ ==========
 after scan swap     543,572 um2  515,391 um2  1,606,847    65.90%
-placed (judged)     575,250 um2  515,391 um2  1,606,847    67.87%
-routed              621,535 um2  515,391 um2  1,606,847    70.76%
+placed (judged)     576,018 um2  515,391 um2  1,606,847    67.92%
+routed              625,680 um2  515,391 um2  1,606,847    71.01%
 =================== ============ ============ ============ ==========
 
-The placed partition is 0.87 points over the band, because placement's
-repair adds 31,700 um2 of buffers to a core sized for the scan netlist.
+The check fails. The placed partition is 0.92 points over the band, because
+placement's port buffers and repair add 32,446 um2 to a core sized for the
+scan netlist. The miss is listed in ``signoff/pending`` as
+``partition_utilization``.
 
 5 Checks on bad inputs
 ======================
 
-Each check was run once on an input that it must reject, with
-``make flat-timing-fails``. The runs and the lines that turned are listed
-below.
+Each check was run on an input that it must reject, with
+``make flat-timing-fails`` on the routed layouts at commit a7ecc15. The runs
+and the lines that turned are listed below.
 
 ============================== ==================================================
 bad input                      result
 ============================== ==================================================
-main period cut to 6.0 ns      clk setup -0.436 ns, TNS -35.888 ns, FAIL
-``w_*`` output budget 1.0 ns   ``u_engine0`` ``w_*`` out 1.383 of 1.000, FAIL
-skew limit 0.1 ns (func fast)  12 registers over, worst 0.213 ns, FAIL
+main period cut to 6.0 ns      clk setup -0.345 ns, TNS -39.825 ns, FAIL
+``w_*`` output budget 1.0 ns   ``u_engine0`` ``w_*`` out 1.768 of 1.000 and
+                               ``u_engine1`` 1.230 of 1.000, FAIL
+skew limit 0.1 ns (func fast)  0 registers over, worst 0.074 ns, PASS
 utilization band 68% to 70%    FAIL, and PASS on the scan-stage figure of 65.90%
 ============================== ==================================================
+
+Three of the four checks still fail on their bad inputs. The skew run no
+longer does, since on the routed top every port register at the fast corner
+lies within 0.074 ns of its level's mean, so ``make flat-timing-fails``
+itself fails. At the slow corner a 0.1 ns limit still turns the skew check.
+``make flat-skew SKEW_PCT=0 SKEW_NS=0.1`` reported 874 registers over in
+functional mode and 875 in shift, and failed. The target's skew run needs a
+tighter limit or the slow corner before it shows the check failing again.
+
+The target's utilization runs overwrite the logs of
+``make check-utilization``, which is therefore run again afterwards for its
+own figures.
 
 6 Commands
 ==========
@@ -193,6 +235,6 @@ command                          checks
 ================================ ===============================================
 
 The top's database is the make variable ``TOP_DB`` and the partition's
-``ENGINE_DB``. Once the top is routed with its clock tree, the same targets
-run on it with ``TOP_DB=build/layout/esposende_fsp/7_droute.odb``, and the
-run then takes extracted parasitics and propagated clocks at both levels.
+``ENGINE_DB``. Both default to the routed database of their level,
+``build/layout/<level>/7_droute.odb``. Set to a placed database, a level is
+timed on estimated parasitics.
