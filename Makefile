@@ -58,10 +58,11 @@ ci-layout:
 	exit $$status
 
 # The top's proof must pass; the partition's may end without an answer only
-# while signoff/pending lists it.
+# while signoff/pending lists it, and gets 600 s here to keep CI near 30
+# minutes.
 ci-equiv:
 	$(MAKE) --no-print-directory equiv-routed-top
-	$(MAKE) --no-print-directory equiv-routed-engine \
+	$(MAKE) --no-print-directory equiv-routed-engine EQUIV_WALL=600 \
 	    || { grep -q '^partition_equivalence ' signoff/pending \
 	         && echo "ci: the partition's routed netlist is not proved equal to its RTL, listed in signoff/pending"; }
 

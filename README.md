@@ -9,36 +9,48 @@ map that follows the tissue's motion. The top level `esposende_fsp` holds the
 input, statistics, dispatch and AXI4 units and four instances of the hardened
 partition `fsp_engine`, which search, warp and blend 32x32-pixel blocks.
 
-![Placed top level](runs/esposende_fsp_placed.png)
+![Routed top level](runs/esposende_fsp_routed.png)
 
 ## Status
 
-The design is not signed off. Both levels are synthesized and placed at full
-size, both benches pass on the RTL, and the partition is routed with no rule
-or antenna violation. The top's clock tree and routing, GDS, flat timing and
-the whole sign-off runs have not been done yet. The figures below come from
-the commit named in each run record under `runs/`.
+The design is not signed off. Both levels are routed at full size to GDS
+from a clean checkout, with no router rule or antenna violation, and
+sign-off's timing, electrical and clock checks pass on both routed layouts.
+Flat timing across both levels passes in both modes at both corners. The
+items still open are listed in `signoff/pending`: the outline is 8.00 mm2
+against 7 mm2, the partition's utilization after placement is over 66%, and
+the partition's routed netlist has no proof of equivalence within its budget.
 
-The targets of the requirements and the figures measured so far are listed
-below. Synthesis and placement figures come from commit 422f7d3
-(`runs/2026-12-24_first_synthesis.rst`, `runs/2026-12-24_first_placement.rst`),
-the partition's route from commit c71c1ba
-(`runs/2026-12-24_partition_route.rst`), and bench figures from the same RTL.
+**RTL freeze.** The RTL is frozen at commit da1f9a3, the last commit that
+changes `rtl/`. The outline that goes with it is derived in the
+specification, section 8.6: partition 1,723.68 x 945.00 um at 65.90%
+utilization, die 3,492.96 x 2,290.68 um (8.00 mm2, 1.52:1). Later RTL
+changes need a reason from a report, a review or a failing test.
+
+The targets of the requirements and the figures measured are listed below.
+Layout and sign-off figures come from the routed layouts at commit 45a8654
+(`runs/2026-12-24_routed_both_levels.rst`); synthesis and bench figures come
+from the frozen RTL (`runs/2026-12-24_first_synthesis.rst`).
 
 | target | requirement | measured | state |
 |---|---|---|---|
-| main clock, slow corner, placed | 6.666 ns with OCV, 200 ps setup uncertainty | WNS +0.699 ns (partition), +0.002 ns (top), ideal clocks | met before clock tree and routing |
-| main clock and hold, routed partition | setup and hold in both modes at both corners | setup +0.129 ns, hold +0.103 ns (sign-off's slack check, `runs/2026-12-24_partition_route.rst`) | met at the partition; top not routed |
-| clock pin slew, routed partition | 150 ps at the typical corner | 531 ps at 2 of 5,280 pins | missed, listed in `signoff/pending` |
-| partition insertion delay | 1.00 ns slow, 0.45 ns fast (partition budgets) | 1.48 ns slow, 0.65 ns fast | missed, listed in `signoff/pending` |
+| main clock, routed, slow corner | 6.666 ns with 5% OCV, 200 ps setup uncertainty | sign-off setup slack +0.091 ns (partition), +0.341 ns (top) | met |
+| hold, routed, all corners | 50 ps hold uncertainty, both modes | sign-off hold slack +0.106 ns (partition), +0.123 ns (top) | met |
+| flat timing across both levels | both modes, both corners, every partition port budget | no violation; worst clk setup +0.321 ns, hold +0.122 ns; tightest budget `job_bx` at 3.266 of 3.3 ns (`make flat-timing`) | met |
+| clock pin slew | 150 ps at the typical corner (sign-off) | within the limit at both levels (sign-off clocks check) | met |
+| skew at port registers | 2% of the period or 300 ps | worst 0.202 ns (`make flat-skew`) | met |
 | sustained rate | 0.8 px/cycle (`bench_px_per_kcycle` at least 800) | 894 on the top bench's workload | met on the bench |
 | read beat to engine SRAM write | 5 cycles | 3 edges after the transfer edge (`make check-latency`, worst of 44,064 beats) | met |
-| partition utilization | 66% | 65.90% before tree and repair | met |
-| outline | at most 7 mm2, about 3:2 | 3,492.96 x 2,290.68 um, 8.00 mm2, 1.52:1 at `LANES` = 32 | missed, listed in `signoff/pending` |
+| partition utilization | 66% | 65.90% from the synthesized netlist, 67.92% placed, 71.01% routed (`make check-utilization`) | missed after placement, listed in `signoff/pending` |
+| outline | at most 7 mm2, about 3:2 | 3,492.96 x 2,290.68 um, 8.00 mm2, 1.52:1 at `LANES` = 32 | area missed, listed in `signoff/pending` |
 | channels between partitions | at most 40 um | 39.84 um | met |
-| cells | about 129,000 | 120,601 (17,541 top + 4 x 25,765) | near the plan |
-| static IR drop | 3% per rail | not run | open |
-| sign-off | SIGNOFF PASS at both levels | lock, design, bench and mutants pass at both levels; early sign-off passes on both placed levels | not signed off |
+| cells | about 129,000 | 120,601 after synthesis (17,541 top + 4 x 25,765) | near the plan |
+| static IR drop | 3% per rail (2% partition, 1% top) | partition within its 2% (sign-off ir check) | see the sign-off runs |
+| routing | no router rule or antenna violation | 0 and 0 at both levels | met |
+| scan | full scan, chains shift | 4 partition and 5 top chains shift end to end (`make check-scan-shift`) | met |
+| equivalence | routed netlist equal to RTL | top proved; partition without an answer in 1,200 s | partition listed in `signoff/pending` |
+| coverage | 90% of lines and branches | 99.6% and 99.4% (top), 99.2% and 98.4% (partition) | met |
+| sign-off | SIGNOFF PASS at both levels | see `runs/2026-12-24_routed_both_levels.rst` | not signed off |
 
 ## Use
 
@@ -48,12 +60,16 @@ the project's sign-off and judges each level from `signoff/`.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks: sign-off's lock, design, bench and mutant checks at both levels, synthesis and placement at full size, the floorplan check, early sign-off, and the partition's route with no rule or antenna violation |
-| `make bench`, `make sim-engine` | the top and partition benches in the simulator |
-| `make model` | the protocol models (outside CI) |
+| `make test` | the CI checks: sign-off's lock, design, bench, mutant and coverage checks at both levels, the flow at full size through detailed routing of both levels, the floorplan check, early sign-off, a fail on any router or antenna violation or negative routed slack that `signoff/pending` does not list, and the proof of the routed netlists against the RTL |
+| `make signoff` | rebuilds every level to GDS, runs the whole sign-off of the partition and then the top, and every project check below; outside CI |
+| `make handoff` | collects GDS, LEF, Liberty, netlists, SPEF, constraints and budgets into `build/handoff/` |
+| `make route gds` | synthesis, placement, clock tree, routing and GDS of both levels |
+| `make flat-timing flat-skew` | flat timing across both levels in both modes at both corners, with port budgets and port-register skew |
+| `make check-scan-shift` | shift simulation through every chain of the routed design |
+| `make sim-4state` | four-state reset simulation: no control output unknown after reset |
+| `make check-utilization`, `make check-floorplan` | utilization of the partition, and the placed design against the floorplan and scan targets |
 | `make check-latency` | the 5-cycle read-beat bound |
-| `make synth`, `make place` | synthesis and placement of both levels |
-| `make check-floorplan` | the placed design against the floorplan and scan targets |
+| `make bench`, `make model` | the top bench in the simulator, and the protocol models (outside CI) |
 
 `.ci/run` installs what it needs and calls `make test`.
 
