@@ -266,11 +266,32 @@ run records.
 11 Status
 =========
 
-The design is not yet signed off, and no layout, timing or power figure
-exists yet. The following are still open:
+The design is not yet signed off. Both levels are routed to GDS with no
+router rule or antenna violation, and sign-off's timing of each routed level
+passes with the worst slacks below (*Run record: both levels routed to GDS,
+with sign-off's timing*).
 
-* the die outline, which is fixed from the measured areas at RTL freeze,
-* the hand-off views and ``make handoff``,
-* flat timing with extracted parasitics across both levels, in both modes at
-  both corners,
-* the chain lengths, the supply pins and the power and IR-drop figures.
+=================== ============ ============
+level               setup        hold
+=================== ============ ============
+``fsp_engine``      +0.091 ns    +0.106 ns
+``esposende_fsp``   +0.341 ns    +0.123 ns
+=================== ============ ============
+
+Flat timing of both routed levels together passes in both modes at both
+corners (*esposende-fsp flat timing*). The scan shift simulation passes on
+every chain of the routed top, whose chains 0 to 2 hold 7,166 flip-flops,
+chain 3 holds 7,167 and chain 4 holds 195. ``make handoff`` collects the
+views of section 2.1, and ``make signoff`` runs the flow, the sign-off of
+both levels and the project's own checks (section 2.2). No whole sign-off
+has a recorded result yet, so DRC, LVS and IR drop are not yet given here,
+nor are the supply pins and the power figures.
+
+The open items are those listed in ``signoff/pending``:
+
+* the die outline of 8.00 mm2, over the 7 mm2 of the requirements,
+* the aspect of 1.52:1, which meets 3:2 only together with the area above,
+* the partition's utilization of 67.92% after placement and 71.01% routed,
+  against 66%,
+* the partition's equivalence, whose proof of the routed netlist gave no
+  answer within 1,200 s, while the top's routed netlist is proved equal.
