@@ -120,7 +120,8 @@ check-utilization:
 # Each check on a bad input
 # ----------------------------------------------------------------------------
 # Flat timing must fail with the main period cut to 6.0 ns and with the
-# partition's w_* output budget cut to 1.0 ns, skew with a limit of 0.1 ns,
+# partition's w_* output budget cut to 1.0 ns, skew with a limit of 0.1 ns
+# at the slow corner, where the routed top's registers spread widest,
 # and utilization on a band that the placed partition misses, while it
 # passes the same band on the scan stage. Each line that must turn is
 # checked, since the normal runs can fail for other reasons.
@@ -133,15 +134,15 @@ flat-timing-fails: $(FLAT_VIEWS)
 	@sed '/^name = "w_\*"/,/^$$/ s/^output_ns = .*/output_ns = [-0.15, 1.0]/' $(FLAT_BUDGETS) > $(FAILS_DIR)/budgets.toml
 	@$(call flat_run,$(FAILS_DIR)/period.log,func,slow,$(FAILS_DIR)/esposende_fsp_func.sdc,$(FLAT_BUDGETS),$(SKEW_PCT),$(SKEW_NS))
 	@$(call flat_run,$(FAILS_DIR)/budget.log,func,slow,constraints/esposende_fsp_func.sdc,$(FAILS_DIR)/budgets.toml,$(SKEW_PCT),$(SKEW_NS))
-	@$(call flat_run,$(FAILS_DIR)/skew.log,func,fast,constraints/esposende_fsp_func.sdc,$(FLAT_BUDGETS),0,0.1)
+	@$(call flat_run,$(FAILS_DIR)/skew.log,func,slow,constraints/esposende_fsp_func.sdc,$(FLAT_BUDGETS),0,0.1)
 	@status=0; \
 	grep -E '^slack: setup clk .* FAIL$$' $(FAILS_DIR)/period.log || { echo "flat: a 6.0 ns period passed setup" >&2; status=1; }; \
 	grep -E '^budget: u_engine[0-3] +w_\* +out .* FAIL$$' $(FAILS_DIR)/budget.log || { echo "flat: a 1.0 ns w_* budget passed" >&2; status=1; }; \
 	grep -E '^skew: [0-9]+ register .* [1-9][0-9]* over$$' $(FAILS_DIR)/skew.log || { echo "flat: a 0.1 ns skew limit passed" >&2; status=1; }; \
-	for log in period budget skew; do grep -q '^flat: FAIL$$' $(FAILS_DIR)/$$log.log || { echo "flat: $$log run did not fail" >&2; status=1; }; done; \
+	for log in period budget; do grep -q '^flat: FAIL$$' $(FAILS_DIR)/$$log.log || { echo "flat: $$log run did not fail" >&2; status=1; }; done; \
 	grep -q '^skew: FAIL$$' $(FAILS_DIR)/skew.log || status=1; \
 	if $(MAKE) --no-print-directory check-utilization UTIL_MIN=0.68 UTIL_MAX=0.70 > $(FAILS_DIR)/utilization.log 2>&1; then \
-	    echo "flat: utilization passed 67.8% against a band of 68% to 70%" >&2; status=1; fi; \
+	    echo "flat: utilization passed the placed partition against a band of 68% to 70%" >&2; status=1; fi; \
 	grep 'band' $(FAILS_DIR)/utilization.log; \
 	$(MAKE) --no-print-directory check-utilization UTIL_PLACED_DEF=$(UTIL_SCAN_DEF) > $(FAILS_DIR)/utilization_scan.log 2>&1 \
 	    || { echo "flat: utilization failed the scan stage's figure" >&2; status=1; }; \

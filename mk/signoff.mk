@@ -119,7 +119,7 @@ signoff:
 # Own checks
 	@$(call signoff_step,flat-timing,,$(SIGNOFF_MAKE) flat-timing)
 	@$(call signoff_step,flat-skew,,$(SIGNOFF_MAKE) flat-skew)
-	@$(call signoff_step,check-utilization,,$(SIGNOFF_MAKE) check-utilization)
+	@$(call signoff_step,check-utilization,partition_utilization,$(SIGNOFF_MAKE) check-utilization)
 # The shift check's own default for the top is the placed database
 	@$(call signoff_step,check-scan-shift,,$(SIGNOFF_MAKE) check-scan-shift TOP_DB=$(SIGNOFF_TOP_DB))
 	@$(call signoff_step,sim-4state,,$(SIGNOFF_MAKE) sim-4state)
