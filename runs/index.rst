@@ -131,3 +131,7 @@ The records are listed below.
 * ``2026-12-24_routed_both_levels.rst``: both levels routed to GDS, the
   clock balance between the levels, the budgets that flat timing raised and
   sign-off's timing of both layouts.
+
+``signoff.csv`` holds the main figures of the last whole sign-off run of each
+level. It is written by ``signoff run ... --record`` and compared by the
+sign-off command's ``record`` check; it is not edited by hand.
