@@ -684,13 +684,29 @@ aspect ratio                             1.52 : 1
 The outline is about 3:2, but it is 8.00 mm2 against the 7 mm2 of the
 requirements, and the miss is listed as open. The partition holds 5,280
 flip-flops against the 3,300 of the plan, mainly the three pipeline stages of
-the 32 SAD lanes and the two 48-pixel window registers. Two attempts did not
-close the gap. Cutting the top's queues took the top from 9,854 to 7,740
+the 32 SAD lanes and the two 48-pixel window registers. Three attempts did
+not close the gap. Cutting the top's queues took the top from 9,854 to 7,740
 flip-flops and from 602,716 to 476,111 um2 of standard cells.
 ``LANES`` = 16 gives 6.998 mm2 but sustains only 723 output pixels per
 1,000 cycles on the workload, against the goal of 800 (*Run record: first
 synthesis of both levels*, sections 3 and 4, and *Run record: first
 placement of both levels*).
+
+The third attempt cut the engine itself, at synthesis only and outside the
+frozen RTL: one-cycle SAD lanes (16 flip-flops a lane instead of 58), a
+comparison tree in place of the minimum unit's 512-bit bank, window rows of
+only the pixels that the lanes read, a write-back queue of two places and
+shared write registers. With every bench run passing and 890 output pixels
+per 1,000 cycles, they took the engine from 5,280 to 3,232 flip-flops and
+from 466,932 to 385,037 um2 of cells, and the die to 3,492.96 x 2,094.12 um,
+7.32 mm2. Since the die's width is fixed by the two 256x64 SRAMs of each
+partition, 7 mm2 allows at most 210 rows of partition core, which needs the
+engine's cells and scan area under 382,629 um2 against 431,951 um2 after all
+seven cuts. The SAD array alone holds about 200,000 um2, so the area target
+cannot be met at 32 lanes with this floorplan. The cuts were not taken into
+the frozen RTL, because they gain 0.68 mm2 but still miss 7 mm2, and the
+lanes become the critical path with 0.06 ns to spare at synthesis, which no
+layout has tested.
 
 9 Budgets
 =========
