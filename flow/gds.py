@@ -3,6 +3,7 @@
 # ============================================================================
 
 import argparse
+import os
 import sys
 
 import klayout.db as db
@@ -20,8 +21,11 @@ args = parser.parse_args()
 # ----------------------------------------------------------------------------
 options = db.LoadLayoutOptions()
 lefdef = options.lefdef_config
-lefdef.map_file = args.map
-lefdef.lef_files = args.lef
+# The reader takes relative LEF paths from the DEF's folder, and leaves a
+# macro whose LEF it does not find as an empty cell of no size, which places
+# every turned instance wrongly.
+lefdef.map_file = os.path.abspath(args.map)
+lefdef.lef_files = [os.path.abspath(path) for path in args.lef]
 lefdef.read_lef_with_def = False
 lefdef.produce_cell_outlines = False
 options.lefdef_config = lefdef
@@ -86,5 +90,8 @@ if missing:
     print("gds: no layout for " + ", ".join(missing), file=sys.stderr)
     sys.exit(1)
 
-layout.write(args.out)
+# No time stamps, so the same layout always gives the same file
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(args.out, save)
 print(f"gds: {args.out}, {len(filled)} cells from {len(args.gds)} libraries, top {top.name}")
