@@ -58,7 +58,7 @@ at both corners. The modes are ``func`` and ``shift``.
 
 The top's own abstract and timing model are not produced yet, so the top is
 handed off as GDS, netlist, SPEF and constraints only. The constraints source
-helper procedures from the sign-off installation (``/opt/signoff/sdc.tcl``),
+procedures from the sign-off installation (``/opt/signoff/sdc.tcl``),
 which the hand-off does not contain.
 
 2.2 Sign-off run
