@@ -128,6 +128,8 @@ The records are listed below.
   corridor, placed timing and the outline.
 * ``2026-12-24_partition_route.rst``: clock tree, SRAM clocks, insertion
   delay, global and detailed routing and routed timing of the partition.
+* ``2026-12-24_signoff.rst``: the whole sign-off runs of both levels, both
+  SIGNOFF PASS, and what they leave open.
 * ``2026-12-24_routed_both_levels.rst``: both levels routed to GDS, the
   clock balance between the levels, the budgets that flat timing raised and
   sign-off's timing of both layouts.
