@@ -13,13 +13,14 @@ partition `fsp_engine`, which search, warp and blend 32x32-pixel blocks.
 
 ## Status
 
-The design is not signed off. Both levels are routed at full size to GDS
-from a clean checkout, with no router rule or antenna violation, and
-sign-off's timing, electrical and clock checks pass on both routed layouts.
-Flat timing across both levels passes in both modes at both corners. The
-items still open are listed in `signoff/pending`: the outline is 8.00 mm2
-against 7 mm2, the partition's utilization after placement is over 66%, and
-the partition's routed netlist has no proof of equivalence within its budget.
+The design is not signed off. The sign-off command gives SIGNOFF PASS at both
+levels on the routed layouts and GDS of commit ca939ac
+(`runs/2026-12-24_signoff.rst`), both levels route with no router rule or
+antenna violation, and flat timing across both levels passes in both modes
+at both corners. Three items stay open in `signoff/pending`: the outline is
+8.00 mm2 against 7 mm2 after three attempts, the partition's utilization after
+placement is 67.92% against 66%, and the project's own proof of the
+partition's routed netlist ends without an answer within its budget.
 
 **RTL freeze.** The RTL is frozen at commit da1f9a3, the last commit that
 changes `rtl/`. The outline that goes with it is derived in the
@@ -28,9 +29,10 @@ utilization, die 3,492.96 x 2,290.68 um (8.00 mm2, 1.52:1). Later RTL
 changes need a reason from a report, a review or a failing test.
 
 The targets of the requirements and the figures measured are listed below.
-Layout and sign-off figures come from the routed layouts at commit 45a8654
-(`runs/2026-12-24_routed_both_levels.rst`); synthesis and bench figures come
-from the frozen RTL (`runs/2026-12-24_first_synthesis.rst`).
+Layout and sign-off figures come from the routed layouts at commit ca939ac,
+whose flow is that of 45a8654 (`runs/2026-12-24_routed_both_levels.rst`,
+`runs/2026-12-24_signoff.rst`); synthesis and bench figures come from the
+frozen RTL (`runs/2026-12-24_first_synthesis.rst`).
 
 | target | requirement | measured | state |
 |---|---|---|---|
@@ -42,15 +44,16 @@ from the frozen RTL (`runs/2026-12-24_first_synthesis.rst`).
 | sustained rate | 0.8 px/cycle (`bench_px_per_kcycle` at least 800) | 894 on the top bench's workload | met on the bench |
 | read beat to engine SRAM write | 5 cycles | 3 edges after the transfer edge (`make check-latency`, worst of 44,064 beats) | met |
 | partition utilization | 66% | 65.90% from the synthesized netlist, 67.92% placed, 71.01% routed (`make check-utilization`) | missed after placement, listed in `signoff/pending` |
-| outline | at most 7 mm2, about 3:2 | 3,492.96 x 2,290.68 um, 8.00 mm2, 1.52:1 at `LANES` = 32 | area missed, listed in `signoff/pending` |
+| outline | at most 7 mm2, about 3:2 | 3,492.96 x 2,290.68 um, 8.00 mm2, 1.52:1 at `LANES` = 32; best attempt 7.32 mm2 at synthesis, not taken (specification, section 8.6) | area missed after three attempts, listed in `signoff/pending` |
 | channels between partitions | at most 40 um | 39.84 um | met |
 | cells | about 129,000 | 120,601 after synthesis (17,541 top + 4 x 25,765) | near the plan |
-| static IR drop | 3% per rail (2% partition, 1% top) | partition within its 2% (sign-off ir check) | see the sign-off runs |
+| static IR drop | 3% per rail (2% partition, 1% top) | 0.24% partition, 0.11% top (sign-off ir check) | met |
 | routing | no router rule or antenna violation | 0 and 0 at both levels | met |
 | scan | full scan, chains shift | 4 partition and 5 top chains shift end to end (`make check-scan-shift`) | met |
-| equivalence | routed netlist equal to RTL | top proved; partition without an answer in 1,200 s | partition listed in `signoff/pending` |
+| equivalence | routed netlist equal to RTL | top proved; partition without an answer in 1,200 s (sign-off's own equiv and rtl checks pass on it) | partition listed in `signoff/pending` |
 | coverage | 90% of lines and branches | 99.6% and 99.4% (top), 99.2% and 98.4% (partition) | met |
-| sign-off | SIGNOFF PASS at both levels | see `runs/2026-12-24_routed_both_levels.rst` | not signed off |
+| power | none set | 57.4 mW a partition, 262 mW in all on the workload (sign-off power check) | recorded |
+| sign-off | SIGNOFF PASS at both levels and the project's checks passing | SIGNOFF PASS at both levels; utilization, outline and the partition's own proof open | not signed off |
 
 ## Use
 
