@@ -29,8 +29,8 @@ them.
 ---------
 
 ``make handoff`` collects the views below into ``build/handoff/``. It first
-brings the layout and routed timing of both levels up to date, as
-``make route gds timing-engine-routed timing-top-routed`` does, and writes
+brings the layout, routed timing and views of both levels up to date, as
+``make route gds timing-engine-routed timing-top-routed views-top`` does, and writes
 the netlist of each level from its routed database.
 
 ========================= ========================================================= ========
@@ -42,6 +42,10 @@ file                      contents                                              
 ``fsp_engine.lef``        abstract of the partition: outline, pins, blockages       design
 ``fsp_engine_*.lib``      timing model of the partition, in files for the slow,     corner
                           typical and fast corners
+``esposende_fsp.lef``     abstract of the top for the chip: outline, pins on        design
+                          TopMetal1, Metal3 and TopMetal2 supply pins, blockages
+``esposende_fsp_*.lib``   timing model of the top, a file for each corner, each     corner
+                          written in a session of its own without driving cells
 ``*.v``                   routed gate-level netlist of each level                   level
 ``*.spef``                extracted parasitics of each routed level                 level
 ``*.sdc``                 constraints of each level, a file for each mode and the   mode
@@ -56,8 +60,7 @@ fast corner with minimum RC. The kit's extraction rules for the flow hold one
 nominal set, so each level has one SPEF, which the flow's routed timing uses
 at both corners. The modes are ``func`` and ``shift``.
 
-The top's own abstract and timing model are not produced yet, so the top is
-handed off as GDS, netlist, SPEF and constraints only. The constraints source
+The constraints source
 procedures from the sign-off installation (``/opt/signoff/sdc.tcl``),
 which the hand-off does not contain.
 

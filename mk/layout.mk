@@ -2,7 +2,7 @@
 # layout.mk : floorplan, power grid, placement and routing of both levels
 # ============================================================================
 
-.PHONY: place-engine cts-engine groute-engine route-engine timing-engine-routed gds-engine place-top cts-top groute-top route-top timing-top-routed route gds-top gds place views-engine check-floorplan check-floorplan-fails pictures \
+.PHONY: place-engine cts-engine groute-engine route-engine timing-engine-routed gds-engine place-top cts-top groute-top route-top timing-top-routed route gds-top gds views-top place views-engine check-floorplan check-floorplan-fails pictures \
         early-placed early-placed-engine early-placed-top FORCE
 
 # ----------------------------------------------------------------------------
@@ -239,6 +239,18 @@ timing-top-routed: $(TOP_DIR)/8_timing_slow.stamp $(TOP_DIR)/8_timing_fast.stamp
 	@grep -h '^figure' $(TOP_DIR)/8_timing_slow.log $(TOP_DIR)/8_timing_fast.log
 
 route: route-engine route-top
+
+# Views of the top for the chip, one corner a session
+TOP_VIEWS := $(foreach corner,$(ENGINE_CORNERS),$(TOP_DIR)/8_views_$(corner).stamp)
+
+$(TOP_DIR)/8_views_%.stamp: STAGE_SCRIPT := flow/views_top.tcl
+$(TOP_DIR)/8_views_%.stamp: STAGE_INPUTS := $(TOP_FLOW) $(TOP_CONSTRAINTS)
+$(TOP_DIR)/8_views_%.stamp: STAGE_CORNER  = $*
+$(TOP_DIR)/8_views_%.stamp: STAGE_OUTPUT  = $(VIEWS_DIR)/esposende_fsp_$*.lib
+$(TOP_DIR)/8_views_%.stamp: $(TOP_DIR)/7_droute.stamp FORCE
+	$(run_stage)
+
+views-top: $(TOP_VIEWS)
 
 place: place-engine place-top
 

@@ -138,7 +138,7 @@ signoff:
 HANDOFF_DIR  := $(BUILD)/handoff
 HANDOFF_LOGS := $(BUILD)/handoff_logs
 
-handoff: route gds timing-engine-routed timing-top-routed
+handoff: route gds timing-engine-routed timing-top-routed views-top
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
 
@@ -146,6 +146,7 @@ handoff: route gds timing-engine-routed timing-top-routed
 	cp $(TOP_DIR)/8_final.gds $(HANDOFF_DIR)/esposende_fsp.gds
 	cp $(ENGINE_DIR)/8_final.gds $(HANDOFF_DIR)/fsp_engine.gds
 	cp $(VIEWS_DIR)/fsp_engine.lef $(foreach corner,$(ENGINE_CORNERS),$(VIEWS_DIR)/fsp_engine_$(corner).lib) $(HANDOFF_DIR)/
+	cp $(VIEWS_DIR)/esposende_fsp.lef $(foreach corner,$(ENGINE_CORNERS),$(VIEWS_DIR)/esposende_fsp_$(corner).lib) $(HANDOFF_DIR)/
 	cp $(TOP_DIR)/8_timing_slow.spef $(HANDOFF_DIR)/esposende_fsp.spef
 	cp $(ENGINE_DIR)/8_timing_slow.spef $(HANDOFF_DIR)/fsp_engine.spef
 	cp constraints/*.sdc doc/budgets.rst $(HANDOFF_DIR)/
