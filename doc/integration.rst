@@ -60,9 +60,8 @@ fast corner with minimum RC. The kit's extraction rules for the flow hold one
 nominal set, so each level has one SPEF, which the flow's routed timing uses
 at both corners. The modes are ``func`` and ``shift``.
 
-The constraints source
-procedures from the sign-off installation (``/opt/signoff/sdc.tcl``),
-which the hand-off does not contain.
+The constraints source procedures from the sign-off installation
+(``/opt/signoff/sdc.tcl``), which the hand-off does not contain.
 
 2.2 Sign-off run
 ----------------
