@@ -69,8 +69,12 @@ covering run.
        nearest the planned size, flip-flops are held near 3,300 an engine,
        and the outline is set from the measured areas at RTL freeze.
      - first synthesis and first placement records of 2026-12-24 (5,280
-       flip-flops an engine, ``LANES`` 32, die 8.00 mm2), still open and on
-       the pending list. ``make check-floorplan`` passes at 65.90%
+       flip-flops an engine, ``LANES`` 32, die 8.00 mm2) and the outline of
+       *esposende-fsp specification*, section 8.6. Still open and on the
+       pending list after three attempts, the best at 7.32 mm2.
+       ``make check-floorplan`` passes at 65.90%, but the partition is at
+       67.92% after placement (``make check-utilization``, on the pending
+       list)
    * - R4
      - The search reads the template in every cycle and the window SRAMs in
        most, and the read return has no buffer, so the next block's template
@@ -114,8 +118,9 @@ covering run.
        the history clipped.
      - top bench ``test=reset_main`` (mid-input), ``test=tie``
        (histograms) and ``test=surge`` (two flashes in thirteen frames),
-       passes. A random start state is not covered yet, and the four-state
-       reset simulation is not run yet
+       passes. ``make sim-random-start`` runs the reset runs from random
+       start states and passes, and ``make sim-4state`` finds no control
+       output unknown after reset
    * - R8
      - The 256x64 macro's read data takes 5.15 to 5.46 ns at the slow
        corner, which leaves 0.2 to 0.5 ns for wire into a register 750 um
@@ -125,7 +130,9 @@ covering run.
        and the second row register of R1 hides the extra cycle.
      - placed timing of the first placement record, with setup met at the
        slow corner with ideal clocks and the SRAM read into its read
-       register worst at +0.699 ns. Routed timing is not run yet
+       register worst at +0.699 ns, and sign-off's slack check on the routed
+       partition at every corner, which passes (*Run record: whole sign-off
+       of both levels*)
    * - R9
      - The window and power rows cover 1,569 of 1,640 um and block Metal1 to
        Metal4, so a 56-um corridor gives 233 vertical tracks for about
@@ -137,8 +144,9 @@ covering run.
      - trial global route of the first placement record, 17% over
        capacity with one corridor, since about 600 nets cross and not 148,
        and within capacity with a second 70-um corridor at the west end,
-       which the floorplan now has. The committed flow's global route is
-       not run yet
+       which the floorplan now has. With both corridors the committed flow
+       routes the partition with no rule violation
+       (*Run record: both levels routed to GDS, with sign-off's timing*)
    * - R10
      - An APB master released by the same reset pin can complete a
        zero-wait access while the synchronized reset still holds the
@@ -216,5 +224,8 @@ covering run.
        target engine insertion delay. The top's tree is balanced to it, and
        the budgets enter the engine's sign-off.
      - the partition's sign-off with the budgets of *esposende-fsp
-       partition budgets* and flat timing with extracted parasitics across
-       both levels, not run yet, so not covered yet
+       partition budgets*, which passes, and flat timing with extracted
+       parasitics across both levels (``make flat-timing``), which passes in
+       both modes at both corners with every partition port within its
+       budget. The target insertion delay was set from the routed tree, and
+       the top delays each partition's clock pin to it
