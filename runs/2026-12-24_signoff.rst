@@ -103,3 +103,33 @@ and the project's own checks leave three items open, each in
 
 The kit's extra DRC rules were not run on the top. Density was checked on
 neither level, and neither layout has metal fill.
+
+5 From a clean checkout
+=======================
+
+``make signoff THREADS=8`` ran in a fresh clone of commit d0e439a. It rebuilt
+both levels from synthesis to GDS, ran both whole sign-offs and every project
+check, and took 57 minutes. The routed figures and both verdicts equal those
+above, and the record check of the partition found its figures unchanged.
+Its summary ended as below.
+
+::
+
+    step                     result  seconds  detail
+    synth                    PASS          9
+    route                    PASS        169
+    gds                      PASS         12
+    timing-routed            PASS         10
+    signoff-fsp_engine       PASS       1078  SIGNOFF PASS fsp_engine: 28 passed
+    signoff-esposende_fsp    PASS        907  SIGNOFF PASS esposende_fsp: 30 passed
+    flat-timing              PASS         43
+    flat-skew                PASS         49
+    check-utilization        LISTED        2  exit 2, listed in signoff/pending as partition_utilization
+    check-scan-shift         PASS         12
+    sim-4state               PASS          3
+    check-latency            PASS         15
+    equiv-routed-top         PASS          6
+    equiv-routed-engine      LISTED     1128  exit 2, listed in signoff/pending as partition_equivalence
+    signoff: OPEN, no step failed, steps open 2, listed in signoff/pending
+
+A clean clone of commit 4cb5df3 also passed ``.ci/run`` in 29 minutes.

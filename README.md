@@ -14,8 +14,9 @@ partition `fsp_engine`, which search, warp and blend 32x32-pixel blocks.
 ## Status
 
 The design is not signed off. The sign-off command gives SIGNOFF PASS at both
-levels on the routed layouts and GDS of commit ca939ac
-(`runs/2026-12-24_signoff.rst`), both levels route with no router rule or
+levels on the routed layouts and GDS of commit ca939ac, and `make signoff`
+reproduced both verdicts from a clean checkout of commit d0e439a
+(`runs/2026-12-24_signoff.rst`). Both levels route with no router rule or
 antenna violation, and flat timing across both levels passes in both modes
 at both corners. Three items stay open in `signoff/pending`: the outline is
 8.00 mm2 against 7 mm2 after three attempts, the partition's utilization after
