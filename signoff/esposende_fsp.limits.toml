@@ -57,3 +57,8 @@ output_ns = [0.0, 10.0]
 [[goal]]
 figure = "bench_px_per_kcycle"
 min = 800
+
+# outline, fixed at RTL freeze: the whole die within 7 mm2
+[[goal]]
+figure = "die_area_um2"
+max = 7000000
