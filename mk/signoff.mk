@@ -133,23 +133,20 @@ signoff:
 # Hand-off views
 # ----------------------------------------------------------------------------
 # The files for chip integration, copied from the layout of both levels, with
-# each level's netlist written from its routed database. The manifest gives
-# every file's hash and the commit it was built from.
-HANDOFF_DIR  := $(BUILD)/handoff
-HANDOFF_LOGS := $(BUILD)/handoff_logs
-
+# each level's netlist written from its routed database, its parasitics at
+# every corner and its constraints in numbers for each mode and corner, from
+# mk/handoff.mk. The manifest gives every file's hash and the commit it was
+# built from.
 handoff: route gds timing-engine-routed timing-top-routed views-top
-	@rm -rf $(HANDOFF_DIR)
+	@rm -rf $(HANDOFF_DIR) $(HANDOFF_LOGS)
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
 
-# Layout, views and parasitics
+# Layout and views
 	cp $(TOP_DIR)/8_final.gds $(HANDOFF_DIR)/esposende_fsp.gds
 	cp $(ENGINE_DIR)/8_final.gds $(HANDOFF_DIR)/fsp_engine.gds
 	cp $(VIEWS_DIR)/fsp_engine.lef $(foreach corner,$(ENGINE_CORNERS),$(VIEWS_DIR)/fsp_engine_$(corner).lib) $(HANDOFF_DIR)/
 	cp $(VIEWS_DIR)/esposende_fsp.lef $(foreach corner,$(ENGINE_CORNERS),$(VIEWS_DIR)/esposende_fsp_$(corner).lib) $(HANDOFF_DIR)/
-	cp $(TOP_DIR)/8_timing_slow.spef $(HANDOFF_DIR)/esposende_fsp.spef
-	cp $(ENGINE_DIR)/8_timing_slow.spef $(HANDOFF_DIR)/fsp_engine.spef
-	cp constraints/*.sdc doc/budgets.rst $(HANDOFF_DIR)/
+	cp doc/budgets.rst $(HANDOFF_DIR)/
 
 # Netlists
 	@for level in fsp_engine esposende_fsp; do \
@@ -159,6 +156,11 @@ handoff: route gds timing-engine-routed timing-top-routed views-top
 	        || { tail -5 $(HANDOFF_LOGS)/$$level.log; echo "handoff: no netlist of $$level" >&2; exit 1; }; \
 	    test -s $(HANDOFF_DIR)/$$level.v || { echo "handoff: $$level.v is empty" >&2; exit 1; }; \
 	done
+
+# Parasitics and constraints
+	$(handoff_parasitics)
+	$(handoff_constraints)
+	$(handoff_read_back)
 
 # Manifest
 	@commit=$$(git rev-parse HEAD); \
