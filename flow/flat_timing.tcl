@@ -40,6 +40,22 @@ if {$step eq "views"} {
         estimate_parasitics -placement -spef_file $flat_dir/$level.spef
         set source estimated
     }
+
+    # Corner copies
+    # Sign-off times the slow corner at maximum RC and the fast one at
+    # minimum RC, 12% above and below the nominal capacitance.
+    set source_file [open $flat_dir/$level.spef]
+    set nominal [read $source_file]
+    close $source_file
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        if {![regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT $scale PF" scaled]} {
+            error "no capacitance unit of 1 PF in $flat_dir/$level.spef"
+        }
+        set target [open $flat_dir/${level}_$corner.spef w]
+        puts -nonewline $target $scaled
+        close $target
+    }
+
     set out [open $flat_dir/$level.source w]
     puts $out "$source $routed $::env(FLAT_DB)"
     close $out
@@ -75,13 +91,13 @@ read_verilog $flat_dir/$partition_level.v
 link_design $top_level
 
 # Parasitics, the partition's once for each instance
-read_spef $flat_dir/$top_level.spef
+read_spef $flat_dir/${top_level}_$corner.spef
 set partitions [get_cells -filter "ref_name == $partition_level" *]
 if {![llength $partitions]} {
     error "no instance of $partition_level in $top_level"
 }
 foreach instance $partitions {
-    read_spef -path [get_full_name $instance] $flat_dir/$partition_level.spef
+    read_spef -path [get_full_name $instance] $flat_dir/${partition_level}_$corner.spef
 }
 
 set status PASS

@@ -20,6 +20,7 @@ set cell_libs [dict create \
 set sram_corner [dict create slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C]
 
 source $flow_dir/$level.tcl
+source $flow_dir/geometry.tcl
 
 # Physical views, for a stage that starts from the netlist
 proc read_physical {} {
@@ -79,6 +80,31 @@ proc set_layout_rules {} {
 # The constraints carry the clocks, uncertainties and the 5% derates.
 proc read_constraints {} {
     read_sdc $::env(SDC)
+}
+
+# Parasitics of the routed wires at each corner
+# One extraction with the kit's nominal rules, written once for each corner
+# with the capacitance unit scaled, since sign-off times the slow corner at
+# maximum RC and the fast one at minimum RC, 12% above and below nominal.
+# The kit's resistances stand at every corner.
+set rc_scale [dict create slow 1.12 typ 1.0 fast 0.88]
+
+proc extract_corners {nominal corner_files} {
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $nominal
+    set source [open $nominal]
+    set text [read $source]
+    close $source
+    dict for {corner file} $corner_files {
+        set scale [dict get $::rc_scale $corner]
+        if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} {
+            error "extract_corners: no capacitance unit of 1 PF in $nominal"
+        }
+        set target [open $file w]
+        puts -nonewline $target $scaled
+        close $target
+        read_spef -corner $corner $file
+    }
 }
 
 # Slack and clock figures of a stage at each corner, one line a figure

@@ -13,11 +13,8 @@ set ::clock_tree_built 1
 read_constraints
 set_layout_rules
 
-# The kit's extraction rules hold one nominal set, so both corners are
-# timed on the same parasitics.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $layout_dir/8_timing_$corner.spef
-read_spef  $layout_dir/8_timing_$corner.spef
+extract_corners $layout_dir/8_timing_${corner}_nominal.spef \
+    [dict create $corner $layout_dir/8_timing_$corner.spef]
 
 # Register clock arrivals
 # Each is taken midway between its early and late arrival, as the port

@@ -19,9 +19,8 @@ set ::fsp_no_drivers   1
 set ::clock_tree_built 1
 read_constraints
 set_layout_rules
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $layout_dir/8_views_$corner.spef
-read_spef  $layout_dir/8_views_$corner.spef
+extract_corners $layout_dir/8_views_${corner}_nominal.spef \
+    [dict create $corner $layout_dir/8_views_$corner.spef]
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $views_dir/${level}_$corner.lib
 
