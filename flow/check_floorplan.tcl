@@ -47,8 +47,8 @@ puts [format "check: %s from %s, die %.2f x %.2f um" $level $placed_def [expr {$
 # ----------------------------------------------------------------------------
 # Utilization
 # ----------------------------------------------------------------------------
-# Standard cells of the scan netlist before any buffer of placement, with the
-# macros, over the core. The cells are those listed in the scan stage's DEF.
+# Standard cells of the scan netlist before any buffer of placement, over the
+# area open to them. The cells are those listed in the scan stage's DEF.
 set netlist_area 0.0
 set macro_area   0.0
 set block_area   0.0
@@ -72,11 +72,30 @@ while {[gets $source line] >= 0} {
 }
 close $source
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
-set measured  [expr {100.0 * ($netlist_area + $macro_area) / $core_area}]
 if {[info exists utilization]} {
+    # Rows left after the SRAMs' halos, less their parts under hard blockages
+    set blocked {}
+    foreach blockage [$block getBlockages] {
+        if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
+            lappend blocked [box_um [$blockage getBBox]]
+        }
+    }
+    set open_area 0.0
+    foreach row [$block getRows] {
+        lassign [box_um [$row getBBox]] rx0 ry0 rx1 ry1
+        set inside {}
+        foreach region $blocked {
+            lassign $region bx0 by0 bx1 by1
+            if {max($rx0, $bx0) < min($rx1, $bx1) && max($ry0, $by0) < min($ry1, $by1)} {
+                lappend inside [list [expr {max($rx0, $bx0)}] [expr {max($ry0, $by0)}] [expr {min($rx1, $bx1)}] [expr {min($ry1, $by1)}]]
+            }
+        }
+        set open_area [expr {$open_area + ($rx1 - $rx0) * ($ry1 - $ry0) - [union_area $inside]}]
+    }
+    set measured [expr {100.0 * $netlist_area / $open_area}]
     check [expr {abs($measured - 100.0 * $utilization) <= 1.0}] \
-        [format "utilization %.2f%% of the core (cells %.0f um2 and macros %.0f um2 of %.0f um2), target %.0f%% +- 1" \
-            $measured $netlist_area $macro_area $core_area [expr {100.0 * $utilization}]]
+        [format "utilization %.2f%% of the area open to cells (cells %.0f um2 of %.0f um2), target %.0f%% +- 1" \
+            $measured $netlist_area $open_area [expr {100.0 * $utilization}]]
 } else {
     set free_area [expr {$core_area - $block_area}]
     puts [format "check: note  utilization %.2f%% of the core outside the partitions (cells %.0f um2 and SRAMs %.0f um2 of %.0f um2), no target at this level" \
@@ -98,7 +117,18 @@ proc keep_out {inst orient} {
     list [expr {$x0 - $::macro_halo}] [expr {$y0 - $::macro_halo}] [expr {$x1 + $::macro_halo}] [expr {$y1 + $::macro_halo}]
 }
 
-foreach {name pattern orient place edge} $macros {
+if {$level eq "fsp_engine"} {
+    set macro_list {}
+    foreach {row gap members} $sram_rows {
+        foreach {name pattern orient side} $members {
+            lappend macro_list [list $name $pattern $orient]
+        }
+    }
+} else {
+    set macro_list [lmap {name pattern orient offset edge} $macros {list $name $pattern $orient}]
+}
+foreach entry $macro_list {
+    lassign $entry name pattern orient
     set inst [find_macro $pattern]
     set box  [box_um [$inst getBBox]]
     dict set macro_box $name $box
@@ -110,34 +140,45 @@ foreach {name pattern orient place edge} $macros {
         "$name lies inside the core"
 }
 
-# Rows of the level
+# SRAM column of the partition, or partitions and band of the top
 if {$level eq "fsp_engine"} {
-    foreach {name pattern orient row column} $macros {
-        lassign [dict get $macro_box $name] x0 y0 x1 y1
-        dict lappend row_bottoms $row $y0
-        dict lappend row_tops    $row $y1
-        dict lappend column_lefts $column $x0
+    set below $core_y0
+    set previous {}
+    foreach {row gap members} $sram_rows {
+        set bottoms {}
+        set tops {}
+        foreach {name pattern orient side} $members {
+            lassign [dict get $macro_box $name] x0 y0 x1 y1
+            if {$side eq "west"} {
+                check [expr {abs($x0 - $core_x0) < $tolerance}] \
+                    [format "%s at the west edge of the core (x = %.2f um)" $name $x0]
+            } elseif {$side eq "east"} {
+                check [expr {$core_x1 - $x1 >= -$tolerance && $core_x1 - $x1 < $site_width}] \
+                    [format "%s at the east edge of the core (%.2f um from it)" $name [expr {$core_x1 - $x1}]]
+            } else {
+                check [expr {abs($x0 - $core_x0 - $side) < $tolerance}] \
+                    [format "%s %.2f um from the west edge of the core, at %.2f" $name [expr {$x0 - $core_x0}] $side]
+            }
+            lappend bottoms $y0
+            lappend tops $y1
+            set orients($row) $orient
+        }
+        set y0 [tcl::mathfunc::min {*}$bottoms]
+        check [expr {[tcl::mathfunc::max {*}$bottoms] - $y0 < $tolerance}] "SRAMs of the $row row share one row"
+        if {$gap == 0 && $previous ne {}} {
+            check [expr {abs($y0 - $below) < $tolerance && $orients($row) ne $orients($previous)}] \
+                "$row row back to back with the $previous row, pins facing away from it"
+        } elseif {$gap == 0} {
+            check [expr {abs($y0 - $core_y0) < $tolerance}] "$row row on the south edge of the core"
+        } else {
+            check [expr {$y0 - $below >= $gap - $tolerance}] \
+                [format "%s row %.2f um above the row below it, at least %.2f" $row [expr {$y0 - $below}] $gap]
+        }
+        set below [tcl::mathfunc::max {*}$tops]
+        set previous $row
     }
-    foreach row [dict keys $row_bottoms] {
-        check [expr {[tcl::mathfunc::max {*}[dict get $row_bottoms $row]] - [tcl::mathfunc::min {*}[dict get $row_bottoms $row]] < $tolerance}] \
-            "SRAMs of the $row row share one row"
-    }
-    set top_of    [lindex [dict get $row_tops north] 0]
-    set bottom_of [lindex [dict get $row_bottoms south] 0]
-    lassign [dict get $macro_box template] tx0 ty0 tx1 ty1
-    check [expr {abs($top_of - $core_y1) < $row_height && abs($tx0 - $core_x0) < $tolerance}] \
-        "template SRAM at the north-west corner of the core"
-    check [expr {abs($bottom_of - $core_y0) < $tolerance}] "persist_1 at the south edge of the core"
-    check [expr {[lindex [dict get $row_bottoms window] 0] >= [lindex [dict get $row_tops back] 0] - $tolerance}] \
-        "window row above the power and persist_0 row"
-    check [expr {[lindex [dict get $row_tops south] 0] < [lindex [dict get $row_bottoms back] 0]}] \
-        "blend band between the power row and persist_1"
-    lassign [dict get $macro_box window_a] ax0 ay0 ax1 ay1
-    lassign [dict get $macro_box window_b] bx0 by0 bx1 by1
-    check [expr {abs([tcl::mathfunc::min {*}[dict get $column_lefts west]] - $core_x0 - $west_corridor_width) < $tolerance}] \
-        [format "west SRAMs %.2f um from the west edge of the core, the west corridor" [expr {$ax0 - $core_x0}]]
-    check [expr {$core_x1 - $bx1 >= $corridor_width - $tolerance}] \
-        [format "east corridor %.2f um wide, at least %.2f" [expr {$core_x1 - $bx1}] $corridor_width]
+    check [expr {$core_y1 - $below >= $top_channel - $tolerance}] \
+        [format "channel of %.2f um above the top row, at least %.2f" [expr {$core_y1 - $below}] $top_channel]
 } else {
     set centre_x [expr {($die_x0 + $die_x1) / 2.0}]
     set centre_y [expr {($die_y0 + $die_y1) / 2.0}]

@@ -20,10 +20,10 @@ set site_width        0.48
 set row_height        3.78
 set die_margin_x      2.88
 set die_margin_y      3.78
-set port_strip        30.24
+set port_strip        15.12
 set channel_width     39.84
-set band_utilization  0.66
-set band_min_height   332.64
+set band_density      0.70
+set band_min_height   302.40
 set macro_halo        3.78
 set pin_side_halo     7.56
 
@@ -122,13 +122,10 @@ set timing_driven     1
 set place_repair_timing 1
 set keep_port_buffers   1
 
-# Slack, capacitance and slew that repair after the tree keeps in hand.
-# The flow extracts with the kit's nominal rules, and sign-off's slow corner
-# with its maximum RC, about 11% higher: a path at +0.145 ns here missed by
-# 0.144 ns there, and a net at 290 fF reached 305 fF against 300 fF. The
-# top's longer wires took 0.3 ns more slack away there.
-set setup_margin      0.5
-set repair_margin     10
+# Repair keeps no slack, capacitance or slew in hand: the routed database is
+# repaired on wires extracted at sign-off's corners.
+set setup_margin      0.0
+set repair_margin     0
 
 # ----------------------------------------------------------------------------
 # Clock tree

@@ -36,33 +36,97 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
-# Outline
+# SRAM rows
 # ----------------------------------------------------------------------------
-# The width is set by two 256x64 SRAMs side by side and the corridors, and
-# the height by the area at the target utilization.
-foreach {name pattern orient row column} $macros {
-    dict set macro_inst $name [find_macro $pattern]
+# The two persist SRAMs lie side by side on the south edge with their pins
+# facing the blend band, and window_a and the template lie on the north
+# edge with their pins facing down. The other SRAMs stand back to back in a
+# column at the west edge, each pin edge facing a channel that opens east
+# into the logic column. The rows set the core's height, and the logic
+# column takes the width that the cells need at the target utilization.
+foreach {row gap members} $sram_rows {
+    foreach {name pattern orient side} $members {
+        dict set macro_inst $name [find_macro $pattern]
+    }
 }
-lassign [inst_size [dict get $macro_inst template]] template_w template_h
-lassign [inst_size [dict get $macro_inst window_a]] wide_w wide_h
-
-set core_w [expr {ceil((2 * $wide_w + $macro_gap_x + $corridor_width + $west_corridor_width) / $site_width) * $site_width}]
-set needed [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
-set rows   [expr {int(ceil($needed / $core_w / $row_height))}]
-set core_h [expr {$rows * $row_height}]
-set die_w  [expr {$core_w + 2 * $die_margin_x}]
-set die_h  [expr {$core_h + 2 * $die_margin_y}]
-
-puts [format "floorplan: cells %.0f um2, scan %.0f um2 (%d flops), macros %.0f um2" \
-    $cell_area $scan_area $flops $macro_area]
-puts [format "floorplan: core %.2f x %.2f um (%d rows), die %.2f x %.2f um, utilization %.2f%%" \
-    $core_w $core_h $rows $die_w $die_h \
-    [expr {100.0 * ($cell_area + $scan_area + $macro_area) / ($core_w * $core_h)}]]
 
 set core_x0 $die_margin_x
 set core_y0 $die_margin_y
-set core_x1 [expr {$core_x0 + $core_w}]
+set y $core_y0
+set stack {}
+set widest_sram 0.0
+foreach {row gap members} $sram_rows {
+    if {$gap > 0} {
+        set y [expr {$core_y0 + [snap [expr {$y + $gap - $core_y0 + $row_height - 0.01}] $row_height]}]
+    }
+    set tallest 0.0
+    foreach {name pattern orient side} $members {
+        lassign [inst_size [dict get $macro_inst $name]] width height
+        lappend stack $name $orient $side $y $width $height
+        set tallest [expr {max($tallest, $height)}]
+        set widest_sram [expr {max($widest_sram, $width)}]
+    }
+    set y [expr {$y + $tallest}]
+}
+set core_h [expr {[snap [expr {$y + $top_channel - $core_y0 + $row_height - 0.01}] $row_height]}]
 set core_y1 [expr {$core_y0 + $core_h}]
+
+# Keep-outs for a core of a given width
+# Every SRAM keeps a halo free of rows, and a strip on its pin edge is
+# closed to cells so that the pins can be reached. West SRAMs are flush with
+# the core's west edge and east ones with its east edge.
+proc sram_keep_outs {core_w} {
+    set boxes {}
+    foreach {name orient side y width height} $::stack {
+        set y0 [expr {$y - $::macro_halo}]
+        set y1 [expr {$y + $height + $::macro_halo}]
+        if {$orient eq "R0"} {
+            set y0 [expr {$y0 - $::pin_side_halo}]
+        } else {
+            set y1 [expr {$y1 + $::pin_side_halo}]
+        }
+        if {$side eq "west"} {
+            set x0 0.0
+            set x1 [expr {$width + $::macro_halo}]
+        } elseif {$side eq "east"} {
+            set x0 [expr {$core_w - $width - $::macro_halo}]
+            set x1 $core_w
+        } else {
+            set x0 [expr {$side - $::macro_halo}]
+            set x1 [expr {$side + $width + $::macro_halo}]
+        }
+        lappend boxes [list $x0 [expr {max($y0, $::core_y0)}] $x1 [expr {min($y1, $::core_y1)}]]
+    }
+    return $boxes
+}
+
+# The width follows from the open area; a second pass takes the east SRAMs'
+# keep-outs at the width found.
+set core_w [expr {2 * $widest_sram}]
+for {set pass 0} {$pass < 2} {incr pass} {
+    set keep_out_area [union_area [sram_keep_outs $core_w]]
+    set needed [expr {($cell_area + $scan_area) / $utilization + $keep_out_area}]
+    set core_w [expr {ceil($needed / $core_h / $site_width) * $site_width}]
+}
+set keep_outs [sram_keep_outs $core_w]
+set keep_out_area [union_area $keep_outs]
+if {$core_w < 2 * $widest_sram + 2 * $macro_halo} {
+    error [format "floorplan: core of %.2f um too narrow for the south row of SRAMs" $core_w]
+}
+set die_w  [expr {$core_w + 2 * $die_margin_x}]
+set die_h  [expr {$core_h + 2 * $die_margin_y}]
+set core_x1 [expr {$core_x0 + $core_w}]
+set open_area [expr {$core_w * $core_h - $keep_out_area}]
+
+puts [format "floorplan: cells %.0f um2, scan %.0f um2 (%d flops), macros %.0f um2" \
+    $cell_area $scan_area $flops $macro_area]
+puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um" $core_w $core_h $die_w $die_h]
+puts [format "floorplan: open to cells %.0f um2 (core less SRAMs, halos and pin strips %.0f um2)" \
+    $open_area $keep_out_area]
+puts [format "floorplan: utilization %.2f%% of the open area, %.2f%% with the SRAMs counted" \
+    [expr {100.0 * ($cell_area + $scan_area) / $open_area}] \
+    [expr {100.0 * ($cell_area + $scan_area + $macro_area) / ($core_w * $core_h)}]]
+
 initialize_floorplan -site CoreSite \
     -die_area  [list 0 0 $die_w $die_h] \
     -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
@@ -78,73 +142,29 @@ make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
 set_layout_rules
 
 # ----------------------------------------------------------------------------
-# SRAM rows
+# SRAMs and keep-outs
 # ----------------------------------------------------------------------------
-# North band on top, then the window row (pins up), the power and persist_0
-# row back to back with it (pins down), the blend band, and persist_1 on the
-# south edge (pins up). The blend band is as tall as its logic needs at the
-# blend density, and the north band takes the rest of the height.
-set blend_cells [blend_band_cells $blend_units]
-set blend_area  0.0
-foreach inst $blend_cells {
-    set blend_area [expr {$blend_area + [master_area [$inst getMaster]]}]
-    if {[dict exists $scan_masters [[$inst getMaster] getName]]} {
-        set scan_master [$db findMaster [dict get $scan_masters [[$inst getMaster] getName]]]
-        set blend_area [expr {$blend_area + [master_area $scan_master] - [master_area [$inst getMaster]]}]
-    }
-}
-set persist_keep_out [expr {($wide_w + 2 * $macro_halo) * ($wide_h + $macro_halo + $pin_side_halo)}]
-set blend_span [expr {($blend_area / $blend_density + $persist_keep_out) / $core_w + $pin_side_halo + 2 * $macro_halo}]
-set back_y    [expr {$core_y0 + [snap [expr {max($blend_span, $wide_h + 4 * $pin_side_halo) + $row_height - 0.01}] $row_height]}]
-set window_y  [expr {$back_y + [snap [expr {$wide_h + $macro_gap_back + $row_height - 0.01}] $row_height]}]
-set north_h   [expr {$core_y1 - $window_y - $wide_h}]
-puts [format "floorplan: blend logic %d cells, %.0f um2 with scan" [llength $blend_cells] $blend_area]
-
-set row_y [dict create \
-    north  [expr {$core_y0 + [snap [expr {$core_h - $template_h}] $row_height]}] \
-    window $window_y \
-    back   $back_y \
-    south  $core_y0]
-set column_x [dict create \
-    corner $core_x0 \
-    west [expr {$core_x0 + $west_corridor_width}] \
-    east [expr {$core_x0 + $west_corridor_width + [snap [expr {$wide_w + $macro_gap_x}] $site_width]}]]
-
-set blend_h [expr {$back_y - $core_y0 - $wide_h}]
-puts [format "floorplan: north band %.2f um, blend band %.2f um between power row and persist_1" $north_h $blend_h]
-if {$blend_h < 4 * $pin_side_halo} {
-    error "floorplan: blend band of $blend_h um is too narrow for two facing pin edges"
-}
-
-foreach {name pattern orient row column} $macros {
+foreach {name orient side y width height} $stack {
     set inst [dict get $macro_inst $name]
-    place_macro -macro_name [$inst getName] -orientation $orient -exact \
-        -location [list [dict get $column_x $column] [dict get $row_y $row]]
-    $inst setPlacementStatus FIRM
-}
-
-# Keep-outs
-# Every SRAM keeps a halo free of rows, and a wider strip on its pin edge is
-# closed to cells so that the pins can be reached. The kit needs no tap
-# cells, so the rows are only cut.
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
-foreach {name pattern orient row column} $macros {
-    lassign [inst_box [dict get $macro_inst $name]] x0 y0 x1 y1
-    if {$orient eq "R0"} {
-        set y0 [expr {$y0 - $pin_side_halo}]
+    if {$side eq "west"} {
+        set x $core_x0
+    } elseif {$side eq "east"} {
+        set x [expr {$core_x1 - $width}]
     } else {
-        set y1 [expr {$y1 + $pin_side_halo}]
+        set x [expr {$core_x0 + $side}]
     }
-    create_blockage -region [clip_to_core [list [expr {$x0 - $macro_halo}] [expr {$y0 - $macro_halo}] \
-        [expr {$x1 + $macro_halo}] [expr {$y1 + $macro_halo}]]]
+    set x [expr {$core_x0 + [snap [expr {$x - $core_x0}] $site_width]}]
+    place_macro -macro_name [$inst getName] -orientation $orient -exact -location [list $x $y]
+    $inst setPlacementStatus FIRM
+    puts [format "floorplan: %-10s %-2s at x = %7.2f, y = %7.2f um" $name $orient $x $y]
 }
 
-# Corridors
-# The corridors beside the SRAM rows carry the nets between the two bands;
-# soft blockages keep the placer from filling them.
-lassign [inst_box [dict get $macro_inst window_b]] wx0 wy0 wx1 wy1
-lassign [inst_box [dict get $macro_inst persist_0]] px0 py0 px1 py1
-create_blockage -soft -region [list [expr {$wx1 + $macro_halo}] $py0 $core_x1 $wy1]
+# The kit needs no tap cells, so the rows are only cut.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+foreach box $keep_outs {
+    lassign $box x0 y0 x1 y1
+    create_blockage -region [clip_to_core [list [expr {$core_x0 + $x0}] $y0 [expr {$core_x0 + $x1}] $y1]]
+}
 
 # ----------------------------------------------------------------------------
 # Pins

@@ -41,7 +41,8 @@ foreach inst [$block getInsts] {
 # Two rows of partitions with the band between them, a channel between the
 # west and east partition of each row and the port strip on the north edge.
 # The band is tall enough for the stacked histogram SRAMs and for the top's
-# cells at the band utilization.
+# cells at the band density, which counts the cells' area over the band's
+# area open to them.
 foreach {name orient row column} $engines {
     dict set engine_inst $name [$block findInst $name]
 }
@@ -52,9 +53,14 @@ foreach {name pattern orient offset edge} $macros {
 }
 lassign [inst_size [dict get $macro_inst hist_0]] hist_w hist_h
 
+set keep_out_area 0.0
+foreach {name pattern orient offset edge} $macros {
+    lassign [inst_size [dict get $macro_inst $name]] width height
+    set keep_out_area [expr {$keep_out_area + ($width + 2 * $macro_halo) * ($height + 2 * $macro_halo + $pin_side_halo)}]
+}
 set die_w   [expr {2 * $die_margin_x + 2 * $engine_w + $channel_width}]
 set stack_h [expr {2 * ($hist_h + $macro_halo + $pin_side_halo) + $hist_channel}]
-set area_h  [expr {($cell_area + $scan_area + $sram_area) / $band_utilization / ($die_w - 2 * $die_margin_x)}]
+set area_h  [expr {(($cell_area + $scan_area) / $band_density + $keep_out_area) / ($die_w - 2 * $die_margin_x)}]
 set band_h  [expr {ceil(max($band_min_height, $stack_h, $area_h) / $row_height) * $row_height}]
 set core_h  [expr {ceil((2 * $engine_h + $band_h + $port_strip) / $row_height) * $row_height}]
 set die_h   [expr {$core_h + 2 * $die_margin_y}]
@@ -62,6 +68,9 @@ set die_h   [expr {$core_h + 2 * $die_margin_y}]
 puts [format "floorplan: top cells %.0f um2, scan %.0f um2, SRAMs %.0f um2" $cell_area $scan_area $sram_area]
 puts [format "floorplan: partition %.2f x %.2f um, band %.2f um (stack %.2f, area %.2f)" \
     $engine_w $engine_h $band_h $stack_h $area_h]
+set band_open [expr {$band_h * ($die_w - 2 * $die_margin_x) - $keep_out_area}]
+puts [format "floorplan: band density %.2f%% (cells %.0f um2 of %.0f um2 open)" \
+    [expr {100.0 * ($cell_area + $scan_area) / $band_open}] [expr {$cell_area + $scan_area}] $band_open]
 puts [format "floorplan: die %.2f x %.2f um = %.3f mm2, aspect %.2f" \
     $die_w $die_h [expr {$die_w * $die_h * 1e-6}] [expr {$die_w / $die_h}]]
 

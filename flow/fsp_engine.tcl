@@ -16,42 +16,30 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
+# Utilization is the standard cells' area, with every flip-flop at the area
+# of its scan replacement, over the core area open to them.
 set utilization       0.66
 set site_width        0.48
 set row_height        3.78
 set die_margin_x      4.80
 set die_margin_y      3.78
-# Corridors joining the north and blend bands at the east and west ends.
-# With the east one alone, global routing left 17% of the partition over
-# capacity; with a second one at the west end, kept free of blockages, it
-# routed within capacity.
-set corridor_width      70.0
-set west_corridor_width 70.08
-set macro_gap_x       4.80
-set macro_gap_back    3.78
 set macro_halo        3.78
 set pin_side_halo     7.56
 
-# The blend band between the power row and persist_1 is sized for the
-# blend logic at this density. Space left in it draws the SAD array's cells
-# under the SRAM rows, whose nets then have only the corridors.
-set blend_density     0.50
-
-# Macros, north to south: instance pattern, orientation, row, column.
-# MX turns the pin edge up, R0 keeps it at the bottom.
-set macros {
-    template   *u_sram_template*   R0  north    corner
-    window_a   *u_sram_window_a*   MX  window   west
-    window_b   *u_sram_window_b*   MX  window   east
-    power      *u_sram_power*      R0  back     west
-    persist_0  *u_sram_persist_0*  R0  back     east
-    persist_1  *u_sram_persist_1*  MX  south    east
+# SRAM rows, from the south edge up: row, channel below it (0 for a row back
+# to back with the one below), and its SRAMs with instance pattern,
+# orientation and place (west or east edge, or the offset from the core's
+# west edge). MX turns the pin edge up, R0 keeps it at the bottom. The blend
+# band runs the whole width between the persist row and the power SRAM; the
+# window channel between window_b and window_a opens into the SAD array, and
+# the template faces it from the north edge.
+set sram_rows {
+    persist   0.0     {persist_0 *u_sram_persist_0* MX west  persist_1 *u_sram_persist_1* MX east}
+    power     226.80  {power     *u_sram_power*     R0 west}
+    window_b  0.0     {window_b  *u_sram_window_b*  MX west}
+    north     170.10  {window_a  *u_sram_window_a*  R0 west  template  *u_sram_template*  R0 800.16}
 }
-
-# Blend band
-# These units' registers, the logic that feeds them alone and the clock
-# gates that clock them alone set the blend band's area.
-set blend_units {u_blend.* u_write_back.* u_sram_power.* u_sram_persist_0.* u_sram_persist_1.*}
+set top_channel       0.0
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -127,9 +115,7 @@ set timing_driven     1
 set place_repair_timing 1
 set keep_port_buffers   0
 
-# Slack, capacitance and slew that repair after the tree keeps in hand.
-# The flow extracts with the kit's nominal rules, and sign-off's slow corner
-# with its maximum RC, about 11% higher: a path at +0.145 ns here missed by
-# 0.144 ns there, and a net at 290 fF reached 305 fF against 300 fF.
-set setup_margin      0.3
-set repair_margin     10
+# Repair keeps no slack, capacitance or slew in hand: the routed database is
+# repaired on wires extracted at sign-off's corners.
+set setup_margin      0.0
+set repair_margin     0

@@ -102,9 +102,15 @@ $(ENGINE_DIR)/6_groute.stamp: $(ENGINE_DIR)/5_cts.stamp FORCE
 
 groute-engine: $(ENGINE_DIR)/6_groute.stamp
 
-$(ENGINE_DIR)/7_droute.stamp: STAGE_SCRIPT := flow/droute.tcl
+$(ENGINE_DIR)/7_route.stamp: STAGE_SCRIPT := flow/route.tcl
+$(ENGINE_DIR)/7_route.stamp: STAGE_INPUTS := $(ENGINE_FLOW) $(ENGINE_CONSTRAINTS)
+$(ENGINE_DIR)/7_route.stamp: $(ENGINE_DIR)/6_groute.stamp FORCE
+	$(run_stage)
+
+# Repair of the routed database on extracted wires, as an ECO
+$(ENGINE_DIR)/7_droute.stamp: STAGE_SCRIPT := flow/eco.tcl
 $(ENGINE_DIR)/7_droute.stamp: STAGE_INPUTS := $(ENGINE_FLOW) $(ENGINE_CONSTRAINTS)
-$(ENGINE_DIR)/7_droute.stamp: $(ENGINE_DIR)/6_groute.stamp FORCE
+$(ENGINE_DIR)/7_droute.stamp: $(ENGINE_DIR)/7_route.stamp FORCE
 	$(run_stage)
 
 route-engine: $(ENGINE_DIR)/7_droute.stamp
@@ -221,9 +227,15 @@ $(TOP_DIR)/6_groute.stamp: $(TOP_DIR)/5_cts.stamp FORCE
 
 groute-top: $(TOP_DIR)/6_groute.stamp
 
-$(TOP_DIR)/7_droute.stamp: STAGE_SCRIPT := flow/droute.tcl
+$(TOP_DIR)/7_route.stamp: STAGE_SCRIPT := flow/route.tcl
+$(TOP_DIR)/7_route.stamp: STAGE_INPUTS := $(TOP_FLOW) $(TOP_CONSTRAINTS)
+$(TOP_DIR)/7_route.stamp: $(TOP_DIR)/6_groute.stamp FORCE
+	$(run_stage)
+
+# Repair of the routed database on extracted wires, as an ECO
+$(TOP_DIR)/7_droute.stamp: STAGE_SCRIPT := flow/eco.tcl
 $(TOP_DIR)/7_droute.stamp: STAGE_INPUTS := $(TOP_FLOW) $(TOP_CONSTRAINTS)
-$(TOP_DIR)/7_droute.stamp: $(TOP_DIR)/6_groute.stamp FORCE
+$(TOP_DIR)/7_droute.stamp: $(TOP_DIR)/7_route.stamp FORCE
 	$(run_stage)
 
 route-top: $(TOP_DIR)/7_droute.stamp

@@ -1,48 +1,33 @@
 # ============================================================================
-# droute.tcl : fill cells, detailed routing and hold repair
+# eco.tcl : repair of the routed database on extracted wires
 # ============================================================================
 
 source [file join [file dirname [info script]] load.tcl]
 
-read_stage 6_groute
-read_guides $layout_dir/6_groute.guide
+read_stage 7_route
 read_corner_libraries
 set ::fsp_scan_free    1
 set ::clock_tree_built 1
 read_constraints
 set_layout_rules
 
-# Fill cells
-# Decap cells are left out, because they break the kit's rule M1.b.
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement
-
 # ----------------------------------------------------------------------------
-# Detailed route
-# ----------------------------------------------------------------------------
-detailed_route \
-    -bottom_routing_layer Metal2 \
-    -top_routing_layer    $max_signal_layer \
-    -output_drc           $layout_dir/7_droute_drc.rpt \
-    -verbose              1
-
-# ----------------------------------------------------------------------------
-# Repair on extracted wires
+# Extracted wires at sign-off's corners
 # ----------------------------------------------------------------------------
 # The global-route estimates read hold into the SRAMs about 0.05 ns better
-# than the extracted wires, which left 0.047 ns at the fast corner, one net's
-# capacitance 4% over its driver's limit and, at the top, the AXI4 ready
-# inputs 0.14 ns short of setup. All are repaired once more on the extracted
-# wires, and the changed nets are routed again around the standing wires.
-set hold_margin 0.1
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $layout_dir/7_droute_first.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $layout_dir/7_droute_first.spef
-}
+# than the extracted wires, and leave a few nets over their capacitance and
+# slew limits. Whatever the extracted wires still break is repaired here,
+# and only the changed nets are routed again.
+extract_corners $layout_dir/7_eco_first.spef [dict create \
+    slow $layout_dir/7_eco_first_slow.spef \
+    fast $layout_dir/7_eco_first_fast.spef]
 report_corner_figures routed_first
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# ----------------------------------------------------------------------------
+# Repair and incremental route
+# ----------------------------------------------------------------------------
+set hold_margin 0.1
 remove_fillers
 global_route -start_incremental
 repair_design -cap_margin $repair_margin -slew_margin $repair_margin
