@@ -12,42 +12,57 @@ read_constraints
 set_layout_rules
 
 # ----------------------------------------------------------------------------
-# Extracted wires at sign-off's corners
+# Rounds of repair on extracted wires
 # ----------------------------------------------------------------------------
 # The global-route estimates read hold into the SRAMs about 0.05 ns better
 # than the extracted wires, and leave a few nets over their capacitance and
-# slew limits. Whatever the extracted wires still break is repaired here,
-# and only the changed nets are routed again.
-extract_corners $layout_dir/7_eco_first.spef [dict create \
-    slow $layout_dir/7_eco_first_slow.spef \
-    fast $layout_dir/7_eco_first_fast.spef]
-report_corner_figures routed_first
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-
-# ----------------------------------------------------------------------------
-# Repair and incremental route
-# ----------------------------------------------------------------------------
+# slew limits. Whatever the extracted wires at sign-off's corners still break
+# is repaired, only the changed nets are routed again, and the wires are
+# extracted afresh. Hold buffers can lengthen a setup path, so rounds go on
+# until one finds nothing to repair, three at most.
 set hold_margin 0.1
-remove_fillers
-global_route -start_incremental
-repair_design -cap_margin $repair_margin -slew_margin $repair_margin
-repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-check_placement
-global_route -end_incremental
+set eco_rounds  3
 
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement
+proc eco_violations {} {
+    set slew [sta::max_slew_violation_count]
+    set cap  [sta::max_capacitance_violation_count]
+    set setup [worst_slack -max -corner slow]
+    set hold  [worst_slack -min -corner fast]
+    puts [format "eco: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance violations" $setup $hold $slew $cap]
+    expr {$slew + $cap + ($setup < 0.0) + ($hold < $::hold_margin - 0.005)}
+}
 
-detailed_route \
-    -bottom_routing_layer Metal2 \
-    -top_routing_layer    $max_signal_layer \
-    -output_drc           $layout_dir/7_droute_drc.rpt \
-    -verbose              1
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    extract_corners $layout_dir/7_eco_$round.spef [dict create \
+        slow $layout_dir/7_eco_${round}_slow.spef \
+        fast $layout_dir/7_eco_${round}_fast.spef]
+    report_corner_figures eco_$round
+    if {![eco_violations]} {
+        puts "eco: round $round finds nothing to repair"
+        break
+    }
 
-global_connect
+    remove_fillers
+    global_route -start_incremental
+    repair_design -cap_margin $repair_margin -slew_margin $repair_margin
+    repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+    detailed_placement
+    check_placement
+    global_route -end_incremental
+
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    check_placement
+
+    detailed_route \
+        -bottom_routing_layer Metal2 \
+        -top_routing_layer    $max_signal_layer \
+        -output_drc           $layout_dir/7_droute_drc.rpt \
+        -verbose              1
+    global_connect
+}
 
 # ----------------------------------------------------------------------------
 # Checks on the routed wires

@@ -86,10 +86,11 @@ proc read_constraints {} {
 # One extraction with the kit's nominal rules, written once for each corner
 # with the capacitance unit scaled, since sign-off times the slow corner at
 # maximum RC and the fast one at minimum RC, 12% above and below nominal.
-# The kit's resistances stand at every corner.
+# The kit's resistances stand at every corner. A session that has read one
+# corner's libraries without naming it reads its file as the only corner.
 set rc_scale [dict create slow 1.12 typ 1.0 fast 0.88]
 
-proc extract_corners {nominal corner_files} {
+proc extract_corners {nominal corner_files {one_corner 0}} {
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
     write_spef $nominal
     set source [open $nominal]
@@ -103,7 +104,11 @@ proc extract_corners {nominal corner_files} {
         set target [open $file w]
         puts -nonewline $target $scaled
         close $target
-        read_spef -corner $corner $file
+        if {$one_corner} {
+            read_spef $file
+        } else {
+            read_spef -corner $corner $file
+        }
     }
 }
 

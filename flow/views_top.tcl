@@ -19,7 +19,7 @@ set ::clock_tree_built 1
 read_constraints
 set_layout_rules
 extract_corners $layout_dir/8_views_${corner}_nominal.spef \
-    [dict create $corner $layout_dir/8_views_$corner.spef]
+    [dict create $corner $layout_dir/8_views_$corner.spef] 1
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $views_dir/${level}_$corner.lib
 
