@@ -11,16 +11,20 @@ esposende-fsp design review
 
 The plan of esposende-fsp, which became *esposende-fsp specification*, was
 reviewed once before design work and a second time, again from the plan and
-the requirements alone. Each finding was shown on a concrete case worked
-through the plan by hand. Nothing was run in either review, so each finding
-is covered by the run or check named in its row. The fixes are part of the
-specification and of *esposende-fsp interface*.
+the requirements alone. The redrawn engine floorplan and outline were
+reviewed a third time, from the specification and the requirements alone.
+Each finding was shown on a concrete case worked through the plan by hand.
+Nothing was run in any review, so each finding is covered by the run or
+check named in its row. The fixes of the first two reviews are part of the
+specification and of *esposende-fsp interface*. Those of the third are not
+made yet, and a fix marked "open" is not known.
 
-Rows R1 to R11 come from the first review and rows S1 to S5 from the second.
-The runs are named as in *esposende-fsp test plan*, section 2, by bench and
-plusargs. A run marked "passes" was seen to pass on the current design, one
-marked "not run yet" is planned and has no result, and a case marked "not
-covered yet" has no run that shows it.
+Rows R1 to R11 come from the first review, rows S1 to S5 from the second and
+rows T1 to T5 from the third. The runs are named as in *esposende-fsp test
+plan*, section 2, by bench and plusargs. A run marked "passes" was seen to
+pass on the current design, one marked "not run yet" is planned and has no
+result, a case marked "not covered yet" has no run that shows it, and one
+marked "to be added" has no run or check named yet.
 
 2 Findings
 ==========
@@ -229,3 +233,63 @@ covering run.
        both modes at both corners with every partition port within its
        budget. The target insertion delay was set from the routed tree, and
        the top delays each partition's clock pin to it
+   * - T1
+     - The engine core of 1,590.24 by 876.96 um is at 65.98% by the
+       utilization of the specification, section 8.6 (543,572 um2 of cells
+       over 823,895 um2 open), and at 75.93% by section 10.2 and
+       *esposende-fsp flat timing*, section 4, which count the six SRAMs
+       (1,058,963 over 1,394,577 um2). The 6.955 mm2 outline meets the 66%
+       of the requirements only by the first reading. Sized at 66% by the
+       second, the outline was 8.00 mm2.
+     - high
+     - open
+     - to be added
+   * - T2
+     - ``make check-utilization`` now judges the scan stage, the netlist
+       the core is sized from, so it cannot fail on the design. With the
+       growth of the last routed layout (32,446 um2 at placement, 82,108 um2
+       routed), the placed engine is at 576,018/823,895 = 69.91% and the
+       routed one at 75.94%. Sized to 66% after placement, the core is
+       1,646.40 um wide and the die 3,357.60 by 2,143.26 um, 7.20 mm2.
+     - high
+     - open
+     - to be added
+   * - T3
+     - The redrawn engine's tree gives 1.375 ns slow and 0.569 ns fast, 0.075
+       and 0.061 ns below the tolerance of the targets in *esposende-fsp
+       partition budgets*, section 2.1 (1.55 +/- 0.10 and 0.68 +/- 0.05 ns).
+       Section 2.2 still quotes the old view's latest arrival, 1.99 ns. A
+       top balanced to the old view (1.48 to 1.62 ns) clocks each engine
+       0.105 to 0.245 ns early. ``job_bx`` of ``u_engine2``, at 3.266 of
+       its 3.3 ns budget, then takes 3.371 to 3.511 ns.
+     - medium
+     - The targets and figures of the budgets are set from the redrawn
+       engine's view, and the top's tree is balanced to that view before
+       flat timing.
+     - to be added
+   * - T4
+     - The specification keeps text of the old floorplan. Section 10.2 sets
+       the width by two SRAMs and a 70-um corridor (1,639 of 1,645 um) and
+       counts the SRAMs in the 66%. Section 10.4 calls the outline 8.00 mm2
+       and open, against 6.955 mm2 in sections 8.1 and 8.6. A 3:2 die of
+       7 mm2 (3,240.4 um, section 10.3) is no longer narrower than two
+       partitions and the channel (3,239.52 um). Section 8.4 puts three
+       SRAMs in the column and its table two. The die table's rows sum to
+       3,239.52 by 2,135.70 um, 5.76 and 7.56 um short of the die.
+     - low
+     - Sections 8.4, 8.6 and 10.2 to 10.4 are brought to the redrawn
+       floorplan, with the die margins as rows of the table.
+     - to be added
+   * - T5
+     - Rows R3 and R9 are covered by runs of the old floorplan. R3 cites
+       65.90% and a die of 8.00 mm2, and R9's fix is a second 70-um corridor
+       at the west end, which the redrawn engine no longer has. The test
+       plan (section 2.4), *esposende-fsp flat timing* (section 4, placed
+       band of 65% to 67% with the SRAMs counted), the open items of
+       *esposende-fsp integration notes* and the project's status table
+       still give 8.00 mm2 and 67.92%.
+     - medium
+     - R3 and R9 are covered again by utilization and global routing of the
+       redrawn engine, and the documents are brought to the new outline and
+       the definition of utilization chosen in row T1.
+     - to be added
