@@ -29,7 +29,7 @@ proc eco_violations {} {
     set setup [worst_slack -max -corner slow]
     set hold  [worst_slack -min -corner fast]
     puts [format "eco: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance violations" $setup $hold $slew $cap]
-    expr {$slew + $cap + ($setup < 0.0) + ($hold < $::hold_margin - 0.005)}
+    expr {$slew + $cap + ($setup < $::eco_setup_margin) + ($hold < $::hold_margin - 0.005)}
 }
 
 for {set round 1} {$round <= $eco_rounds} {incr round} {
@@ -45,9 +45,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     remove_fillers
     global_route -start_incremental
     repair_design -cap_margin $repair_margin -slew_margin $repair_margin
-    repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+    repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
     repair_timing -hold -hold_margin $hold_margin
-    repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+    repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
     detailed_placement
     check_placement
     global_route -end_incremental

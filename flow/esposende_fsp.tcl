@@ -127,6 +127,12 @@ set keep_port_buffers   1
 set setup_margin      0.0
 set repair_margin     0
 
+# The routed top's port paths count from the mean register arrival, which
+# sign-off takes over a different set of clock pins: it read the AXI4 ready
+# inputs 0.020 ns worse than the flow on the same wires. The ECO stage keeps
+# that much and a little more in hand.
+set eco_setup_margin  0.05
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------

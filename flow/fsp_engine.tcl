@@ -119,3 +119,4 @@ set keep_port_buffers   0
 # repaired on wires extracted at sign-off's corners.
 set setup_margin      0.0
 set repair_margin     0
+set eco_setup_margin  0.0
