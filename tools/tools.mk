@@ -3,7 +3,7 @@
 # ============================================================================
 
 .PHONY: synth synth-engine synth-top synth-engine-lanes timing-engine timing-top early early-engine early-top \
-        equiv equiv-engine equiv-top equiv-routed equiv-routed-engine equiv-routed-top sim-engine-4state tool-versions FORCE
+        equiv equiv-engine equiv-top equiv-routed equiv-routed-engine equiv-routed-top equiv-routed-engine-fails sim-engine-4state tool-versions FORCE
 
 # ----------------------------------------------------------------------------
 # Commands
@@ -82,15 +82,21 @@ early: early-engine early-top
 # The checker refuses inputs in its working folder and paths through a
 # link, so each job runs in the real folder of its level, with its inputs in
 # in/ and the synthesis hints and stages in hints/.
+#
+# The partition's jobs let an x of the RTL stand for any value. Its write-back
+# queue of three words is read with a two-bit index, and the reference holds
+# x for a fourth place that the index never reaches after reset. The checker
+# does not find that by itself, so a job that asks the netlist to match every
+# value of the x gave no answer. The findings of the reference name the read.
 EQUIV_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
               $(foreach macro,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist, \
                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
-# Arguments: level, folder, clocks, extra words for the reference, target, pairing
+# Arguments: level, folder, clocks, extra words for the reference, target, pairing, x of the RTL
 define equiv_level
 $(2)/equiv.yaml: $(2)/synth.v
 	@mkdir -p $(2)/in
-	$(GATESYN) ref --top $(1) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) $(4) \
+	$(GATESYN) ref --top $(1) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) $(4) --findings $(2)/findings.txt \
 	    -o $(2)/in/reference.v $(SYNTH_RTL) > $(2)/reference.log 2>&1
 	cp $(2)/synth.v $(2)/in/synth.v
 	@{ echo "input_paths:"; \
@@ -100,14 +106,14 @@ $(2)/equiv.yaml: $(2)/synth.v
 	   echo "verilog_design2_top: '$(1)'"; \
 	   echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))]"; \
 	   printf '%b\n' "$(6)"; \
-	   echo "golden_x: free"; \
+	   echo "golden_x: $(7)"; \
 	   echo "coarse_cells: true"; \
 	   echo "clock: [$(3)]"; \
 	   echo "control_rule: off"; \
 	   echo "clock_gates: as_enables"; \
 	   echo "hints: ['hints']"; \
 	   echo "threads: $(THREADS)"; \
-	   echo "budget_wall_s: 3600"; \
+	   echo "budget_wall_s: $(EQUIV_WALL)"; \
 	   echo "report_json: equiv.json"; \
 	   echo "log_file: equiv.log"; } > $$@
 
@@ -117,8 +123,9 @@ endef
 
 comma := ,
 space := $(subst ,, )
-$(eval $(call equiv_level,fsp_engine,$(SYNTH_DIR)/fsp_engine,clk,,engine,mode: reset\nreset: {rst_n: 0}\nreset_cycles: 4))
-$(eval $(call equiv_level,esposende_fsp,$(SYNTH_DIR)/esposende_fsp,clk$(comma) apb_pclk,--blackbox fsp_engine,top,mode: reset\nreset: {rst_n: 0$(comma) apb_presetn: 0}\nreset_cycles: 4))
+EQUIV_WALL ?= 1200
+$(eval $(call equiv_level,fsp_engine,$(SYNTH_DIR)/fsp_engine,clk,,engine,mode: reset\nreset: {rst_n: 0}\nreset_cycles: 4,dont_care))
+$(eval $(call equiv_level,esposende_fsp,$(SYNTH_DIR)/esposende_fsp,clk$(comma) apb_pclk,--blackbox fsp_engine,top,mode: reset\nreset: {rst_n: 0$(comma) apb_presetn: 0}\nreset_cycles: 4,free))
 
 equiv: equiv-engine equiv-top
 
@@ -130,7 +137,7 @@ equiv: equiv-engine equiv-top
 # synthesis hints still name the registers of the routed netlist.
 EQUIV_ROUTED_DIR := $(BUILD)/equiv_routed
 
-# Arguments: level, clocks, extra words for the reference, target, reset, wall seconds, netlist edits
+# Arguments: level, clocks, extra words for the reference, target, reset, wall seconds, netlist edits, x of the RTL
 define equiv_routed_level
 $(EQUIV_ROUTED_DIR)/$(1)/equiv.yaml: $(BUILD)/layout/$(1)/7_droute.stamp $(SYNTH_DIR)/$(1)/synth.v
 	@mkdir -p $$(@D)/in
@@ -138,7 +145,7 @@ $(EQUIV_ROUTED_DIR)/$(1)/equiv.yaml: $(BUILD)/layout/$(1)/7_droute.stamp $(SYNTH
 	    > $$(@D)/netlist.log 2>&1 || { tail -5 $$(@D)/netlist.log; exit 1; }
 	python3 flow/drop_ports.py --port scan_out $(7) < $$(@D)/routed.v > $$(@D)/in/routed.v
 	$(GATESYN) ref --top $(1) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) $(3) --remove-port scan_out \
-	    -o $$(@D)/in/reference.v $(SYNTH_RTL) > $$(@D)/reference.log 2>&1
+	    --findings $$(@D)/findings.txt -o $$(@D)/in/reference.v $(SYNTH_RTL) > $$(@D)/reference.log 2>&1
 	rm -rf $$(@D)/hints && cp -r $(SYNTH_DIR)/$(1)/hints $$(@D)/hints
 	@{ echo "input_paths:"; \
 	   echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
@@ -148,7 +155,7 @@ $(EQUIV_ROUTED_DIR)/$(1)/equiv.yaml: $(BUILD)/layout/$(1)/7_droute.stamp $(SYNTH
 	   echo "liberty_files: [$$(subst $$(space),$$(comma) ,$$(strip $(EQUIV_LIBS)))]"; \
 	   printf '%b\n' "$(5)"; \
 	   echo "constants: {scan_en: 0, scan_mode: 0}"; \
-	   echo "golden_x: free"; \
+	   echo "golden_x: $(8)"; \
 	   echo "coarse_cells: true"; \
 	   echo "clock: [$(2)]"; \
 	   echo "control_rule: off"; \
@@ -163,11 +170,30 @@ equiv-routed-$(4): $(EQUIV_ROUTED_DIR)/$(1)/equiv.yaml
 	cd $$$$(realpath $(EQUIV_ROUTED_DIR)/$(1)) && nice $(EQCHECK) --config equiv.yaml
 endef
 
-EQUIV_WALL ?= 1200
-$(eval $(call equiv_routed_level,fsp_engine,clk,,engine,mode: reset\nreset: {rst_n: 0}\nreset_cycles: 4,$(EQUIV_WALL)))
-$(eval $(call equiv_routed_level,esposende_fsp,clk$(comma) apb_pclk,--blackbox fsp_engine,top,mode: reset\nreset: {rst_n: 0$(comma) apb_presetn: 0}\nreset_cycles: 4,$(EQUIV_WALL),--tie fsp_engine.scan_in=4\'b0000))
+$(eval $(call equiv_routed_level,fsp_engine,clk,,engine,mode: reset\nreset: {rst_n: 0}\nreset_cycles: 4,$(EQUIV_WALL),,dont_care))
+$(eval $(call equiv_routed_level,esposende_fsp,clk$(comma) apb_pclk,--blackbox fsp_engine,top,mode: reset\nreset: {rst_n: 0$(comma) apb_presetn: 0}\nreset_cycles: 4,$(EQUIV_WALL),--tie fsp_engine.scan_in=4\'b0000,free))
 
 equiv-routed: equiv-routed-engine equiv-routed-top
+
+# Proof of a faulty netlist
+# The partition's routed netlist with the gate before u_read_requester.ar_valid
+# swapped for its complement. The target passes only when the checker finds a
+# difference (exit 1) and writes its waves; no answer (exit 2) fails it.
+EQUIV_FAULT_DIR      := $(EQUIV_ROUTED_DIR)/fsp_engine_fails
+EQUIV_FAULT_REGISTER ?= u_read_requester.ar_valid
+
+$(EQUIV_FAULT_DIR)/equiv.yaml: $(EQUIV_ROUTED_DIR)/fsp_engine/equiv.yaml
+	rm -rf $(@D) && mkdir -p $(@D)/in
+	python3 flow/swap_cell.py --register $(EQUIV_FAULT_REGISTER) < $(<D)/in/routed.v > $(@D)/in/routed.v
+	cp $(<D)/in/reference.v $(<D)/in/reference.v.boxes $(@D)/in/
+	cp -r $(<D)/hints $(@D)/hints
+	{ cat $<; echo "trace_vcd: difference.vcd"; } > $@
+
+equiv-routed-engine-fails: $(EQUIV_FAULT_DIR)/equiv.yaml
+	cd $$(realpath $(EQUIV_FAULT_DIR)) && rm -f equiv.json difference.vcd && \
+	    { nice $(EQCHECK) --config equiv.yaml > run.log 2>&1; status=$$?; grep -m1 Verdict run.log; \
+	      test $$status -eq 1 && grep -q '"verdict":"NOT-EQUIVALENT"' equiv.json && test -s difference.vcd \
+	      || { echo "equivalence: the swapped gate was not shown as a difference (exit $$status)" >&2; exit 1; }; }
 
 # ----------------------------------------------------------------------------
 # Four-state simulation
