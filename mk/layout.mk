@@ -22,6 +22,10 @@ ENGINE_DIR     := $(LAYOUT)/fsp_engine
 TOP_DIR        := $(LAYOUT)/esposende_fsp
 VIEWS_DIR      := $(LAYOUT)/views
 
+# Every stage runs on eight threads, whatever THREADS says, because the
+# router's results repeat exactly only at one thread count.
+LAYOUT_THREADS := 8
+
 LAYOUT_COMMON  := flow/load.tcl
 ENGINE_FLOW    := $(LAYOUT_COMMON) flow/fsp_engine.tcl
 TOP_FLOW       := $(LAYOUT_COMMON) flow/esposende_fsp.tcl
@@ -48,7 +52,7 @@ else \
     rm -f $@; \
     echo "layout: $(STAGE_LEVEL) $$stage"; \
     LEVEL=$(STAGE_LEVEL) LAYOUT_DIR=$(@D) CORNER=$(STAGE_CORNER) NETLIST=$(STAGE_NETLIST) SDC=$(STAGE_SDC) \
-    PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) VIEWS_DIR=$(VIEWS_DIR) THREADS=$(THREADS) \
+    PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) VIEWS_DIR=$(VIEWS_DIR) THREADS=$(LAYOUT_THREADS) \
     /usr/bin/time -f "$$stage %e s %M kB" -o $(@D)/$$stage.time \
         nice $(PNR) -exit $(STAGE_SCRIPT) > $(@D)/$$stage.log 2>&1 \
         || { tail -20 $(@D)/$$stage.log; echo "layout: $(STAGE_LEVEL) $$stage failed, see $(@D)/$$stage.log" >&2; exit 1; }; \

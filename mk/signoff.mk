@@ -126,6 +126,8 @@ signoff:
 	@$(call signoff_step,check-latency,,$(SIGNOFF_MAKE) check-latency)
 	@$(call signoff_step,equiv-routed-top,,$(SIGNOFF_MAKE) equiv-routed-top)
 	@$(call signoff_step,equiv-routed-engine,partition_equivalence,$(SIGNOFF_MAKE) equiv-routed-engine)
+	@$(call signoff_step,handoff,,$(SIGNOFF_MAKE) handoff)
+	@$(call signoff_step,check-handoff-timing,,$(SIGNOFF_MAKE) check-handoff-timing)
 
 	@$(signoff_summary)
 
