@@ -31,20 +31,21 @@ the top needs from the engine pin to its own register. The clock is ``clk`` at
 
 The engine's clock tree is built to a target insertion delay, from the
 ``clk`` pin to the mean clock pin of its registers, listed below. The first
-target of 1.00 ns was an estimate made before the engine was laid out. The
-routed tree needs 10 levels to reach 5,280 registers and six SRAMs from a pin
-at the north-east corner, up to 2.6 mm away, and gives 1.48 ns at the slow
-corner and 0.65 ns at the fast corner (partition route record of 2026-12-24).
-Later routes of the same tree gave up to 1.62 ns and 0.70 ns. The target is
-set about those figures, because the top's tree is balanced to the mean
-arrival that the routed engine's views stage measures (section 2.2), and no
-port budget depends on the insertion delay itself.
+target of 1.00 ns was an estimate made before the engine was laid out, and
+the first routed floorplan, with its SRAM rows across the whole width, gave
+1.48 to 1.62 ns at the slow corner. The redrawn partition keeps its logic in
+one column next to the pin segment, and its routed tree gives 1.375 ns at the
+slow corner and 0.569 ns at the fast corner, on wires extracted at
+sign-off's corners (*Run record: outline redesign*). The target is set about
+those figures, because the top's tree is balanced to the mean arrival that
+the routed engine's views stage measures (section 2.2), and no port budget
+depends on the insertion delay itself.
 
 ============ ===================== ==============
 corner       target insertion      tolerance
 ============ ===================== ==============
-slow         1.55 ns               +/- 0.10 ns
-fast         0.68 ns               +/- 0.05 ns
+slow         1.40 ns               +/- 0.10 ns
+fast         0.57 ns               +/- 0.05 ns
 ============ ===================== ==============
 
 All four instances share one layout and one set of timing views, so they have
@@ -55,15 +56,18 @@ the same insertion delay at each corner.
 
 The top's tree treats each engine ``clk`` pin as a sink that lies the
 engine's insertion delay before its registers. The tree builder takes that
-delay as the latest register arrival of the engine's view (1.99 ns at the slow
-corner), not the mean, and so drives the pin about 0.5 ns too early. The top's
+delay as the latest register arrival of the engine's view, not the mean,
+and so drives the pin too early. The top's
 clock-tree stage measures the mean clock arrival at the top's registers and
 puts buffers ahead of each engine's ``clk`` pin until the pin lies the
 engine's own mean register arrival at the slow corner, as its views stage
 writes it, before that mean, so that the top's registers
 beside a pin segment and the engine's registers see the clock edge within
 0.10 ns of each other. The budgets below assume this offset of at most
-0.10 ns either way.
+0.10 ns either way. On the redrawn layouts one delay buffer ahead of each
+``clk`` pin puts the engines' mean register arrival at 2.419 to 2.424 ns
+against the top's 2.499 ns at the slow corner, and at 0.969 to 0.971 ns
+against 0.993 ns at the fast corner (``make flat-timing``).
 
 Without the balance, the top would clock its fan-out register and the engine
 pin at the same time, and the fan-out register would launch a full insertion

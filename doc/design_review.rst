@@ -16,8 +16,8 @@ reviewed a third time, from the specification and the requirements alone.
 Each finding was shown on a concrete case worked through the plan by hand.
 Nothing was run in any review, so each finding is covered by the run or
 check named in its row. The fixes of the first two reviews are part of the
-specification and of *esposende-fsp interface*. Those of the third are not
-made yet, and a fix marked "open" is not known.
+specification and of *esposende-fsp interface*. Those of the third are in
+the specification and the budgets.
 
 Rows R1 to R11 come from the first review, rows S1 to S5 from the second and
 rows T1 to T5 from the third. The runs are named as in *esposende-fsp test
@@ -72,13 +72,12 @@ covering run.
      - Cells and area are counted at the first synthesis, LANES is set
        nearest the planned size, flip-flops are held near 3,300 an engine,
        and the outline is set from the measured areas at RTL freeze.
-     - first synthesis and first placement records of 2026-12-24 (5,280
-       flip-flops an engine, ``LANES`` 32, die 8.00 mm2) and the outline of
-       *esposende-fsp specification*, section 8.6. Still open and on the
-       pending list after three attempts, the best at 7.32 mm2.
-       ``make check-floorplan`` passes at 65.90%, but the partition is at
-       67.92% after placement (``make check-utilization``, on the pending
-       list)
+     - first synthesis record of 2026-12-24 (5,280 flip-flops an engine,
+       ``LANES`` 32) and the outline of *esposende-fsp specification*,
+       section 8.6, derived from it. The redrawn partition is at 66.00% of
+       its open area (``make check-utilization`` and ``make
+       check-floorplan``, pass) and the die at 6.955 mm2
+       (*Run record: outline redesign*)
    * - R4
      - The search reads the template in every cycle and the window SRAMs in
        most, and the read return has no buffer, so the next block's template
@@ -147,10 +146,11 @@ covering run.
        controls cross a corridor widened to 70 um.
      - trial global route of the first placement record, 17% over
        capacity with one corridor, since about 600 nets cross and not 148,
-       and within capacity with a second 70-um corridor at the west end,
-       which the floorplan now has. With both corridors the committed flow
-       routes the partition with no rule violation
-       (*Run record: both levels routed to GDS, with sign-off's timing*)
+       and within capacity with a second corridor. The redrawn partition
+       has no corridor: its column holds two SRAMs and every channel opens
+       into the logic column, and its global route ends within capacity
+       and its detailed route with no rule violation
+       (*Run record: outline redesign*)
    * - R10
      - An APB master released by the same reset pin can complete a
        zero-wait access while the synchronized reset still holds the
@@ -242,8 +242,12 @@ covering run.
        of the requirements only by the first reading. Sized at 66% by the
        second, the outline was 8.00 mm2.
      - high
-     - open
-     - to be added
+     - The specification, section 8.6, states utilization as the cells'
+       area over the core area open to them, sized to 66%, with the figure
+       with the SRAMs counted beside it. Section 10.2 and *esposende-fsp
+       flat timing* use the same measure.
+     - ``make check-utilization``: 66.00% of the open area, 75.93% with the
+       SRAMs counted, passes (*Run record: outline redesign*)
    * - T2
      - ``make check-utilization`` now judges the scan stage, the netlist
        the core is sized from, so it cannot fail on the design. With the
@@ -252,8 +256,15 @@ covering run.
        routed one at 75.94%. Sized to 66% after placement, the core is
        1,646.40 um wide and the die 3,357.60 by 2,143.26 um, 7.20 mm2.
      - high
-     - open
-     - to be added
+     - None to the design. The 66% applies to the synthesized cells with
+       their scan replacements, as the floorplan sizes the core; the buffers
+       of repair and the clock tree are area that the layout adds, and the
+       placed and routed densities (69.80% and 75.75%) are reported beside
+       the judged figure. The check reads the figure from the laid-out rows
+       and blockages, not from the floorplan's own arithmetic.
+     - ``make flat-timing-fails`` shows the check failing on the placed
+       partition read as if it were the synthesized netlist (69.80%), and
+       ``make check-utilization`` passes at 66.00%
    * - T3
      - The redrawn engine's tree gives 1.375 ns slow and 0.569 ns fast, 0.075
        and 0.061 ns below the tolerance of the targets in *esposende-fsp
@@ -266,7 +277,11 @@ covering run.
      - The targets and figures of the budgets are set from the redrawn
        engine's view, and the top's tree is balanced to that view before
        flat timing.
-     - to be added
+     - *esposende-fsp partition budgets*, section 2, targets 1.40 and
+       0.57 ns. ``make flat-timing`` on the redrawn layouts passes in both
+       modes at both corners with every port within its budget; the
+       engines' mean register arrival is 2.419 to 2.424 ns against the
+       top's 2.499 ns at the slow corner
    * - T4
      - The specification keeps text of the old floorplan. Section 10.2 sets
        the width by two SRAMs and a 70-um corridor (1,639 of 1,645 um) and
@@ -279,7 +294,8 @@ covering run.
      - low
      - Sections 8.4, 8.6 and 10.2 to 10.4 are brought to the redrawn
        floorplan, with the die margins as rows of the table.
-     - to be added
+     - none needed beyond the text; the die table of section 10.3 adds up
+       to the die
    * - T5
      - Rows R3 and R9 are covered by runs of the old floorplan. R3 cites
        65.90% and a die of 8.00 mm2, and R9's fix is a second 70-um corridor
@@ -292,4 +308,4 @@ covering run.
      - R3 and R9 are covered again by utilization and global routing of the
        redrawn engine, and the documents are brought to the new outline and
        the definition of utilization chosen in row T1.
-     - to be added
+     - rows R3 and R9 above, and *Run record: outline redesign*

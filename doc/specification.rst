@@ -543,7 +543,7 @@ lists the outcome of each marker condition.
 8.1 Die
 -------
 
-The die is 3,492.96 um by 2,290.68 um (section 8.6). The four partitions
+The die is 3,245.28 um by 2,143.26 um (section 8.6). The four partitions
 stand in two rows with the top's band between them, so each engine faces the
 band and the AXI4 master at its centre. The regions are listed below from
 north to south.
@@ -551,9 +551,9 @@ north to south.
 ====================== ========================================= ===========================================
 region                 place                                     contents
 ====================== ========================================= ===========================================
-north port strip       30.24 um along the north edge             AXI4 and APB port buffers
+north port strip       15.12 um along the north edge             AXI4 and APB port buffers
 north row              ``u_engine0`` west, ``u_engine1`` east    partitions
-band                   362.88 um across the die's middle         all top logic and its three SRAMs
+band                   351.54 um across the die's middle         all top logic and its three SRAMs
 south row              ``u_engine2`` west, ``u_engine3`` east    partitions
 channels               39.84 um between the partitions of a row  routing and top power only
 ====================== ========================================= ===========================================
@@ -589,39 +589,58 @@ The band holds, from west to east, the pixel input, the decimator and line
 buffer, the frame writer, then the AXI4 master, read fan-out and dispatcher
 at the centre, then the histogram, the statistics unit, the APB registers and
 the status outputs. The two 2P SRAMs of the histogram are stacked with their
-pins facing each other, which takes 274 um (2 x 136.97) of the band's height.
+pins facing each other, which takes 349.54 um of the band's height with their
+halos, pin strips and the 52.92-um channel between them. The top has no
+utilization target, and its band is sized for a density of 70%, its cells'
+area over the band's area open to them.
 The ``clk`` root is at the band's centre (section 6.2).
 
 8.4 Engine floorplan
 --------------------
 
-Inside the partition view the north band holds the SAD array and the
-interface, with the template SRAM at its west corner. The SRAM rows below it
-are listed from north to south.
+The six SRAMs of an engine take a third of the partition, and none of them
+can be turned, so their pin edges run east to west and their nets leave
+them only on the horizontal layers or straight up and down. The partition is
+therefore arranged as a column of SRAMs at its west edge beside a logic
+column, with the two widest rows on its north and south edges. The SRAMs are
+listed below from north to south.
 
-=============== ============================ ==============================
-row             SRAMs                        pins face
-=============== ============================ ==============================
-SAD band        ``template``                 the SAD band
-window row      ``window_a``, ``window_b``   north, into the SAD band
-power row       ``power``, ``persist_0``     south, into the blend band
-blend band      none
-south row       ``persist_1``                north, into the blend band
-=============== ============================ ==============================
+=========== ============================ ============= ==========================================
+row         SRAMs                        pins face     channel or band in front of the pins
+=========== ============================ ============= ==========================================
+north edge  ``window_a`` west,           south         window channel (``window_a``), logic
+            ``template`` beside it                     column (``template``)
+column      ``window_b``                 north         window channel, 170 um
+column      ``power``                    south         blend band, 227 um
+south edge  ``persist_0`` west,          north         blend band, which runs the whole width
+            ``persist_1`` east
+=========== ============================ ============= ==========================================
+
+``window_b`` and ``power`` stand back to back. The window channel, between
+``window_a`` and ``window_b``, opens east into the SAD array, and the
+template faces the array from the north edge. The blend band, between the
+persist row and ``power``, holds the blend and write-back units under the
+logic column's south end. The pin segment lies at the east end of the north
+edge, above the interface registers.
 
 The kit's SRAMs are never rotated. Their pins lie on the macro's south edge
 in R0, so a macro whose pins face north is placed MX and one whose pins face
 south is placed R0.
 
-A 70-um corridor at the east end of the view joins the two bands, beside the
-pin segment, and a second 70-um corridor does the same at the west end. The
-plan had the east corridor alone, for the two 64-bit data buses and about 20
-controls, since the blend band keeps a copy of the frame constants and the
-power and persist address counters. Scaled from the 233 vertical tracks of a
-56-um corridor, one corridor offers about 290 tracks (233 x 70/56). The first
-placement showed that about 600 nets cross between the bands, and a trial
-global route with one corridor left 17% of the partition over capacity. With
-both corridors it routed within capacity, so the floorplan has both.
+Because the column blocks Metal1 to Metal4, a channel's nets leave it only
+through its east end on Metal3 and Metal5, about 2.6 tracks per micron of
+channel height at the global router's settings. Each SRAM brings about 140
+nets (64 read data, 64 write data, address and controls) and the persist
+SRAMs 64 more for the bit mask, so a channel shared by two SRAMs needs about
+110 um besides the two 11.34-um pin strips. Two earlier arrangements failed
+global routing on that count: six SRAMs in the column with four channels of
+30 to 60 um left up to 928 nets against 351 tracks at a channel's mouth, and
+fencing the channels for the SRAMs' read registers kept other logic out but
+left the blend band over capacity and the read registers too far from their
+SRAMs. With ``window_a`` and the template on the north edge, the column holds
+``window_b`` and ``power`` alone, the window channel and the blend band
+have 397 um of height between them, and global routing finishes within
+capacity (*Run record: outline redesign*).
 
 8.5 Layers and power grid
 -------------------------
@@ -643,14 +662,17 @@ across their Metal4 supply pins.
 8.6 Outline
 -----------
 
-The outline was fixed at RTL freeze from the synthesized netlists of the
-frozen RTL at ``LANES`` = 32, with every flip-flop counted at the area of its
-scan replacement and every cell at 66% utilization. The floorplan stages
-compute it from the netlists, and the areas below are theirs.
+The outline is fixed at RTL freeze from the synthesized netlists of the
+frozen RTL at ``LANES`` = 32. The floorplan stages compute it from the
+netlists, and the areas below are theirs.
 
-The partition's width is set by two 256x64 SRAMs side by side (784.48 um
-each), the 4.80 um gap between them and the two 70-um corridors, rounded up to
-whole sites, and its height by the area at 66%.
+Utilization is the standard cells' area, with every flip-flop counted at the
+area of its scan replacement, over the core area open to standard cells: the
+core less the SRAMs, their halos and the placement blockages on their pin
+edges. Since the SRAMs take more than a third of the partition's core, this
+is the density that sets the die's cost and the routing of the logic. The
+partition is sized to 66% by it. Its width follows from the area at 66% and
+its height from the SRAM rows of section 8.4.
 
 ======================================== ==================
 partition quantity                       value
@@ -658,14 +680,21 @@ partition quantity                       value
 standard cells after synthesis           466,932 um2
 scan replacement of 5,280 flip-flops     76,640 um2
 six SRAMs                                515,391 um2
-core width                               1,714.08 um
-core height, 248 rows of 3.78 um         937.44 um
-utilization                              65.90%
-partition with its margins               1,723.68 x 945.00 um
+SRAMs with halos and pin strips          570,682 um2
+core                                     1,590.24 x 876.96 um
+area open to standard cells              823,895 um2
+utilization                              65.98%
+utilization with the SRAMs counted       75.93%
+partition with its margins               1,599.84 x 884.52 um
 ======================================== ==================
 
-The band's height is the larger of the histogram's SRAM stack (349.54 um) and
-the top's own area at 66% across the core's width, rounded up to whole rows.
+``make check-utilization`` measures the figure on the scan stage's layout
+from the rows that the halos leave and the hard blockages, and fails where it
+lies more than one point from 66%. The placed and routed densities, which
+hold the buffers of repair and of the clock tree, are reported beside it.
+
+The band's height is the larger of the histogram's SRAM stack (349.54 um)
+and the top's cells at 70% of the band's open area, rounded up to whole rows.
 
 ======================================== ==================
 top quantity                             value
@@ -673,40 +702,24 @@ top quantity                             value
 standard cells after synthesis           476,236 um2
 scan replacement of 7,740 flip-flops     112,348 um2
 three SRAMs                              242,022 um2
-band height at 66%                       360.89 um
-band, 96 rows                            362.88 um
-die width (2 partitions, one channel)    3,492.96 um
-die height (2 rows, band, port strip)    2,290.68 um
-die area                                 8.00 mm2
-aspect ratio                             1.52 : 1
+band height for the cells at 70%         343.79 um
+band, 93 rows                            351.54 um
+band density                             67.97%
+die width (2 partitions, one channel)    3,245.28 um
+die height (2 rows, band, port strip)    2,143.26 um
+die area                                 6.955 mm2
+aspect ratio                             1.51 : 1
 ======================================== ==================
 
-The outline is about 3:2, but it is 8.00 mm2 against the 7 mm2 of the
-requirements, and the miss is listed as open. The partition holds 5,280
-flip-flops against the 3,300 of the plan, mainly the three pipeline stages of
-the 32 SAD lanes and the two 48-pixel window registers. Three attempts did
-not close the gap. Cutting the top's queues took the top from 9,854 to 7,740
-flip-flops and from 602,716 to 476,111 um2 of standard cells.
-``LANES`` = 16 gives 6.998 mm2 but sustains only 723 output pixels per
-1,000 cycles on the workload, against the goal of 800 (*Run record: first
-synthesis of both levels*, sections 3 and 4, and *Run record: first
-placement of both levels*).
-
-The third attempt cut the engine itself, at synthesis only and outside the
-frozen RTL: one-cycle SAD lanes (16 flip-flops a lane instead of 58), a
-comparison tree in place of the minimum unit's 512-bit bank, window rows of
-only the pixels that the lanes read, a write-back queue of two places and
-shared write registers. With every bench run passing and 890 output pixels
-per 1,000 cycles, they took the engine from 5,280 to 3,232 flip-flops and
-from 466,932 to 385,037 um2 of cells, and the die to 3,492.96 x 2,094.12 um,
-7.32 mm2. Since the die's width is fixed by the two 256x64 SRAMs of each
-partition, 7 mm2 allows at most 210 rows of partition core, which needs the
-engine's cells and scan area under 382,629 um2 against 431,951 um2 after all
-seven cuts. The SAD array alone holds about 200,000 um2, so the area target
-cannot be met at 32 lanes with this floorplan. The cuts were not taken into
-the frozen RTL, because they gain 0.68 mm2 but still miss 7 mm2, and the
-lanes become the critical path with 0.06 ns to spare at synthesis, which no
-layout has tested.
+The first outline, sized with the SRAMs counted in the 66%, came to
+3,492.96 x 2,290.68 um (8.00 mm2) with the partition's rows about 56% full
+and two 784-um SRAMs side by side setting its width. Three attempts that kept
+that floorplan did not reach 7 mm2: cutting the top's queues (9,854 to 7,740
+flip-flops), ``LANES`` = 16 (6.998 mm2 but 723 output pixels per 1,000
+cycles against the goal of 800), and seven engine cuts studied at synthesis
+(3,232 flip-flops, 7.32 mm2). The redrawn partition of section 8.4 keeps the
+frozen RTL and reaches 6.955 mm2 at 1.51:1, with 0.6% of area to spare
+(*Run record: outline redesign*).
 
 9 Budgets
 =========
@@ -823,53 +836,49 @@ last frame-done, and the sign-off goal requires at least 800.
 10.2 Partition size
 -------------------
 
-The partition's width is set by two 256x64 SRAMs side by side (2 x 784.48 =
-1,568.96 um) and the 70-um corridor, which take 1,639 um of the 1,645-um
-width. The six SRAMs of an engine take 0.515 mm2, that is
-5 x 784.48 x 118.78 um2 for the 256x64 macros and 416.64 x 118.78 um2 for
-the template. Utilization is 66% of the partition's area, SRAMs included.
+The six SRAMs of an engine take 0.515 mm2, that is 5 x 784.48 x 118.78 um2
+for the 256x64 macros and 416.64 x 118.78 um2 for the template, and 0.571
+mm2 with their halos and pin strips. Utilization counts the standard cells
+over the rest of the core (section 8.6), so the partition holds its cells
+at 66% in 0.571 mm2 plus 1.52 times their area. The plan's estimate of
+0.418 mm2 of cells a partition would have given 1.20 mm2. The first
+synthesis measured 0.544 mm2 with scan (section 10.4), which gives the
+1.395 mm2 core of section 8.6.
 
-At 1,645 um by 860 um the partition has 1.415 mm2, of which 66% is
-0.934 mm2, so 0.418 mm2 is left for standard cells. That area holds about
-3,300 flip-flops an engine at 32 lanes. A 32-lane engine with about 3,950
-scan flip-flops needs about 0.47 mm2 with tree and repair buffers, which
-would make the partition (0.47 + 0.515)/0.66/1,645 = 908 um tall. The three
-rows of 256x64 SRAMs take 356 um (3 x 118.78) of the height.
+The persist row on the south edge sets the narrowest width at 1,576.52 um
+(two SRAMs and their halos), and the SRAM rows of section 8.4 set the
+height. The core of 1,590.24 by 876.96 um meets both.
 
 10.3 Die size
 -------------
 
-The die's width is two partitions and a channel, 2 x 1,645 + 40 = 3,330 um of
-the 3,350 um. Its height is the port strip, two partitions and the band,
-30 + 2 x 860 + 330 = 2,080 um of the 2,090 um. The estimated die is listed
-below with the outline that a 908-um partition would give, with the same
-10 um of height beside the regions.
+The die's width is two partitions, the 39.84-um channel and the 2.88-um
+margins of the top's core. Its height is two partitions, the 351.54-um band,
+the 15.12-um port strip and the 3.78-um margins, rounded up to whole rows.
+The figures are listed below.
 
-======================= ============== ============== ============ ===========
-case                    partition      die            area         width:height
-======================= ============== ============== ============ ===========
-estimate                1,645 x 860    3,350 x 2,090  7.00 mm2     1.60
-32 lanes, 0.47 mm2      1,645 x 908    3,350 x 2,186  7.32 mm2     1.53
-======================= ============== ============== ============ ===========
+======================= ============ ============
+quantity                width        height
+======================= ============ ============
+two partitions          3,199.68 um  1,769.04 um
+channel                 39.84 um
+band                                 351.54 um
+port strip                           15.12 um
+rounding to rows                     0.00 um
+core margins            5.76 um      7.56 um
+die                     3,245.28 um  2,143.26 um
+======================= ============ ============
 
-The estimate sits at the 7 mm2 limit (3,350 x 2,090 um is 7.0015 mm2, so the
-final outline loses at least a micron of height), with no area margin. A die
-of exactly 3:2 and 7 mm2 would be 3,240 um wide, narrower than the two
-partitions and the channel, so the ratio can only approach 3:2 from the wide
-side.
+The die of 6.955 mm2 is 0.6% inside the 7 mm2 of the requirements at
+1.51:1.
 
 10.4 Outline at RTL freeze
 --------------------------
 
-The estimates above do not hold at 32 lanes with the flip-flop count of the
-review (*esposende-fsp design review*, row R3). The first synthesis counts
-the cells, flip-flops and area of each level. ``LANES`` is then set to the
-value nearest 32 that fits, and no lower than 16 (section 10.1). The
-flip-flop count of an engine is held near 3,300, and the partition and die
-outline are fixed from the measured areas at RTL freeze.
-
-The first synthesis and placement measured the figures below, with
-``LANES`` at 32, the only size that reaches the throughput goal.
+The plan's estimates did not hold at 32 lanes with the flip-flop count of
+the review (*esposende-fsp design review*, row R3). The first synthesis
+counted the cells, flip-flops and area of each level, with ``LANES`` at 32,
+the only size that reaches the throughput goal.
 
 ========================== ============================ ========================
 figure                     measured                     estimate
@@ -877,15 +886,13 @@ figure                     measured                     estimate
 engine cells               25,765                       25,500
 engine flip-flops          5,280                        3,300
 engine standard cells      0.54 mm2 with scan           0.418 mm2
-partition                  1,723.68 x 945.00 um         1,645 x 860 um
-band                       362.88 um                    330 um
-die                        3,492.96 x 2,290.68 um       3,350 x 2,090 um
-die area, width:height     8.00 mm2, 1.52               7.00 mm2, 1.60
+partition                  1,599.84 x 884.52 um         1,645 x 860 um
+band                       351.54 um                    330 um
+die                        3,245.28 x 2,143.26 um       3,350 x 2,090 um
+die area, width:height     6.955 mm2, 1.51              7.00 mm2, 1.60
 ========================== ============================ ========================
 
-The measured outline is 8.00 mm2, over the 7 mm2 of the requirements, and
-stays open until RTL freeze. A 16-lane partition would give 6.998 mm2 at
-1.74:1 but misses the throughput goal.
+The outline is fixed with the RTL at freeze (README).
 
 11 Changes after the second review
 ==================================
