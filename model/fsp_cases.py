@@ -538,6 +538,18 @@ def case_tie():
     case.read_last()
     case.read_frames()
     case.status()
+
+    # Ties with two blocks an engine
+    # Each engine then loads its next template during a search, and every
+    # template write stalls the search for a cycle, at times on the last
+    # step of a pass. A pass that loses a step's sums takes the win from
+    # (0, 0). A read latency of 8 spreads the stalls over all steps.
+    case.memory(latency=8, r_gap=10, interleave=True)
+    case.write("GEOMETRY", geometry_value(128, 128))
+    for index in range(5):
+        case.send(constant(90 + index % 2, 128, 128), random_power(case.random, 128, 128, 0x0800, 0xE000))
+    case.done_all()
+    case.read_frames()
     case.idle()
     return case
 
