@@ -139,7 +139,7 @@ signoff:
 # every corner and its constraints in numbers for each mode and corner, from
 # mk/handoff.mk. The manifest gives every file's hash and the commit it was
 # built from.
-handoff: route gds timing-engine-routed timing-top-routed views-top
+handoff: synth route gds timing-engine-routed timing-top-routed views-top
 	@rm -rf $(HANDOFF_DIR) $(HANDOFF_LOGS)
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
 
@@ -148,9 +148,11 @@ handoff: route gds timing-engine-routed timing-top-routed views-top
 	cp $(ENGINE_DIR)/8_final.gds $(HANDOFF_DIR)/fsp_engine.gds
 	cp $(VIEWS_DIR)/fsp_engine.lef $(foreach corner,$(ENGINE_CORNERS),$(VIEWS_DIR)/fsp_engine_$(corner).lib) $(HANDOFF_DIR)/
 	cp $(VIEWS_DIR)/esposende_fsp.lef $(foreach corner,$(ENGINE_CORNERS),$(VIEWS_DIR)/esposende_fsp_$(corner).lib) $(HANDOFF_DIR)/
-	cp doc/budgets.rst $(HANDOFF_DIR)/
+	cp doc/budgets.rst doc/integration.rst $(HANDOFF_DIR)/
 
-# Netlists
+# Netlists, synthesized and routed
+	cp $(ENGINE_NETLIST) $(HANDOFF_DIR)/fsp_engine_synth.v
+	cp $(TOP_NETLIST) $(HANDOFF_DIR)/esposende_fsp_synth.v
 	@for level in fsp_engine esposende_fsp; do \
 	    echo "handoff: netlist of $$level"; \
 	    $(call handoff_write_netlist,$(LAYOUT)/$$level/7_droute.odb,$(HANDOFF_DIR)/$$level.v) \
