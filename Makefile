@@ -57,14 +57,10 @@ ci-layout:
 	done; \
 	exit $$status
 
-# The top's proof must pass; the partition's may end without an answer only
-# while signoff/pending lists it, and gets 600 s here to keep CI near 30
-# minutes.
+# Both routed netlists must be proved equal to the RTL.
 ci-equiv:
 	$(MAKE) --no-print-directory equiv-routed-top
-	$(MAKE) --no-print-directory equiv-routed-engine EQUIV_WALL=600 \
-	    || { grep -q '^partition_equivalence ' signoff/pending \
-	         && echo "ci: the partition's routed netlist is not proved equal to its RTL, listed in signoff/pending"; }
+	$(MAKE) --no-print-directory equiv-routed-engine
 
 ci: ci-function ci-layout ci-equiv
 
