@@ -119,6 +119,76 @@ hold, whose worst is listed with its corner.
      - 976 tracks over the reduced capacity at global route
      - 0
      - die 3,492.96 x 2,290.68 um, 8.00 mm2
+   * - outline redesign, run a
+     - 8b1eaa4 and working tree
+     - ``fsp_engine``
+     - global route, failed
+     - -0.215 (tree, estimate)
+     - -0.492
+     - +0.123 (fast, estimate)
+     - 7,110 edges
+     - not run
+     - die 1,604.64 x 880.74 um
+   * - outline redesign, run b
+     - working tree on 8b1eaa4
+     - ``fsp_engine``
+     - global route, failed
+     - +0.063 (tree, estimate)
+     - 0
+     - +0.110 (fast, estimate)
+     - 6,884 edges
+     - not run
+     - die 1,590.72 x 888.30 um
+   * - outline redesign, run c
+     - working tree on 8b1eaa4
+     - ``fsp_engine``
+     - global route, failed
+     - -1.297 (tree, estimate)
+     - -53.470
+     - +0.102 (fast, estimate)
+     - 26,574 edges
+     - not run
+     - die 1,590.72 x 888.30 um
+   * - outline redesign, run d
+     - working tree on 8b1eaa4
+     - ``fsp_engine``
+     - global route, failed
+     - -1.321 (tree, estimate)
+     - -39.322
+     - +0.100 (fast, estimate)
+     - 16,078 edges
+     - not run
+     - die 1,590.72 x 888.30 um
+   * - outline redesign, run e
+     - 124eac0
+     - ``fsp_engine``
+     - global route
+     - +0.141 (estimate)
+     - 0
+     - +0.100 (fast, estimate)
+     - 1,306 edges
+     - not run
+     - die 1,599.84 x 884.52 um, 66.00%
+   * - outline redesign
+     - d54321f
+     - ``fsp_engine``
+     - ECO rounds, GDS
+     - +0.011 (flow), +0.053 (sign-off)
+     - 0
+     - +0.107 (flow), +0.108 (sign-off)
+     - 1,306 edges at global route
+     - 0
+     - die 1,599.84 x 884.52 um, 66.00%
+   * - outline redesign
+     - d54321f
+     - ``esposende_fsp``
+     - ECO rounds, GDS
+     - +0.088 (flow)
+     - 0
+     - +0.128 (flow)
+     - none reported at global route
+     - 0
+     - die 3,245.28 x 2,143.26 um, 6.955 mm2
 
 The records are listed below.
 
@@ -133,6 +203,9 @@ The records are listed below.
 * ``2026-12-24_routed_both_levels.rst``: both levels routed to GDS, the
   clock balance between the levels, the budgets that flat timing raised and
   sign-off's timing of both layouts.
+* ``2026-12-24_outline_redesign.rst``: the partition redrawn for a die of
+  6.955 mm2, five floorplans judged at global routing, the ECO rounds and
+  the own checks on the redrawn layouts.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each
 level. It is written by ``signoff run ... --record`` and compared by the
