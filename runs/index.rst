@@ -120,12 +120,12 @@ hold, whose worst is listed with its corner.
      - 0
      - die 3,492.96 x 2,290.68 um, 8.00 mm2
    * - outline redesign, run a
-     - 8b1eaa4 and working tree
+     - working tree on 8b1eaa4
      - ``fsp_engine``
      - global route, failed
-     - -0.215 (tree, estimate)
-     - -0.492
-     - +0.123 (fast, estimate)
+     - +0.201 (tree, estimate)
+     - 0
+     - +0.100 (fast, estimate)
      - 7,110 edges
      - not run
      - die 1,604.64 x 880.74 um
@@ -135,7 +135,7 @@ hold, whose worst is listed with its corner.
      - global route, failed
      - +0.063 (tree, estimate)
      - 0
-     - +0.110 (fast, estimate)
+     - +0.101 (fast, estimate)
      - 6,884 edges
      - not run
      - die 1,590.72 x 888.30 um
