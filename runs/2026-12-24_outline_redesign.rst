@@ -27,22 +27,22 @@ same netlist and settings, before any detailed route. The SRAMs block
 Metal1 to Metal4 and cannot be turned, so a channel in front of a pin edge
 lets its nets out only through its open end on Metal3 and Metal5.
 
-=== ======================================================= ============ =======================================================
-run arrangement                                              overflow     global router's finding
-=== ======================================================= ============ =======================================================
-a   six SRAMs in a west column in pairs back to back,        7,110 edges  436 nets must leave the channel of ``power`` and
-    channels of 26 to 53 um                                               ``persist_0`` through 204 tracks
-b   persist SRAMs side by side on the south edge, four in    6,884 edges  371 nets must leave the top channel of ``window_a``
-    the column, channels of 57 and 113 um                                 through 194 tracks, the channel filled with SAD logic
-c   b, with the column's channels capped at 35% density      26,574 edges the placer left the channels empty and packed the
-                                                                          blend band: 928 nets against 351 tracks
-d   b, with the channels fenced for the SRAMs' read          16,078 edges 549 nets against 351 tracks in the blend band; the
-    registers                                                             fences lost their members when scan replacement
-                                                                          rebuilt the flip-flops
-e   ``window_a`` and the template on the north edge,         1,306 edges  finishes; 0.3% of the die above capacity, at most 133%
-    ``window_b`` and ``power`` in the column, window channel              (0.0, 360.0) to (28.8, 388.8) um
+=== ======================================================== ============= ========================================================
+run arrangement                                              overflow      global router's finding
+=== ======================================================== ============= ========================================================
+a   six SRAMs in a west column in pairs back to back,        7,110 edges   436 nets must leave the channel of ``power`` and
+    channels of 26 to 53 um                                                ``persist_0`` through 204 tracks
+b   persist SRAMs side by side on the south edge, four in    6,884 edges   371 nets must leave the top channel of ``window_a``
+    the column, channels of 57 and 113 um                                  through 194 tracks, the channel filled with SAD logic
+c   b, with the column's channels capped at 35% density      26,574 edges  the placer left the channels empty and packed the
+                                                                           blend band: 928 nets against 351 tracks
+d   b, with the channels fenced for the SRAMs' read          16,078 edges  549 nets against 351 tracks in the blend band; the
+    registers                                                              fences lost their members when scan replacement
+                                                                           rebuilt the flip-flops
+e   ``window_a`` and the template on the north edge,         1,306 edges   finishes; 0.3% of the die above capacity, at most 133%
+    ``window_b`` and ``power`` in the column, window channel               (0.0, 360.0) to (28.8, 388.8) um
     170 um, blend band 227 um
-=== ======================================================= ============ =======================================================
+=== ======================================================== ============= ========================================================
 
 Runs c and d also left the read registers of ``window_a`` up to 800 um from
 their SRAM, and the clock-tree stage read -1.3 ns on the SRAM read paths.
