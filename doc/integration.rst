@@ -18,9 +18,8 @@ to the interrupt and test logic on its east edge. The ports, registers and
 behaviour are specified in *esposende-fsp interface*, and the floorplan,
 clocking and budgets in *esposende-fsp specification*.
 
-The design is not yet signed off. The figures of timing, area, power and IR
-drop will follow from the run records, and this document will then give
-them.
+The block is 3,245.28 um by 2,143.26 um (6.955 mm2). Its figures below come
+from the routed layouts of the release and the runs named with them.
 
 2 Hand-off views
 ================
@@ -29,69 +28,104 @@ them.
 ---------
 
 ``make handoff`` collects the views below into ``build/handoff/``. It first
-brings the layout, routed timing and views of both levels up to date, as
-``make route gds timing-engine-routed timing-top-routed views-top`` does, and writes
-the netlist of each level from its routed database.
+brings synthesis, the layout, routed timing and the views of both levels up
+to date, writes the routed netlist of each level from its database, extracts
+each level at every corner and writes its constraints at every mode and
+corner.
 
-========================= ========================================================= ========
-file                      contents                                                  per
-========================= ========================================================= ========
-``esposende_fsp.gds``     layout of the top, with the partition's layout merged     design
-                          into its four instances
-``fsp_engine.gds``        layout of the partition                                   design
-``fsp_engine.lef``        abstract of the partition: outline, pins, blockages       design
-``fsp_engine_*.lib``      timing model of the partition, in files for the slow,     corner
-                          typical and fast corners
-``esposende_fsp.lef``     abstract of the top for the chip: outline, pins on        design
-                          TopMetal1, Metal3 and TopMetal2 supply pins, blockages
-``esposende_fsp_*.lib``   timing model of the top, a file for each corner, each     corner
-                          written in a session of its own without driving cells
-``*.v``                   routed gate-level netlist of each level                   level
-``*.spef``                extracted parasitics of each routed level                 level
-``*.sdc``                 constraints of each level, a file for each mode and the   mode
-                          shared file that both source
-``budgets.rst``           *esposende-fsp partition budgets*                         design
-``MANIFEST.txt``          SHA-256 hash of every file, the commit and whether the    design
-                          working tree was clean
-========================= ========================================================= ========
+=============================== =================================================== ==============
+file                            contents                                            per
+=============================== =================================================== ==============
+``esposende_fsp.gds``           layout of the top, with the partition's layout      design
+                                merged into its four instances
+``fsp_engine.gds``              layout of the partition                             design
+``esposende_fsp.lef``           abstract of the top for the chip                    design
+``fsp_engine.lef``              abstract of the partition                           design
+``<level>_<corner>.lib``        timing model of each level at the slow, typical     level, corner
+                                and fast corners, each written in a session of its
+                                own without driving cells
+``<level>_synth.v``             synthesized netlist of each level                   level
+``<level>.v``                   routed gate-level netlist of each level             level
+``<level>_<corner>.spef``       parasitics of each routed level at the slow,        level, corner
+                                typical and fast corners
+``<level>_<mode>_<corner>.sdc`` constraints of each level for each mode (``func``,  level, mode,
+                                ``shift``) and corner, in plain numbers             corner
+``budgets.rst``                 *esposende-fsp partition budgets*                   design
+``integration.rst``             this document                                       design
+``MANIFEST.txt``                SHA-256 hash of every file, the commit and whether  design
+                                the working tree was clean
+=============================== =================================================== ==============
 
-The corners are the kit's slow corner (1.08 V, 125 C) with maximum RC and its
-fast corner with minimum RC. The kit's extraction rules for the flow hold one
-nominal set, so each level has one SPEF, which the flow's routed timing uses
-at both corners. The modes are ``func`` and ``shift``.
+The corners are the kit's slow corner (1.08 V, 125 C), typical corner
+(1.20 V, 25 C) and fast corner (1.32 V, -40 C). Each level is extracted once
+with the kit's rules, and the slow and fast files carry its capacitance
+scaled to 1.12 and 0.88 times nominal, the maximum and minimum RC that
+sign-off uses.
 
-The constraints source procedures from the sign-off installation
-(``/opt/signoff/sdc.tcl``), which the hand-off does not contain.
+The constraints are written from the project's constraints in a session
+that has read the routed design and the corner's parasitics. The port delays,
+which the project counts from the mean clock arrival at the registers, stand
+in them as numbers at that corner, and nothing is sourced. The top's files
+are written with the partitions' netlists and parasitics read, as in flat
+timing. A port delay also carries the share of clock path that its worst
+path has in common with the reference register, so that each port's worst
+slack stays exact, and delays can therefore differ slightly within a bus.
+Each written file is read back in a new session and times as the project's
+constraints did.
 
-2.2 Sign-off run
-----------------
+``make check-handoff-timing`` reads only the handed-off netlists, parasitics
+and constraints with the kit's Liberty, times both levels flat in both modes
+at both corners, and compares each path group's worst setup and hold slack
+with flat timing. On the release layouts every difference is 0 ps against a
+limit of 10 ps. ``make check-handoff-timing-fails`` shows the check failing
+on a main period cut to 6.0 ns and on scan outputs delayed by 5 ns.
 
-``make signoff`` builds both levels from synthesis to GDS and routed timing,
-runs the sign-off of the partition and then that of the top, and runs the
-project's own checks: flat timing and skew, utilization, the scan shift
-simulation of the routed netlists, the four-state reset simulation, the read
-latency and the equivalence of both routed netlists with the RTL. A failing
-step does not stop the steps after it. The table of results is printed and
-written to ``build/signoff/summary.txt``, and the target fails when any step
-fails. Each step ends with one of the results below.
+2.2 Rebuilding the views
+------------------------
 
-======== ===================================================================
-result   meaning
-======== ===================================================================
-PASS     the step passed
-OPEN     the sign-off failed only on checks listed in ``signoff/pending``
-LISTED   an own check failed, and ``signoff/pending`` lists its row
-FAIL     the step failed, or could not run
-======== ===================================================================
+Every view is rebuilt from a checkout with ``make handoff``, and the whole
+sign-off with ``make signoff``. The tools, their versions and the step that
+each runs are listed in ``tools/README.rst``. The layout stages run on eight
+threads, since their results repeat exactly only at one thread count.
 
-An open or listed step is neither a pass nor a failure of the target. The
-run takes more than an hour, and it waits while another whole sign-off is
-running, since two must not run at once.
+``make signoff`` builds both levels from synthesis to GDS, runs the sign-off
+of the partition and then of the top, and runs the project's own checks:
+flat timing and skew, utilization, the scan shift simulation of the routed
+netlists, the four-state reset simulation, the read latency, the equivalence
+of both routed netlists with the RTL, the hand-off and its timing check. A
+failing step does not stop the steps after it. The table of results is
+printed and written to ``build/signoff/summary.txt``, and the target fails
+when any step fails.
 
-3 Clocks and resets
+3 Pins and layers
+=================
+
+The signal pins of the top lie on the edges listed below. The north pins
+stand within 2,200 um about the die's vertical centre line, clear of the
+ends of the TopMetal1 straps, and the side pins within the band.
+
+======== ============ ================================================ ===== =====================
+edge     layer        ports                                            pins  span (um)
+======== ============ ================================================ ===== =====================
+north    TopMetal1    ``m_axi_*``                                      258   x 523.58 to 2,270.06
+north    TopMetal1    ``apb_*``                                        87    x 751.58 to 2,721.50
+north    TopMetal1    ``clk``, ``rst_n``                               2     x 2,215.34, 2,233.58
+west     Metal3       ``px_*``                                         28    y 925.68 to 1,198.68
+east     Metal3       ``status_*``                                     5     y 1,043.28 to 1,154.16
+east     Metal3       ``scan_*``                                       12    y 892.08 to 1,065.96
+======== ============ ================================================ ===== =====================
+
+The block routes signals on Metal1 to TopMetal1 and takes chip power on
+TopMetal2, which carries nothing else. Its abstract closes every layer up to
+TopMetal1 over the whole die, so no layer is left free above it for chip
+signals. The supply pins are horizontal TopMetal2 straps 4 um wide at a
+pitch of 80 um across the whole width, ``VSS`` from y = 21.78 um and ``VDD``
+from y = 61.78 um.
+
+4 Clocks and resets
 ===================
 
-3.1 Clocks
+4.1 Clocks
 ----------
 
 The block has two clocks, asynchronous to each other, as listed below. Both
@@ -116,7 +150,36 @@ status         east      ``clk``      3.0 ns
 APB4           north     ``apb_pclk`` 10 ns
 ============== ========= ============ ===========
 
-3.2 Resets
+4.2 Clock entry and partition budgets
+-------------------------------------
+
+``clk`` enters on the north edge at x = 2,215.34 um and runs to a root at
+the band's centre. The partitions' clock pins are delayed by buffers so that
+each partition's registers see the edge together with the top's. The mean
+clock arrival at the registers, from the ``clk`` pin, is listed below from
+flat timing of the release layouts (``make flat-timing``).
+
+=============== =================== ===================
+registers       slow corner         fast corner
+=============== =================== ===================
+top             2.499 ns            0.993 ns
+partitions      2.419 to 2.424 ns   0.969 to 0.971 ns
+=============== =================== ===================
+
+The I/O delays of section 4.1 count from the mean arrival of the top's
+registers, so the chip's clock must reach ``clk`` that much before the edge
+at its own registers for the budgets to hold as written.
+
+Every port of a partition has a setup and hold budget, given in
+*esposende-fsp partition budgets*, which the partition's sign-off holds it
+to. Since each level signs off alone, flat timing of both routed levels
+together confirms the budgets: it times every path across a partition port
+with both ends and measures each port's outside share against its budget.
+On the release layouts every port is within its budget in both modes at
+both corners, the tightest being ``cfg_*`` of ``u_engine2`` at 4.498 of
+4.8 ns (*esposende-fsp flat timing*, section 2.2).
+
+4.3 Resets
 ----------
 
 ``rst_n`` resets the main domain and the AXI4 interface, and ``apb_presetn``
@@ -135,7 +198,7 @@ After ``rst_n`` is released, ``px_ready`` stays low for at least 256 cycles
 while the histogram SRAMs are cleared. While either domain is in reset no
 port of that domain accepts a transfer.
 
-4 Pixel link
+5 Pixel link
 ============
 
 The estimator sends frames line by line over ``px_valid`` and ``px_ready``,
@@ -150,7 +213,7 @@ the histogram clear, while a frame may not start yet under the ordering
 rules, and while the frame writer's buffer is full. The outcome of each
 marker error is given in *esposende-fsp interface*, section 3.
 
-5 AXI4 master
+6 AXI4 master
 =============
 
 The master issues INCR bursts only, with 64-bit data. Writes are full beats
@@ -178,7 +241,7 @@ read       442,368 to 458,752     708 to 734
 write      278,528                446
 ========== ====================== =====================
 
-6 Frame store
+7 Frame store
 =============
 
 The frame store is a region of 5 MB starting at ``BASE``, which must be a
@@ -189,7 +252,7 @@ persisted-map buffer N mod 2, where frames are numbered from 0 after each
 reset and restart. It is complete at frame-done of frame N and stays valid
 until the processing of the next frame that writes the same buffer begins.
 
-7 Register programming
+8 Register programming
 ======================
 
 The registers are listed in *esposende-fsp interface*, section 7. A
@@ -214,7 +277,7 @@ writes, clear ``CTRL.ENABLE``, wait for ``STATUS.BUSY`` to fall, write both
 and set ``CTRL.ENABLE`` again. When ``CTRL.ENABLE`` is cleared, no new frame
 starts and a frame whose input has begun completes.
 
-8 Interrupts and status
+9 Interrupts and status
 =======================
 
 ``status_irq`` is high while a bit of ``IRQ_STATUS`` and the same bit of
@@ -236,8 +299,8 @@ for one cycle at each frame-done, and ``status_error`` is high while an error
 bit is set. An interrupt controller on another clock must synchronize
 ``status_irq``.
 
-9 Scan
-======
+10 Scan
+=======
 
 The block has full scan with five chains. The test inputs take the values
 below in each mode.
@@ -252,48 +315,57 @@ shift        1             1           shift at 25 MHz on both clocks
 ``scan_in[3:0]`` and ``scan_out[3:0]`` are the four chains of ``clk``, each
 passing through one engine, and ``scan_in[4]`` and ``scan_out[4]`` the chain
 of ``apb_pclk``. ``scan_mode`` bypasses the reset synchronizers and opens
-the test input of the clock gates. The test ports lie on the east edge. The chain
-lengths follow from the first synthesis and will be given here.
+the test input of the clock gates. The test ports lie on the east edge. Chains 0 to 2 hold 7,166 flip-flops,
+chain 3 holds 7,167 and chain 4 holds 195, and each shifts end to end in the
+routed netlist (``make check-scan-shift``).
 
-10 Power
+11 Power
 ========
 
-The block takes chip power on TopMetal2, which carries nothing else. Its
-signals route up to TopMetal1. The static IR drop is limited to 3% per rail,
-shared as 1.0% for the top, from TopMetal2 to the partition pins and the
-top's cells, and 2.0% inside each partition. The supply pins, the power
-figures at the sustained workload and the measured drop will follow from the
-run records.
+The block takes chip power on TopMetal2, which carries nothing else, at the
+supply pins of section 3. Inside it, TopMetal2 straps feed each partition's
+TopMetal1 supply pins and the top's own grid. The static IR drop is limited
+to 3% per rail, shared as 1.0% for the top, from TopMetal2 to the partition
+pins and the top's cells, and 2.0% inside each partition. The figures below
+come from the sign-off ``ir`` and ``power`` checks of the release layouts,
+with the supply taken as ideal at each level's own supply pins.
 
-11 Status
+============================ ============== ==============
+figure                       top            partition
+============================ ============== ==============
+worst static drop, ``VDD``   0.142%         0.148%
+worst static drop, ``VSS``   0.215%         0.138%
+limit                        1.0%           2.0%
+power at the typical corner  261.1 mW       57.07 mW
+============================ ============== ==============
+
+The drops of the two levels add, 0.36% at most against 3% (``VSS``,
+0.215% + 0.138%). The top's power
+is that of the sustained workload (top bench ``test=workload``) and holds
+the four partitions; the partition's is that of its bench ``test=interior``.
+The chip's own grid and bumps above the block are not part of these
+figures.
+
+12 Left to the chip
+===================
+
+The items below were not done at the block's level and fall to chip
+integration.
+
+* Metal fill. Neither level has fill shapes, and the density rules of the
+  kit were checked at neither level.
+* The kit's extra DRC rules at the top. The top's sign-off runs the kit's
+  deck without them (590 rules), as a release run of this size does; the
+  partition's sign-off runs them (862 rules) and passes.
+* The chip's clock must reach ``clk`` ahead of its own registers by the
+  top's mean insertion delay of section 4.2, or the I/O budgets must be
+  reread against the chip's own clock tree.
+* ``status_irq`` must be synchronized by an interrupt controller on
+  another clock.
+
+13 Status
 =========
 
-The design is not yet signed off. Both levels are routed to GDS with no
-router rule or antenna violation, and sign-off's timing of each routed level
-passes with the worst slacks below (*Run record: both levels routed to GDS,
-with sign-off's timing*).
-
-=================== ============ ============
-level               setup        hold
-=================== ============ ============
-``fsp_engine``      +0.091 ns    +0.106 ns
-``esposende_fsp``   +0.341 ns    +0.123 ns
-=================== ============ ============
-
-Flat timing of both routed levels together passes in both modes at both
-corners (*esposende-fsp flat timing*). The scan shift simulation passes on
-every chain of the routed top, whose chains 0 to 2 hold 7,166 flip-flops,
-chain 3 holds 7,167 and chain 4 holds 195. ``make handoff`` collects the
-views of section 2.1, and ``make signoff`` runs the flow, the sign-off of
-both levels and the project's own checks (section 2.2). No whole sign-off
-has a recorded result yet, so DRC, LVS and IR drop are not yet given here,
-nor are the supply pins and the power figures.
-
-The open items are those listed in ``signoff/pending``:
-
-* the die outline of 8.00 mm2, over the 7 mm2 of the requirements,
-* the aspect of 1.52:1, which meets 3:2 only together with the area above,
-* the partition's utilization of 67.92% after placement and 71.01% routed,
-  against 66%,
-* the partition's equivalence, whose proof of the routed netlist gave no
-  answer within 1,200 s, while the top's routed netlist is proved equal.
+Both levels pass sign-off on the layouts of the release, and every check of
+the project's own passes, as recorded in *Run record: release sign-off*.
+Nothing is open in ``signoff/pending``.

@@ -1,18 +1,18 @@
 name,figure,value
 esposende_fsp,bench_px_per_kcycle,894
-esposende_fsp,cell_area_um2,694070
-esposende_fsp,core_area_um2,7.9617e+06
-esposende_fsp,die_area_um2,8.00125e+06
+esposende_fsp,cell_area_um2,686186
+esposende_fsp,core_area_um2,6.91864e+06
+esposende_fsp,die_area_um2,6.95548e+06
 esposende_fsp,excepted_endpoints,452
 esposende_fsp,exceptions,12
-esposende_fsp,hold_slack_ns,0.122684
+esposende_fsp,hold_slack_ns,0.097256
 esposende_fsp,max_delays_ns,26.666
 esposende_fsp,period_ns,6.666
-esposende_fsp,power_mw,262.471
-esposende_fsp,setup_slack_ns,0.34066
+esposende_fsp,power_mw,261.139
+esposende_fsp,setup_slack_ns,0.065275
 esposende_fsp,synth_cells,17534
 esposende_fsp,timed_endpoints,34750
-esposende_fsp,wire_length_um,2.60938e+06
+esposende_fsp,wire_length_um,2.40374e+06
 fsp_engine,bench_cycles,4591
 fsp_engine,cell_area_um2,623927
 fsp_engine,core_area_um2,1.39458e+06
