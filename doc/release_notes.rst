@@ -26,7 +26,7 @@ RTL freeze                   da1f9a3     last commit that changes ``rtl/``
 outline                      124eac0     redrawn partition of the specification, section 8.4
 layout flow of the figures   d54321f     last commit that changes a layout stage's script or
                                          settings
-release run                  see 1.3     ``make signoff`` from a clean clone
+release run                  ea8be62     ``make signoff`` from a clean clone
 ============================ =========== ===================================================
 
 1.2 Contents
@@ -50,8 +50,10 @@ every check of the project's own passes: flat timing and skew at port
 registers in both modes at both corners, utilization, the scan shift
 simulation of every chain, the four-state reset simulation, the 5-cycle
 read-beat bound, the proofs of both routed netlists against the RTL, the
-hand-off and its timing check. ``signoff/pending`` is empty. The release run
-and its figures are recorded in *Run record: release sign-off*.
+hand-off and its timing check. ``signoff/pending`` is empty. ``make
+signoff`` from a clean clone of commit ea8be62 passed every step in 2,074 s,
+and the figures of the README come from it (*Run record: release
+sign-off*).
 
 1.4 Not run
 -----------

@@ -206,6 +206,8 @@ The records are listed below.
 * ``2026-12-24_outline_redesign.rst``: the partition redrawn for a die of
   6.955 mm2, five floorplans judged at global routing, the ECO rounds and
   the own checks on the redrawn layouts.
+* ``2026-12-24_release_signoff.rst``: ``make signoff`` of release 1.0 from a
+  clean clone, SIGNOFF PASS at both levels and every own check passing.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each
 level. It is written by ``signoff run ... --record`` and compared by the

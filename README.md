@@ -17,9 +17,11 @@ This is release 1.0 of the block, as handed to chip integration. Both levels
 give SIGNOFF PASS with the sign-off command on the routed layouts and GDS
 whose flow is that of commit d54321f, the outline goal of 7 mm2 included,
 and every check of the project's own passes. Nothing is open in
-`signoff/pending`. The release, its contents and the run that gave its
-figures are described in `doc/release_notes.rst`, and the release run of
-`make signoff` from a clean checkout in `runs/2026-12-24_release_signoff.rst`.
+`signoff/pending`. `make signoff` from a clean clone of commit ea8be62 gave
+SIGNOFF PASS at both levels and passed every step in 35 minutes
+(`runs/2026-12-24_release_signoff.rst`), and every figure below is that
+run's. The release, its contents and its open weaknesses are described in
+`doc/release_notes.rst`.
 
 **RTL freeze.** The RTL is frozen at commit da1f9a3, the last commit that
 changes `rtl/`. The outline that goes with it is that of the redrawn
