@@ -424,10 +424,16 @@ proc next_links {net} {
     return $found
 }
 
+# Spare flip-flops stay out of the chains
 set all_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {[lsearch -exact $scan_flop_masters [[$inst getMaster] getName]] >= 0} {
-        incr all_flops
+        if {[string match spare_* [$inst getName]]} {
+            incr spare_flops
+        } else {
+            incr all_flops
+        }
     }
 }
 set plain 0
@@ -489,7 +495,7 @@ dict for {clock chains} $scan_clocks {
         check [expr {$last eq {} || ![string match $sync_first_stage [$last getName]]}] "chain $chain_in does not end on a synchronizer's first stage"
     }
 }
-check [expr {$stitched == $all_flops}] "$chain_count chains hold $stitched flops of $all_flops"
+check [expr {$stitched == $all_flops}] "$chain_count chains hold $stitched flops of $all_flops, with $spare_flops spare flops left out"
 
 # ----------------------------------------------------------------------------
 # Verdict

@@ -115,6 +115,29 @@ set sram_m5_pitch     15.0
 set sram_m5_offset    4.0
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Clusters of the mix below take about 1% of the standard-cell area, and
+# more are added while a register lies over the reach from every cluster.
+set spare_mix {
+    sg13g2_inv_2     1
+    sg13g2_inv_4     1
+    sg13g2_buf_2     1
+    sg13g2_buf_4     1
+    sg13g2_nand2_1   1
+    sg13g2_nor2_1    1
+    sg13g2_a21oi_1   1
+    sg13g2_o21ai_1   1
+    sg13g2_mux2_1    1
+    sg13g2_xor2_1    1
+    sg13g2_sdfrbp_1  1
+}
+set spare_share       0.01
+set spare_reach       145.0
+set spare_clock       clk
+set spare_limit       150.0
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 set place_density     0.72
@@ -130,8 +153,9 @@ set repair_margin     0
 # The routed top's port paths count from the mean register arrival, which
 # sign-off takes over a different set of clock pins: it read the AXI4 ready
 # inputs 0.020 ns worse than the flow on the same wires. The ECO stage keeps
-# that much and a little more in hand.
-set eco_setup_margin  0.05
+# that much in hand above release 1.0's slack in the flow (+0.088 ns), so
+# the spares spend none of it.
+set eco_setup_margin  0.11
 
 # ----------------------------------------------------------------------------
 # Clock tree

@@ -108,6 +108,29 @@ set sram_m5_pitch     15.0
 set sram_m5_offset    4.0
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Clusters of the mix below take about 1% of the standard-cell area, and
+# more are added while a register lies over the reach from every cluster.
+set spare_mix {
+    sg13g2_inv_2     1
+    sg13g2_inv_4     1
+    sg13g2_buf_2     1
+    sg13g2_buf_4     1
+    sg13g2_nand2_1   1
+    sg13g2_nor2_1    1
+    sg13g2_a21oi_1   1
+    sg13g2_o21ai_1   1
+    sg13g2_mux2_1    1
+    sg13g2_xor2_1    1
+    sg13g2_sdfrbp_1  1
+}
+set spare_share       0.01
+set spare_reach       145.0
+set spare_clock       clk
+set spare_limit       150.0
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 set place_density     0.72

@@ -41,12 +41,19 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
+# Spare cells
+# They go in once the registers have their legal places, ahead of setup
+# repair, which then sees the cells that they push aside.
+source $flow_dir/spares.tcl
+detailed_placement
+
 # Setup repair at the slow corner, with ideal clocks
 if {$place_repair_timing} {
     estimate_parasitics -placement
     repair_timing -setup -skip_pin_swap
     detailed_placement
 }
+
 check_placement
 
 # ----------------------------------------------------------------------------

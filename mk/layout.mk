@@ -2,7 +2,7 @@
 # layout.mk : floorplan, power grid, placement and routing of both levels
 # ============================================================================
 
-.PHONY: place-engine cts-engine groute-engine route-engine timing-engine-routed gds-engine place-top cts-top groute-top route-top timing-top-routed route gds-top gds views-top place views-engine check-floorplan check-floorplan-fails pictures \
+.PHONY: place-engine cts-engine groute-engine route-engine timing-engine-routed gds-engine place-top cts-top groute-top route-top timing-top-routed route gds-top gds views-top place views-engine check-floorplan check-floorplan-fails check-spares check-spares-fails pictures \
         early-placed early-placed-engine early-placed-top FORCE
 
 # ----------------------------------------------------------------------------
@@ -85,7 +85,7 @@ $(ENGINE_DIR)/3_grid.stamp: $(ENGINE_DIR)/2_scan.stamp FORCE
 	$(run_stage)
 
 $(ENGINE_DIR)/4_placed.stamp: STAGE_SCRIPT := flow/place.tcl
-$(ENGINE_DIR)/4_placed.stamp: STAGE_INPUTS := $(ENGINE_FLOW) flow/scan_stitch.tcl $(ENGINE_CONSTRAINTS)
+$(ENGINE_DIR)/4_placed.stamp: STAGE_INPUTS := $(ENGINE_FLOW) flow/scan_stitch.tcl flow/spares.tcl $(ENGINE_CONSTRAINTS)
 $(ENGINE_DIR)/4_placed.stamp: $(ENGINE_DIR)/3_grid.stamp FORCE
 	$(run_stage)
 
@@ -210,7 +210,7 @@ $(TOP_DIR)/3_grid.stamp: $(TOP_DIR)/2_scan.stamp FORCE
 	$(run_stage)
 
 $(TOP_DIR)/4_placed.stamp: STAGE_SCRIPT := flow/place.tcl
-$(TOP_DIR)/4_placed.stamp: STAGE_INPUTS := $(TOP_FLOW) flow/scan_stitch.tcl $(TOP_CONSTRAINTS)
+$(TOP_DIR)/4_placed.stamp: STAGE_INPUTS := $(TOP_FLOW) flow/scan_stitch.tcl flow/spares.tcl $(TOP_CONSTRAINTS)
 $(TOP_DIR)/4_placed.stamp: $(TOP_DIR)/3_grid.stamp FORCE
 	$(run_stage)
 
@@ -307,6 +307,39 @@ check-floorplan-fails: place-engine
 	grep -q 'check: FAIL  all .* pins on the north edge.*clk' $$dir/check_altered.log || \
 	    { echo "layout: the check failed for another reason" >&2; tail -5 $$dir/check_altered.log; exit 1; }; \
 	echo "layout: the check fails on the altered partition, as it must"
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Each routed level's spares are held to their mix, ties, open outputs,
+# dont_touch, clock and reach, and listed with their places for the hand-off.
+check-spares: route
+	@test -n "$(PNR)" || { echo "layout: PNR is empty" >&2; exit 1; }
+	@status=0; \
+	for level in fsp_engine esposende_fsp; do \
+	    dir=$(LAYOUT)/$$level; \
+	    LEVEL=$$level LAYOUT_DIR=$$dir CHECK_DB=$$dir/7_droute.odb SPARE_LIST=$$dir/spares.txt \
+	    PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) VIEWS_DIR=$(VIEWS_DIR) THREADS=$(THREADS) \
+	    $(PNR) -exit flow/check_spares.tcl > $$dir/check_spares.log 2>&1 || status=1; \
+	    grep '^spares:' $$dir/check_spares.log || { tail -5 $$dir/check_spares.log; status=1; }; \
+	    grep -q "^spares: $$level passed" $$dir/check_spares.log || status=1; \
+	done; \
+	exit $$status
+
+# The check must fail on the partition before its spares were placed; this
+# target passes only when it does.
+check-spares-fails: place-engine
+	@test -n "$(PNR)" || { echo "layout: PNR is empty" >&2; exit 1; }
+	@dir=$(ENGINE_DIR); \
+	if LEVEL=fsp_engine LAYOUT_DIR=$$dir CHECK_DB=$$dir/3_grid.odb SPARE_LIST=$$dir/spares_altered.txt \
+	    PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) VIEWS_DIR=$(VIEWS_DIR) THREADS=$(THREADS) \
+	    $(PNR) -exit flow/check_spares.tcl > $$dir/check_spares_altered.log 2>&1; then \
+	    echo "layout: the spare check passed a partition without spares" >&2; exit 1; \
+	fi; \
+	grep '^spares:' $$dir/check_spares_altered.log; \
+	grep -q '^spares: fsp_engine FAILED, no spare cells' $$dir/check_spares_altered.log || \
+	    { echo "layout: the spare check failed for another reason" >&2; tail -5 $$dir/check_spares_altered.log; exit 1; }; \
+	echo "layout: the spare check fails on the partition without spares, as it must"
 
 # ----------------------------------------------------------------------------
 # Pictures
