@@ -22,8 +22,8 @@ include $(sort $(wildcard mk/*.mk))
 # Sign-off's function checks at both levels, then the flow at full size
 # through detailed routing at both levels, held to the floorplan targets and
 # early sign-off, to no rule or antenna violation and to no negative routed
-# slack that signoff/pending does not list, and the routed netlists proved
-# equal to the RTL.
+# slack that signoff/pending does not list, the spare cells held to their
+# rules, and the routed netlists proved equal to the RTL.
 CI_DIR     := $(BUILD)/ci
 CI_CHECKS  ?= lock,design,bench,mutants,coverage
 
@@ -37,6 +37,7 @@ ci-layout:
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory early-placed
 	$(MAKE) --no-print-directory route timing-engine-routed timing-top-routed
+	$(MAKE) --no-print-directory check-spares
 	@status=0; \
 	for level in fsp_engine esposende_fsp; do \
 	    dir=$(BUILD)/layout/$$level; \
@@ -57,10 +58,12 @@ ci-layout:
 	done; \
 	exit $$status
 
-# Both routed netlists must be proved equal to the RTL.
+# Both routed netlists must be proved equal to the RTL, and the write-back
+# queue's index, on which the partition's proof rests, proved in range.
 ci-equiv:
 	$(MAKE) --no-print-directory equiv-routed-top
 	$(MAKE) --no-print-directory equiv-routed-engine
+	$(MAKE) --no-print-directory index-proof
 
 ci: ci-function ci-layout ci-equiv
 

@@ -112,6 +112,9 @@ signoff:
 	@$(call signoff_step,gds,,$(SIGNOFF_MAKE) gds)
 	@$(call signoff_step,timing-routed,,$(SIGNOFF_MAKE) timing-engine-routed timing-top-routed)
 
+# Release 1.0's layouts, the start of the frozen outline and pins
+	@$(call signoff_step,release-start,,$(SIGNOFF_MAKE) release-start)
+
 # Sign-off, the partition first
 	@$(call signoff_level,fsp_engine)
 	@$(call signoff_level,esposende_fsp)
@@ -126,6 +129,9 @@ signoff:
 	@$(call signoff_step,check-latency,,$(SIGNOFF_MAKE) check-latency)
 	@$(call signoff_step,equiv-routed-top,,$(SIGNOFF_MAKE) equiv-routed-top)
 	@$(call signoff_step,equiv-routed-engine,partition_equivalence,$(SIGNOFF_MAKE) equiv-routed-engine)
+	@$(call signoff_step,index-proof,,$(SIGNOFF_MAKE) index-proof)
+	@$(call signoff_step,check-spares,,$(SIGNOFF_MAKE) check-spares)
+	@$(call signoff_step,antenna-strict,,$(SIGNOFF_MAKE) antenna-strict)
 	@$(call signoff_step,handoff,,$(SIGNOFF_MAKE) handoff)
 	@$(call signoff_step,check-handoff-timing,,$(SIGNOFF_MAKE) check-handoff-timing)
 
