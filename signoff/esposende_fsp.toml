@@ -5,6 +5,9 @@
 include = "signoff/esposende_fsp.limits.toml"
 design  = "designs/esposende_fsp.json"
 
+# The kit's extra DRC rules run on one core, over an hour at this size
+patience = 4
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
@@ -25,6 +28,13 @@ synth = "build/synth/esposende_fsp/synth.v"
 def   = "build/layout/esposende_fsp/7_droute.def"
 gds   = "build/layout/esposende_fsp/8_final.gds"
 
+# Release 1.0's outline, pins and pin order, which chip integration holds,
+# against its routed layout rebuilt from its commit by make release-start
+[frozen]
+start  = "build/release_1.0/src/build/layout/esposende_fsp/7_droute.def"
+keep   = ["pins", "pin_order", "outline"]
+reason = "release 1.1 adds spare cells and lays the level out again within release 1.0's abstract"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/esposende_fsp_func.sdc"]
@@ -39,10 +49,6 @@ lef = "build/layout/views/fsp_engine.lef"
 gds = "build/layout/fsp_engine/8_final.gds"
 lib = { slow = "build/layout/views/fsp_engine_slow.lib", typical = "build/layout/views/fsp_engine_typ.lib", fast = "build/layout/views/fsp_engine_fast.lib" }
 
-# The kit's extra rules are left out at the top, as a release run of this
-# size leaves them out; over 8 mm2 they run for more than an hour.
-[decks]
-extra_rules = false
 
 # Drivers and loads, and the budgets of shift mode
 [[timing.port]]
