@@ -30,6 +30,7 @@ CI_CHECKS  ?= lock,design,bench,mutants,coverage
 ci-function:
 	signoff run signoff/fsp_engine.toml -j $(THREADS) --only $(CI_CHECKS) --out $(CI_DIR)/fsp_engine
 	signoff run signoff/esposende_fsp.toml -j $(THREADS) --only $(CI_CHECKS) --out $(CI_DIR)/esposende_fsp
+	$(MAKE) --no-print-directory check-clock-gates
 
 ci-layout:
 	$(MAKE) --no-print-directory synth

@@ -130,6 +130,7 @@ signoff:
 	@$(call signoff_step,equiv-routed-top,,$(SIGNOFF_MAKE) equiv-routed-top)
 	@$(call signoff_step,equiv-routed-engine,partition_equivalence,$(SIGNOFF_MAKE) equiv-routed-engine)
 	@$(call signoff_step,index-proof,,$(SIGNOFF_MAKE) index-proof)
+	@$(call signoff_step,check-clock-gates,,$(SIGNOFF_MAKE) check-clock-gates)
 	@$(call signoff_step,check-spares,,$(SIGNOFF_MAKE) check-spares)
 	@$(call signoff_step,antenna-strict,,$(SIGNOFF_MAKE) antenna-strict)
 	@$(call signoff_step,handoff,,$(SIGNOFF_MAKE) handoff)
@@ -145,7 +146,7 @@ signoff:
 # every corner and its constraints in numbers for each mode and corner, from
 # mk/handoff.mk. The manifest gives every file's hash and the commit it was
 # built from.
-handoff: synth route gds timing-engine-routed timing-top-routed views-top
+handoff: synth route gds timing-engine-routed timing-top-routed views-top check-spares
 	@rm -rf $(HANDOFF_DIR) $(HANDOFF_LOGS)
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
 
@@ -155,6 +156,8 @@ handoff: synth route gds timing-engine-routed timing-top-routed views-top
 	cp $(VIEWS_DIR)/fsp_engine.lef $(foreach corner,$(ENGINE_CORNERS),$(VIEWS_DIR)/fsp_engine_$(corner).lib) $(HANDOFF_DIR)/
 	cp $(VIEWS_DIR)/esposende_fsp.lef $(foreach corner,$(ENGINE_CORNERS),$(VIEWS_DIR)/esposende_fsp_$(corner).lib) $(HANDOFF_DIR)/
 	cp doc/budgets.rst doc/integration.rst $(HANDOFF_DIR)/
+	cp $(ENGINE_DIR)/spares.txt $(HANDOFF_DIR)/fsp_engine_spares.txt
+	cp $(TOP_DIR)/spares.txt $(HANDOFF_DIR)/esposende_fsp_spares.txt
 
 # Netlists, synthesized and routed
 	cp $(ENGINE_NETLIST) $(HANDOFF_DIR)/fsp_engine_synth.v
