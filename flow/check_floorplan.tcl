@@ -424,12 +424,26 @@ proc next_links {net} {
     return $found
 }
 
-# Spare flip-flops stay out of the chains
+# Spare flip-flops stay out of the chains while unused; one whose output
+# drives a net counts as a register and must be stitched
+proc unused_spare {inst} {
+    if {![string match spare_* [$inst getName]]} {
+        return 0
+    }
+    foreach pin {Q Q_N} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+            return 0
+        }
+    }
+    return 1
+}
+
 set all_flops 0
 set spare_flops 0
 foreach inst [$block getInsts] {
     if {[lsearch -exact $scan_flop_masters [[$inst getMaster] getName]] >= 0} {
-        if {[string match spare_* [$inst getName]]} {
+        if {[unused_spare $inst]} {
             incr spare_flops
         } else {
             incr all_flops
@@ -495,7 +509,7 @@ dict for {clock chains} $scan_clocks {
         check [expr {$last eq {} || ![string match $sync_first_stage [$last getName]]}] "chain $chain_in does not end on a synchronizer's first stage"
     }
 }
-check [expr {$stitched == $all_flops}] "$chain_count chains hold $stitched flops of $all_flops, with $spare_flops spare flops left out"
+check [expr {$stitched == $all_flops}] "$chain_count chains hold $stitched flops of $all_flops, with $spare_flops unused spare flops left out"
 
 # ----------------------------------------------------------------------------
 # Verdict

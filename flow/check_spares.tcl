@@ -107,7 +107,8 @@ dict for {cluster cells} $clusters {
                 }
             } else {
                 set driver [expr {$net eq "NULL" ? "NULL" : [net_driver $net]}]
-                if {$driver eq "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+                if {$driver eq "NULL" || ![string match "spare_${cluster}_tie*" [[$driver getInst] getName]]
+                        || [llength [$net getITerms]] > 9} {
                     lappend bad_inputs [$inst getName]/$pin
                 }
             }
@@ -119,7 +120,7 @@ dict for {cluster cells} $clusters {
     lappend centers [list [expr {$sum_x / [llength $cells]}] [expr {$sum_y / [llength $cells]}]]
 }
 check [expr {$bad_mix eq {}}] "every cluster holds the mix ([llength $bad_mix] differ: [lrange $bad_mix 0 4])"
-check [expr {$bad_inputs eq {}}] "every spare input is tied ([llength $bad_inputs] not: [lrange $bad_inputs 0 4])"
+check [expr {$bad_inputs eq {}}] "every spare input is tied by its own cluster's tie cells, eight at most on each ([llength $bad_inputs] not: [lrange $bad_inputs 0 4])"
 check [expr {$bad_outputs eq {}}] "every spare output is open ([llength $bad_outputs] driving: [lrange $bad_outputs 0 4])"
 check [expr {$bad_touch eq {}}] "spare gates are dont_touch and spare flip-flops are not ([llength $bad_touch] wrong: [lrange $bad_touch 0 4])"
 check [expr {$bad_clock eq {}}] "spare flip-flops hang on the clock tree ([llength $bad_clock] not: [lrange $bad_clock 0 4])"
