@@ -50,27 +50,34 @@ markers = []
 for item in root.iter("item"):
     rule = item.findtext("category").strip("'")
     points = []
+    ratio = None
     for value in item.iter("value"):
-        coordinates = [float(text) for text in number.findall(value.text or "")]
-        points += list(zip(coordinates[0::2], coordinates[1::2]))
+        text = value.text or ""
+        if text.startswith(("polygon:", "box:", "edge:", "edge-pair:")):
+            coordinates = [float(figure) for figure in number.findall(text)]
+            points += list(zip(coordinates[0::2], coordinates[1::2]))
+        elif re.match(r"\[#(sum_|m1_ratio)", text):
+            figure = float(number.findall(text.split("float:")[-1])[0])
+            ratio = figure if ratio is None else max(ratio, figure)
     if not points:
         sys.exit(f"antenna: a {rule} marker of {args.top} has no shape")
     xs = [point[0] for point in points]
     ys = [point[1] for point in points]
-    markers.append((rule, min(xs), min(ys), max(xs), max(ys)))
+    markers.append((rule, min(xs), min(ys), max(xs), max(ys), ratio))
 
 # Verdict
 failing = []
-for rule, x0, y0, x1, y1 in markers:
+for rule, x0, y0, x1, y1, ratio in markers:
     match = [row for row in allowed if row[0] == rule and x0 <= row[1] <= x1 and y0 <= row[2] <= y1]
-    if match:
-        print(f"antenna: {args.top} allowed {rule} at ({x0:.2f}, {y0:.2f}) net {match[0][3]} ratio {match[0][4]}: {match[0][5]}")
+    if match and ratio is not None and ratio <= 220.0:
+        print(f"antenna: {args.top} allowed {rule} at ({x0:.2f}, {y0:.2f}) ratio {ratio:.1f}, net {match[0][3]}: {match[0][5]}")
     else:
-        failing.append((rule, x0, y0, x1, y1))
-for rule, x0, y0, x1, y1 in failing:
-    print(f"antenna: {args.top} {rule} at ({x0:.2f}, {y0:.2f}) to ({x1:.2f}, {y1:.2f})")
+        failing.append((rule, x0, y0, x1, y1, ratio))
+for rule, x0, y0, x1, y1, ratio in failing:
+    shown = "unknown" if ratio is None else f"{ratio:.1f}"
+    print(f"antenna: {args.top} {rule} at ({x0:.2f}, {y0:.2f}) to ({x1:.2f}, {y1:.2f}), ratio {shown}")
 
 if failing:
-    print(f"antenna: {args.top} FAIL, {len(failing)} markers of {len(markers)} not allowed, {len(rules)} rules run")
+    print(f"antenna: {args.top} FAIL, {len(failing)} markers of {len(markers)} not allowed")
     sys.exit(1)
-print(f"antenna: {args.top} PASS, {len(markers)} markers, all allowed, {len(rules)} rules run")
+print(f"antenna: {args.top} PASS, {len(markers)} markers, all allowed")

@@ -47,24 +47,24 @@ antenna-strict: gds
 	cat $(ANTENNA_DIR)/fsp_engine.txt $(ANTENNA_DIR)/esposende_fsp.txt; \
 	exit $$status
 
-# The check must fail on the partition streamed without its input port
-# diodes; this target passes only when it does.
-antenna-strict-fails: gds-engine
+# The check must fail on a small layout whose only net breaks the rule while
+# its Metal2 is etched, a fault that the kit's own deck passes; this target
+# passes only when the strict deck fails there and the kit's deck does not.
+antenna-strict-fails:
 	$(antenna_deck)
-	@dir=$(ANTENNA_DIR)/no_diodes; mkdir -p $$dir; \
-	awk '/^COMPONENTS/ {inside = 1} /^END COMPONENTS/ {inside = 0} \
-	     inside && /^ *- port_diode_/ {next} \
-	     {gsub(/\( port_diode_[^ ]* A \)/, ""); print}' $(ENGINE_DIR)/7_droute.def > $$dir/fsp_engine.def; \
-	removed=$$(grep -c '^ *- port_diode_' $(ENGINE_DIR)/7_droute.def); \
-	echo "antenna: $$removed port diodes taken out of the partition"; \
-	test $$removed -gt 0 || { echo "antenna: the partition has no port diodes to take out" >&2; exit 1; }; \
-	$(PYTHON_EXE) flow/gds.py --def $$dir/fsp_engine.def --map $(GDS_MAP) $(foreach lef,$(GDS_LEFS),--lef $(lef)) \
-	    $(foreach gds,$(GDS_CELLS),--gds $(gds)) --out $$dir/fsp_engine.gds > $$dir/gds.log 2>&1 \
-	    || { tail -5 $$dir/gds.log; exit 1; }; \
-	if ( $(call antenna_run,$$dir/fsp_engine.gds,fsp_engine,$$dir/fsp_engine) ) > $$dir/result.txt 2>&1; then \
-	    cat $$dir/result.txt; echo "antenna: the check passed the partition without its port diodes" >&2; exit 1; \
+	@set -o pipefail; dir=$(ANTENNA_DIR)/fault; mkdir -p $$dir; \
+	$(PYTHON_EXE) flow/antenna_fault.py --cells $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	    --out $$dir/antenna_fault.gds || exit 1; \
+	if ( $(call antenna_run,$$dir/antenna_fault.gds,antenna_fault,$$dir/strict) ) > $$dir/strict.txt 2>&1; then \
+	    cat $$dir/strict.txt; echo "antenna: the strict check passed the planted fault" >&2; exit 1; \
 	fi; \
-	cat $$dir/result.txt; \
-	grep -q '^antenna: fsp_engine FAIL, [1-9][0-9]* markers' $$dir/result.txt \
-	    || { echo "antenna: the check failed for another reason" >&2; exit 1; }; \
-	echo "antenna: the check fails on the partition without its port diodes, as it must"
+	cat $$dir/strict.txt; \
+	grep -q '^antenna: antenna_fault FAIL, [1-9][0-9]* markers' $$dir/strict.txt \
+	    && grep -q '^antenna: antenna_fault Ant.b_Metal2 .*ratio 4[0-9][0-9]' $$dir/strict.txt \
+	    || { echo "antenna: the strict check failed for another reason" >&2; exit 1; }; \
+	nice $(KLAYOUT) -b -r $(KIT_DRC_DIR)/antenna.drc -rd input=$$dir/antenna_fault.gds -rd topcell=antenna_fault \
+	    -rd report=$(abspath $(ANTENNA_DIR))/fault/kit.lyrdb -rd threads=$(ANTENNA_THREADS) > $$dir/kit.log 2>&1 || exit 1; \
+	$(PYTHON_EXE) flow/antenna_report.py --report $$dir/kit.lyrdb --top antenna_fault --allowed signoff/antenna_allowed \
+	    | sed 's/^antenna:/antenna: kit deck,/' \
+	    || { echo "antenna: the kit's own deck also finds the fault, so the strict edits are not shown" >&2; exit 1; }; \
+	echo "antenna: the strict check fails on the planted fault, which the kit's deck passes, as it must"
