@@ -136,8 +136,19 @@ check [expr {$bad_ties eq {}}] "[llength $ties] spare tie cells are dont_touch (
 # ----------------------------------------------------------------------------
 # Reach
 # ----------------------------------------------------------------------------
+# Each register is judged by the middle of its nearest cluster. The nearest
+# spare of the farthest kind is reported beside it.
+set kind_places [dict create]
+dict for {cluster cells} $clusters {
+    foreach inst $cells {
+        dict lappend kind_places [[$inst getMaster] getName] [center_of $inst]
+    }
+}
+
 set farthest 0.0
 set farthest_place {}
+set farthest_kind 0.0
+set farthest_kind_name {}
 foreach register $registers {
     lassign $register x y
     set nearest inf
@@ -148,9 +159,20 @@ foreach register $registers {
         set farthest $nearest
         set farthest_place [format "(%.1f, %.1f)" $x $y]
     }
+    dict for {kind places} $kind_places {
+        set nearest inf
+        foreach place $places {
+            set nearest [expr {min($nearest, hypot($x - [lindex $place 0], $y - [lindex $place 1]))}]
+        }
+        if {$nearest > $farthest_kind} {
+            set farthest_kind $nearest
+            set farthest_kind_name $kind
+        }
+    }
 }
 check [expr {$farthest <= $spare_limit}] [format "every one of %d registers within %.0f um of a cluster, the farthest %.1f um at %s" \
     [llength $registers] $spare_limit $farthest $farthest_place]
+puts [format "spares: every register has a spare of each kind within %.1f um, the farthest kind %s" $farthest_kind $farthest_kind_name]
 
 # ----------------------------------------------------------------------------
 # Spare list

@@ -142,4 +142,8 @@ set keep_port_buffers   0
 # repaired on wires extracted at sign-off's corners.
 set setup_margin      0.0
 set repair_margin     0
-set eco_setup_margin  0.0
+set eco_setup_margin  0.05
+
+# With no margin the ECO rounds stopped at +0.015 ns once the spares were in,
+# which sign-off read as +0.013 ns against release 1.0's +0.053 ns. They
+# keep release 1.0's sign-off slack in hand instead.

@@ -131,7 +131,7 @@ signoff:
 	@$(call signoff_step,equiv-routed-engine,partition_equivalence,$(SIGNOFF_MAKE) equiv-routed-engine)
 	@$(call signoff_step,index-proof,,$(SIGNOFF_MAKE) index-proof)
 	@$(call signoff_step,check-clock-gates,,$(SIGNOFF_MAKE) check-clock-gates)
-	@$(call signoff_step,check-spares,,$(SIGNOFF_MAKE) check-spares)
+	@$(call signoff_step,check-spares,spare_reach,$(SIGNOFF_MAKE) check-spares)
 	@$(call signoff_step,antenna-strict,,$(SIGNOFF_MAKE) antenna-strict)
 	@$(call signoff_step,handoff,,$(SIGNOFF_MAKE) handoff)
 	@$(call signoff_step,check-handoff-timing,,$(SIGNOFF_MAKE) check-handoff-timing)
@@ -146,7 +146,7 @@ signoff:
 # every corner and its constraints in numbers for each mode and corner, from
 # mk/handoff.mk. The manifest gives every file's hash and the commit it was
 # built from.
-handoff: synth route gds timing-engine-routed timing-top-routed views-top check-spares
+handoff: synth route gds timing-engine-routed timing-top-routed views-top
 	@rm -rf $(HANDOFF_DIR) $(HANDOFF_LOGS)
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
 
@@ -156,6 +156,11 @@ handoff: synth route gds timing-engine-routed timing-top-routed views-top check-
 	cp $(VIEWS_DIR)/fsp_engine.lef $(foreach corner,$(ENGINE_CORNERS),$(VIEWS_DIR)/fsp_engine_$(corner).lib) $(HANDOFF_DIR)/
 	cp $(VIEWS_DIR)/esposende_fsp.lef $(foreach corner,$(ENGINE_CORNERS),$(VIEWS_DIR)/esposende_fsp_$(corner).lib) $(HANDOFF_DIR)/
 	cp doc/budgets.rst doc/integration.rst $(HANDOFF_DIR)/
+# The spare check writes the lists whatever its verdict, which is judged
+# in its own step.
+	rm -f $(ENGINE_DIR)/spares.txt $(TOP_DIR)/spares.txt
+	-$(MAKE) --no-print-directory check-spares > $(HANDOFF_LOGS)/spares.log 2>&1
+	test -s $(ENGINE_DIR)/spares.txt && test -s $(TOP_DIR)/spares.txt
 	cp $(ENGINE_DIR)/spares.txt $(HANDOFF_DIR)/fsp_engine_spares.txt
 	cp $(TOP_DIR)/spares.txt $(HANDOFF_DIR)/esposende_fsp_spares.txt
 
