@@ -115,6 +115,45 @@ report_corner_figures groute
 set hold_margin 0.1
 repair_design -cap_margin $repair_margin -slew_margin $repair_margin
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+
+# Partition output chains
+# A partition output's path on to the top's register counts against its
+# port budget, which the top's own timing does not see. Slew repair strung
+# single-drive buffers along such wires (3.5 ns of a 3.3-ns budget on one
+# write-data bit), so every small buffer on a chain that a partition output
+# drives is made a strong one.
+proc upsize_block_output_chains {blocks strong} {
+    set resized 0
+    foreach inst [get_cells -quiet -filter "ref_name == [lindex $blocks 0]"] {
+        foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+            set nets [get_nets -quiet -of_objects $pin]
+            while {[llength $nets]} {
+                set next {}
+                foreach net $nets {
+                    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                        set cell [get_cells -of_objects $load]
+                        set master [get_property $cell ref_name]
+                        if {![string match sg13g2_buf_* $master] || [get_property $cell is_hierarchical]} {
+                            continue
+                        }
+                        if {$master in {sg13g2_buf_1 sg13g2_buf_2}} {
+                            replace_cell $cell $strong
+                            incr resized
+                        }
+                        lappend next {*}[get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+                    }
+                }
+                set nets $next
+            }
+        }
+    }
+    return $resized
+}
+
+if {[info exists block_masters]} {
+    puts "groute: [upsize_block_output_chains $block_masters sg13g2_buf_4] buffers on partition output chains made strong"
+}
+
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
