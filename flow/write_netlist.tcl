@@ -99,10 +99,24 @@ foreach bterm [$block getBTerms] {
     puts "chain: scan_in\[$chain\] to $end flops $flops inverted $inverted last $last blocks [join $blocks]"
 }
 
+# Spare flip-flops whose outputs drive nothing stay out of the chains
 set total 0
+set spares 0
 foreach inst [$block getInsts] {
-    if {[scan_flop $inst]} {
+    if {![scan_flop $inst]} {
+        continue
+    }
+    set unused [string match spare_* [$inst getName]]
+    foreach pin {Q Q_N} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+            set unused 0
+        }
+    }
+    if {$unused} {
+        incr spares
+    } else {
         incr total
     }
 }
-puts "chain: total $total scan flops, $chain_flops on chains"
+puts "chain: total $total scan flops, $chain_flops on chains, $spares unused spare flops left out"
