@@ -36,8 +36,9 @@ the first routed floorplan, with its SRAM rows across the whole width, gave
 1.48 to 1.62 ns at the slow corner. The redrawn partition keeps its logic in
 one column next to the pin segment, and its routed tree gives 1.375 ns at the
 slow corner and 0.569 ns at the fast corner, on wires extracted at
-sign-off's corners (*Run record: outline redesign*). The target is set about
-those figures, because the top's tree is balanced to the mean arrival that
+sign-off's corners (*Run record: outline redesign*). With the spare cells of
+release 1.1 it gives 1.460 ns and 0.604 ns (*Run record: release 1.1*),
+within the tolerance below. The target is set about those figures, because the top's tree is balanced to the mean arrival that
 the routed engine's views stage measures (section 2.2), and no port budget
 depends on the insertion delay itself.
 
@@ -64,10 +65,10 @@ engine's own mean register arrival at the slow corner, as its views stage
 writes it, before that mean, so that the top's registers
 beside a pin segment and the engine's registers see the clock edge within
 0.10 ns of each other. The budgets below assume this offset of at most
-0.10 ns either way. On the redrawn layouts one delay buffer ahead of each
-``clk`` pin puts the engines' mean register arrival at 2.419 to 2.424 ns
-against the top's 2.499 ns at the slow corner, and at 0.969 to 0.971 ns
-against 0.993 ns at the fast corner (``make flat-timing``).
+0.10 ns either way. On the layouts of release 1.1 the engines' mean
+register arrival is 2.257 to 2.260 ns against the top's 2.305 ns at the
+slow corner, and 0.910 to 0.911 ns against 0.921 ns at the fast corner
+(``make flat-timing``, *Run record: release 1.1*).
 
 Without the balance, the top would clock its fan-out register and the engine
 pin at the same time, and the fan-out register would launch a full insertion

@@ -12,15 +12,17 @@ esposende-fsp design review
 The plan of esposende-fsp, which became *esposende-fsp specification*, was
 reviewed once before design work and a second time, again from the plan and
 the requirements alone. The redrawn engine floorplan and outline were
-reviewed a third time, from the specification and the requirements alone.
+reviewed a third time, from the specification and the requirements alone,
+and the spare cells of release 1.1 a fourth time, from the requirements and
+the specification's and integration notes' sections on spares.
 Each finding was shown on a concrete case worked through the plan by hand.
 Nothing was run in any review, so each finding is covered by the run or
 check named in its row. The fixes of the first two reviews are part of the
 specification and of *esposende-fsp interface*. Those of the third are in
 the specification and the budgets.
 
-Rows R1 to R11 come from the first review, rows S1 to S5 from the second and
-rows T1 to T5 from the third. The runs are named as in *esposende-fsp test
+Rows R1 to R11 come from the first review, rows S1 to S5 from the second,
+rows T1 to T5 from the third and rows U1 to U6 from the fourth. The runs are named as in *esposende-fsp test
 plan*, section 2, by bench and plusargs. A run marked "passes" was seen to
 pass on the current design, one marked "not run yet" is planned and has no
 result, a case marked "not covered yet" has no run that shows it, and one
@@ -309,3 +311,57 @@ covering run.
        redrawn engine, and the documents are brought to the new outline and
        the definition of utilization chosen in row T1.
      - rows R3 and R9 above, and *Run record: outline redesign*
+   * - U1
+     - A spare flip-flop put to use by a metal-only change is not scanned,
+       and the floorplan check left out every flip-flop named ``spare_*``,
+       so it would still report every chain complete.
+     - medium
+     - The floorplan check leaves out only a spare flip-flop whose outputs
+       drive nothing. The integration notes say that a change which puts
+       one to use stitches it into a chain of its clock through its tied
+       scan data and scan enable pins, in metal alone.
+     - ``make check-floorplan`` passes with 33 and 52 unused spare
+       flip-flops left out; *esposende-fsp integration notes*, section 12
+   * - U2
+     - The notes said that only a spare flip-flop's data and output are
+       rewired. The top holds 306 ``apb_pclk`` registers, and every spare
+       flip-flop hangs on ``clk``. Its reset is tied high, though a control
+       register must be reset.
+     - medium
+     - The notes say that a register on ``apb_pclk`` needs its clock pin
+       moved to an ``apb_pclk`` leaf, and that a control register needs its
+       reset pin joined to the synchronized reset of its domain.
+     - *esposende-fsp integration notes*, section 12
+   * - U3
+     - Nothing holds a later change to the metal layers. Repair during a
+       change adds and resizes cells, which changes the base layers, and
+       the frozen check of release 1.1 keeps only the outline and pins.
+     - medium
+     - The notes say that a metal-only change runs no repair that adds
+       cells, mends timing with the spare buffers and inverters alone, and
+       is signed off with the frozen check keeping ``base_layers`` against
+       release 1.1's routed layout.
+     - *esposende-fsp integration notes*, section 12
+   * - U4
+     - One XOR a cluster does not make "a parity bit". Parity over eight
+       bits needs seven XORs from seven clusters, hundreds of um apart.
+     - low
+     - Section 8.7 says that a cluster serves about one gate-level fix and
+       that wider logic draws on several clusters.
+     - none needed beyond the text
+   * - U5
+     - The spare check took any tie cell as a spare input's driver and did
+       not hold the tie cells to eight inputs. A clock net driven by any
+       buffer counted as the clock tree.
+     - low
+     - The check requires each input on a tie cell of its own cluster with
+       eight inputs at most. The clock test stays as it is and is listed as
+       a weakness in the test plan.
+     - ``make check-spares`` passes on both routed levels
+   * - U6
+     - A fix that needs a new signal between the top and a partition cannot
+       be made in metal alone, since the partition has no spare pins and its
+       pins are frozen.
+     - low
+     - Sections 8.7 and 12 say so.
+     - none needed beyond the text

@@ -66,27 +66,26 @@ slack, any port over its budget or any port that no entry names.
 2.2 Run
 -------
 
-The results below come from the runs of 2026-12-24 at commit d54321f, on
-the routed top (``7_droute.odb``, sha256 fb98008d19e7b139) and the routed
-partition (``7_droute.odb``, sha256 f936ca33aec91d20) of the redrawn
-floorplan, both with extracted parasitics. The top has its clock tree, so
-every clock is propagated. The extraction covers 27,471 routed nets of the
-top and 34,131 of the partition, and 88 drivers without parasitics are timed
-on their pin loads. The worst slack of each clock is listed below.
+The results below come from ``make signoff`` of release 1.1 from a clean
+clone of commit f03fe19, on the routed top and partition with their spare
+cells, both with extracted parasitics (*Run record: release 1.1*). The top
+has its clock tree, so every clock is propagated. The extraction covers
+29,278 routed nets of the top and 34,210 of the partition, and 2,284 drivers
+without parasitics are timed on their pin loads, against 88 in release 1.0.
+Which drivers make up the difference was not traced. The worst slack of
+each clock is listed below.
 
 =========== ========= ========= ========= ========= ========== ==========
 run         clk       clk       apb_pclk  apb_pclk  async      async
             setup     hold      setup     hold      setup      hold
 =========== ========= ========= ========= ========= ========== ==========
-func slow   0.011     0.376     5.895     0.422     0.903      0.864
-func fast   1.774     0.128     8.380     0.142     4.242      0.324
-shift slow  27.279    0.376     25.895    0.422     23.653     0.512
-shift fast  28.851    0.128     28.380    0.142     27.370     0.178
+func slow   0.071     0.300     6.347     0.460     0.782      0.586
+func fast   1.770     0.110     8.521     0.158     4.258      0.200
+shift slow  26.756    0.300     26.347    0.460     23.574     0.564
+shift fast  28.717    0.110     28.521    0.158     27.370     0.203
 =========== ========= ========= ========= ========= ========== ==========
 
-All figures are in ns, and every run passes with no negative slack. The
-worst clk setup path lies inside a partition, in a SAD lane, as in the
-partition's own routed timing.
+All figures are in ns, and every run passes with no negative slack.
 
 Every port meets its budget in every run. The tightest budgets are listed
 below, each with the instance where its share is largest.
@@ -94,14 +93,16 @@ below, each with the instance where its share is largest.
 ================== ========== ============== ======== ========= ==================
 ports              run        instance       share    budget    use
 ================== ========== ============== ======== ========= ==================
-``cfg_*`` in       func slow  ``u_engine2``  4.498    4.8 max   94%
-``scan_*`` in      func slow  ``u_engine0``  4.535    5.0 max   91%
-``rst_n`` in       shift slow ``u_engine0``  12.651   15.0 max  84%
-``w_*`` out        func slow  ``u_engine2``  -0.069   -0.15 min hold margin 0.081
-``r_*`` in         func fast  ``u_engine2``  0.103    0.0 min   hold margin 0.103
+``scan_*`` in      func slow  ``u_engine0``  4.857    5.0 max   97%
+``rst_n`` in       func slow  ``u_engine3``  2.330    2.5 max   93%
+``cfg_*`` in       func slow  ``u_engine2``  4.167    4.8 max   87%
+``rst_n`` in       shift slow ``u_engine3``  12.826   15.0 max  86%
+``ar_*`` in        func fast  ``u_engine2``  0.142    0.0 min   hold margin 0.142
 ================== ========== ============== ======== ========= ==================
 
-Shares and budgets are in ns.
+Shares and budgets are in ns. Before the top's partition output chains were
+given strong buffers, ``w_data[48]`` of ``u_engine0`` took 3.497 ns of its
+3.3-ns output budget (*Run record: release 1.1*).
 
 A session takes 9 to 10 s and 0.7 to 0.8 GB with 2 threads, and writing the
 netlist and parasitics of each level about 3 s. With both levels' views and
@@ -134,15 +135,15 @@ below, with the limit of the worst register.
 =========== ============ ============== ============ ==========
 run         registers    worst offset   limit        over
 =========== ============ ============== ============ ==========
-func slow   4,329        0.201 ns       0.300 ns     0
-func fast   4,329        0.087 ns       0.300 ns     0
-shift slow  4,911        0.201 ns       0.800 ns     0
-shift fast  4,911        0.087 ns       0.800 ns     0
+func slow   4,329        0.170 ns       0.300 ns     0
+func fast   4,329        0.061 ns       0.400 ns     0
+shift slow  4,911        0.170 ns       0.800 ns     0
+shift fast  4,911        0.061 ns       0.800 ns     0
 =========== ============ ============== ============ ==========
 
-At the slow corner the worst register is the top's
-``u_axi_master.w_in_data[180]``, and at the fast corner ``u_blend.weight[9]``
-of ``u_engine3``.
+At the slow corner the worst register is ``persist_load_addr[0]`` of
+``u_engine1``, and at the fast corner the top's
+``u_apb_regs.apb_prdata[25]``.
 
 The top's tree drives each partition's clock pin the partition's mean
 insertion delay ahead of the top registers' mean arrival, so the registers

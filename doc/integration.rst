@@ -50,6 +50,8 @@ file                            contents                                        
                                 typical and fast corners
 ``<level>_<mode>_<corner>.sdc`` constraints of each level for each mode (``func``,  level, mode,
                                 ``shift``) and corner, in plain numbers             corner
+``<level>_spares.txt``          spare cells of each level with cell, place and      level
+                                orientation
 ``budgets.rst``                 *esposende-fsp partition budgets*                   design
 ``integration.rst``             this document                                       design
 ``MANIFEST.txt``                SHA-256 hash of every file, the commit and whether  design
@@ -88,12 +90,15 @@ sign-off with ``make signoff``. The tools, their versions and the step that
 each runs are listed in ``tools/README.rst``. The layout stages run on eight
 threads, since their results repeat exactly only at one thread count.
 
-``make signoff`` builds both levels from synthesis to GDS, runs the sign-off
-of the partition and then of the top, and runs the project's own checks:
-flat timing and skew, utilization, the scan shift simulation of the routed
-netlists, the four-state reset simulation, the read latency, the equivalence
-of both routed netlists with the RTL, the hand-off and its timing check. A
-failing step does not stop the steps after it. The table of results is
+``make signoff`` builds both levels from synthesis to GDS, rebuilds release
+1.0's routed layouts from its commit for sign-off's frozen check, runs the
+sign-off of the partition and then of the top, and runs the project's own
+checks: flat timing and skew, utilization, the scan shift simulation of the
+routed netlists, the four-state reset simulation, the read latency, the
+equivalence of both routed netlists with the RTL, the index proof, the
+clock-gate check, the spare check, the strict antenna deck on both levels'
+GDS, the hand-off and its timing check. A failing step does not stop the
+steps after it. The table of results is
 printed and written to ``build/signoff/summary.txt``, and the target fails
 when any step fails.
 
@@ -162,8 +167,8 @@ flat timing of the release layouts (``make flat-timing``).
 =============== =================== ===================
 registers       slow corner         fast corner
 =============== =================== ===================
-top             2.499 ns            0.993 ns
-partitions      2.419 to 2.424 ns   0.969 to 0.971 ns
+top             2.305 ns            0.921 ns
+partitions      2.257 to 2.260 ns   0.910 to 0.911 ns
 =============== =================== ===================
 
 The I/O delays of section 4.1 count from the mean arrival of the top's
@@ -327,45 +332,82 @@ supply pins of section 3. Inside it, TopMetal2 straps feed each partition's
 TopMetal1 supply pins and the top's own grid. The static IR drop is limited
 to 3% per rail, shared as 1.0% for the top, from TopMetal2 to the partition
 pins and the top's cells, and 2.0% inside each partition. The figures below
-come from the sign-off ``ir`` and ``power`` checks of the release layouts,
+come from the sign-off ``ir`` and ``power`` checks of the release 1.1 layouts,
 with the supply taken as ideal at each level's own supply pins.
 
 ============================ ============== ==============
 figure                       top            partition
 ============================ ============== ==============
-worst static drop, ``VDD``   0.142%         0.148%
-worst static drop, ``VSS``   0.215%         0.138%
+worst static drop, ``VDD``   0.119%         0.135%
+worst static drop, ``VSS``   0.129%         0.127%
 limit                        1.0%           2.0%
-power at the typical corner  261.1 mW       57.07 mW
+power at the typical corner  260.5 mW       56.84 mW
 ============================ ============== ==============
 
-The drops of the two levels add, 0.36% at most against 3% (``VSS``,
-0.215% + 0.138%). The top's power
+The drops of the two levels add, 0.26% at most against 3% (``VSS``,
+0.129% + 0.127%, and ``VDD``, 0.119% + 0.135%). The top's power
 is that of the sustained workload (top bench ``test=workload``) and holds
 the four partitions; the partition's is that of its bench ``test=interior``.
 The chip's own grid and bumps above the block are not part of these
 figures.
 
-12 Left to the chip
+12 Spare cells
+==============
+
+Both levels hold clusters of spare cells for a change in the metal layers
+alone: an inverter and a buffer of two strengths each, a two-input NAND and
+NOR, an AOI, an OAI, a 2:1 mux, an XOR and a scan flip-flop with
+asynchronous reset. The mix, count and placement rule are given in
+*esposende-fsp specification*, section 8.7. The partition holds 33 clusters
+and the top 51. Every register of the partition lies within 150 um of one,
+and every register of the top but those near the middle of its north port
+strip, the farthest at 161.8 um.
+``<level>_spares.txt`` lists each spare with its cell, place and
+orientation, and ``get_cells spare_*`` finds them in the routed database.
+
+Every spare input is tied low, and a spare flip-flop's reset high, through a
+tie cell of its own cluster, and every output is open. A change that uses a
+spare gate takes its inputs off the tie net and joins them and the output to
+the nets of the fix, in the metal layers and vias alone. A change of the
+partition is made once and serves all four instances. A fix that needs a
+new signal between the top and a partition cannot be made in metal alone,
+since the partition has no spare pins.
+
+A spare flip-flop is on the ``clk`` tree at the registers' arrival. A
+register on ``clk`` without reset needs its data input and output rewired,
+and a control register also needs its reset pin moved from the tie net to
+the synchronized reset of its domain. A register on ``apb_pclk`` also needs
+its clock pin moved to an ``apb_pclk`` leaf, or it adds a crossing. A spare
+flip-flop is in no scan chain. A change that puts one to use must stitch it
+into a chain of its clock, through its tied scan data and scan enable pins,
+since the floorplan check counts a spare flip-flop whose output drives a net
+as a register that the chains must hold.
+
+A metal-only change runs no repair that adds or resizes cells. It mends
+timing with the spare buffers and inverters alone, and is signed off with
+the sign-off command's frozen check keeping ``base_layers`` against release
+1.1's routed layout, so that the base layers are shown unchanged.
+
+13 Left to the chip
 ===================
 
 The items below were not done at the block's level and fall to chip
 integration.
 
 * Metal fill. Neither level has fill shapes, and the density rules of the
-  kit were checked at neither level.
-* The kit's extra DRC rules at the top. The top's sign-off runs the kit's
-  deck without them (590 rules), as a release run of this size does; the
-  partition's sign-off runs them (862 rules) and passes.
+  kit were checked at neither level. Both levels pass the kit's main and
+  extra DRC rules and a strict copy of its antenna deck.
 * The chip's clock must reach ``clk`` ahead of its own registers by the
   top's mean insertion delay of section 4.2, or the I/O budgets must be
   reread against the chip's own clock tree.
 * ``status_irq`` must be synchronized by an interrupt controller on
   another clock.
 
-13 Status
+14 Status
 =========
 
-Both levels pass sign-off on the layouts of the release, and every check of
-the project's own passes, as recorded in *Run record: release sign-off*.
-Nothing is open in ``signoff/pending``.
+Both levels pass sign-off on the layouts of release 1.1, with the frozen
+check holding release 1.0's outline, pins and pin order, and every check of
+the project's own passes but one, as recorded in *Run record: release 1.1*.
+The top's farthest register lies 161.8 um from a spare cluster against
+150 um, and stands in ``signoff/pending`` as ``spare_reach``.

@@ -721,6 +721,85 @@ cycles against the goal of 800), and seven engine cuts studied at synthesis
 frozen RTL and reaches 6.955 mm2 at 1.51:1, with 0.6% of area to spare
 (*Run record: outline redesign*).
 
+8.7 Spare cells
+---------------
+
+Both levels carry clusters of spare cells, so that a later fix can be made
+in the metal layers alone. Each cluster holds the cells below, enough for
+about one gate-level fix: a polarity or drive fix, a gated term, a select or
+an exclusive OR, and one more register. Wider logic draws on several
+clusters. A fix that needs a new signal between the top and a partition
+cannot be made in metal alone, since the partition has no spare pins.
+
+================== ===== ====================================================
+cell               count use
+================== ===== ====================================================
+sg13g2_inv_2       1     inversion, light load
+sg13g2_inv_4       1     inversion, heavy load
+sg13g2_buf_2       1     buffering, light load
+sg13g2_buf_4       1     buffering, heavy load
+sg13g2_nand2_1     1     two-input NAND
+sg13g2_nor2_1      1     two-input NOR
+sg13g2_a21oi_1     1     AND-OR-invert
+sg13g2_o21ai_1     1     OR-AND-invert
+sg13g2_mux2_1      1     2:1 select
+sg13g2_xor2_1      1     exclusive OR
+sg13g2_sdfrbp_1    1     scan flip-flop with asynchronous reset
+================== ===== ====================================================
+
+A cluster's cells take 176.0 um2. The cluster count is 1% of the level's
+standard-cell area after legal placement, divided by that, rounded up, and
+raised while a register lies more than 145 um from every cluster. The
+clusters are placed by a rule rather than on a fixed grid, because the
+registers of the top lie in the band and along the north edge, and a grid
+over the die would put most clusters over the partitions. The places are
+chosen farthest first among the registers, starting at the register nearest
+their centroid. Each place then moves to the middle of the box of the
+registers nearest to it, snapped to the nearest register, until the places
+settle. The clusters go in after the first legal placement, ahead of setup
+repair, so that repair sees the cells they push aside.
+
+Every input of a spare is tied through a tie cell of its own cluster, with
+at most eight inputs on a tie cell, and every output is left open. A spare
+flip-flop's reset is tied high and its scan enable, scan data and data low.
+The spare gates and tie cells are dont_touch. The spare flip-flops are not,
+because the clock tree builder stops on a dont_touch sink.
+
+The spare flip-flops hang on the main clock and are balanced with the
+registers by the clock tree, so that a change that puts one to use rewires
+only its data and output and finds a clock at the registers' arrival. They
+stay out of the scan chains, which keep the lengths of section 6.4, and a
+spare flop put to use is therefore not scanned. Every spare is named
+``spare_<cluster>_<cell>_<index>`` and tie cells ``spare_<cluster>_tie...``,
+so ``get_cells spare_*`` finds them all.
+
+The utilization of section 8.6 counts no spare, since it is judged on the
+scan stage's layout before they go in. ``make check-spares`` reads each
+routed level and reports the figures below (*Run record: release 1.1*). It
+fails on a cluster whose mix differs, an input not tied, an output that
+drives a net, a gate that is not dont_touch or a flop that is, a spare flop
+off the clock tree, or a register more than 150 um from the middle of its
+nearest cluster.
+
+======================================== =============== ===============
+quantity                                 partition       top
+======================================== =============== ===============
+standard cells besides spares            618,585 um2     688,313 um2
+clusters                                 33              51
+spare cells with their tie cells         6,766 um2       10,456 um2
+share of the other standard cells        1.09%           1.52%
+farthest register from a cluster         135.7 um        161.8 um
+nearest spare of every kind within       143.4 um        176.4 um
+======================================== =============== ===============
+
+The top needs more clusters than its 1% share (38), because its port
+registers along the north edge lie about 900 um from the band. The top's
+farthest register lies on that four-row port strip, where the legalization
+of the clock tree and of repair moves registers up to 30 um after the
+clusters are placed within 145 um. It misses the 150 um of this section and
+stands as an open item of the project. A placement reach of 130 um met it
+with 54 clusters, but left the top's routed setup at -0.220 ns.
+
 9 Budgets
 =========
 
