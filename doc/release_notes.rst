@@ -6,7 +6,137 @@
 esposende-fsp release notes
 ===============================
 
-1 Release 1.0
+1 Release 1.1
+=============
+
+Release 1.1 is a tape-out base for later changes in the metal layers alone.
+It adds spare cells to both levels, lays both out again within release
+1.0's outline and pins, and runs every deck of the kit at both levels. The
+RTL is that of release 1.0, frozen at da1f9a3.
+
+1.1 Commits
+-----------
+
+The commits that the release rests on are listed below.
+
+============================ =========== ===================================================
+item                         commit      note
+============================ =========== ===================================================
+RTL freeze                   da1f9a3     unchanged since release 1.0
+outline and pins             124eac0     unchanged since release 1.0, held by sign-off's
+                                         frozen check against release 1.0's layouts
+layout flow of the figures   6f0a9f8     last commit that changes a layout stage's script or
+                                         settings
+release run                  f03fe19     ``make signoff`` from a clean clone
+============================ =========== ===================================================
+
+1.2 Changes for integration
+---------------------------
+
+The LEF abstracts of both levels keep release 1.0's outline, pins and pin
+order, which sign-off's frozen check compares with release 1.0's routed
+layouts, rebuilt from its commit by ``make release-start``. The GDS, the
+synthesized and routed netlists, the parasitics, the Liberty views and the
+constraints written for each corner change, because both levels were placed
+and routed again around the spare cells. Each level's spare list is a new
+view of the hand-off (*esposende-fsp integration notes*, section 12).
+
+1.3 Contents
+------------
+
+The changes from release 1.0 are listed below.
+
+* Spare cells at both levels (*esposende-fsp specification*, section 8.7):
+  33 clusters in the partition (1.09% of its other standard cells) and 51 at
+  the top (1.52%), held to their rules by ``make check-spares``. Every
+  register of the partition lies within 150 um of a cluster, and the top's
+  farthest at 161.8 um.
+* The kit's extra DRC rules in the top's sign-off.
+* The kit's antenna deck in a strict form on both levels' GDS, the top's
+  with its partitions merged, as a step of ``make signoff``
+  (``make antenna-strict``).
+* A proof from reset that the write-back queue's indices stay in range, on
+  which the partition's equivalence rests (``make index-proof``), in CI and
+  in ``make signoff``.
+* A check that every clock gate of both levels closes in idle functional
+  cycles (``make check-clock-gates``), in CI and in ``make signoff``.
+* The ECO rounds keep 0.11 ns of setup in hand at the top and 0.05 ns in
+  the partition, and every small buffer on a chain that a partition output
+  drives at the top is made a strong one, so that flat timing meets every
+  port budget.
+
+1.4 State
+---------
+
+Both levels give SIGNOFF PASS with the frozen check passing against release
+1.0's routed layouts, the top's sign-off now running the kit's extra DRC
+rules (862 rules at both levels), and ``signoff run --release`` passes at
+both levels. ``make signoff`` from a clean clone of commit f03fe19 passed
+every step but the spare check, whose miss at the top stands in
+``signoff/pending`` as ``spare_reach``: flat timing and skew in both modes at
+both corners, utilization, the scan shift of every chain, the four-state
+reset simulation, the read-beat bound, the proofs of both routed netlists
+with the spares in them, the index proof, the clock-gate check, the strict
+antenna deck on both levels' GDS, the hand-off and its timing check (*Run
+record: release 1.1*). Release 1.0 stays buildable from its commit, as
+``make release-start`` shows in every such run.
+
+1.5 Slack against release 1.0
+-----------------------------
+
+The spares were to cost no setup margin. The slack of both releases is
+listed below, from the whole sign-off runs of each.
+
+================== ============== ============== ============== ==============
+level              setup 1.0      setup 1.1      hold 1.0       hold 1.1
+================== ============== ============== ============== ==============
+``fsp_engine``     +0.053 ns      +0.013 ns      +0.108 ns      +0.118 ns
+``esposende_fsp``  +0.065 ns      +0.072 ns      +0.097 ns      +0.093 ns
+================== ============== ============== ============== ==============
+
+The top keeps its setup slack. The partition's fell from +0.053 ns to
++0.013 ns, on ``scan_in[2]`` to the scan data pin of a shadow-row register in
+functional mode, with its 5.0-ns input budget. The flow read that path at
++0.071 ns after its ECO rounds, which keep 0.05 ns in hand. The flow's
+port delays count from the mean register arrival as it stands when the
+constraints are read, ahead of extraction, while sign-off takes it on the
+extracted wires. Reading the constraints again after the extracted wires,
+on the same routed partition, puts the path at +0.037 ns, so that order
+accounts for 0.034 ns of the 0.058 ns between the flow and sign-off. The
+rest comes from the set of clock pins over which sign-off takes its mean,
+as noted for the top in release 1.0. No spare lies on the path. Reading the
+constraints again after extraction in the ECO rounds is the fix for a later
+release.
+
+1.6 Not run
+-----------
+
+Metal fill and the kit's density rules were not run at either level, and
+are left to chip integration (*esposende-fsp integration notes*,
+section 13).
+
+1.7 Known weaknesses
+--------------------
+
+The items below stand, though no check fails on them.
+
+* Setup slack is thin: +0.013 ns in the partition and +0.072 ns at the top
+  in sign-off, +0.071 ns in flat timing (section 1.5).
+* The top's farthest register lies 161.8 um from a spare cluster, against
+  the 150 um of *esposende-fsp specification*, section 8.7, and stands in
+  ``signoff/pending`` as ``spare_reach``.
+* The spare check takes a spare flip-flop's clock net as the clock tree when
+  a buffer drives it, and does not trace it to the clock root.
+* A spare flip-flop put to use is not scanned until a change stitches it
+  into a chain (*esposende-fsp integration notes*, section 12).
+* Nine mutants survive sign-off's draw, each explained in *esposende-fsp
+  test plan*, section 6.1. The clock-gate check covers the one with the
+  minimum stage's test enable inverted.
+* The handed-off constraints keep each port's worst slack exact, but a port
+  delay carries the clock path that its worst path shares with the
+  reference register, so delays can differ slightly within a bus.
+
+2 Release 1.0
 =============
 
 Release 1.0 hands esposende-fsp to chip integration as a hardened block:
@@ -14,7 +144,7 @@ the top level ``esposende_fsp`` with four instances of the partition
 ``fsp_engine``, in IHP SG13G2 at 150 MHz, on a die of 3,245.28 um by
 2,143.26 um (6.955 mm2, 1.51:1).
 
-1.1 Commits
+2.1 Commits
 -----------
 
 The commits that the release rests on are listed below.
@@ -29,7 +159,7 @@ layout flow of the figures   d54321f     last commit that changes a layout stage
 release run                  ea8be62     ``make signoff`` from a clean clone
 ============================ =========== ===================================================
 
-1.2 Contents
+2.2 Contents
 ------------
 
 A checkout holds the RTL and its testbenches, the reference and protocol
@@ -42,7 +172,7 @@ SPEF at the slow, typical and fast corners, the synthesized and routed
 netlists, the constraints of both modes at each corner in plain numbers, the
 partition budgets, the integration notes and a SHA-256 manifest.
 
-1.3 State
+2.3 State
 ---------
 
 Both levels give SIGNOFF PASS, the top's outline goal of 7 mm2 included, and
@@ -55,7 +185,7 @@ signoff`` from a clean clone of commit ea8be62 passed every step in 2,074 s,
 and the figures of the README come from it (*Run record: release
 sign-off*).
 
-1.4 Not run
+2.4 Not run
 -----------
 
 The items below were not run for the release and are left to chip
@@ -66,7 +196,7 @@ integration (*esposende-fsp integration notes*, section 12).
   without them. The partition's sign-off runs them.
 * The stricter antenna deck of the kit's flow notes on the top's GDS.
 
-1.5 Known weaknesses
+2.5 Known weaknesses
 --------------------
 
 The items below stand, though no check fails on them.

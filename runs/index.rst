@@ -189,6 +189,26 @@ hold, whose worst is listed with its corner.
      - none reported at global route
      - 0
      - die 3,245.28 x 2,143.26 um, 6.955 mm2
+   * - release 1.1, spares
+     - 6f0a9f8
+     - ``fsp_engine``
+     - ECO rounds, GDS
+     - +0.071 (flow), +0.013 (sign-off)
+     - 0
+     - +0.122 (flow), +0.118 (sign-off)
+     - not reported
+     - 0
+     - die 1,599.84 x 884.52 um, 66.00%, spares 1.09%
+   * - release 1.1, spares
+     - 6f0a9f8
+     - ``esposende_fsp``
+     - ECO rounds, GDS
+     - +0.111 (flow), +0.072 (sign-off)
+     - 0
+     - +0.110 (flow), +0.093 (sign-off)
+     - not reported
+     - 0
+     - die 3,245.28 x 2,143.26 um, 6.955 mm2, spares 1.52%
 
 The records are listed below.
 
@@ -208,6 +228,10 @@ The records are listed below.
   the own checks on the redrawn layouts.
 * ``2026-12-24_release_signoff.rst``: ``make signoff`` of release 1.0 from a
   clean clone, SIGNOFF PASS at both levels and every own check passing.
+* ``2026-12-24_release_1_1.rst``: spare cells, their count and placement,
+  the ECO margins and the partition output chains, the extra DRC rules and
+  the strict antenna deck, and ``make signoff`` of release 1.1 from a clean
+  clone.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each
 level. It is written by ``signoff run ... --record`` and compared by the
