@@ -36,6 +36,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     extract_corners $layout_dir/7_eco_$round.spef [dict create \
         slow $layout_dir/7_eco_${round}_slow.spef \
         fast $layout_dir/7_eco_${round}_fast.spef]
+    # The port budgets count from the mean register arrival, which the
+    # constraints take when they are read: read again on the extracted
+    # wires, as sign-off reads them. Read before extraction, the partition's
+    # scan_in paths came out 0.034 ns better than that.
+    read_constraints
     report_corner_figures eco_$round
     if {![eco_violations]} {
         puts "eco: round $round finds nothing to repair"

@@ -15,6 +15,8 @@ set_layout_rules
 
 extract_corners $layout_dir/8_timing_${corner}_nominal.spef \
     [dict create $corner $layout_dir/8_timing_$corner.spef]
+# Port budgets count from the mean register arrival on the extracted wires
+read_constraints
 
 # Register clock arrivals
 # Each is taken midway between its early and late arrival, as the port
