@@ -26,6 +26,34 @@ proc center_of {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
 }
 
+# A spare flop's clock net is on the main clock's tree when it leads back,
+# through buffers and an even number of inverters and through no clock gate,
+# to the clock port that the specification names for spares.
+proc on_clock_tree {net} {
+    set inversions 0
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [expr {[$bterm getName] eq $::spare_clock && $inversions % 2 == 0}]
+        }
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set master [[$driver getInst] getMaster]
+        if {[string match sg13g2_inv* [$master getName]]} {
+            incr inversions
+        } elseif {![string match sg13g2_buf* [$master getName]]} {
+            return 0
+        }
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL"} {
+            return 0
+        }
+        set net [$input getNet]
+    }
+    return 0
+}
+
 # ----------------------------------------------------------------------------
 # Spares and registers
 # ----------------------------------------------------------------------------
@@ -101,8 +129,7 @@ dict for {cluster cells} $clusters {
                     lappend bad_outputs [$inst getName]/$pin
                 }
             } elseif {$pin eq "CLK"} {
-                set driver [expr {$net eq "NULL" ? "NULL" : [net_driver $net]}]
-                if {$driver eq "NULL" || [$net getSigType] ne "CLOCK" && ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+                if {![on_clock_tree $net]} {
                     lappend bad_clock [$inst getName]
                 }
             } else {
@@ -123,7 +150,7 @@ check [expr {$bad_mix eq {}}] "every cluster holds the mix ([llength $bad_mix] d
 check [expr {$bad_inputs eq {}}] "every spare input is tied by its own cluster's tie cells, eight at most on each ([llength $bad_inputs] not: [lrange $bad_inputs 0 4])"
 check [expr {$bad_outputs eq {}}] "every spare output is open ([llength $bad_outputs] driving: [lrange $bad_outputs 0 4])"
 check [expr {$bad_touch eq {}}] "spare gates are dont_touch and spare flip-flops are not ([llength $bad_touch] wrong: [lrange $bad_touch 0 4])"
-check [expr {$bad_clock eq {}}] "spare flip-flops hang on the clock tree ([llength $bad_clock] not: [lrange $bad_clock 0 4])"
+check [expr {$bad_clock eq {}}] "spare flip-flops hang on the tree of $spare_clock, traced to its port ([llength $bad_clock] not: [lrange $bad_clock 0 4])"
 
 set bad_ties {}
 foreach tie $ties {

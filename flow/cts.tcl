@@ -228,7 +228,7 @@ if {[info exists block_insertion]} {
 # Far sinks of a leaf
 # ----------------------------------------------------------------------------
 # A cluster can take a few registers from the far side of an SRAM row. Their
-# wire then runs round the row through a corridor, and the first routed tree
+# wire then runs round the row through a channel, and the first routed tree
 # gave two of them 0.53 ns of slew against sign-off's 0.15 ns. Registers far
 # from their leaf buffer get a buffer of their own beside them. Clock gates
 # are left out, because the delay of such a buffer would shift their whole
@@ -290,6 +290,12 @@ set hold_margin 0.1
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+
+# ----------------------------------------------------------------------------
+# Spare cells topped up on the placement that routing starts from
+# ----------------------------------------------------------------------------
+set spare_phase late
+source $flow_dir/spares.tcl
 check_placement
 
 # ----------------------------------------------------------------------------

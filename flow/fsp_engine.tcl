@@ -111,7 +111,9 @@ set sram_m5_offset    4.0
 # Spare cells
 # ----------------------------------------------------------------------------
 # Clusters of the mix below take about 1% of the standard-cell area, and
-# more are added while a register lies over the reach from every cluster.
+# more are added while a register lies over the reach from every cluster,
+# first at the planned places and then, at most spare_added_limit of them,
+# at the farthest register of the legal placement.
 set spare_mix {
     sg13g2_inv_2     1
     sg13g2_inv_4     1
@@ -129,6 +131,7 @@ set spare_share       0.01
 set spare_reach       145.0
 set spare_clock       clk
 set spare_limit       150.0
+set spare_added_limit 6
 
 # ----------------------------------------------------------------------------
 # Placement

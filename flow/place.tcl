@@ -43,7 +43,8 @@ detailed_placement
 
 # Spare cells
 # They go in once the registers have their legal places, ahead of setup
-# repair, which then sees the cells that they push aside.
+# repair, which then sees the cells that they push aside. The clock tree
+# stage measures the reach again and adds clusters where it is missed.
 source $flow_dir/spares.tcl
 detailed_placement
 

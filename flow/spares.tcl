@@ -2,10 +2,19 @@
 # spares.tcl : spare-cell clusters for metal-only changes
 # ============================================================================
 
-# Sourced by place.tcl after the scan chains are stitched, so no spare flop
-# joins a chain, and after the placement is legal. Spare flops hang on the main clock and are balanced with the
-# registers; every input is tied and every output left open.
+# Sourced twice. place.tcl sources it (phase early) after the scan chains
+# are stitched, so no spare flop joins a chain, and after the first legal
+# placement: the clusters go to their planned places, and their flops hang
+# on the main clock and are balanced with the registers by the tree
+# builder. cts.tcl sources it again (phase late) once the tree and its
+# repair stand: the reach is measured on that placement, and clusters are
+# added at the farthest register until every register lies within it, with
+# their flops on the nearest leaf of the tree that has room. Every input is
+# tied and every output left open.
 
+if {![info exists spare_phase]} {
+    set spare_phase early
+}
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -32,8 +41,10 @@ foreach {master count} $spare_mix {
     set cluster_area [expr {$cluster_area + $count * [master_area [[ord::get_db] findMaster $master]]}]
 }
 set cluster_count [expr {int(ceil($spare_share * $cell_area / $cluster_area))}]
-puts [format "spares: %.0f um2 of cells, %.1f um2 a cluster, %d clusters for %.1f%%" \
-    $cell_area $cluster_area $cluster_count [expr {100.0 * $spare_share}]]
+if {$spare_phase eq "early"} {
+    puts [format "spares: %.0f um2 of cells, %.1f um2 a cluster, %d clusters for %.1f%%" \
+        $cell_area $cluster_area $cluster_count [expr {100.0 * $spare_share}]]
+}
 
 # ----------------------------------------------------------------------------
 # Cluster places
@@ -133,15 +144,6 @@ proc settle_centers {registers centers} {
 }
 
 set reach [expr {$spare_reach * $dbu}]
-set count $cluster_count
-while {1} {
-    lassign [settle_centers $registers [farthest_first $registers $count]] centers radius
-    puts [format "spares: %d clusters, farthest register %.1f um" $count [expr {double($radius) / $dbu}]]
-    if {$radius <= $reach} {
-        break
-    }
-    incr count
-}
 
 # ----------------------------------------------------------------------------
 # Cells, ties and clock
@@ -172,10 +174,35 @@ proc spare_tie {cluster kind} {
     return $net
 }
 
-set cluster 0
-set spare_cells 0
-foreach center $centers {
-    lassign $center cx cy
+# Clock net of a new spare flop: the main clock before the tree is built,
+# and after it the nearest leaf of the tree, by its driver, that keeps the
+# clock's sense and has room for one more load within the fanout limit.
+proc spare_clock_net {x y} {
+    global spare_phase clock_net spare_leaves
+    if {$spare_phase eq "early"} {
+        return $clock_net
+    }
+    set best NULL
+    set best_distance inf
+    foreach leaf $spare_leaves {
+        lassign $leaf net leaf_x leaf_y
+        if {[llength [$net getITerms]] > $::cluster_size} {
+            continue
+        }
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $net
+        }
+    }
+    if {$best eq "NULL"} {
+        error "spares: no leaf of the tree has room for a spare flop"
+    }
+    return $best
+}
+
+proc make_cluster {cluster cx cy} {
+    global block site_width dbu row_step spare_mix spare_place spare_cells
     set x [expr {$cx - 10 * int($site_width * $dbu)}]
     set row 0
     foreach {master_name count} $spare_mix {
@@ -198,7 +225,7 @@ foreach center $centers {
                 }
                 set pin [[$iterm getMTerm] getName]
                 if {$pin eq "CLK"} {
-                    $iterm connect $clock_net
+                    $iterm connect [spare_clock_net $cx $cy]
                 } elseif {$pin eq "RESET_B"} {
                     $iterm connect [spare_tie $cluster high]
                 } else {
@@ -211,6 +238,99 @@ foreach center $centers {
             incr spare_cells
         }
     }
-    incr cluster
 }
-puts "spares: $spare_cells cells in $cluster clusters, named spare_*"
+
+# Farthest register from the middle of its nearest cluster (the mean of the
+# cluster's gates and flip-flop, ties left out), as the spare check measures
+# it, on the placement as it stands; with the number of clusters and the
+# highest cluster number
+proc legal_reach {} {
+    global block register_masters
+    set clusters [dict create]
+    set registers {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} {
+            continue
+        }
+        set box [$inst getBBox]
+        set place [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        if {[regexp {^spare_(\d+)_(.*)$} [$inst getName] -> number rest]} {
+            if {![string match tie* $rest]} {
+                dict lappend clusters $number $place
+            }
+        } elseif {[lsearch -exact $register_masters [$master getName]] >= 0} {
+            lappend registers $place
+        }
+    }
+    set middles {}
+    set highest -1
+    dict for {number places} $clusters {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach place $places {
+            set sum_x [expr {$sum_x + [lindex $place 0]}]
+            set sum_y [expr {$sum_y + [lindex $place 1]}]
+        }
+        lappend middles [list [expr {$sum_x / [llength $places]}] [expr {$sum_y / [llength $places]}]]
+        set highest [expr {max($highest, [scan $number %d])}]
+    }
+    set farthest -1
+    set farthest_place {}
+    foreach register $registers {
+        set distance [lindex [nearest_center {*}$register $middles] 1]
+        if {$distance > $farthest} {
+            set farthest $distance
+            set farthest_place $register
+        }
+    }
+    list $farthest $farthest_place [llength $middles] $highest
+}
+
+set spare_cells 0
+if {$spare_phase eq "early"} {
+    set reach [expr {$spare_reach * $dbu}]
+    set count $cluster_count
+    while {1} {
+        lassign [settle_centers $registers [farthest_first $registers $count]] centers radius
+        puts [format "spares: %d clusters, farthest register %.1f um" $count [expr {double($radius) / $dbu}]]
+        if {$radius <= $reach} {
+            break
+        }
+        incr count
+    }
+
+    set cluster 0
+    foreach center $centers {
+        make_cluster $cluster {*}$center
+        incr cluster
+    }
+    puts "spares: $spare_cells cells in $cluster clusters, named spare_*"
+} else {
+    # Registers moved up to 135 um in setup repair after the clusters were
+    # placed, and the clusters on the top's four-row port strip spread by up
+    # to 60 um; after the tree, registers moved 16 um at most. The clusters
+    # are therefore topped up here, on the placement that routing starts
+    # from, and every spare is held in place from now on.
+    set spare_leaves [leaf_nets $clock_net]
+    for {set added 0} {1} {incr added} {
+        lassign [legal_reach] farthest place count highest
+        puts [format "spares: after the tree, %d clusters, farthest register %.1f um at (%.1f, %.1f)" \
+            $count [expr {$farthest / $dbu}] [expr {[lindex $place 0] / $dbu}] [expr {[lindex $place 1] / $dbu}]]
+        if {$farthest <= $reach} {
+            break
+        }
+        if {$added >= $spare_added_limit} {
+            puts "spares: $spare_added_limit clusters added after the tree and the reach still missed"
+            break
+        }
+        make_cluster [expr {$highest + 1}] {*}$place
+        detailed_placement
+    }
+    puts "spares: $spare_cells cells in $added clusters added after the tree"
+    foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]]} {
+            $inst setPlacementStatus FIRM
+        }
+    }
+}

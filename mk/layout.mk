@@ -326,9 +326,10 @@ check-spares: route
 	done; \
 	exit $$status
 
-# The check must fail on the partition before its spares were placed; this
-# target passes only when it does.
-check-spares-fails: place-engine
+# The check must fail on the partition before its spares were placed, and on
+# the routed partition with one spare flop moved off the clock tree; this
+# target passes only when it does on both.
+check-spares-fails: route-engine
 	@test -n "$(PNR)" || { echo "layout: PNR is empty" >&2; exit 1; }
 	@dir=$(ENGINE_DIR); \
 	if LEVEL=fsp_engine LAYOUT_DIR=$$dir CHECK_DB=$$dir/3_grid.odb SPARE_LIST=$$dir/spares_altered.txt \
@@ -340,6 +341,21 @@ check-spares-fails: place-engine
 	grep -q '^spares: fsp_engine FAILED, no spare cells' $$dir/check_spares_altered.log || \
 	    { echo "layout: the spare check failed for another reason" >&2; tail -5 $$dir/check_spares_altered.log; exit 1; }; \
 	echo "layout: the spare check fails on the partition without spares, as it must"
+	@dir=$(ENGINE_DIR); \
+	LEVEL=fsp_engine LAYOUT_DIR=$$dir CHECK_DB=$$dir/7_droute.odb FAULT_DB=$$dir/spare_fault.odb \
+	    PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) VIEWS_DIR=$(VIEWS_DIR) THREADS=$(THREADS) \
+	    $(PNR) -exit flow/spare_fault.tcl > $$dir/spare_fault.log 2>&1 || { tail -5 $$dir/spare_fault.log; exit 1; }; \
+	grep '^spare_fault:' $$dir/spare_fault.log; \
+	if LEVEL=fsp_engine LAYOUT_DIR=$$dir CHECK_DB=$$dir/spare_fault.odb SPARE_LIST=$$dir/spares_fault.txt \
+	    PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) VIEWS_DIR=$(VIEWS_DIR) THREADS=$(THREADS) \
+	    $(PNR) -exit flow/check_spares.tcl > $$dir/check_spares_fault.log 2>&1; then \
+	    echo "layout: the spare check passed a spare flop off the clock tree" >&2; exit 1; \
+	fi; \
+	grep '^spares: FAIL' $$dir/check_spares_fault.log; \
+	{ grep -q '^spares: FAIL  spare flip-flops hang on the tree' $$dir/check_spares_fault.log && \
+	  [ $$(grep -c '^spares: FAIL' $$dir/check_spares_fault.log) = 1 ]; } || \
+	    { echo "layout: the spare check failed for another reason" >&2; tail -5 $$dir/check_spares_fault.log; exit 1; }; \
+	echo "layout: the spare check fails on a spare flop off the clock tree, as it must"
 
 # ----------------------------------------------------------------------------
 # Pictures
