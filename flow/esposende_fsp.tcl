@@ -83,6 +83,13 @@ set scan_mode_port    scan_mode
 set scan_strip_height 30.24
 set sync_first_stage  *stage_1*
 
+# The main reset synchronizer stands in the middle of the partitions' rst_n
+# pins. Its output has 2.5 ns of each partition's rst_n budget in func mode,
+# while its input from the rst_n port has the whole period: pulled to the
+# port on the north edge, its output took up to 3.37 ns to reach the pins.
+set reset_sync_cells {u_reset_main.stage_1* u_reset_main.stage_2*}
+set reset_sync_pin   rst_n
+
 # Chains of each clock: scan input, scan output, blocks passed through.
 # Chain c passes the four chains of engine c and then a quarter of the clk
 # registers; chain 4 holds the apb_pclk registers.

@@ -9,6 +9,46 @@ read_libraries slow
 read_constraints
 set_layout_rules
 
+# Reset synchronizer
+# Where the level names one, its flops go beside each other at the middle of
+# the partition pins that it drives, held there through every later stage.
+if {[info exists reset_sync_cells]} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set sum_x 0
+    set sum_y 0
+    set pins  0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in $block_masters} {
+            set box [[$inst findITerm $reset_sync_pin] getBBox]
+            incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            incr pins
+        }
+    }
+    set target_x [expr {$sum_x / $pins}]
+    set target_y [expr {$sum_y / $pins}]
+    set row [lindex [lsort -command {apply {{a b} {
+        expr {abs([lindex [$a getOrigin] 1] - $::target_y) - abs([lindex [$b getOrigin] 1] - $::target_y)}
+    }}} [$block getRows]] 0]
+    lassign [$row getOrigin] row_x row_y
+    set site [[$row getSite] getWidth]
+    set x [expr {$row_x + ($target_x - $row_x) / $site * $site}]
+    foreach pattern $reset_sync_cells {
+        foreach inst [$block getInsts] {
+            if {![string match $pattern [$inst getName]]} {
+                continue
+            }
+            $inst setOrient [$row getOrient]
+            $inst setLocation $x $row_y
+            $inst setPlacementStatus FIRM
+            puts [format "place: %s held at (%.2f, %.2f), the middle of %d %s pins" [$inst getName] \
+                [expr {double($x) / $dbu}] [expr {double($row_y) / $dbu}] $pins $reset_sync_pin]
+            set x [expr {$x + [[$inst getMaster] getWidth]}]
+        }
+    }
+}
+
 # Global placement
 if {$timing_driven} {
     global_placement -timing_driven -density $place_density
