@@ -118,11 +118,47 @@ puts "parasitics: top $top_parasitics ($top_wires routed nets), partition $parti
 if {$top_parasitics ne "extracted" || $partition_parasitics ne "extracted"} {
     puts "parasitics: a level has no routed wires, so its figures are estimates"
 }
-set annotation [with_output_to_variable text { report_parasitic_annotation }; set text]
+set annotation [with_output_to_variable text { report_parasitic_annotation -report_unannotated }; set text]
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
     error "unparsed annotation report: $annotation"
 }
 puts "parasitics: $unannotated drivers without parasitics, timed on pin loads"
+
+# Each driver without parasitics is sorted: a spare cell's open output, any
+# other output that drives nothing (unused SRAM data bits and partition
+# outputs that the top leaves open), or one that drives a load, whose timing
+# then rests on pin loads alone and fails the run.
+set spare_open  0
+set other_open  0
+set loaded      {}
+set listed      0
+foreach line [split $annotation \n] {
+    if {![regexp {^\s*(\S+/\S+)\s*$} $line -> name]} {
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+        continue
+    }
+    incr listed
+    set net [get_nets -quiet -of_objects $pin]
+    set loads [expr {[llength $net] ? [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] : 0}]
+    if {$loads} {
+        lappend loaded $name
+    } elseif {[string match spare_* [lindex [split $name /] end-1]]} {
+        incr spare_open
+    } else {
+        incr other_open
+    }
+}
+if {$listed != $unannotated} {
+    puts "parasitics: $listed of $unannotated drivers without parasitics found by name"
+    fail
+}
+puts "parasitics: of those, $spare_open open spare outputs, $other_open other open outputs, [llength $loaded] with loads [lrange $loaded 0 9]"
+if {[llength $loaded]} {
+    fail
+}
 
 # ----------------------------------------------------------------------------
 # Constraints

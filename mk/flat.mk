@@ -2,7 +2,7 @@
 # flat.mk : flat timing across both levels and the partition's own checks
 # ============================================================================
 
-.PHONY: flat-timing flat-skew flat-views check-utilization flat-timing-fails flat-skew-fails \
+.PHONY: flat-timing flat-skew flat-views check-utilization flat-timing-fails flat-skew-fails flat-fails-parasitics \
         check-utilization-fails flat-checks
 
 # ----------------------------------------------------------------------------
@@ -123,10 +123,16 @@ check-utilization:
 # Flat timing must fail with the main period cut to 6.0 ns and with the
 # partition's w_* output budget cut to 1.0 ns, skew with a limit of 0.1 ns
 # at the slow corner, where the routed top's registers spread widest,
-# and utilization on the placed partition judged as if it were the
+# flat timing also with a loaded net of the top without parasitics, and
+# utilization on the placed partition judged as if it were the
 # synthesized netlist, since placement's buffers take it past 67%. Each line that must turn is
 # checked, since the normal runs can fail for other reasons.
 FAILS_DIR := $(FLAT_DIR)/fails
+
+# The top's slow parasitics with the first net's section left out, which
+# drives loads: its driver must count as one with loads, and fail the run
+flat-fails-parasitics:
+	@$(call flat_run,$(FLAT_DIR)/../parasitics.log,func,slow,constraints/esposende_fsp_func.sdc,$(FLAT_BUDGETS),$(SKEW_PCT),$(SKEW_NS))
 
 flat-timing-fails: $(FLAT_VIEWS)
 	@mkdir -p $(FAILS_DIR)
@@ -136,11 +142,17 @@ flat-timing-fails: $(FLAT_VIEWS)
 	@$(call flat_run,$(FAILS_DIR)/period.log,func,slow,$(FAILS_DIR)/esposende_fsp_func.sdc,$(FLAT_BUDGETS),$(SKEW_PCT),$(SKEW_NS))
 	@$(call flat_run,$(FAILS_DIR)/budget.log,func,slow,constraints/esposende_fsp_func.sdc,$(FAILS_DIR)/budgets.toml,$(SKEW_PCT),$(SKEW_NS))
 	@$(call flat_run,$(FAILS_DIR)/skew.log,func,slow,constraints/esposende_fsp_func.sdc,$(FLAT_BUDGETS),0,0.1)
+	@mkdir -p $(FAILS_DIR)/views
+	@cp $(FLAT_DIR)/*.v $(FLAT_DIR)/*.source $(FLAT_DIR)/*_fast.spef $(FLAT_DIR)/fsp_engine_slow.spef $(FAILS_DIR)/views/
+	@awk '/^\*D_NET/ && !done { skip = 1 } !skip { print } skip && /^\*END/ { skip = 0; done = 1 }' \
+	    $(FLAT_DIR)/esposende_fsp_slow.spef > $(FAILS_DIR)/views/esposende_fsp_slow.spef
+	@$(MAKE) --no-print-directory FLAT_DIR=$(FAILS_DIR)/views flat-fails-parasitics
 	@status=0; \
 	grep -E '^slack: setup clk .* FAIL$$' $(FAILS_DIR)/period.log || { echo "flat: a 6.0 ns period passed setup" >&2; status=1; }; \
 	grep -E '^budget: u_engine[0-3] +w_\* +out .* FAIL$$' $(FAILS_DIR)/budget.log || { echo "flat: a 1.0 ns w_* budget passed" >&2; status=1; }; \
 	grep -E '^skew: [0-9]+ register .* [1-9][0-9]* over$$' $(FAILS_DIR)/skew.log || { echo "flat: a 0.1 ns skew limit passed" >&2; status=1; }; \
-	for log in period budget; do grep -q '^flat: FAIL$$' $(FAILS_DIR)/$$log.log || { echo "flat: $$log run did not fail" >&2; status=1; }; done; \
+	grep -E '^parasitics: of those, .* [1-9][0-9]* with loads' $(FAILS_DIR)/parasitics.log || { echo "flat: a loaded net without parasitics passed" >&2; status=1; }; \
+	for log in period budget parasitics; do grep -q '^flat: FAIL$$' $(FAILS_DIR)/$$log.log || { echo "flat: $$log run did not fail" >&2; status=1; }; done; \
 	grep -q '^skew: FAIL$$' $(FAILS_DIR)/skew.log || status=1; \
 	if $(MAKE) --no-print-directory check-utilization UTIL_SCAN_DEF=$(UTIL_PLACED_DEF) > $(FAILS_DIR)/utilization.log 2>&1; then \
 	    echo "flat: utilization passed the placed partition, with the buffers of placement, as if it were the synthesized netlist" >&2; status=1; fi; \
