@@ -38,8 +38,7 @@ ci-layout:
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory early-placed
 	$(MAKE) --no-print-directory route timing-engine-routed timing-top-routed
-	$(MAKE) --no-print-directory check-spares \
-	    || { grep -q '^spare_reach ' signoff/pending && echo "ci: spare check fails, listed in signoff/pending as spare_reach"; }
+	$(MAKE) --no-print-directory check-spares
 	@status=0; \
 	for level in fsp_engine esposende_fsp; do \
 	    dir=$(BUILD)/layout/$$level; \

@@ -131,7 +131,7 @@ signoff:
 	@$(call signoff_step,equiv-routed-engine,partition_equivalence,$(SIGNOFF_MAKE) equiv-routed-engine)
 	@$(call signoff_step,index-proof,,$(SIGNOFF_MAKE) index-proof)
 	@$(call signoff_step,check-clock-gates,,$(SIGNOFF_MAKE) check-clock-gates)
-	@$(call signoff_step,check-spares,spare_reach,$(SIGNOFF_MAKE) check-spares)
+	@$(call signoff_step,check-spares,,$(SIGNOFF_MAKE) check-spares)
 	@$(call signoff_step,antenna-strict,,$(SIGNOFF_MAKE) antenna-strict)
 	@$(call signoff_step,handoff,,$(SIGNOFF_MAKE) handoff)
 	@$(call signoff_step,check-handoff-timing,,$(SIGNOFF_MAKE) check-handoff-timing)
