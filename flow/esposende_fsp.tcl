@@ -146,6 +146,8 @@ set spare_reach       145.0
 set spare_clock       clk
 set spare_limit       150.0
 set spare_added_limit 6
+# Spares are held in place from their first legal placement on.
+set spare_hold_early  1
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -132,6 +132,8 @@ set spare_reach       145.0
 set spare_clock       clk
 set spare_limit       150.0
 set spare_added_limit 6
+# Spares stay free until the clock tree stands (specification, section 8.7).
+set spare_hold_early  0
 
 # ----------------------------------------------------------------------------
 # Placement

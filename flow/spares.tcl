@@ -306,6 +306,20 @@ if {$spare_phase eq "early"} {
         incr cluster
     }
     puts "spares: $spare_cells cells in $cluster clusters, named spare_*"
+
+    # Where the level asks for it, every spare is held in place once legal,
+    # so that setup repair and later legalization keep each cluster
+    # together: left free, the spare flip-flop of one top cluster ended
+    # 242 um from its gates. The partition's clusters stayed together when
+    # free, and held from here they cost it 0.064 ns of routed setup slack.
+    if {$spare_hold_early} {
+        detailed_placement
+        foreach inst [$block getInsts] {
+            if {[string match spare_* [$inst getName]]} {
+                $inst setPlacementStatus FIRM
+            }
+        }
+    }
 } else {
     # Registers moved up to 135 um in setup repair after the clusters were
     # placed, and the clusters on the top's four-row port strip spread by up
