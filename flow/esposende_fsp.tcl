@@ -89,6 +89,7 @@ set sync_first_stage  *stage_1*
 # port on the north edge, its output took up to 3.37 ns to reach the pins.
 set reset_sync_cells {u_reset_main.stage_1* u_reset_main.stage_2*}
 set reset_sync_pin   rst_n
+set reset_branch_cell sg13g2_buf_8
 
 # Chains of each clock: scan input, scan output, blocks passed through.
 # Chain c passes the four chains of engine c and then a quarter of the clk

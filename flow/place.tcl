@@ -47,6 +47,42 @@ if {[info exists reset_sync_cells]} {
             set x [expr {$x + [[$inst getMaster] getWidth]}]
         }
     }
+
+    # Its output net also resets every top register. Buffered as one net, it
+    # reached a partition's pin at the end of a chain that wandered 1.2 mm
+    # along the band (3.53 ns of the 2.5-ns budget), so the net is split
+    # here into a branch for the partition pins and one for the rest, each
+    # from a buffer of its own beside the synchronizer, and repair buffers
+    # each branch alone.
+    set reset_nets {}
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == [lindex $block_masters 0]"] -filter "name == $reset_sync_pin"] {
+        lappend reset_nets [get_full_name [get_nets -of_objects $pin]]
+    }
+    set reset_net [get_nets [lsort -unique $reset_nets]]
+    if {[llength [lsort -unique $reset_nets]] != 1} {
+        error "place: the partitions' $reset_sync_pin pins are not on one net"
+    }
+    set block_pins {}
+    set other_pins {}
+    foreach pin [get_pins -of_objects $reset_net -filter "direction == input"] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] in $block_masters} {
+            lappend block_pins $pin
+        } else {
+            lappend other_pins $pin
+        }
+    }
+    foreach {branch pins} [list partitions $block_pins top $other_pins] {
+        set buffer [insert_buffer -buffer_cell $reset_branch_cell -load_pins $pins \
+            -location [list [expr {double($x) / $dbu}] [expr {double($row_y) / $dbu}]] \
+            -buffer_name reset_${branch}_buffer -net_name reset_$branch]
+        $buffer setOrient [$row getOrient]
+        $buffer setLocation $x $row_y
+        $buffer setPlacementStatus FIRM
+        set_dont_touch [get_cells [$buffer getName]]
+        set x [expr {$x + [[$buffer getMaster] getWidth]}]
+        puts "place: reset branch $branch, [llength $pins] pins, from [$buffer getName]"
+    }
+    set_dont_touch $reset_net
 }
 
 # Global placement
