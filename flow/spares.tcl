@@ -311,7 +311,7 @@ if {$spare_phase eq "early"} {
     # so that setup repair and later legalization keep each cluster
     # together: left free, the spare flip-flop of one top cluster ended
     # 242 um from its gates. The partition's clusters stayed together when
-    # free, and held from here they cost it 0.064 ns of routed setup slack.
+    # free, and held from here they cost it 0.015 ns of routed setup slack.
     if {$spare_hold_early} {
         detailed_placement
         foreach inst [$block getInsts] {
