@@ -37,8 +37,9 @@ the first routed floorplan, with its SRAM rows across the whole width, gave
 one column next to the pin segment, and its routed tree gives 1.375 ns at the
 slow corner and 0.569 ns at the fast corner, on wires extracted at
 sign-off's corners (*Run record: outline redesign*). With the spare cells of
-release 1.1 it gives 1.460 ns and 0.604 ns (*Run record: release 1.1*),
-within the tolerance below. The target is set about those figures, because the top's tree is balanced to the mean arrival that
+release 1.1 it gives 1.460 ns and 0.604 ns (*Run record: release 1.1,
+second run*, the partition's routed timing stage), within the tolerance
+below. The target is set about those figures, because the top's tree is balanced to the mean arrival that
 the routed engine's views stage measures (section 2.2), and no port budget
 depends on the insertion delay itself.
 
@@ -66,9 +67,9 @@ writes it, before that mean, so that the top's registers
 beside a pin segment and the engine's registers see the clock edge within
 0.10 ns of each other. The budgets below assume this offset of at most
 0.10 ns either way. On the layouts of release 1.1 the engines' mean
-register arrival is 2.257 to 2.260 ns against the top's 2.305 ns at the
-slow corner, and 0.910 to 0.911 ns against 0.921 ns at the fast corner
-(``make flat-timing``, *Run record: release 1.1*).
+register arrival is 2.255 to 2.279 ns against the top's 2.314 ns at the
+slow corner, and 0.914 to 0.938 ns against 0.945 ns at the fast corner
+(``make flat-timing``, *Run record: release 1.1, second run*).
 
 Without the balance, the top would clock its fan-out register and the engine
 pin at the same time, and the fan-out register would launch a full insertion
@@ -171,7 +172,13 @@ covers a dispatcher or frame-constant register of the top up to about 800 um
 from the pin segment. ``rst_n`` drives about 5,300 reset pins in the engine
 through a buffer tree across the partition, so the engine gets 1.0 ns more of
 the period for it, and the top, whose reset synchronizer stands at the band's
-centre within 500 um of every engine pin segment, keeps 2.5 ns.
+centre within 500 um of every engine pin segment, keeps 2.5 ns. The top's
+placement holds the synchronizer there and gives the engines' ``rst_n`` pins
+a buffer branch of their own: left to placement, the synchronizer followed
+the ``rst_n`` port to the north edge, and buffered as one net with the
+top's own reset pins, the engines' pins came at the end of a long chain;
+either way up to 3.53 ns of the 2.5 ns was used (*Run record: release 1.1,
+second run*).
 
 4.2 Hold at the fast corner
 ---------------------------

@@ -355,9 +355,12 @@ covering run.
        buffer counted as the clock tree.
      - low
      - The check requires each input on a tie cell of its own cluster with
-       eight inputs at most. The clock test stays as it is and is listed as
-       a weakness in the test plan.
-     - ``make check-spares`` passes on both routed levels
+       eight inputs at most, and traces each spare flip-flop's clock net
+       through buffers and an even number of inverters, through no clock
+       gate, to the ``clk`` port.
+     - ``make check-spares`` passes on both routed levels;
+       ``make check-spares-fails`` fails a partition with one spare
+       flip-flop's clock moved to a clock gate's output
    * - U6
      - A fix that needs a new signal between the top and a partition cannot
        be made in metal alone, since the partition has no spare pins and its

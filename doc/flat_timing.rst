@@ -66,26 +66,30 @@ slack, any port over its budget or any port that no entry names.
 2.2 Run
 -------
 
-The results below come from ``make signoff`` of release 1.1 from a clean
-clone of commit f03fe19, on the routed top and partition with their spare
-cells, both with extracted parasitics (*Run record: release 1.1*). The top
-has its clock tree, so every clock is propagated. The extraction covers
-29,278 routed nets of the top and 34,210 of the partition, and 2,284 drivers
-without parasitics are timed on their pin loads, against 88 in release 1.0.
-Which drivers make up the difference was not traced. The worst slack of
-each clock is listed below.
+The results below come from the second ``make signoff`` of release 1.1, from
+a clean clone of commit 72695fc, on the routed top and partition with their
+spare cells, both with extracted parasitics (*Run record: release 1.1,
+second run*). The top has its clock tree, so every clock is propagated. The
+extraction covers 29,204 routed nets of the top and 34,036 of the
+partition. 2,262 drivers have no parasitics and are timed on their pin
+loads: 2,172 open outputs of spare cells and 90 other open outputs (unused
+SRAM data bits and partition outputs that the top leaves open; 88 in
+release 1.0). None drives a load, which would fail the run. The worst slack
+of each clock is listed below.
 
 =========== ========= ========= ========= ========= ========== ==========
 run         clk       clk       apb_pclk  apb_pclk  async      async
             setup     hold      setup     hold      setup      hold
 =========== ========= ========= ========= ========= ========== ==========
-func slow   0.071     0.300     6.347     0.460     0.782      0.586
-func fast   1.770     0.110     8.521     0.158     4.258      0.200
-shift slow  26.756    0.300     26.347    0.460     23.574     0.564
-shift fast  28.717    0.110     28.521    0.158     27.370     0.203
+func slow   0.094     0.315     5.900     0.440     0.288      1.014
+func fast   1.795     0.110     8.291     0.145     4.075      0.367
+shift slow  27.190    0.315     25.900    0.440     21.664     1.121
+shift fast  28.849    0.110     28.291    0.145     26.638     0.406
 =========== ========= ========= ========= ========= ========== ==========
 
-All figures are in ns, and every run passes with no negative slack.
+All figures are in ns, and every run passes with no negative slack. The
+worst ``clk`` setup paths end inside the partitions, at the SAD array's
+``difference_1[7]`` of lane 27, as in the partition's own sign-off.
 
 Every port meets its budget in every run. The tightest budgets are listed
 below, each with the instance where its share is largest.
@@ -93,16 +97,24 @@ below, each with the instance where its share is largest.
 ================== ========== ============== ======== ========= ==================
 ports              run        instance       share    budget    use
 ================== ========== ============== ======== ========= ==================
-``scan_*`` in      func slow  ``u_engine0``  4.857    5.0 max   97%
-``rst_n`` in       func slow  ``u_engine3``  2.330    2.5 max   93%
-``cfg_*`` in       func slow  ``u_engine2``  4.167    4.8 max   87%
-``rst_n`` in       shift slow ``u_engine3``  12.826   15.0 max  86%
-``ar_*`` in        func fast  ``u_engine2``  0.142    0.0 min   hold margin 0.142
+``scan_*`` in      func slow  ``u_engine0``  4.788    5.0 max   96%
+``rst_n`` in       shift slow ``u_engine0``  13.317   15.0 max  89%
+``rst_n`` in       func slow  ``u_engine0``  1.438    2.5 max   58%
+``cfg_*`` in       func slow  ``u_engine0``  2.729    4.8 max   57%
+``r_*`` in         func fast  ``u_engine2``  0.096    0.0 min   hold margin 0.096
 ================== ========== ============== ======== ========= ==================
 
 Shares and budgets are in ns. Before the top's partition output chains were
 given strong buffers, ``w_data[48]`` of ``u_engine0`` took 3.497 ns of its
-3.3-ns output budget (*Run record: release 1.1*).
+3.3-ns output budget (*Run record: release 1.1*). In the layouts made on the
+way to the second run, the top's synchronized reset took up to 3.53 ns of
+the 2.5-ns ``rst_n`` budget, first with its synchronizer pulled to the
+``rst_n`` port on the north edge, then, with the synchronizer held in the
+middle, with the partitions' pins at the end of a buffer chain of the whole
+reset net; the net is now split into a branch of its own for the partition
+pins. Without the strong buffers on chains into the partitions,
+``scan_in[0]`` of ``u_engine2`` took 5.038 of its 5.0 ns (*Run record:
+release 1.1, second run*).
 
 A session takes 9 to 10 s and 0.7 to 0.8 GB with 2 threads, and writing the
 netlist and parasitics of each level about 3 s. With both levels' views and
@@ -135,15 +147,16 @@ below, with the limit of the worst register.
 =========== ============ ============== ============ ==========
 run         registers    worst offset   limit        over
 =========== ============ ============== ============ ==========
-func slow   4,329        0.170 ns       0.300 ns     0
-func fast   4,329        0.061 ns       0.400 ns     0
-shift slow  4,911        0.170 ns       0.800 ns     0
-shift fast  4,911        0.061 ns       0.800 ns     0
+func slow   4,329        0.300 ns       0.300 ns     0
+func fast   4,329        0.091 ns       0.300 ns     0
+shift slow  4,911        0.300 ns       0.800 ns     0
+shift fast  4,911        0.091 ns       0.800 ns     0
 =========== ============ ============== ============ ==========
 
-At the slow corner the worst register is ``persist_load_addr[0]`` of
-``u_engine1``, and at the fast corner the top's
-``u_apb_regs.apb_prdata[25]``.
+At both corners the worst register is the top's
+``u_axi_master.b_in_resp[1]``, at the slow corner at the limit of this check
+(0.300 ns, printed to three places). Sign-off's clocks check, with its limit
+of 0.5 ns for a level with macros, reads it at 0.293 ns.
 
 The top's tree drives each partition's clock pin the partition's mean
 insertion delay ahead of the top registers' mean arrival, so the registers
@@ -153,15 +166,15 @@ registers of each level are listed below.
 =============== ========== ====================== ======================
 level           registers  slow corner (ns)       fast corner (ns)
 =============== ========== ====================== ======================
-top             7,545      2.391 to 2.700, 2.499  0.956 to 1.071, 0.993
-``u_engine0``   5,280      2.316 to 2.651, 2.419  0.924 to 1.066, 0.970
-``u_engine1``   5,280      2.321 to 2.656, 2.424  0.925 to 1.068, 0.971
-``u_engine2``   5,280      2.316 to 2.650, 2.419  0.924 to 1.066, 0.969
-``u_engine3``   5,280      2.316 to 2.651, 2.420  0.924 to 1.066, 0.970
+top             7,594      2.219 to 2.613, 2.314  0.905 to 1.036, 0.945
+``u_engine0``   5,313      2.165 to 2.443, 2.255  0.879 to 1.021, 0.914
+``u_engine1``   5,313      2.164 to 2.443, 2.255  0.878 to 1.020, 0.914
+``u_engine2``   5,313      2.187 to 2.466, 2.278  0.903 to 1.045, 0.938
+``u_engine3``   5,313      2.189 to 2.467, 2.279  0.903 to 1.045, 0.938
 =============== ========== ====================== ======================
 
-Each range is followed by its mean. The engines' means lie 0.075 to
-0.080 ns before the top's at the slow corner and 0.022 to 0.024 ns before it
+Each range is followed by its mean. The engines' means lie 0.035 to
+0.059 ns before the top's at the slow corner and 0.007 to 0.031 ns before it
 at the fast corner.
 
 4 Partition utilization

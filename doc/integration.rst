@@ -167,8 +167,8 @@ flat timing of the release layouts (``make flat-timing``).
 =============== =================== ===================
 registers       slow corner         fast corner
 =============== =================== ===================
-top             2.305 ns            0.921 ns
-partitions      2.257 to 2.260 ns   0.910 to 0.911 ns
+top             2.314 ns            0.945 ns
+partitions      2.255 to 2.279 ns   0.914 to 0.938 ns
 =============== =================== ===================
 
 The I/O delays of section 4.1 count from the mean arrival of the top's
@@ -181,8 +181,8 @@ to. Since each level signs off alone, flat timing of both routed levels
 together confirms the budgets: it times every path across a partition port
 with both ends and measures each port's outside share against its budget.
 On the release layouts every port is within its budget in both modes at
-both corners, the tightest being ``cfg_*`` of ``u_engine2`` at 4.498 of
-4.8 ns (*esposende-fsp flat timing*, section 2.2).
+both corners, the tightest being ``scan_in`` of ``u_engine0`` at 4.788 of
+5.0 ns in functional mode (*esposende-fsp flat timing*, section 2.2).
 
 4.3 Resets
 ----------
@@ -332,20 +332,21 @@ supply pins of section 3. Inside it, TopMetal2 straps feed each partition's
 TopMetal1 supply pins and the top's own grid. The static IR drop is limited
 to 3% per rail, shared as 1.0% for the top, from TopMetal2 to the partition
 pins and the top's cells, and 2.0% inside each partition. The figures below
-come from the sign-off ``ir`` and ``power`` checks of the release 1.1 layouts,
+come from the sign-off ``ir`` and ``power`` checks of the release 1.1 layouts
+(*Run record: release 1.1, second run*),
 with the supply taken as ideal at each level's own supply pins.
 
 ============================ ============== ==============
 figure                       top            partition
 ============================ ============== ==============
-worst static drop, ``VDD``   0.119%         0.135%
-worst static drop, ``VSS``   0.129%         0.127%
+worst static drop, ``VDD``   0.129%         0.134%
+worst static drop, ``VSS``   0.170%         0.128%
 limit                        1.0%           2.0%
-power at the typical corner  260.5 mW       56.84 mW
+power at the typical corner  260.5 mW       56.80 mW
 ============================ ============== ==============
 
-The drops of the two levels add, 0.26% at most against 3% (``VSS``,
-0.129% + 0.127%, and ``VDD``, 0.119% + 0.135%). The top's power
+The drops of the two levels add, 0.30% at most against 3% (``VSS``,
+0.170% + 0.128%, and ``VDD``, 0.129% + 0.134%). The top's power
 is that of the sustained workload (top bench ``test=workload``) and holds
 the four partitions; the partition's is that of its bench ``test=interior``.
 The chip's own grid and bumps above the block are not part of these
@@ -359,9 +360,9 @@ alone: an inverter and a buffer of two strengths each, a two-input NAND and
 NOR, an AOI, an OAI, a 2:1 mux, an XOR and a scan flip-flop with
 asynchronous reset. The mix, count and placement rule are given in
 *esposende-fsp specification*, section 8.7. The partition holds 33 clusters
-and the top 51. Every register of the partition lies within 150 um of one,
-and every register of the top but those near the middle of its north port
-strip, the farthest at 161.8 um.
+and the top 49, and every register of both lies within 150 um of one, the
+farthest at 135.7 um in the partition and 130.1 um at the top. Every
+spare is held in place (FIRM) in the routed database.
 ``<level>_spares.txt`` lists each spare with its cell, place and
 orientation, and ``get_cells spare_*`` finds them in the routed database.
 
@@ -373,7 +374,8 @@ partition is made once and serves all four instances. A fix that needs a
 new signal between the top and a partition cannot be made in metal alone,
 since the partition has no spare pins.
 
-A spare flip-flop is on the ``clk`` tree at the registers' arrival. A
+A spare flip-flop is on the ``clk`` tree at the registers' arrival, that of
+a cluster added after the tree on a leaf net of it. A
 register on ``clk`` without reset needs its data input and output rewired,
 and a control register also needs its reset pin moved from the tie net to
 the synchronized reset of its domain. A register on ``apb_pclk`` also needs
@@ -408,6 +410,5 @@ integration.
 
 Both levels pass sign-off on the layouts of release 1.1, with the frozen
 check holding release 1.0's outline, pins and pin order, and every check of
-the project's own passes but one, as recorded in *Run record: release 1.1*.
-The top's farthest register lies 161.8 um from a spare cluster against
-150 um, and stands in ``signoff/pending`` as ``spare_reach``.
+the project's own passes, as recorded in *Run record: release 1.1, second
+run*.

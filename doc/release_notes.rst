@@ -25,10 +25,15 @@ item                         commit      note
 RTL freeze                   da1f9a3     unchanged since release 1.0
 outline and pins             124eac0     unchanged since release 1.0, held by sign-off's
                                          frozen check against release 1.0's layouts
-layout flow of the figures   6f0a9f8     last commit that changes a layout stage's script or
-                                         settings
-release run                  f03fe19     ``make signoff`` from a clean clone
+layout flow of the figures   81bccbd     last commit that changes a layout stage's script or
+                                         settings; 84008a1 corrects a comment in one
+release run                  72695fc     ``make signoff`` from a clean clone (second run)
 ============================ =========== ===================================================
+
+A first ``make signoff`` of release 1.1, from a clean clone of commit
+f03fe19, ended open on the spare check at the top (*Run record: release
+1.1*). The layouts were then made again with the changes of section 1.3's
+last four items (*Run record: release 1.1, second run*).
 
 1.2 Changes for integration
 ---------------------------
@@ -47,10 +52,10 @@ view of the hand-off (*esposende-fsp integration notes*, section 12).
 The changes from release 1.0 are listed below.
 
 * Spare cells at both levels (*esposende-fsp specification*, section 8.7):
-  33 clusters in the partition (1.09% of its other standard cells) and 51 at
-  the top (1.52%), held to their rules by ``make check-spares``. Every
-  register of the partition lies within 150 um of a cluster, and the top's
-  farthest at 161.8 um.
+  33 clusters in the partition (1.10% of its other standard cells) and 49 at
+  the top (1.45%), held to their rules by ``make check-spares``. Every
+  register lies within 150 um of a cluster, the farthest at 135.7 um in the
+  partition and 130.1 um at the top.
 * The kit's extra DRC rules in the top's sign-off.
 * The kit's antenna deck in a strict form on both levels' GDS, the top's
   with its partitions merged, as a step of ``make signoff``
@@ -64,21 +69,34 @@ The changes from release 1.0 are listed below.
   the partition, and every small buffer on a chain that a partition output
   drives at the top is made a strong one, so that flat timing meets every
   port budget.
+* The ECO rounds and the routed timing stage read the constraints again on
+  the extracted wires, so that the port budgets count from the mean
+  register arrival that sign-off takes.
+* The spare reach is measured again once the clock tree stands, and
+  clusters are added where it is missed; the top's spares are held in place
+  from their first legal placement on, every spare of both levels from the
+  tree on. The spare check traces each spare flip-flop's clock to the
+  ``clk`` port.
+* The top's main reset synchronizer is held at the middle of the
+  partitions' ``rst_n`` pins, its output is split into a branch for those
+  pins and one for the top's own reset pins, and the small buffers on the
+  top's chains into partition inputs are made strong ones.
+* Flat timing sorts the drivers without parasitics and fails on any that
+  drives a load.
 
 1.4 State
 ---------
 
 Both levels give SIGNOFF PASS with the frozen check passing against release
-1.0's routed layouts, the top's sign-off now running the kit's extra DRC
-rules (862 rules at both levels), and ``signoff run --release`` passes at
-both levels. ``make signoff`` from a clean clone of commit f03fe19 passed
-every step but the spare check, whose miss at the top stands in
-``signoff/pending`` as ``spare_reach``: flat timing and skew in both modes at
-both corners, utilization, the scan shift of every chain, the four-state
-reset simulation, the read-beat bound, the proofs of both routed netlists
-with the spares in them, the index proof, the clock-gate check, the strict
-antenna deck on both levels' GDS, the hand-off and its timing check (*Run
-record: release 1.1*). Release 1.0 stays buildable from its commit, as
+1.0's routed layouts, the top's sign-off running the kit's extra DRC rules
+(862 rules at both levels), and ``signoff run --release`` passes at both
+levels. ``make signoff`` from a clean clone of commit 72695fc passed every
+step: flat timing and skew in both modes at both corners, utilization, the
+scan shift of every chain, the four-state reset simulation, the read-beat
+bound, the proofs of both routed netlists with the spares in them, the
+index proof, the clock-gate check, the spare check, the strict antenna deck
+on both levels' GDS, the hand-off and its timing check (*Run record:
+release 1.1, second run*). Release 1.0 stays buildable from its commit, as
 ``make release-start`` shows in every such run.
 
 1.5 Slack against release 1.0
@@ -90,23 +108,17 @@ listed below, from the whole sign-off runs of each.
 ================== ============== ============== ============== ==============
 level              setup 1.0      setup 1.1      hold 1.0       hold 1.1
 ================== ============== ============== ============== ==============
-``fsp_engine``     +0.053 ns      +0.013 ns      +0.108 ns      +0.118 ns
-``esposende_fsp``  +0.065 ns      +0.072 ns      +0.097 ns      +0.093 ns
+``fsp_engine``     +0.053 ns      +0.099 ns      +0.108 ns      +0.114 ns
+``esposende_fsp``  +0.065 ns      +0.126 ns      +0.097 ns      +0.106 ns
 ================== ============== ============== ============== ==============
 
-The top keeps its setup slack. The partition's fell from +0.053 ns to
-+0.013 ns, on ``scan_in[2]`` to the scan data pin of a shadow-row register in
-functional mode, with its 5.0-ns input budget. The flow read that path at
-+0.071 ns after its ECO rounds, which keep 0.05 ns in hand. The flow's
-port delays count from the mean register arrival as it stands when the
-constraints are read, ahead of extraction, while sign-off takes it on the
-extracted wires. Reading the constraints again after the extracted wires,
-on the same routed partition, puts the path at +0.037 ns, so that order
-accounts for 0.034 ns of the 0.058 ns between the flow and sign-off. The
-rest comes from the set of clock pins over which sign-off takes its mean,
-as noted for the top in release 1.0. No spare lies on the path. Reading the
-constraints again after extraction in the ECO rounds is the fix for a later
-release.
+In the first run the partition's setup slack had fallen to +0.013 ns, on
+``scan_in[2]`` to a shadow-row register's scan data pin in functional mode:
+the flow's port delays counted from the mean register arrival taken before
+extraction, which read that path 0.034 ns better than sign-off. With the
+constraints read again on the extracted wires, the ECO rounds repaired it,
+and the flow's routed slack (+0.094 ns) and sign-off's (+0.099 ns) now lie
+within 5 ps.
 
 1.6 Not run
 -----------
@@ -120,13 +132,12 @@ section 13).
 
 The items below stand, though no check fails on them.
 
-* Setup slack is thin: +0.013 ns in the partition and +0.072 ns at the top
-  in sign-off, +0.071 ns in flat timing (section 1.5).
-* The top's farthest register lies 161.8 um from a spare cluster, against
-  the 150 um of *esposende-fsp specification*, section 8.7, and stands in
-  ``signoff/pending`` as ``spare_reach``.
-* The spare check takes a spare flip-flop's clock net as the clock tree when
-  a buffer drives it, and does not trace it to the clock root.
+* Port-register skew at the top reaches the project's own limit of 0.300 ns
+  at ``u_axi_master.b_in_resp[1]`` at the slow corner (``make flat-skew``);
+  sign-off's clocks check reads 0.293 ns against its 0.5 ns.
+* The spare reach is placed at 145 um and judged at 150 um, while registers
+  still moved up to 16 um after the tree in one layout of the top, so the
+  margin rests on the routed check rather than on the placement rule.
 * A spare flip-flop put to use is not scanned until a change stitches it
   into a chain (*esposende-fsp integration notes*, section 12).
 * Nine mutants survive sign-off's draw, each explained in *esposende-fsp

@@ -759,15 +759,39 @@ registers nearest to it, snapped to the nearest register, until the places
 settle. The clusters go in after the first legal placement, ahead of setup
 repair, so that repair sees the cells they push aside.
 
+Setup repair then moves registers, by up to 135 um at the top, and the
+legalization that follows spread free clusters on the top's four-row port
+strip by up to 60 um and moved the spare flip-flop of one top cluster
+242 um from its gates. The top's spares are therefore held in place (FIRM)
+from their first legal placement on, and later legalization moves other
+cells round them. The partition's clusters stayed together while free
+(every register has a spare of each kind within 143.4 um), and held from
+the start they cost it 0.015 ns of routed setup slack, so the partition's
+spares stay free until the clock tree stands.
+
+Once the clock tree and its repair stand, the reach is measured again on
+that placement, as ``make check-spares`` measures it, and a cluster is added
+at the farthest register until every register lies within 145 um, six
+clusters at most. From then on every spare of both levels is held in
+place. After the tree, registers moved 16 um at most, which the 5 um between
+the placement reach and the limit below do not cover; the check on the
+routed level is what judges the reach. On the layouts of release 1.1 no
+cluster was added after the tree at either level; in a run of the top with
+free spares one was, and with the reach cut to 115 um six were, as the rule
+allows.
+
 Every input of a spare is tied through a tie cell of its own cluster, with
 at most eight inputs on a tie cell, and every output is left open. A spare
 flip-flop's reset is tied high and its scan enable, scan data and data low.
 The spare gates and tie cells are dont_touch. The spare flip-flops are not,
 because the clock tree builder stops on a dont_touch sink.
 
-The spare flip-flops hang on the main clock and are balanced with the
-registers by the clock tree, so that a change that puts one to use rewires
-only its data and output and finds a clock at the registers' arrival. They
+The spare flip-flops of the first clusters hang on the main clock and are
+balanced with the registers by the clock tree, and those of clusters added
+after the tree hang on the nearest leaf net of the tree with room for one
+more load under the fanout limit of 8, so that a change that puts one to use
+rewires only its data and output and finds a clock at the registers'
+arrival. They
 stay out of the scan chains, which keep the lengths of section 6.4, and a
 spare flop put to use is therefore not scanned. Every spare is named
 ``spare_<cluster>_<cell>_<index>`` and tie cells ``spare_<cluster>_tie...``,
@@ -775,30 +799,28 @@ so ``get_cells spare_*`` finds them all.
 
 The utilization of section 8.6 counts no spare, since it is judged on the
 scan stage's layout before they go in. ``make check-spares`` reads each
-routed level and reports the figures below (*Run record: release 1.1*). It
-fails on a cluster whose mix differs, an input not tied, an output that
-drives a net, a gate that is not dont_touch or a flop that is, a spare flop
-off the clock tree, or a register more than 150 um from the middle of its
-nearest cluster.
+routed level and reports the figures below (*Run record: release 1.1,
+second run*). It fails on a cluster whose mix differs, an input not tied, an
+output that drives a net, a gate that is not dont_touch or a flop that is, a
+spare flop whose clock does not lead back to the ``clk`` port through
+buffers and an even number of inverters and through no clock gate, or a
+register more than 150 um from the middle of its nearest cluster.
 
 ======================================== =============== ===============
 quantity                                 partition       top
 ======================================== =============== ===============
-standard cells besides spares            618,585 um2     688,313 um2
-clusters                                 33              51
-spare cells with their tie cells         6,766 um2       10,456 um2
-share of the other standard cells        1.09%           1.52%
-farthest register from a cluster         135.7 um        161.8 um
-nearest spare of every kind within       143.4 um        176.4 um
+standard cells besides spares            617,854 um2     691,747 um2
+clusters                                 33              49
+of them added after the clock tree       0               0
+spare cells with their tie cells         6,766 um2       10,046 um2
+share of the other standard cells        1.10%           1.45%
+farthest register from a cluster         135.7 um        130.1 um
+nearest spare of every kind within       143.4 um        136.9 um
 ======================================== =============== ===============
 
 The top needs more clusters than its 1% share (38), because its port
-registers along the north edge lie about 900 um from the band. The top's
-farthest register lies on that four-row port strip, where the legalization
-of the clock tree and of repair moves registers up to 30 um after the
-clusters are placed within 145 um. It misses the 150 um of this section and
-stands as an open item of the project. A placement reach of 130 um met it
-with 54 clusters, but left the top's routed setup at -0.220 ns.
+registers along the north edge lie about 900 um from the band. Every
+cluster's flip-flop lies within 29 um of the middle of its gates at the top.
 
 9 Budgets
 =========
