@@ -209,6 +209,26 @@ hold, whose worst is listed with its corner.
      - not reported
      - 0
      - die 3,245.28 x 2,143.26 um, 6.955 mm2, spares 1.52%
+   * - release 1.1, second run
+     - 81bccbd
+     - ``fsp_engine``
+     - ECO rounds, GDS
+     - +0.094 (flow), +0.099 (sign-off)
+     - 0
+     - +0.102 (flow), +0.114 (sign-off)
+     - not reported
+     - 0
+     - die 1,599.84 x 884.52 um, 66.00%, spares 1.10%
+   * - release 1.1, second run
+     - 81bccbd
+     - ``esposende_fsp``
+     - ECO rounds, GDS
+     - +0.133 (flow), +0.126 (sign-off)
+     - 0
+     - +0.110 (flow), +0.106 (sign-off)
+     - not reported
+     - 0
+     - die 3,245.28 x 2,143.26 um, 6.955 mm2, spares 1.45%
 
 The records are listed below.
 
@@ -230,8 +250,12 @@ The records are listed below.
   clean clone, SIGNOFF PASS at both levels and every own check passing.
 * ``2026-12-24_release_1_1.rst``: spare cells, their count and placement,
   the ECO margins and the partition output chains, the extra DRC rules and
-  the strict antenna deck, and ``make signoff`` of release 1.1 from a clean
-  clone.
+  the strict antenna deck, and the first ``make signoff`` of release 1.1
+  from a clean clone, open on the top's spare reach.
+* ``2026-12-24_release_1_1_second.rst``: the constraints read on extracted
+  wires, the spare reach measured after the clock tree, the top's held
+  spares and reset branches, and the second ``make signoff`` of release 1.1
+  from a clean clone, every step passing.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each
 level. It is written by ``signoff run ... --record`` and compared by the
