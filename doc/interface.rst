@@ -12,8 +12,10 @@ down flash frames and writes a motion-compensated persisted power map back to
 the frame store. Software controls it through an APB4 register file on its own
 clock. This document gives everything that can be seen at the ports of the
 top level (``esposende_fsp``) and of the hardened partition (``fsp_engine``),
-precisely enough to verify the design from it. The floorplan, clocking and the
-derivation of sizes and margins are in *esposende-fsp specification*.
+precisely enough to verify the design from it. It describes revision 2 of
+the function, which release 1.2 carries (section 10). The floorplan, clocking
+and the derivation of sizes and margins are in *esposende-fsp
+specification*.
 
 1 Top-level ports
 =================
@@ -312,12 +314,18 @@ by ``rst_n`` and by a restart. For each frame, in order:
   frame is not a surge and ``p`` enters the history;
 * otherwise, with ``S`` the sum of the eight entries and ``T`` the
   ``SURGE.THRESHOLD`` of the frame's context, ``C = S + 8 * T``. The frame is
-  a surge when ``8 * p > C``. A surge frame has the weight ``floor(C * 32768 /
-  (8 * p))`` and enters the history as ``C >> 3``. Any other frame has the
-  weight 0x8000 and enters as ``p``. The new entry replaces the oldest.
+  a surge when ``8 * p > C``. A surge frame has the weight
+  ``max(floor(C * 32768 / (8 * p)), 0x2000)`` and enters the history as
+  ``C >> 3``. Any other frame has the weight 0x8000 and enters as ``p``. The
+  new entry replaces the oldest.
 
-The weight is unsigned Q1.15, in which 0x8000 is 1.0. A surge frame sets
-``IRQ_STATUS.SURGE`` when its statistics complete.
+The weight is unsigned Q1.15, in which 0x8000 is 1.0, so a surge scales the
+frame's power by one quarter at least. The bound acts when ``2 * p > C``.
+It changes neither the surge decision nor the history entry, and the
+weight that ``LAST.WEIGHT`` reads is the bounded one that the blend uses
+(6.5). In revision 1 the weight of a surge frame was the quotient alone
+(section 10). A surge frame sets ``IRQ_STATUS.SURGE`` when its statistics
+complete.
 
 6.4 Search
 ----------
@@ -376,7 +384,7 @@ The registers are listed below. Bits not named read as 0 and ignore writes.
 ======= =============== ====== =========== =========================================================
 offset  register        access reset       fields
 ======= =============== ====== =========== =========================================================
-0x000   ``ID``          RO     0x4653_5001 design identifier
+0x000   ``ID``          RO     0x4653_5002 [31:8] design identifier, [7:0] revision of the function
 0x004   ``CTRL``        RW     0x0000_0000 [0] ENABLE
 0x008   ``IRQ_ENABLE``  RW     0x0000_0000 [4:0] one enable for each ``IRQ_STATUS`` bit
 0x00C   ``IRQ_STATUS``  RW1C   0x0000_0000 [0] FRAME_DONE, [1] SURGE, [2] RD_ERROR, [3] WR_ERROR, [4] PIXEL_ERROR
@@ -393,6 +401,9 @@ offset  register        access reset       fields
 frame is processed, ``DRAINING`` while a restart waits for earlier frames, and
 ``BUSY`` while any of them or a statistics pass is under way. ``LAST.MEAN`` is
 0 while the history holds fewer than eight entries.
+
+The low byte of ``ID`` is the revision of the function that section 10
+lists. It reads 0x01 in releases 1.0 and 1.1 and 0x02 from release 1.2.
 
 7.3 Clock crossing
 ------------------
@@ -537,3 +548,34 @@ the order in which the engine took its jobs.
 An engine writes its persisted rows only after the warp rows it read for
 them, and raises ``done_valid`` for a job once every one of its 32 write
 responses has arrived.
+
+10 Revision history
+===================
+
+Each revision of the function is listed below with the releases that carry
+it. The revision number is the low byte of ``ID`` (7.2). Nothing else at the
+ports or in the registers differs between the revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 34 44
+
+   * - revision
+     - release
+     - change
+     - reason
+   * - 1
+     - 1.0 and 1.1
+     - First issue. Release 1.1 adds spare cells and leaves the function as
+       it was.
+     - The block's first release.
+   * - 2
+     - 1.2
+     - The weight of a surge frame is bounded below at 0x2000, one quarter
+       (6.3). ``ID`` reads 0x4653_5002 (7.2).
+     - With a small ``SURGE.THRESHOLD`` and a large percentile the quotient
+       falls towards zero, so the frame's power was blanked in the persisted
+       map rather than scaled down. Eight entries of 10 with a threshold of
+       0 and ``p`` = 255 gave a weight of 0x0505, which keeps under 4% of
+       the power. The new low byte of ``ID`` lets software tell the
+       revisions apart.

@@ -371,7 +371,7 @@ def geometry_value(width, height):
 
 def start(case, width, height, base=0, alpha=0xC0, threshold=0x10, irq_enable=0x1F):
     case.reset(RESET_BOTH, first_access=False)
-    case.read("ID", 0x46535001)
+    case.read("ID", model.REGISTER_RESET["ID"])
     case.write("GEOMETRY", geometry_value(width, height), settle=False)
     case.write("BASE", base, settle=False)
     case.write("PERSIST", alpha, settle=False)
@@ -494,7 +494,7 @@ def case_tie():
     case.read_address(0xFFC, 0, True)
     case.write_address(0x040, 0xFFFFFFFF, True)
     case.write("ID", 0x12345678, settle=False)
-    case.read("ID", 0x46535001)
+    case.read("ID", model.REGISTER_RESET["ID"])
     case.write("PERSIST", 0xFFFF5AFF, strobe=0x2, settle=False)
     case.read("PERSIST", 0xE0)
     case.write("SURGE", 0xFFFFFF23, strobe=0x1, settle=False)
@@ -580,8 +580,59 @@ def case_surge():
             case.read_irq(0x03)
             case.write("IRQ_STATUS", 0x03)
             case.read_irq(0x03)
+    surge_bound(case)
     case.idle()
     return case
+
+
+def binned_power(case, width, height, top_bin):
+    """Power whose 95th percentile is exactly `top_bin`: 900 of every 1,024
+    samples below that bin and the rest inside it."""
+    pixels = width * height
+    low = 900 * pixels // 1024
+    flat = [case.random.randrange(top_bin << 8) if top_bin else 0 for _ in range(low)]
+    flat += [(top_bin << 8) | case.random.randrange(256) for _ in range(pixels - low)]
+    case.random.shuffle(flat)
+    return [flat[y * width:(y + 1) * width] for y in range(height)]
+
+
+def surge_bound(case):
+    """Surge frames whose quotient lies just under the weight bound, at it,
+    far under it and at the nearest value under it that any input gives, each
+    after a restart and eight frames that set the history, and the frame
+    after each, whose mean and surge follow from the entry C >> 3."""
+    width, height = 32, 32
+    texture = Texture(case.random, 96, 96)
+    segments = (
+        # entries,               T, p,   quotient, next p, next weight
+        ([24] * 7 + [25],        1, 101, 0x1FD7,   30,     0x6BBB),
+        ([23] * 8,               2, 100, 0x2000,   26,     0x7C4E),
+        ([10] * 8,               0, 255, 0x0505,   11,     0x745D),
+        ([63] * 3 + [64] * 5,    0, 255, 0x1FEF,   70,     0x7457),
+    )
+    case.done_all()
+    case.write("GEOMETRY", geometry_value(width, height), settle=False)
+    for step, (entries, threshold, p95, quotient, next_p95, next_weight) in enumerate(segments):
+        case.write("CTRL", 0, settle=False)
+        case.write("SURGE", threshold, settle=False)
+        case.write("CTRL", 1)
+        for index, top_bin in enumerate(entries + [p95, next_p95]):
+            bmode = texture.cut(2 * index + step, 4 * index, width, height)
+            case.send(bmode, binned_power(case, width, height, top_bin))
+            if index < len(entries):
+                continue
+            case.done_all()
+            result = case.frames[-1][1]
+            limit = sum(entries) + 8 * threshold
+            if index == len(entries):
+                assert result.surge and (limit * 4096) // p95 == quotient and result.weight == model.WEIGHT_FLOOR
+            else:
+                assert result.surge and result.weight == next_weight
+                assert result.mean == (sum(entries[1:]) + (limit >> 3)) >> 3
+            case.read_last()
+            case.status()
+            case.read_irq(0x03)
+            case.write("IRQ_STATUS", 0x03)
 
 
 def case_axi_stress():

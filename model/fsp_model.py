@@ -11,6 +11,7 @@ import sys
 # ----------------------------------------------------------------------------
 
 WEIGHT_ONE    = 0x8000
+WEIGHT_FLOOR  = 0x2000
 HISTORY_DEPTH = 8
 SEARCH_RANGE  = 16
 BLOCK         = 32
@@ -42,7 +43,7 @@ REGISTER = {
     "LAST":       0x028,
 }
 REGISTER_RESET = {
-    "ID":         0x46535001,
+    "ID":         0x46535002,
     "CTRL":       0x00000000,
     "IRQ_ENABLE": 0x00000000,
     "IRQ_STATUS": 0x00000000,
@@ -139,6 +140,8 @@ class SurgeHistory:
             weight = 0x7FFF
         elif surge:
             weight = (limit * 32768) // (8 * p95)
+            if "no_bound" not in FAULTS:
+                weight = max(weight, WEIGHT_FLOOR)
         else:
             weight = WEIGHT_ONE
         entry = (limit >> 3) if (surge and "no_clip" not in FAULTS) else p95
@@ -452,6 +455,30 @@ def self_test():
     check("second flash is still a surge (mean 102)",
           surge and mean == (700 + 116) >> 3, failures)
 
+    # Weight bound at one quarter
+    for entries, threshold, p95, quotient in (([24] * 7 + [25], 1, 101, 0x1FD7),
+                                              ([23] * 8, 2, 100, 0x2000),
+                                              ([10] * 8, 0, 255, 0x0505)):
+        history = SurgeHistory()
+        for entry in entries:
+            history.step(entry, threshold)
+        limit = sum(entries) + 8 * threshold
+        weight, surge, _ = history.step(p95, threshold)
+        check("C=%d p=%d: quotient 0x%04x, weight 0x2000" % (limit, p95, quotient),
+              surge and (limit * 4096) // p95 == quotient and weight == WEIGHT_FLOOR, failures)
+        check("C=%d p=%d: history entry C >> 3 = %d" % (limit, p95, limit >> 3),
+              history.entries[-1] == limit >> 3, failures)
+
+    # Quotients of surge frames next to the bound. With p at most 255 the
+    # nearest below 0x2000 is 0x1FEF and the nearest above 0x2010, so the
+    # bound's comparison moved by one either way gives the same weight for
+    # every input.
+    quotients = {(limit * 4096) // p95 for p95 in range(1, 256) for limit in range(min(4081, 8 * p95))}
+    below = max(quotient for quotient in quotients if quotient < WEIGHT_FLOOR)
+    above = min(quotient for quotient in quotients if quotient > WEIGHT_FLOOR)
+    check("quotients next to 0x2000 are 0x1FEF and 0x2010",
+          below == 0x1FEF and above == 0x2010, failures)
+
     # Tie rule on uniform stationary B-mode
     width, height = 64, 64
     uniform = [[77] * (width // 2) for _ in range(height // 2)]
@@ -529,7 +556,7 @@ def main():
     parser = argparse.ArgumentParser(description="esposende-fsp reference model")
     parser.add_argument("--self-test", action="store_true", help="run the hand-worked cases")
     parser.add_argument("--fault", action="append", default=[],
-                        choices=["tie_last", "tie_scan_only", "weight_signed", "no_clip"],
+                        choices=["tie_last", "tie_scan_only", "weight_signed", "no_clip", "no_bound"],
                         help="break the model on purpose (shows that the self-test can fail)")
     parser.add_argument("--frame", nargs=4, metavar=("WIDTH", "HEIGHT", "BMODE", "POWER"),
                         help="percentile and weight of one frame 0 of constant samples")

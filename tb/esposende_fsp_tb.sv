@@ -32,7 +32,7 @@ module esposende_fsp_tb;
 
     localparam logic [11:0] ADDRESS_ID         = 12'h000;
     localparam logic [11:0] ADDRESS_IRQ_STATUS = 12'h00C;
-    localparam logic [31:0] ID_VALUE           = 32'h4653_5001;
+    localparam logic [31:0] ID_VALUE           = 32'h4653_5002;
 
     localparam int RESET_RELEASE_QUIET = 256;
 
@@ -477,8 +477,10 @@ module esposende_fsp_tb;
                            address, data, expected, mask));
     endtask
 
-    // An access whose setup phase is the first cycle after apb_presetn rises
-    task automatic apb_first_access();
+    // An ID read whose setup phase is the first apb_pclk cycle after a reset
+    // ends. After rst_n alone the APB domain is out of reset, so the read
+    // must also complete without wait states.
+    task automatic apb_first_access(input string which);
         logic [31:0] data;
         logic        error;
         apb_psel    = 1'b1;
@@ -488,7 +490,7 @@ module esposende_fsp_tb;
         apb_pstrb   = 4'h0;
         apb_transfer(1'b0, ADDRESS_ID, 32'd0, 4'h0, data, error, 1'b1);
         if (data !== ID_VALUE || error !== 1'b0)
-            fail($sformatf("first APB read after apb_presetn: 0x%08x pslverr %b", data, error));
+            fail($sformatf("first APB read of ID after %s: 0x%08x pslverr %b", which, data, error));
     endtask
 
     // ------------------------------------------------------------------------
@@ -549,8 +551,8 @@ module esposende_fsp_tb;
             rst_n = 1'b1;
         if (which[1])
             apb_presetn = 1'b1;
-        if (which[1] && first)
-            apb_first_access();
+        if (first)
+            apb_first_access(which == 1 ? "rst_n" : which == 2 ? "apb_presetn" : "both resets");
 
         // Leave scan mode only once both synchronizers have passed the
         // release, so that neither domain sees its reset again

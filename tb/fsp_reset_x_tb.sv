@@ -26,7 +26,7 @@ module fsp_reset_x_tb;
     localparam logic [11:0] ADDRESS_STATUS     = 12'h020;
     localparam logic [11:0] ADDRESS_FRAMES     = 12'h024;
     localparam logic [11:0] ADDRESS_LAST       = 12'h028;
-    localparam logic [31:0] ID_VALUE           = 32'h4653_5001;
+    localparam logic [31:0] ID_VALUE           = 32'h4653_5002;
 
     // ------------------------------------------------------------------------
     // Clocks
