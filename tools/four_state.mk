@@ -43,7 +43,7 @@ define four_state_fault
 	@grep -v -F "$(3)" $(2) > $(FOUR_STATE_DIR)/$(1)/$(notdir $(2))
 	@test $$(diff $(2) $(FOUR_STATE_DIR)/$(1)/$(notdir $(2)) | grep -c '^<') = 1 \
 	    || { echo "FAIL $(1): the line to remove is not found once in $(2)"; exit 1; }
-	@status=0; $(call four_state_run,$(1),$(filter-out $(2),$(TB_RTL)) $(FOUR_STATE_DIR)/$(1)/$(notdir $(2)),) \
+	@status=0; $(call four_state_run,$(1),$(filter-out %/$(notdir $(2)),$(TB_RTL)) $(FOUR_STATE_DIR)/$(1)/$(notdir $(2)),) \
 	    || status=$$?; \
 	  if [ $$status != 0 ] && grep -q 'ERROR.*$(4) is .*unknown' $(FOUR_STATE_DIR)/$(1).log \
 	     && ! grep -q '^RESET X PASS' $(FOUR_STATE_DIR)/$(1).log; \
@@ -89,7 +89,7 @@ sim-bypass-fails:
 	@! cmp -s rtl/fsp_reset_sync.v $(BYPASS_DIR)/fsp_reset_sync.v \
 	    || { echo "FAIL no_bypass: the bypass is not found in rtl/fsp_reset_sync.v"; exit 1; }
 	@status=0; nice $(POPPY) sim --threads $(THREADS) -DFUNCTIONAL --timescale 1ns/1ps $(TB_MODELS) \
-	    $(filter-out rtl/fsp_reset_sync.v,$(TB_RTL)) $(BYPASS_DIR)/fsp_reset_sync.v $(TB_BENCH) \
+	    $(filter-out %/fsp_reset_sync.v,$(TB_RTL)) $(BYPASS_DIR)/fsp_reset_sync.v $(TB_BENCH) \
 	    --top esposende_fsp_tb +test=reset_both +period_ns=6.666 > $(BYPASS_DIR).log 2>&1 || status=$$?; \
 	  if grep -q 'synchronizer is not bypassed' $(BYPASS_DIR).log && ! grep -q '^BENCH PASS' $(BYPASS_DIR).log; \
 	  then grep -m 1 'not bypassed' $(BYPASS_DIR).log; echo "PASS no_bypass: the run fails"; \
