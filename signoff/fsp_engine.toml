@@ -22,12 +22,10 @@ synth = "build/synth/fsp_engine/synth.v"
 def   = "build/layout/fsp_engine/7_droute.def"
 gds   = "build/layout/fsp_engine/8_final.gds"
 
-# Release 1.0's outline, pins and pin order, which chip integration holds,
-# against its routed layout rebuilt from its commit by make release-start
-[frozen]
-start  = "build/release_1.0/src/build/layout/fsp_engine/7_droute.def"
-keep   = ["pins", "pin_order", "outline"]
-reason = "release 1.1 adds spare cells and lays the level out again within release 1.0's abstract"
+# Release 1.2 keeps release 1.1's partition byte for byte, and sign-off
+# refuses a frozen start that equals the final layout, so the partition has
+# no [frozen] table: make check-base holds its GDS to release 1.1's
+# (signoff/pending, fsp_engine_frozen).
 
 [[mode]]
 name = "func"
