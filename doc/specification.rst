@@ -365,6 +365,17 @@ write of one address in the same cycle, which the SRAM does not resolve.
 After each main reset both histogram SRAMs are cleared through port B in
 256 cycles, while ``px_ready`` is low.
 
+The statistics unit compares the percentile with the eight-frame history.
+For a surge it divides ``C * 4096`` by the percentile in a restoring
+divider, one quotient bit a cycle, where ``C`` is the sum of the history
+plus eight times ``SURGE.THRESHOLD``. The weight register is loaded with that
+quotient bounded below at 0x2000, so a quotient under 0x2000 loads 0x2000.
+The bound leaves the history entry (``C >> 3``) and the surge flag as they
+were. ``LAST.WEIGHT`` and the frame context both take the weight from that
+register, so the blend uses the bounded weight. The bound came with release
+1.2, which changes the function in the metal layers alone. The exact rule
+is in *esposende-fsp interface*, section 6.3.
+
 5.2 Engine
 ----------
 
@@ -800,11 +811,13 @@ so ``get_cells spare_*`` finds them all.
 The utilization of section 8.6 counts no spare, since it is judged on the
 scan stage's layout before they go in. ``make check-spares`` reads each
 routed level and reports the figures below (*Run record: release 1.1,
-second run*). It fails on a cluster whose mix differs, an input not tied, an
+second run*). It fails on a cluster whose mix differs, an input not tied by
+a tie cell of its own cluster, a tie cell with more than eight inputs, an
 output that drives a net, a gate that is not dont_touch or a flop that is, a
-spare flop whose clock does not lead back to the ``clk`` port through
-buffers and an even number of inverters and through no clock gate, or a
-register more than 150 um from the middle of its nearest cluster.
+spare that is not held in place (FIRM or FIXED), a spare flop whose clock
+does not lead back to the ``clk`` port through buffers and an even number of
+inverters and through no clock gate, or a register more than 150 um from the
+middle of its nearest cluster.
 
 ======================================== =============== ===============
 quantity                                 partition       top
@@ -821,6 +834,90 @@ nearest spare of every kind within       143.4 um        136.9 um
 The top needs more clusters than its 1% share (38), because its port
 registers along the north edge lie about 900 um from the band. Every
 cluster's flip-flop lies within 29 um of the middle of its gates at the top.
+
+Release 1.2 changes the top in the metal layers alone and puts some of its
+spares to use. The change writes a record of the spares it uses, which is
+kept with the change and read by ``make check-spares`` for the top. The
+partition uses none. The record holds one line for each used spare, with
+the fields in the table below separated by white space, and lines that
+start with ``#`` are comments.
+
+=========== ==================================================================
+field       content
+=========== ==================================================================
+instance    the spare, for example ``spare_17_nor2_1_0``
+cell        its cell, as placed
+function    name of the function that the spare takes on
+connections every pin that the change connects, as ``pin=net``
+=========== ==================================================================
+
+Net names are those of the routed database, compared with its escapes
+removed, so ``quotient[14]`` matches ``quotient\[14\]``. A used tie cell is
+listed with its output pin, and it may go on tying spare inputs.
+
+A used spare must be found with the recorded cell, and every recorded pin
+must be on its recorded net. The pins that the record leaves out keep the
+rules of a free spare, so an input must still be tied, an output must be
+open and a flip-flop's clock must stay on the tree. The spare keeps its
+dont_touch setting and stays held in place. The functional pins that a used
+tie cell takes on count toward its eight inputs. A tie cell that the record
+does not name must drive inputs of its own cluster's spares and nothing
+else, and every other spare must be free, so a connection that the record
+leaves out fails the check. The check also fails when the record it is
+given is missing or holds a line that it cannot read.
+
+A used spare still counts toward its cluster's mix, because no cell is
+added or removed, but not toward the reach. The middle of a cluster is
+taken over its free spares, and the reach of each kind is measured to its
+nearest free spare. The check lists every used spare with its function, and
+the spare list of the hand-off marks each spare ``used`` or ``free`` and
+gives the function of a used one.
+
+8.8 Masks of a metal-only change
+--------------------------------
+
+A change in the metal layers alone, such as release 1.2, must leave every
+other mask of its base unchanged. ``make check-masks`` compares the top's GDS
+with its four partitions merged against the base's, layer by layer, and
+lists each layer that differs with the area of its exclusive OR. The layers
+are listed below by their GDS layer numbers. Every datatype of a layer
+(drawing, pin, text, fill and the others) goes with it.
+
+=========================== ================== ==========
+layers                      GDS layers         may change
+=========================== ================== ==========
+Metal1 to Metal5            8, 10, 30, 50, 67  yes
+Via1 to Via4                19, 29, 49, 66     yes
+TopVia1, TopMetal1          125, 126           yes
+TopVia2, TopMetal2          133, 134           yes
+Activ, GatPoly, Cont        1, 5, 6            no
+pSD, NWell                  14, 31             no
+DigiBnd, SRAM, TEXT         16, 25, 63         no
+Recog, prBoundary           99, 189            no
+any other layer                                no
+=========================== ================== ==========
+
+Cells are paired by name. Only the shapes and instances that differ within
+a pair are taken further, as windows that are placed wherever their cell is
+placed in the top. Each layer is then compared by exclusive OR of the whole
+merged layout inside its windows, so that a shape which moved under an
+equal shape of another cell does not count. A layer with more than 100,000
+windows is compared whole in deep mode. A label that moves or changes counts
+as a difference of its layer, though it has no area.
+
+On the tops of releases 1.1 and 1.2, the comparison by windows took 9 to
+12 s and gave the same area on every layer as an exclusive OR of every whole
+layer in deep mode on four threads (``flow/mask_compare.py --flat``), which
+took 400 to 520 s.
+
+The check fails when a held layer differs, when a cell is in one file only,
+when the top cells or the database units differ, and when a file cannot be
+read or holds more than one top cell. A via cell of the router, which holds
+metal and via shapes alone, may be added or dropped, since its placements
+are compared with the wires. ``make check-masks-fails`` shows that the check
+fails on a copy of the top with one logic cell moved 10 um, for its layers
+below Metal1, and passes a copy with one Metal2 wire moved 1 um, listing
+Metal2 alone.
 
 9 Budgets
 =========

@@ -78,6 +78,8 @@ the project's sign-off and judges each level from `signoff/`.
 | `make route gds` | synthesis, placement, clock tree, routing and GDS of both levels |
 | `make check-spares` | the spare clusters of both routed levels against their rules, and their lists |
 | `make antenna-strict` | the kit's antenna deck in a strict form on both levels' GDS |
+| `make check-masks` | the merged top GDS of a metal-only change against its base's, layer by layer, failing where a layer outside the metal and via stack differs |
+| `make check-masks-fails` | the mask comparison on a copy of the top with one logic cell moved, which must fail, and with one Metal2 wire moved, which must pass |
 | `make index-proof` | proof that the write-back queue's indices stay in range, on which the partition's equivalence rests |
 | `make check-clock-gates` | every clock gate of both levels seen closing in idle functional cycles |
 | `make release-start` | release 1.0's routed layouts, rebuilt from its commit, for the frozen check |
