@@ -32,7 +32,7 @@ gds   = "build/layout/esposende_fsp/8_final.gds"
 
 # Release 1.1's routed top, rebuilt from its commit by make release-start:
 # every cell, fill cell, pin and the outline stay, and on the signal layers
-# and their vias only the 23 nets that the change touches may differ
+# and their vias only the 24 nets that the change touches may differ
 # (eco/release_1_2/connections.txt)
 [frozen]
 start  = "build/release_1.1/src/build/layout/esposende_fsp/7_droute.def"

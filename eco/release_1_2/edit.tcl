@@ -423,7 +423,7 @@ set select $select_true
 
 set weight_gates {}
 dict for {bit entry} $weight_pins { lappend weight_gates [lindex $entry 0] }
-set weight_spares [nearest_cluster [centroid $weight_gates] {nor2_1 mux2_1 o21ai_1 inv_2 a21oi_1 inv_4 tiehigh}]
+set weight_spares [nearest_cluster [centroid $weight_gates] {nor2_1 mux2_1 o21ai_1 inv_2 a21oi_1 inv_4 buf_4 tiehigh}]
 
 set high_clear   [new_net eco_bound_high_clear]
 set weight13_in  [new_net eco_weight13_in]
@@ -441,9 +441,31 @@ use_spare [dict get $weight_spares a21oi_1] bound_sel_n      [list A1 $q13 A2 $s
 use_spare [dict get $weight_spares inv_4]   bound_sel        [list A $bound_sel_n Y $bound_sel]
 
 reconnect $gate13 $quotient_pin13 $weight13_in
+# The true select pins keep the groups that release 1.1's buffers gave
+# them: the lowest bit's group on the inverter, the others behind a spare buffer, so
+# that no net drives more than the fanout limit of 8.
+set groups [dict create]
 for {set bit 0} {$bit <= 12} {incr bit} {
     lassign [dict get $weight_pins $bit] gate quotient_pin select_pin polarity
-    reconnect $gate $select_pin [expr {$polarity eq "true" ? $bound_sel : $bound_sel_n}]
+    if {$polarity eq "inverted"} {
+        reconnect $gate $select_pin $bound_sel_n
+    } else {
+        dict lappend groups [[pin_net $gate $select_pin] getName] [list $gate $select_pin]
+    }
+}
+set first_group [dict get $groups [lindex [dict keys $groups] 0]]
+set other_pins {}
+dict for {name pins} $groups {
+    if {$pins ne $first_group} { lappend other_pins {*}$pins }
+}
+if {[llength $first_group] > 7 || [llength $other_pins] > 8} {
+    fail "the true select pins fall in groups of [llength $first_group] and [llength $other_pins], over the fanout limit"
+}
+foreach pin $first_group { reconnect {*}$pin $bound_sel }
+if {[llength $other_pins] > 0} {
+    set bound_sel_copy [new_net eco_bound_sel_copy]
+    use_spare [dict get $weight_spares buf_4] bound_sel_copy [list A $bound_sel X $bound_sel_copy]
+    foreach pin $other_pins { reconnect {*}$pin $bound_sel_copy }
 }
 
 # Identifier: bit 0 drops the index 0 term, bit 1 takes it

@@ -84,4 +84,18 @@ report_checks -through $spare_pins -path_delay min -group_path_count 5 -format f
     -fields {capacitance slew fanout} -digits 3                              >> $report
 report_check_types -max_fanout -max_slew -max_capacitance -violators         >> $report
 
+# Fanout, slew and load limits on the extracted wires, which the new nets
+# must keep as sign-off's electrical check does
+set limits_over 0
+foreach check {max_fanout max_slew max_capacitance} {
+    set count [sta::${check}_violation_count]
+    puts "eco: $count pins over $check"
+    incr limits_over $count
+}
+if {$limits_over > 0} {
+    report_check_types -max_fanout -max_slew -max_capacitance -violators
+    puts "eco: FAIL  $limits_over pins over their fanout, slew or load limits"
+    exit 1
+}
+
 write_stage 7_droute
