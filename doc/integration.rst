@@ -273,6 +273,11 @@ this order:
 5. Write ``IRQ_ENABLE`` with the interrupts to be used.
 6. Set ``CTRL.ENABLE``.
 
+Software can tell the revision of the function by ``ID[7:0]``, which reads
+0x02 from release 1.2, where a surge frame's weight is bounded below at one
+quarter, and 0x01 in releases 1.0 and 1.1 (*esposende-fsp interface*,
+section 10).
+
 Frames then start at the next ``px_sof``. A later change of ``PERSIST`` or
 ``SURGE`` is used from the next frame that starts. A change of ``BASE`` or
 ``GEOMETRY`` restarts the sequence at the next frame start, and that frame
@@ -332,8 +337,8 @@ supply pins of section 3. Inside it, TopMetal2 straps feed each partition's
 TopMetal1 supply pins and the top's own grid. The static IR drop is limited
 to 3% per rail, shared as 1.0% for the top, from TopMetal2 to the partition
 pins and the top's cells, and 2.0% inside each partition. The figures below
-come from the sign-off ``ir`` and ``power`` checks of the release 1.1 layouts
-(*Run record: release 1.1, second run*),
+come from the sign-off ``ir`` and ``power`` checks of the release 1.2 layouts,
+which read the same as release 1.1's (*Run record: release 1.2*),
 with the supply taken as ideal at each level's own supply pins.
 
 ============================ ============== ==============
@@ -364,7 +369,13 @@ and the top 49, and every register of both lies within 150 um of one, the
 farthest at 135.7 um in the partition and 130.1 um at the top. Every
 spare is held in place (FIRM) in the routed database.
 ``<level>_spares.txt`` lists each spare with its cell, place and
-orientation, and ``get_cells spare_*`` finds them in the routed database.
+orientation, whether it is used or free and, if used, its function, and
+``get_cells spare_*`` finds them in the routed database. Release 1.2 uses
+eleven spares of the top, in clusters 10 and 18 next to the register file
+and the statistics unit (*esposende-fsp release notes*, section 1.2); the
+free ones keep every register within 130.1 um of a cluster, and the
+nearest free spare of each kind lies within 222.9 um, since the two
+clusters' mux cells are used.
 
 Every spare input is tied low, and a spare flip-flop's reset high, through a
 tie cell of its own cluster, and every output is open. A change that uses a
@@ -408,7 +419,9 @@ integration.
 14 Status
 =========
 
-Both levels pass sign-off on the layouts of release 1.1, with the frozen
-check holding release 1.0's outline, pins and pin order, and every check of
-the project's own passes, as recorded in *Run record: release 1.1, second
-run*.
+Both levels pass sign-off on the layouts of release 1.2, the partition
+release 1.1's and the top release 1.1's with the change made in metal, with
+the top's frozen check holding release 1.1's cells, fill, pins and outline,
+and every check of the project's own passes, as recorded in *Run record:
+release 1.2*. The partition's frozen check stands open as a fault of the
+sign-off command, with ``make check-base`` holding its GDS to release 1.1's.

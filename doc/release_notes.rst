@@ -6,7 +6,202 @@
 esposende-fsp release notes
 ===============================
 
-1 Release 1.1
+1 Release 1.2
+=============
+
+Release 1.2 is the first change of the function made in the metal layers
+alone. It carries revision 2 of the interface (*esposende-fsp interface*,
+section 10): the weight of a surge frame is bounded below at 0x2000, one
+quarter, and ``ID`` reads 0x4653_5002. The partition is release 1.1's,
+byte for byte. The top is release 1.1's routed layout with eleven of its
+spare cells put to use and 24 nets routed again, with no cell added,
+removed, moved or resized.
+
+1.1 Commits
+-----------
+
+The commits that the release rests on are listed below.
+
+============================ =========== ===================================================
+item                         commit      note
+============================ =========== ===================================================
+base layouts                 a7c77dd     release 1.1; ``rtl/`` and the layout flow of both
+                                         levels are unchanged since
+change of the function       0a7ecaf     ``eco/release_1_2/rtl.patch``, applied to a copy of
+                                         ``rtl/`` by ``make eco-rtl``; model, cases, bench
+reference and proof          9442329     synthesis of the changed RTL, proof of the routed
+                                         top against it
+metal-only change            16b76d2     the stage of ``mk/release_1_2.mk`` and its scripts
+                                         in ``eco/release_1_2/`` (first 713f282)
+mask comparison              fc5e835     ``make check-masks``
+release run                  d5c5156     ``make signoff`` from a clean clone
+============================ =========== ===================================================
+
+1.2 The change
+--------------
+
+The change is made by a stage of the flow on release 1.1's routed top,
+which ``make route`` rebuilds from the committed files in its own folder
+(``build/layout/esposende_fsp_base``). ``make check-base`` shows both
+levels' GDS equal to release 1.1's, by the SHA-256 of release 1.1's run and
+against the layouts that ``make release-start`` rebuilds from commit
+a7c77dd. The stage finds the logic by query and stops unless it finds what
+it expects: behind the D pin of each bit of ``u_statistics.weight`` the term
+that carries the quotient bit and its select (``finish & surge``), and in
+read data bit 0 the term of a net that is 1 for index 0 alone, which the
+stage evaluates for all 1,024 indices. The spares of the cluster nearest to
+each piece of logic are taken, and the stage's choice must equal the
+committed records ``eco/release_1_2/spares_used.txt`` and
+``eco/release_1_2/connections.txt``.
+
+The spares used are listed below, with their places in the top.
+
+==================== ================== ================ ====================================
+instance             cell               place (um)       function
+==================== ================== ================ ====================================
+spare_18_nor2_1_0    ``sg13g2_nor2_1``  3128.16, 945.00  q14 or q15 clear
+spare_18_mux2_1_0    ``sg13g2_mux2_1``  3129.60, 941.22  weight bit 13 input, q13 or (q14 or
+                                                         q15 clear)
+spare_18_o21ai_1_0   ``sg13g2_o21ai_1`` 3124.32, 956.34  not ((q14 or q15) and select)
+spare_18_inv_2_0     ``sg13g2_inv_2``   3117.12, 945.00  (q14 or q15) and select
+spare_18_a21oi_1_0   ``sg13g2_a21oi_1`` 3121.92, 952.56  not (select and quotient at least
+                                                         0x2000)
+spare_18_inv_4_0     ``sg13g2_inv_4``   3123.36, 945.00  select and quotient at least 0x2000,
+                                                         to bits 0, 2, 10, 11 and 12
+spare_18_buf_4_0     ``sg13g2_buf_4``   3120.48, 956.34  the same, to bits 3 to 9
+spare_18_tiehigh_0   ``sg13g2_tiehi``   3126.72, 956.34  constant 1 of the mux
+spare_10_mux2_1_0    ``sg13g2_mux2_1``  3156.96, 1152.90 read data bit 1, 1 for index 0
+spare_10_tiehigh_0   ``sg13g2_tiehi``   3157.92, 1164.24 constant 1 of the mux
+spare_10_tielow_2    ``sg13g2_tielo``   3155.52, 1160.46 read data bit 0 term of index 0, held
+                                                         at 0
+==================== ================== ================ ====================================
+
+Bits 0 to 12 of the weight take the quotient only where it is 0x2000 or
+more, and bit 13 is forced to 1 where the quotient is under 0x2000, so such
+a quotient loads exactly 0x2000. Bits 14 and 15 are unchanged. The select
+pins keep the two groups of release 1.1's buffers, so no net drives more
+than eight pins. The B1 pin of ``_20035_``, which carried the index 0 term
+into read data bit 0, moves to a tie-low net, and read data bit 1 goes
+through the spare mux.
+
+The 24 nets that the change touches are routed again in a session in which
+every other net of the design is held as fixed metal, and their routes are
+spliced into the patched design. Seven are new (``eco_*``), nine lose or
+gain pins (the quotient bits 13 to 15, the select and its inverse, the two
+select buffers' nets, the index 0 decode and read data bit 1's old net) and
+eight are tie nets of the used spares. The stage then fails if any other
+net, cell, pin or supply wire differs from the base. Each pin that changed
+net is listed in ``eco/release_1_2/connections.txt``.
+
+1.3 Masks
+---------
+
+The merged GDS of the top is compared with release 1.1's layer by layer
+(``make check-masks``). The layers that differ are listed below, with the
+area of their exclusive OR. Every layer below Metal1, and Metal1, TopVia1,
+TopMetal1, TopVia2 and TopMetal2, is unchanged, so eight masks change.
+
+=============== ========== ============== ======================
+layer           GDS        XOR (um2)      windows of difference
+=============== ========== ============== ======================
+Via1            19/0       0.705          20
+Metal2          10/0       77.032         45
+Via2            29/0       2.852          79
+Metal3          30/0       192.805        52
+Via3            49/0       1.264          35
+Metal4          50/0       101.482        16
+Via4            66/0       0.072          2
+Metal5          67/0       13.882         1
+=============== ========== ============== ======================
+
+The Metal1 mask is unchanged, because every new Metal1 shape of the change,
+the landing of a new Via1 cut, lies within Metal1 that was already drawn.
+
+1.4 Changes for integration
+---------------------------
+
+The top's GDS, routed netlist, parasitics and views change; its LEF keeps
+release 1.1's outline, pins and pin order. The partition's files are release
+1.1's. The hand-off's spare list of the top marks the eleven used spares and
+their function (*esposende-fsp integration notes*, section 12). Software
+tells the revisions apart by ``ID[7:0]`` (*esposende-fsp interface*,
+section 7.2).
+
+1.5 State
+---------
+
+Both levels give SIGNOFF PASS: the partition with 28 checks passed, the
+top with 32, its frozen check passing against release 1.1's routed top,
+its goals holding 0 cells added, removed, resized or moved, ``equiv``
+against the changed RTL's synthesis and ``rtl`` against the changed RTL
+passing, six planted faults of the bound and ``ID`` caught, and the kit's
+extra DRC rules run (862 rules). ``signoff run --release`` passes at both
+levels (29 and 33 checks). ``make signoff`` from a clean clone of commit
+d5c5156 passed every step in 4,503 s, the base check, the mask comparison,
+the proof of the routed top against the changed RTL, the spare check with
+the record and the strict antenna deck on both GDS included (*Run record:
+release 1.2*). The GDS of the partition is release 1.1's
+(4aab273d72031be1364050c94ab225537de14ebb76deb739a92c797d1fc19cac) and the
+top's merged GDS has SHA-256
+9d65da000e23bb19550f9674e84cbbc021fa975ab8868acf62becde6bd53473b. Releases
+1.0 and 1.1 stay buildable from their commits, as ``make release-start``
+shows for release 1.1 in every such run.
+
+1.6 Slack against release 1.1
+-----------------------------
+
+The slack of both releases is listed below, from the whole sign-off runs of
+each. The new logic is not near critical.
+
+================== ============== ============== ============== ==============
+level              setup 1.1      setup 1.2      hold 1.1       hold 1.2
+================== ============== ============== ============== ==============
+``fsp_engine``     +0.099 ns      +0.099 ns      +0.114 ns      +0.114 ns
+``esposende_fsp``  +0.126 ns      +0.126 ns      +0.106 ns      +0.106 ns
+================== ============== ============== ============== ==============
+
+The worst paths through the new logic, in the change's own timing of the
+extracted top, are listed below (``build/layout/esposende_fsp/7_eco_timing.rpt``).
+
+====== ======= ================================== ================================== =========
+check  corner  from                               to                                 slack
+====== ======= ================================== ================================== =========
+setup  slow    ``u_statistics.state[0]``          ``u_statistics.weight[9]``         +1.735 ns
+hold   fast    ``u_apb_regs.shadow_last[1]``      ``u_apb_regs.apb_prdata[1]``       +0.341 ns
+====== ======= ================================== ================================== =========
+
+The setup path runs through the spare a21oi, inv_4 and buf_4 of the bounded
+select, and the hold path through the spare mux of read data bit 1.
+
+1.7 Not run
+-----------
+
+Metal fill and the kit's density rules were not run at either level, as in
+release 1.1.
+
+1.8 Known weaknesses
+--------------------
+
+The items below stand, though no check fails on them.
+
+* The partition has no ``[frozen]`` table in its sign-off, because sign-off
+  stops on a start that equals the final layout. ``make check-base`` stands
+  in for it (``signoff/pending``, ``fsp_engine_frozen``).
+* Two spare mux cells are used, so the nearest free mux of a top register
+  lies up to 222.9 um away, against 136.9 um in release 1.1; every register
+  still lies within 130.1 um of a cluster.
+* Port-register skew at the top stands at the project's own limit of
+  0.300 ns at ``u_axi_master.b_in_resp[1]``, and the two top buffers
+  ``rebuffer10`` and ``rebuffer224`` drive nothing. Both lie in the base
+  layers and are items for the next full layout. The change adds a third
+  such buffer, ``rebuffer6277``, whose seven select loads now hang on the
+  spare ``buf_4``. Its input could have been moved to the bounded select
+  instead, which would have spared the ``buf_4`` and seven pin moves.
+* A comparison of the bound moved by one (``<=`` in place of ``<``) gives
+  the same weights and cannot be caught (*esposende-fsp test plan*,
+  section 2.7).
+
+2 Release 1.1
 =============
 
 Release 1.1 is a tape-out base for later changes in the metal layers alone.
@@ -14,7 +209,7 @@ It adds spare cells to both levels, lays both out again within release
 1.0's outline and pins, and runs every deck of the kit at both levels. The
 RTL is that of release 1.0, frozen at da1f9a3.
 
-1.1 Commits
+2.1 Commits
 -----------
 
 The commits that the release rests on are listed below.
@@ -32,10 +227,10 @@ release run                  72695fc     ``make signoff`` from a clean clone (se
 
 A first ``make signoff`` of release 1.1, from a clean clone of commit
 f03fe19, ended open on the spare check at the top (*Run record: release
-1.1*). The layouts were then made again with the changes of section 1.3's
+1.1*). The layouts were then made again with the changes of section 2.3's
 last four items (*Run record: release 1.1, second run*).
 
-1.2 Changes for integration
+2.2 Changes for integration
 ---------------------------
 
 The LEF abstracts of both levels keep release 1.0's outline, pins and pin
@@ -46,7 +241,7 @@ constraints written for each corner change, because both levels were placed
 and routed again around the spare cells. Each level's spare list is a new
 view of the hand-off (*esposende-fsp integration notes*, section 12).
 
-1.3 Contents
+2.3 Contents
 ------------
 
 The changes from release 1.0 are listed below.
@@ -84,7 +279,7 @@ The changes from release 1.0 are listed below.
 * Flat timing sorts the drivers without parasitics and fails on any that
   drives a load.
 
-1.4 State
+2.4 State
 ---------
 
 Both levels give SIGNOFF PASS with the frozen check passing against release
@@ -99,7 +294,7 @@ on both levels' GDS, the hand-off and its timing check (*Run record:
 release 1.1, second run*). Release 1.0 stays buildable from its commit, as
 ``make release-start`` shows in every such run.
 
-1.5 Slack against release 1.0
+2.5 Slack against release 1.0
 -----------------------------
 
 The spares were to cost no setup margin. The slack of both releases is
@@ -120,14 +315,14 @@ constraints read again on the extracted wires, the ECO rounds repaired it,
 and the flow's routed slack (+0.094 ns) and sign-off's (+0.099 ns) now lie
 within 5 ps.
 
-1.6 Not run
+2.6 Not run
 -----------
 
 Metal fill and the kit's density rules were not run at either level, and
 are left to chip integration (*esposende-fsp integration notes*,
 section 13).
 
-1.7 Known weaknesses
+2.7 Known weaknesses
 --------------------
 
 The items below stand, though no check fails on them.
@@ -147,7 +342,7 @@ The items below stand, though no check fails on them.
   delay carries the clock path that its worst path shares with the
   reference register, so delays can differ slightly within a bus.
 
-2 Release 1.0
+3 Release 1.0
 =============
 
 Release 1.0 hands esposende-fsp to chip integration as a hardened block:
@@ -155,7 +350,7 @@ the top level ``esposende_fsp`` with four instances of the partition
 ``fsp_engine``, in IHP SG13G2 at 150 MHz, on a die of 3,245.28 um by
 2,143.26 um (6.955 mm2, 1.51:1).
 
-2.1 Commits
+3.1 Commits
 -----------
 
 The commits that the release rests on are listed below.
@@ -170,7 +365,7 @@ layout flow of the figures   d54321f     last commit that changes a layout stage
 release run                  ea8be62     ``make signoff`` from a clean clone
 ============================ =========== ===================================================
 
-2.2 Contents
+3.2 Contents
 ------------
 
 A checkout holds the RTL and its testbenches, the reference and protocol
@@ -183,7 +378,7 @@ SPEF at the slow, typical and fast corners, the synthesized and routed
 netlists, the constraints of both modes at each corner in plain numbers, the
 partition budgets, the integration notes and a SHA-256 manifest.
 
-2.3 State
+3.3 State
 ---------
 
 Both levels give SIGNOFF PASS, the top's outline goal of 7 mm2 included, and
@@ -196,7 +391,7 @@ signoff`` from a clean clone of commit ea8be62 passed every step in 2,074 s,
 and the figures of the README come from it (*Run record: release
 sign-off*).
 
-2.4 Not run
+3.4 Not run
 -----------
 
 The items below were not run for the release and are left to chip
@@ -207,7 +402,7 @@ integration (*esposende-fsp integration notes*, section 12).
   without them. The partition's sign-off runs them.
 * The stricter antenna deck of the kit's flow notes on the top's GDS.
 
-2.5 Known weaknesses
+3.5 Known weaknesses
 --------------------
 
 The items below stand, though no check fails on them.

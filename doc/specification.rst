@@ -919,6 +919,35 @@ fails on a copy of the top with one logic cell moved 10 um, for its layers
 below Metal1, and passes a copy with one Metal2 wire moved 1 um, listing
 Metal2 alone.
 
+8.9 Change in metal on the routed top
+-------------------------------------
+
+A change in the metal layers alone is a stage of the flow on the base's
+routed top, which the flow rebuilds from the base's committed files, with
+the RTL change as a patch applied to a copy of ``rtl/``. The synthesis of
+the changed RTL is the reference of the level's sign-off and proofs; the
+layout is not made again from it. The stage works in four steps.
+
+1. The edit finds the logic to change and the nearest free spares by query
+   on the base, checks that the structure it finds is the one the change
+   was written for, and stops otherwise. It only reconnects pins: a used
+   spare's inputs leave their tie cells and its output drives a new net.
+   Its choice of spares and every pin it moves must equal the records
+   committed with the change.
+2. The touched nets lose their wires and are routed again in a session in
+   which every other net is held as fixed metal.
+3. Their routes are spliced into the edited design, which is read back,
+   checked for rule, antenna and wiring faults and for pins over their
+   fanout, slew or load limits, and timed at both corners.
+4. Every net but the touched ones, every cell, every pin and every supply
+   wire is compared with the base, and any difference fails the stage.
+
+Timing and antenna faults are mended in metal alone, with spare buffers,
+other routes or other layers, and never with a diode or a new cell. The
+level's sign-off keeps ``base_layers``, pins, pin order and outline of the
+base with ``[frozen]`` and names the touched nets as the only wires that may
+differ; section 8.8 holds the masks.
+
 9 Budgets
 =========
 

@@ -229,6 +229,26 @@ hold, whose worst is listed with its corner.
      - not reported
      - 0
      - die 3,245.28 x 2,143.26 um, 6.955 mm2, spares 1.45%
+   * - release 1.2, first change in metal
+     - 713f282
+     - ``esposende_fsp``
+     - change in metal on release 1.1's routed top
+     - +0.133 (flow)
+     - 0
+     - +0.110 (flow)
+     - not reported
+     - 0 (sign-off ``electrical``: one pin with a fanout of 12)
+     - unchanged, 10 spares used
+   * - release 1.2
+     - 16b76d2
+     - ``esposende_fsp``
+     - change in metal on release 1.1's routed top, GDS
+     - +0.133 (flow), +0.126 (sign-off)
+     - 0
+     - +0.110 (flow), +0.106 (sign-off)
+     - not reported
+     - 0
+     - unchanged, 11 spares used, 24 nets routed again
 
 The records are listed below.
 
@@ -256,6 +276,10 @@ The records are listed below.
   wires, the spare reach measured after the clock tree, the top's held
   spares and reset branches, and the second ``make signoff`` of release 1.1
   from a clean clone, every step passing.
+* ``2026-12-25_release_1_2.rst``: the change of the function in metal on
+  release 1.1's routed top, the logic found by query, the other wires held,
+  the fanout of the bounded select, the frozen check, and ``make signoff``
+  of release 1.2 from a clean clone.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each
 level. It is written by ``signoff run ... --record`` and compared by the
