@@ -45,6 +45,17 @@ lassign [box_um [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
 puts [format "check: %s from %s, die %.2f x %.2f um" $level $placed_def [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}]]
 
 # ----------------------------------------------------------------------------
+# Die aspect
+# ----------------------------------------------------------------------------
+if {$level eq "esposende_fsp"} {
+    set aspect_min 1.40
+    set aspect_max 1.60
+    set aspect [expr {($die_x1 - $die_x0) / ($die_y1 - $die_y0)}]
+    check [expr {$aspect >= $aspect_min && $aspect <= $aspect_max}] \
+        [format "die aspect %.3f : 1, width over height, within %.2f to %.2f" $aspect $aspect_min $aspect_max]
+}
+
+# ----------------------------------------------------------------------------
 # Utilization
 # ----------------------------------------------------------------------------
 # Standard cells of the scan netlist before any buffer of placement, over the

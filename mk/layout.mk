@@ -2,7 +2,7 @@
 # layout.mk : floorplan, power grid, placement and routing of both levels
 # ============================================================================
 
-.PHONY: pin-record place-engine cts-engine groute-engine route-engine timing-engine-routed gds-engine place-top cts-top groute-top route-top timing-top-routed route gds-top gds views-top place views-engine check-floorplan check-floorplan-fails check-spares check-spares-fails pictures \
+.PHONY: pin-record place-engine cts-engine groute-engine route-engine timing-engine-routed gds-engine place-top cts-top groute-top route-top timing-top-routed route gds-top gds views-top place views-engine check-floorplan check-floorplan-fails check-floorplan-aspect-fails check-spares check-spares-fails pictures \
         early-placed early-placed-engine early-placed-top FORCE
 
 # ----------------------------------------------------------------------------
@@ -308,6 +308,28 @@ check-floorplan-fails: place-engine
 	grep -q 'check: FAIL  all .* pins on the north edge.*clk' $$dir/check_altered.log || \
 	    { echo "layout: the check failed for another reason" >&2; tail -5 $$dir/check_altered.log; exit 1; }; \
 	echo "layout: the check fails on the altered partition, as it must"
+
+# The check must also fail on a top whose die is too tall for its width. The
+# copy's DIEAREA grows to the south until it stands at 1.30:1, which keeps
+# the pins on their edges, so the aspect should be the only finding.
+ASPECT_FAULT_DIR := $(BUILD)/floorplan_aspect_fault
+
+check-floorplan-aspect-fails: place-top
+	@test -n "$(PNR)" || { echo "layout: PNR is empty" >&2; exit 1; }
+	@mkdir -p $(ASPECT_FAULT_DIR)
+	@dir=$(TOP_DIR); fault=$(ASPECT_FAULT_DIR); \
+	awk '/^DIEAREA / {$$4 = $$8 - int(($$7 - $$3) / 1.30)} {print}' $$dir/4_placed.def > $$fault/4_placed.def || exit 1; \
+	! cmp -s $$dir/4_placed.def $$fault/4_placed.def || { echo "layout: no DIEAREA changed in the copy" >&2; exit 1; }; \
+	if LEVEL=esposende_fsp LAYOUT_DIR=$$dir CHECK_DEF=$$fault/4_placed.def CHECK_SCAN_DEF=$$dir/2_scan.def \
+	    LIMITS=signoff/esposende_fsp.limits.toml PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+	    VIEWS_DIR=$(VIEWS_DIR) THREADS=$(THREADS) \
+	    $(PNR) -exit flow/check_floorplan.tcl > $$fault/check_floorplan.log 2>&1; then \
+	    echo "layout: the check passed a top whose die is too tall" >&2; exit 1; \
+	fi; \
+	grep '^check: esposende_fsp from\|check: FAIL' $$fault/check_floorplan.log; \
+	grep -q 'check: FAIL  die aspect .* within 1.40 to 1.60' $$fault/check_floorplan.log || \
+	    { echo "layout: the check failed for another reason" >&2; tail -5 $$fault/check_floorplan.log; exit 1; }; \
+	echo "layout: the check fails on a top whose die is too tall, as it must"
 
 # ----------------------------------------------------------------------------
 # Spare cells

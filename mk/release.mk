@@ -1,26 +1,26 @@
 # ============================================================================
-# release.mk : release 1.2's layouts, the start of [frozen]
+# release.mk : release 1.3's layouts, the start of [frozen]
 # ============================================================================
 
 .PHONY: release-start
 
 # ----------------------------------------------------------------------------
-# Release 1.2
+# Release 1.3
 # ----------------------------------------------------------------------------
-# Release 1.3 lays both levels out again in release 1.2's outline, with its
-# pins in their order, so sign-off compares both levels with release 1.2's
-# routed layouts. Those are rebuilt from release 1.2's commit by its own
-# make, its change in metal on the top included, in a build folder of their
-# own, and are built again only when the commit named here changes.
-RELEASE_START_COMMIT := fa6f3efe74461d4bec924711a6c4e79ac30d1f74
-RELEASE_START_NAME   := 1.2
+# Release 1.4 lays both levels out again from release 1.3's RTL in a smaller
+# outline, with the ports and their order kept, so sign-off compares both
+# levels with release 1.3's routed layouts. Those are rebuilt from release
+# 1.3's commit by its own make in a build folder of their own, and are built
+# again only when the commit named here changes.
+RELEASE_START_COMMIT := 1cbfcf6a6e5e0b3d7513f3578e14215fac4d8dc6
+RELEASE_START_NAME   := 1.3
 RELEASE_START_DIR    := $(BUILD)/release_$(RELEASE_START_NAME)
 RELEASE_START_STAMP  := $(RELEASE_START_DIR)/built.stamp
 RELEASE_START_LAYOUT := $(RELEASE_START_DIR)/src/build/layout
 
-# GDS of release 1.2's hand-off
-RELEASE_START_GDS    := fsp_engine=4aab273d72031be1364050c94ab225537de14ebb76deb739a92c797d1fc19cac \
-                        esposende_fsp=9d65da000e23bb19550f9674e84cbbc021fa975ab8868acf62becde6bd53473b
+# GDS of release 1.3's hand-off
+RELEASE_START_GDS    := fsp_engine=25c93bdb9ff8c73ddd21a1359d36813416dbd81457c5cd670f20132689b661b3 \
+                        esposende_fsp=56db96bda8c9faf64650fadf9286ca00014e4208fc212f1d3b1f0289748120f9
 
 release-start:
 	@if [ -f $(RELEASE_START_STAMP) ] && [ "$$(cat $(RELEASE_START_STAMP))" = "$(RELEASE_START_COMMIT)" ] \
@@ -48,20 +48,72 @@ release-start:
 # ----------------------------------------------------------------------------
 # Partition abstract
 # ----------------------------------------------------------------------------
-# The partition's LEF keeps release 1.2's outline and every pin's shape, so
-# its pin order too. The check must fail on an abstract with one pin moved.
+# The partition's LEF keeps release 1.3's pins, each on its edge and in its
+# order along it. Places along an edge and pin shapes are held only on edges
+# whose length the new outline keeps. The check must fail on an abstract with
+# two neighbouring pins swapped.
 .PHONY: check-lef-frozen check-lef-frozen-fails
+
+LEF_FAULT_DIR := $(BUILD)/lef_fault
 
 check-lef-frozen: release-start views-engine
 	python3 flow/lef_compare.py --macro fsp_engine --new $(VIEWS_DIR)/fsp_engine.lef \
 	    --old $(RELEASE_START_LAYOUT)/views/fsp_engine.lef
 
+# The two westmost signal pins on the north edge trade their shapes
 check-lef-frozen-fails: release-start views-engine
-	@mkdir -p $(BUILD)/lef_fault
-	@sed '0,/RECT \([0-9.]*\) /s//RECT \1.48 /' $(VIEWS_DIR)/fsp_engine.lef > $(BUILD)/lef_fault/fsp_engine.lef
-	@! cmp -s $(VIEWS_DIR)/fsp_engine.lef $(BUILD)/lef_fault/fsp_engine.lef || { echo "lef: no pin moved in the copy" >&2; exit 1; }
-	@if python3 flow/lef_compare.py --macro fsp_engine --new $(BUILD)/lef_fault/fsp_engine.lef \
-	    --old $(RELEASE_START_LAYOUT)/views/fsp_engine.lef > $(BUILD)/lef_fault/compare.log; then \
-	    cat $(BUILD)/lef_fault/compare.log; echo "lef: the check passed a moved pin" >&2; exit 1; fi
-	@grep 'moved or reshaped' $(BUILD)/lef_fault/compare.log
-	@echo "lef: the check fails on a moved pin, as it must"
+	@mkdir -p $(LEF_FAULT_DIR)
+	@set -o pipefail; lef=$(VIEWS_DIR)/fsp_engine.lef; \
+	pair=$$(awk '/^ *SIZE / {height = $$4} /^ *PIN / {pin = $$2} /^ *USE / {use = $$2} \
+	             /^ *RECT / && use == "SIGNAL" && $$5 == height {print ($$2 + $$4) / 2, pin}' $$lef \
+	        | sort -g | head -2 | cut -d' ' -f2 | tr '\n' ' ') || exit 1; \
+	set -- $$pair; test $$# = 2 || { echo "lef: no two pins on the north edge of $$lef" >&2; exit 1; }; \
+	echo "lef: swapping $$1 and $$2 in a copy of $$lef"; \
+	awk -v first="$$1" -v second="$$2" \
+	    '/^ *PIN / {pin = $$2; port = 0} /^ *PORT/ {port = 1} /^ *END *$$/ {port = 0} \
+	     NR == FNR {if (port && /^ *(LAYER|RECT) /) shape[pin] = shape[pin] $$0 "\n"; next} \
+	     port && (pin == first || pin == second) {if (/^ *LAYER /) printf "%s", shape[pin == first ? second : first]; \
+	                                              if (/^ *(LAYER|RECT) /) next} {print}' \
+	    $$lef $$lef > $(LEF_FAULT_DIR)/fsp_engine.lef || exit 1; \
+	! cmp -s $$lef $(LEF_FAULT_DIR)/fsp_engine.lef || { echo "lef: no pin swapped in the copy" >&2; exit 1; }
+	@if python3 flow/lef_compare.py --macro fsp_engine --new $(LEF_FAULT_DIR)/fsp_engine.lef \
+	    --old $(RELEASE_START_LAYOUT)/views/fsp_engine.lef > $(LEF_FAULT_DIR)/compare.log; then \
+	    cat $(LEF_FAULT_DIR)/compare.log; echo "lef: the check passed two swapped pins" >&2; exit 1; fi
+	@grep 'FAIL  pins out of order on the north edge' $(LEF_FAULT_DIR)/compare.log \
+	    || { cat $(LEF_FAULT_DIR)/compare.log; echo "lef: the check failed for another reason" >&2; exit 1; }
+	@echo "lef: the check fails on two swapped pins, as it must"
+
+# ----------------------------------------------------------------------------
+# Top pins
+# ----------------------------------------------------------------------------
+# The routed top keeps the recorded pins, each on its edge and in its order
+# along it. North pins keep their places and shapes, since the die keeps its
+# width. West and east pins may move along their edges of the shorter die but
+# keep their layer. The check must fail on a top with one north pin moved by
+# a TopMetal1 track.
+.PHONY: check-top-pins check-top-pins-fails
+
+PIN_RECORD     := flow/pins/esposende_fsp.txt
+PIN_RECORD_DIE := 3245.28 2143.26
+PIN_FAULT_DIR  := $(BUILD)/pin_fault
+
+check-top-pins: route-top
+	python3 flow/pin_compare.py --def $(TOP_DIR)/7_droute.def --record $(PIN_RECORD) --record-die $(PIN_RECORD_DIE)
+
+check-top-pins-fails: route-top
+	@mkdir -p $(PIN_FAULT_DIR)
+	@def=$(TOP_DIR)/7_droute.def; \
+	pitch=$$(awk '/^TRACKS X .* LAYER TopMetal1 ;/ {print $$7; exit}' $$def); \
+	test -n "$$pitch" || { echo "pins: no TopMetal1 tracks in $$def" >&2; exit 1; }; \
+	echo "pins: moving clk by one TopMetal1 track ($$pitch database units) in a copy of $$def"; \
+	awk -v pitch=$$pitch '/^PINS/ {pins = 1} /^END PINS/ {pins = 0} \
+	     pins && /^ *- clk / {moved = 1} \
+	     moved && /(FIXED|PLACED) \(/ {$$4 += pitch; moved = 0} {print}' \
+	    $$def > $(PIN_FAULT_DIR)/7_droute.def || exit 1; \
+	! cmp -s $$def $(PIN_FAULT_DIR)/7_droute.def || { echo "pins: no pin moved in the copy" >&2; exit 1; }
+	@if python3 flow/pin_compare.py --def $(PIN_FAULT_DIR)/7_droute.def --record $(PIN_RECORD) \
+	    --record-die $(PIN_RECORD_DIE) > $(PIN_FAULT_DIR)/compare.log; then \
+	    cat $(PIN_FAULT_DIR)/compare.log; echo "pins: the check passed a moved north pin" >&2; exit 1; fi
+	@grep 'FAIL  pin clk moved along the north edge' $(PIN_FAULT_DIR)/compare.log \
+	    || { cat $(PIN_FAULT_DIR)/compare.log; echo "pins: the check failed for another reason" >&2; exit 1; }
+	@echo "pins: the check fails on a moved north pin, as it must"

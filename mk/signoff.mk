@@ -112,10 +112,12 @@ signoff:
 	@$(call signoff_step,gds,,$(SIGNOFF_MAKE) gds)
 	@$(call signoff_step,timing-routed,,$(SIGNOFF_MAKE) timing-engine-routed timing-top-routed)
 
-# Release 1.2's layouts, the start of the frozen check, and the partition's
-# abstract held to release 1.2's
+# Release 1.3's layouts, the start of the frozen check, the partition's
+# abstract and the top's pins held to release 1.3's, and both floorplans
 	@$(call signoff_step,release-start,,$(SIGNOFF_MAKE) release-start)
 	@$(call signoff_step,check-lef-frozen,,$(SIGNOFF_MAKE) check-lef-frozen)
+	@$(call signoff_step,check-top-pins,,$(SIGNOFF_MAKE) check-top-pins)
+	@$(call signoff_step,check-floorplan,partition_utilization,$(SIGNOFF_MAKE) check-floorplan)
 
 # Sign-off, the partition first
 	@$(call signoff_level,fsp_engine)
