@@ -25,10 +25,10 @@ set channel_width     39.84
 set band_density      0.70
 set band_min_height   302.40
 
-# Release 1.2's band, which sets its outline of 3,245.28 x 2,143.26 um,
-# and its pins
-set frozen_band_height 351.54
-set frozen_pin_file    $flow_dir/pins/esposende_fsp.txt
+# Pins of release 1.3's routed top, on its die of 3,245.28 x 2,143.26 um
+# with the band from y = 888.30 um
+set pin_record_file    $flow_dir/pins/esposende_fsp.txt
+set pin_record_outline {3245.28 2143.26 888.30}
 set macro_halo        3.78
 set pin_side_halo     7.56
 

@@ -63,10 +63,6 @@ set stack_h [expr {2 * ($hist_h + $macro_halo + $pin_side_halo) + $hist_channel}
 set area_h  [expr {(($cell_area + $scan_area) / $band_density + $keep_out_area) / ($die_w - 2 * $die_margin_x)}]
 set band_h  [expr {ceil(max($band_min_height, $stack_h, $area_h) / $row_height) * $row_height}]
 
-# A frozen outline keeps its band, and the band's density follows from the cells
-if {[info exists frozen_band_height]} {
-    set band_h $frozen_band_height
-}
 set core_h  [expr {ceil((2 * $engine_h + $band_h + $port_strip) / $row_height) * $row_height}]
 set die_h   [expr {$core_h + 2 * $die_margin_y}]
 
@@ -181,23 +177,49 @@ for {set x [expr {$core_x0 + $strap_tm1_offset}]} {$x < $core_x1} {set x [expr {
     lappend excludes -exclude [format "top:%.2f-%.2f" [expr {$x - $strap_clearance}] \
         [expr {$x + $strap_tm1_width + $strap_clearance}]]
 }
-# A frozen outline keeps every pin where the release it was frozen at put
-# it, since the placer's choice follows the netlist.
-if {[info exists frozen_pin_file]} {
-    set source [open $frozen_pin_file]
+# Pins from the record
+# The placer's choice follows the netlist, so every pin is placed from the
+# record of an earlier routed top. North pins keep their distance from the
+# die's centre line, west and east pins their distance from the band's south
+# edge, and each pin its edge, order, layer and shape.
+if {[info exists pin_record_file]} {
+    lassign $pin_record_outline record_w record_h record_band_y0
+    set shift_x [expr {($die_w - $record_w) / 2.0}]
+    set shift_band [expr {$band_y0 - $record_band_y0}]
+    set tolerance 1.0
+    set source [open $pin_record_file]
     set placed 0
+    set edges [dict create north 0 west 0 east 0]
     foreach line [split [read $source] \n] {
         if {$line eq "" || [string index $line 0] eq "#"} {
             continue
         }
         lassign $line name layer x y width height
         if {[[ord::get_db_block] findBTerm $name] eq "NULL"} {
-            error "floorplan: pin $name of $frozen_pin_file is not a port"
+            error "floorplan: pin $name of $pin_record_file is not a port"
+        }
+        if {abs($y + $height / 2.0 - $record_h) < $tolerance} {
+            set edge north
+            set x [expr {$x + $shift_x}]
+            set y [expr {$y + $die_h - $record_h}]
+        } elseif {abs($x - $width / 2.0) < $tolerance} {
+            set edge west
+            set y [expr {$y + $shift_band}]
+        } elseif {abs($x + $width / 2.0 - $record_w) < $tolerance} {
+            set edge east
+            set x [expr {$x + $die_w - $record_w}]
+            set y [expr {$y + $shift_band}]
+        } else {
+            error "floorplan: pin $name of $pin_record_file lies on no north, west or east edge"
         }
         place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+        dict incr edges $edge
         incr placed
     }
     close $source
+    puts [format "floorplan: pins moved by %.2f um along the north edge, %.2f um along the west and east edges" \
+        $shift_x $shift_band]
+    puts "floorplan: pins from the record by edge: $edges"
     set ports 0
     foreach bterm [[ord::get_db_block] getBTerms] {
         if {[$bterm getSigType] ni {POWER GROUND}} {
@@ -205,9 +227,9 @@ if {[info exists frozen_pin_file]} {
         }
     }
     if {$placed != $ports} {
-        error "floorplan: $frozen_pin_file places $placed pins of $ports ports"
+        error "floorplan: $pin_record_file places $placed pins of $ports ports"
     }
-    puts "floorplan: $placed pins placed from $frozen_pin_file"
+    puts "floorplan: $placed pins placed from $pin_record_file"
 } else {
     place_pins -ver_layers $north_pin_layer -hor_layers $side_pin_layer -min_distance 2 -min_distance_in_tracks \
         {*}$excludes

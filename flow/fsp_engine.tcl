@@ -20,7 +20,8 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # of its scan replacement, over the core area open to them.
 set utilization       0.66
 
-# Release 1.2's outline, 1,599.84 x 884.52 um, kept by every later release
+# The core keeps release 1.2's width, so the pins keep their places along
+# the north edge, and release 1.4's channels bring the height down to 66%.
 set frozen_core_width 1590.24
 set site_width        0.48
 set row_height        3.78
@@ -38,9 +39,9 @@ set pin_side_halo     7.56
 # the template faces it from the north edge.
 set sram_rows {
     persist   0.0     {persist_0 *u_sram_persist_0* MX west  persist_1 *u_sram_persist_1* MX east}
-    power     226.80  {power     *u_sram_power*     R0 west}
+    power     210.08  {power     *u_sram_power*     R0 west}
     window_b  0.0     {window_b  *u_sram_window_b*  MX west}
-    north     170.10  {window_a  *u_sram_window_a*  R0 west  template  *u_sram_template*  R0 800.16}
+    north     140.44  {window_a  *u_sram_window_a*  R0 west  template  *u_sram_template*  R0 800.16}
 }
 set top_channel       0.0
 

@@ -28,27 +28,31 @@ synth = "build/synth/esposende_fsp/synth.v"
 def   = "build/layout/esposende_fsp/7_droute.def"
 gds   = "build/layout/esposende_fsp/8_final.gds"
 
-# Release 1.2's routed top, rebuilt from its commit with its change in metal
-# by make release-start: the outline, the pins and their order stay
+# Release 1.3's routed top, rebuilt from its commit by make release-start:
+# the ports and their order stay, the die shrinks with the partitions
 [frozen]
-start  = "build/release_1.2/src/build/layout/esposende_fsp/7_droute.def"
-keep   = ["pins", "pin_order", "outline"]
-reason = "release 1.3 lays the top out again for power in release 1.2's outline, with its pins in their order"
+start  = "build/release_1.3/src/build/layout/esposende_fsp/7_droute.def"
+keep   = ["ports", "pin_order"]
+reason = "release 1.4 lays the top out again from release 1.3's RTL in a smaller die, with its ports and their order kept"
 
 # ----------------------------------------------------------------------------
-# Goals of release 1.3
+# Goals of release 1.4
 # ----------------------------------------------------------------------------
-# Power at least 15% under release 1.2 (260.54 mW, own logic 29.52 mW) on the
-# workload, which may take no longer than release 1.2's 968,977.31 ns, at its
-# rate less 1%
+# The die shrunk with the partitions, with release 1.3's power and own logic
+# at most 3% higher on the workload, which may take no longer than release
+# 1.2's 968,977.31 ns, at its rate less 1%
+[[goal]]
+figure = "die_area_um2"
+max = 6715000
+
 [[goal]]
 figure = "power_mw"
-max = 221.46
+max = 178.36
 
 [[goal]]
 figure = "own_logic_power_mw"
 value = "power_mw - macro_power_mw"
-max = 25.09
+max = 17.99
 
 [[goal]]
 figure = "workload_ns"

@@ -22,22 +22,26 @@ synth = "build/synth/fsp_engine/synth.v"
 def   = "build/layout/fsp_engine/7_droute.def"
 gds   = "build/layout/fsp_engine/8_final.gds"
 
-# Release 1.2's routed partition, rebuilt from its commit by make
-# release-start: the outline, the pins and their order stay
+# Release 1.3's routed partition, rebuilt from its commit by make
+# release-start: the ports and their order stay, the outline shrinks
 [frozen]
-start  = "build/release_1.2/src/build/layout/fsp_engine/7_droute.def"
-keep   = ["pins", "pin_order", "outline"]
-reason = "release 1.3 lays the partition out again for power in release 1.2's outline, with its pins in their order"
+start  = "build/release_1.3/src/build/layout/fsp_engine/7_droute.def"
+keep   = ["ports", "pin_order"]
+reason = "release 1.4 lays the partition out again from release 1.3's RTL in a smaller outline, with its ports and their order kept"
 
 # ----------------------------------------------------------------------------
-# Goals of release 1.3
+# Goals of release 1.4
 # ----------------------------------------------------------------------------
-# Power at least 15% under release 1.2 (56.80 mW) on the bench's interior
-# run, which may take no longer than release 1.2's 96,540.345 ns (the same
-# cycles of the same bench), nor its first block
+# The outline at 66% utilization, with release 1.3's power at most 3% higher
+# on the bench's interior run, which may take no longer than release 1.2's
+# 96,540.345 ns (the same cycles of the same bench), nor its first block
+[[goal]]
+figure = "die_area_um2"
+max = 1355000
+
 [[goal]]
 figure = "power_mw"
-max = 48.28
+max = 39.17
 
 [[goal]]
 figure = "workload_ns"
@@ -139,3 +143,4 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are added by the layout's scan step, which also joins the test enable of the clock gates that synthesis inferred to scan_mode; the RTL ties scan_out low"
+
