@@ -61,12 +61,14 @@ ci-layout:
 	done; \
 	exit $$status
 
-# Both routed netlists must be proved equal to the RTL, and the write-back
-# queue's index, on which the partition's proof rests, proved in range.
+# Both routed netlists must be proved equal to the RTL, the write-back
+# queue's index, on which the partition's proof rests, proved in range, and
+# the surviving credit mutant proved equal to the RTL.
 ci-equiv:
 	$(MAKE) --no-print-directory equiv-routed-top
 	$(MAKE) --no-print-directory equiv-routed-engine
 	$(MAKE) --no-print-directory index-proof
+	$(MAKE) --no-print-directory credit-survivor-proof
 
 ci: ci-function ci-layout ci-equiv
 

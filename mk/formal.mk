@@ -2,7 +2,7 @@
 # formal.mk : index proofs on the partition's RTL
 # ============================================================================
 
-.PHONY: index-proof index-proof-fails
+.PHONY: index-proof index-proof-fails credit-survivor-proof credit-survivor-proof-fails
 
 FORMAL_DIR     := $(BUILD)/formal
 FORMAL_TIMEOUT ?= 300
@@ -101,4 +101,50 @@ index-proof-fails:
 	    echo "$@: PASS, the proof fails on the moved wrap as expected"; \
 	else \
 	    echo "$@: FAIL, the proof did not fail on the moved wrap (solver exit $$status), see $(INDEX_MOVED)/write_back_index.log" >&2; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Surviving credit mutant
+# ----------------------------------------------------------------------------
+# The mutant of the write-address credit that survives the partition's draw
+# holds bit 5 of the history out of its empty test. A miter of the RTL's
+# credit and the changed copy is proved by temporal induction to give the
+# same grant in every cycle from reset, so no test can catch the mutant. The
+# same proof must fail on a copy limited to three sends.
+CREDIT_WORK := $(FORMAL_DIR)/credit
+
+# credit_proof: sed script of the change, work name
+define credit_proof
+command -v yosys > /dev/null || { echo "$@: yosys is not on PATH" >&2; exit 1; }; \
+mkdir -p $(CREDIT_WORK); \
+sed -f $(1) rtl/fsp_engine_credit.v > $(CREDIT_WORK)/$(2).v; \
+changed=$$(diff rtl/fsp_engine_credit.v $(CREDIT_WORK)/$(2).v | grep -c '^>'); \
+[ "$$changed" = 2 ] || { echo "$@: $(1) does not change rtl/fsp_engine_credit.v as written" >&2; exit 1; }; \
+diff rtl/fsp_engine_credit.v $(CREDIT_WORK)/$(2).v | sed -n '2,$$s/^> *\(.*\)/$@: changed \1/p' | grep -v 'module'; \
+status=0; \
+timeout $(FORMAL_TIMEOUT) nice yosys -q -l $(CREDIT_WORK)/$(2).log -p "read_verilog rtl/fsp_engine_credit.v $(CREDIT_WORK)/$(2).v; \
+    prep; async2sync; miter -equiv -flatten -make_outputs fsp_engine_credit fsp_engine_credit_changed miter; \
+    hierarchy -top miter; flatten; opt -fast; \
+    sat -verify -tempinduct -prove trigger 0 -set-init-zero -seq 1 -maxsteps 20 miter" \
+    > /dev/null 2>&1 || status=$$?; \
+[ $$status = 124 ] && echo "$@: time-out after $(FORMAL_TIMEOUT) s, see $(CREDIT_WORK)/$(2).log"
+endef
+
+credit-survivor-proof:
+	@$(call credit_proof,formal/credit_survivor.sed,survivor); \
+	if [ $$status = 0 ] && grep -q 'Induction step proven: SUCCESS' $(CREDIT_WORK)/survivor.log; then \
+	    depth=$$(grep -o 'Base case for induction length [0-9]* proven' $(CREDIT_WORK)/survivor.log | tail -n 1 | grep -o '[0-9]*'); \
+	    echo "$@: PASS, the surviving mutant's grant equals the RTL's in every cycle, induction length $$depth"; \
+	else \
+	    echo "$@: FAIL (exit $$status), see $(CREDIT_WORK)/survivor.log" >&2; exit 1; \
+	fi
+
+credit-survivor-proof-fails:
+	@$(call credit_proof,formal/credit_three.sed,three); \
+	if [ $$status != 124 ] && grep -q 'model found for base case: FAIL' $(CREDIT_WORK)/three.log; then \
+	    step=$$(grep -o 'Base case for induction length [0-9]* proven' $(CREDIT_WORK)/three.log | tail -n 1 | grep -o '[0-9]*'); \
+	    echo "$@: the grants differ in cycle $$(( step + 1 )) from reset"; \
+	    echo "$@: PASS, the proof fails on the credit limited to three sends as expected"; \
+	else \
+	    echo "$@: FAIL, the proof did not fail on the credit limited to three sends (exit $$status), see $(CREDIT_WORK)/three.log" >&2; exit 1; \
 	fi

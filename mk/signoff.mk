@@ -134,6 +134,7 @@ signoff:
 	@$(call signoff_step,equiv-routed-top,,$(SIGNOFF_MAKE) equiv-routed-top)
 	@$(call signoff_step,equiv-routed-engine,partition_equivalence,$(SIGNOFF_MAKE) equiv-routed-engine)
 	@$(call signoff_step,index-proof,,$(SIGNOFF_MAKE) index-proof)
+	@$(call signoff_step,credit-survivor-proof,,$(SIGNOFF_MAKE) credit-survivor-proof)
 	@$(call signoff_step,check-clock-gates,,$(SIGNOFF_MAKE) check-clock-gates)
 	@$(call signoff_step,check-port-trace,,$(SIGNOFF_MAKE) check-port-trace)
 	@$(call signoff_step,check-unloaded,,$(SIGNOFF_MAKE) check-unloaded)

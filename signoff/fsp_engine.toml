@@ -144,3 +144,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are added by the layout's scan step, which also joins the test enable of the clock gates that synthesis inferred to scan_mode; the RTL ties scan_out low"
 
+# ----------------------------------------------------------------------------
+# Extra bench
+# ----------------------------------------------------------------------------
+[[extra_bench]]
+top      = "fsp_engine_cadence_tb"
+files    = ["tb/fsp_engine_tb_reference.sv", "tb/fsp_engine_cadence_tb.sv"]
+plusargs = ["+test=cadence +seed=1", "+test=cadence +seed=2", "+test=late_template"]
