@@ -56,22 +56,26 @@ puts "cts: [llength $sram_clocks] SRAM clock pins taken off the clock"
 set cluster_size 8
 set tree_cells   {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 
+set tree_options {}
+if {!$cts_timing_driven} {
+    lappend tree_options -no_timing
+}
 clock_tree_synthesis \
     -sink_clustering_size $cluster_size \
     -buf_list             $tree_cells \
     -sink_clustering_buffer sg13g2_buf_2 \
-    -root_buf             sg13g2_buf_16
+    -root_buf             sg13g2_buf_16 \
+    {*}$tree_options
 
 # ----------------------------------------------------------------------------
 # SRAMs on the register tree
 # ----------------------------------------------------------------------------
 # Each SRAM gets a buffer of its own beside its clock pin, fed from the net
-# two levels above the leaf nearest to the pin, so the SRAM is clocked ahead
-# of that leaf. Its read path, its longest, and hold at its inputs both gain
-# from an early clock, and its inputs have time to spare. Hung on a leaf
-# directly, its long wire gave 1.7 ns of slew at the pin.
+# sram_clock_levels above the leaf nearest to the pin, so the SRAM is
+# clocked ahead of that leaf. Its read path, its longest, and hold at its
+# inputs both gain from an early clock, and its inputs have time to spare.
+# Hung on a leaf directly, its long wire gave 1.7 ns of slew at the pin.
 set sram_clock_cell   sg13g2_buf_8
-set sram_clock_levels 2
 
 # Net feeding a tree net through buffers and inverters, with the number of
 # inverters passed

@@ -185,3 +185,11 @@ set block_masters    {fsp_engine}
 source $::env(VIEWS_DIR)/fsp_engine_insertion_slow.tcl
 set block_delay_cell sg13g2_buf_4
 set block_step       0.08
+
+# The tree is built for skew alone. Built against the data paths on release
+# 1.4's die, it spent 0.7 mW more of the workload's power on strong buffers
+# along the north port strip, whose registers are clocked in every cycle.
+# Without that help the histogram SRAMs' read paths failed by 0.030 ns, so
+# the SRAMs take their clock from three levels above the nearest leaf.
+set cts_timing_driven 0
+set sram_clock_levels 3
