@@ -11,6 +11,9 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--record", required=True)
 parser.add_argument("--record-die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
+parser.add_argument("--record-band", type=float, required=True, metavar="Y")
+parser.add_argument("--block-lef", required=True)
+parser.add_argument("--south-block", required=True, metavar="INSTANCE")
 args = parser.parse_args()
 
 EDGES = ("north", "south", "west", "east")
@@ -93,6 +96,20 @@ for block in re.split(r"\n\s*- ", section.group(1))[1:]:
     new_pins[name] = (layer, round(x0 * scale) - die_x0, round(y0 * scale) - die_y0,
                       round(x1 * scale) - die_x0, round(y1 * scale) - die_y0)
 
+# Band
+# The band's south edge is the north edge of the south partitions. West and
+# east pins keep their distance from it, so they move with it.
+try:
+    lef_text = open(args.block_lef).read()
+except OSError as error:
+    fail(f"cannot read {args.block_lef}: {error.strerror}")
+size = re.search(r"\n\s*SIZE (\S+) BY (\S+) ;", lef_text)
+block = re.search(r"\n\s*- %s (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)" % re.escape(args.south_block), text)
+if not size or not block or block.group(4) not in ("N", "FN"):
+    fail(f"no size in {args.block_lef}, or {args.south_block} not placed upright in {args.def_file}")
+band = round(int(block.group(3)) * scale) - die_y0 + nm(size.group(2))
+side_shift = band - nm(args.record_band)
+
 
 # ----------------------------------------------------------------------------
 # Edges and order
@@ -162,13 +179,17 @@ for edge in EDGES:
             relayered += 1
             faults.append(f"pin {name} on {new_layer}, recorded on {old_layer}")
         new_place, old_place = along(new_pins[name], edge), along(old_pins[name], edge)
+        if edge in ("west", "east"):
+            old_place += side_shift
         if abs(new_place - old_place) > 1:
             moved += 1
             if edge in ("north", "south"):
                 faults.append(f"pin {name} moved along the {edge} edge, x {um(new_place)} um, recorded {um(old_place)}")
+            else:
+                faults.append(f"pin {name} at y {um(new_place)} um on the {edge} edge, the band puts it at {um(old_place)}")
         new_size = (new_box[2] - new_box[0], new_box[3] - new_box[1])
         old_size = (old_box[2] - old_box[0], old_box[3] - old_box[1])
-        if edge in ("north", "south") and max(abs(new - old) for new, old in zip(new_size, old_size)) > 1:
+        if max(abs(new - old) for new, old in zip(new_size, old_size)) > 1:
             reshaped += 1
             faults.append(f"pin {name} is {um(new_size[0])} x {um(new_size[1])} um, "
                           f"recorded {um(old_size[0])} x {um(old_size[1])}")
@@ -178,7 +199,7 @@ for edge in EDGES:
     if edge in ("north", "south"):
         held = f"{moved} moved, {reshaped} reshaped"
     else:
-        held = f"{moved} moved along the edge as allowed"
+        held = f"{moved} off the band's place ({um(side_shift)} um from the record), {reshaped} reshaped"
     print(f"pins: {edge:5} edge {len(kept):3} of {recorded:3} recorded pins, {order}, {held}, {relayered} on another layer")
 
 # ----------------------------------------------------------------------------

@@ -309,27 +309,31 @@ check-floorplan-fails: place-engine
 	    { echo "layout: the check failed for another reason" >&2; tail -5 $$dir/check_altered.log; exit 1; }; \
 	echo "layout: the check fails on the altered partition, as it must"
 
-# The check must also fail on a top whose die is too tall for its width. The
-# copy's DIEAREA grows to the south until it stands at 1.30:1, which keeps
-# the pins on their edges, so the aspect should be the only finding.
+# The check must also fail on a top whose die is too tall or too wide for
+# the aspect range. One copy's DIEAREA grows to the south until it stands at
+# 1.30:1, which keeps the pins on their edges, so the aspect should be its
+# only finding. The other's shrinks from the south to 1.65:1.
 ASPECT_FAULT_DIR := $(BUILD)/floorplan_aspect_fault
 
 check-floorplan-aspect-fails: place-top
 	@test -n "$(PNR)" || { echo "layout: PNR is empty" >&2; exit 1; }
 	@mkdir -p $(ASPECT_FAULT_DIR)
-	@dir=$(TOP_DIR); fault=$(ASPECT_FAULT_DIR); \
-	awk '/^DIEAREA / {$$4 = $$8 - int(($$7 - $$3) / 1.30)} {print}' $$dir/4_placed.def > $$fault/4_placed.def || exit 1; \
-	! cmp -s $$dir/4_placed.def $$fault/4_placed.def || { echo "layout: no DIEAREA changed in the copy" >&2; exit 1; }; \
-	if LEVEL=esposende_fsp LAYOUT_DIR=$$dir CHECK_DEF=$$fault/4_placed.def CHECK_SCAN_DEF=$$dir/2_scan.def \
-	    LIMITS=signoff/esposende_fsp.limits.toml PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
-	    VIEWS_DIR=$(VIEWS_DIR) THREADS=$(THREADS) \
-	    $(PNR) -exit flow/check_floorplan.tcl > $$fault/check_floorplan.log 2>&1; then \
-	    echo "layout: the check passed a top whose die is too tall" >&2; exit 1; \
-	fi; \
-	grep '^check: esposende_fsp from\|check: FAIL' $$fault/check_floorplan.log; \
-	grep -q 'check: FAIL  die aspect .* within 1.40 to 1.60' $$fault/check_floorplan.log || \
-	    { echo "layout: the check failed for another reason" >&2; tail -5 $$fault/check_floorplan.log; exit 1; }; \
-	echo "layout: the check fails on a top whose die is too tall, as it must"
+	@dir=$(TOP_DIR); \
+	for aspect in 1.30 1.65; do \
+	    fault=$(ASPECT_FAULT_DIR)/$$aspect; mkdir -p $$fault; \
+	    awk -v aspect=$$aspect '/^DIEAREA / {$$4 = $$8 - int(($$7 - $$3) / aspect)} {print}' $$dir/4_placed.def > $$fault/4_placed.def || exit 1; \
+	    ! cmp -s $$dir/4_placed.def $$fault/4_placed.def || { echo "layout: no DIEAREA changed in the copy" >&2; exit 1; }; \
+	    if LEVEL=esposende_fsp LAYOUT_DIR=$$dir CHECK_DEF=$$fault/4_placed.def CHECK_SCAN_DEF=$$dir/2_scan.def \
+	        LIMITS=signoff/esposende_fsp.limits.toml PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+	        VIEWS_DIR=$(VIEWS_DIR) THREADS=$(THREADS) \
+	        $(PNR) -exit flow/check_floorplan.tcl > $$fault/check_floorplan.log 2>&1; then \
+	        echo "layout: the check passed a top at $$aspect:1" >&2; exit 1; \
+	    fi; \
+	    grep '^check: esposende_fsp from\|check: FAIL  die aspect' $$fault/check_floorplan.log; \
+	    grep -q 'check: FAIL  die aspect .* within 1.40 to 1.60' $$fault/check_floorplan.log || \
+	        { echo "layout: the check failed for another reason" >&2; tail -5 $$fault/check_floorplan.log; exit 1; }; \
+	done; \
+	echo "layout: the check fails on a top too tall and on one too wide, as it must"
 
 # ----------------------------------------------------------------------------
 # Spare cells

@@ -87,33 +87,42 @@ check-lef-frozen-fails: release-start views-engine
 # Top pins
 # ----------------------------------------------------------------------------
 # The routed top keeps the recorded pins, each on its edge and in its order
-# along it. North pins keep their places and shapes, since the die keeps its
-# width. West and east pins may move along their edges of the shorter die but
-# keep their layer. The check must fail on a top with one north pin moved by
-# a TopMetal1 track.
+# along it, with its layer and shape. North pins keep their places, since
+# the die keeps its width. West and east pins keep their distance from the
+# band's south edge, the north edge of u_engine2. The check must fail on a
+# top with one north pin moved by a TopMetal1 track, and on one with a west
+# pin moved by a Metal3 track.
 .PHONY: check-top-pins check-top-pins-fails
 
-PIN_RECORD     := flow/pins/esposende_fsp.txt
-PIN_RECORD_DIE := 3245.28 2143.26
-PIN_FAULT_DIR  := $(BUILD)/pin_fault
+PIN_RECORD      := flow/pins/esposende_fsp.txt
+PIN_RECORD_DIE  := 3245.28 2143.26
+PIN_RECORD_BAND := 888.30
+PIN_FAULT_DIR   := $(BUILD)/pin_fault
+PIN_COMPARE      = python3 flow/pin_compare.py --record $(PIN_RECORD) --record-die $(PIN_RECORD_DIE) \
+                   --record-band $(PIN_RECORD_BAND) --block-lef $(VIEWS_DIR)/fsp_engine.lef --south-block u_engine2
 
 check-top-pins: route-top
-	python3 flow/pin_compare.py --def $(TOP_DIR)/7_droute.def --record $(PIN_RECORD) --record-die $(PIN_RECORD_DIE)
+	$(PIN_COMPARE) --def $(TOP_DIR)/7_droute.def
+
+# Arguments: pin, direction of the move (x or y), track layer and direction
+define pin_fault
+def=$(TOP_DIR)/7_droute.def; \
+pitch=$$(awk '/^TRACKS $(4) .* LAYER $(3) ;/ {print $$7; exit}' $$def); \
+test -n "$$pitch" || { echo "pins: no $(3) tracks in $$def" >&2; exit 1; }; \
+echo "pins: moving $(1) by one $(3) track ($$pitch database units) in a copy of $$def"; \
+awk -v pitch=$$pitch -v field=$(if $(filter x,$(2)),4,5) '/^PINS/ {pins = 1} /^END PINS/ {pins = 0} \
+     pins && $$1 == "-" && $$2 == "$(1)" {moved = 1} \
+     moved && /(FIXED|PLACED) \(/ {$$field += pitch; moved = 0} {print}' \
+    $$def > $(PIN_FAULT_DIR)/$(1).def || exit 1; \
+! cmp -s $$def $(PIN_FAULT_DIR)/$(1).def || { echo "pins: no pin moved in the copy" >&2; exit 1; }; \
+if $(PIN_COMPARE) --def $(PIN_FAULT_DIR)/$(1).def > $(PIN_FAULT_DIR)/$(1).log; then \
+    cat $(PIN_FAULT_DIR)/$(1).log; echo "pins: the check passed the moved pin $(1)" >&2; exit 1; fi; \
+grep 'FAIL  pin $(1) ' $(PIN_FAULT_DIR)/$(1).log \
+    || { cat $(PIN_FAULT_DIR)/$(1).log; echo "pins: the check failed for another reason" >&2; exit 1; }
+endef
 
 check-top-pins-fails: route-top
 	@mkdir -p $(PIN_FAULT_DIR)
-	@def=$(TOP_DIR)/7_droute.def; \
-	pitch=$$(awk '/^TRACKS X .* LAYER TopMetal1 ;/ {print $$7; exit}' $$def); \
-	test -n "$$pitch" || { echo "pins: no TopMetal1 tracks in $$def" >&2; exit 1; }; \
-	echo "pins: moving clk by one TopMetal1 track ($$pitch database units) in a copy of $$def"; \
-	awk -v pitch=$$pitch '/^PINS/ {pins = 1} /^END PINS/ {pins = 0} \
-	     pins && /^ *- clk / {moved = 1} \
-	     moved && /(FIXED|PLACED) \(/ {$$4 += pitch; moved = 0} {print}' \
-	    $$def > $(PIN_FAULT_DIR)/7_droute.def || exit 1; \
-	! cmp -s $$def $(PIN_FAULT_DIR)/7_droute.def || { echo "pins: no pin moved in the copy" >&2; exit 1; }
-	@if python3 flow/pin_compare.py --def $(PIN_FAULT_DIR)/7_droute.def --record $(PIN_RECORD) \
-	    --record-die $(PIN_RECORD_DIE) > $(PIN_FAULT_DIR)/compare.log; then \
-	    cat $(PIN_FAULT_DIR)/compare.log; echo "pins: the check passed a moved north pin" >&2; exit 1; fi
-	@grep 'FAIL  pin clk moved along the north edge' $(PIN_FAULT_DIR)/compare.log \
-	    || { cat $(PIN_FAULT_DIR)/compare.log; echo "pins: the check failed for another reason" >&2; exit 1; }
-	@echo "pins: the check fails on a moved north pin, as it must"
+	@$(call pin_fault,clk,x,TopMetal1,X)
+	@$(call pin_fault,px_valid,y,Metal3,Y)
+	@echo "pins: the check fails on a moved north pin and a moved west pin, as it must"
