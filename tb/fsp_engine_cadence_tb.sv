@@ -160,6 +160,9 @@ module fsp_engine_cadence_tb;
         int      responses;
         int      loads_landed;
         int      warp_first;
+        int      template_end;
+        int      window_end;
+        bit      order_checked;
     } job_t;
 
     // Credit window of one request channel, newest send in bit 0
@@ -240,6 +243,8 @@ module fsp_engine_cadence_tb;
     logic        w_last_last;
     bit          outputs_known  = 0;
     int          order_worst    = NEVER;
+    int          window_ends    = 0;
+    int          windows_ahead  = 0;
 
     // ------------------------------------------------------------------------
     // Random numbers and verdict
@@ -335,9 +340,14 @@ module fsp_engine_cadence_tb;
         jobs[j].loads_landed   = 0;
         jobs[j].warp_first     = NEVER;
         jobs[j].window_rows    = 0;
+        jobs[j].template_end   = NEVER;
+        jobs[j].window_end     = -1;
+        jobs[j].order_checked  = 1'b0;
         for (int i = 16 * by - 16; i < 16 * by + 32; i++)
-            if (i >= 0 && i < height(f) / 2 && !f.first)
+            if (i >= 0 && i < height(f) / 2 && !f.first) begin
                 jobs[j].window_rows++;
+                jobs[j].window_end = i - 16 * by + 16;
+            end
         for (int r = 0; r < 16; r++)
             template_seen[j][r] = 1'b0;
         for (int r = 0; r < 48; r++)
@@ -398,6 +408,8 @@ module fsp_engine_cadence_tb;
         if (jobs[j].template_reads != 16 || jobs[j].window_reads != jobs[j].window_rows || jobs[j].warp_reads != 32)
             fail($sformatf("job %0d: rows read: template %0d of 16, window %0d of %0d, warp %0d of 32", j,
                            jobs[j].template_reads, jobs[j].window_reads, jobs[j].window_rows, jobs[j].warp_reads));
+        if (!jobs[j].order_checked)
+            fail($sformatf("job %0d: window row %0d never held to template row 15", j, jobs[j].window_end));
 
         // The search reads every template and window row, so its result can
         // come no sooner than a whole search after the last of them landed.
@@ -561,6 +573,42 @@ module fsp_engine_cadence_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Load order
+    // ------------------------------------------------------------------------
+
+    // The search of a job starts when its window's last row has landed, and
+    // read data returns in request order. That row must therefore be
+    // requested after template row 15 of the same job, or a template flag
+    // raised early could start the search on a part-loaded template.
+    task automatic check_load_order(input read_t rd);
+        int j;
+        j = rd.job;
+        if (rd.kind == READ_TEMPLATE && rd.row == 15)
+            jobs[j].template_end = cycle;
+        if (rd.kind != READ_WINDOW || rd.row != jobs[j].window_end)
+            return;
+
+        jobs[j].order_checked = 1'b1;
+        if (jobs[j].template_end == NEVER) begin
+            fail($sformatf("job %0d: window row %0d requested before template row 15", j, rd.row));
+            return;
+        end
+        window_ends++;
+
+        // Held behind a job whose loads are all requested and whose warp
+        // fetch has not begun, so it waited on that job's search
+        foreach (held[h]) begin
+            if (held[h] == j)
+                break;
+            if (jobs[held[h]].template_reads == 16 && jobs[held[h]].window_reads == jobs[held[h]].window_rows &&
+                jobs[held[h]].warp_first == NEVER) begin
+                windows_ahead++;
+                break;
+            end
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
     // Request cadence
     // ------------------------------------------------------------------------
 
@@ -654,6 +702,8 @@ module fsp_engine_cadence_tb;
             rd.beats   = int'(ar_len) + 1;
             rd.narrow  = ar_narrow;
             classify_read(rd);
+            if (rd.job >= 0)
+                check_load_order(rd);
             ar_fifo.push_back(rd);
         end
 
@@ -884,6 +934,11 @@ module fsp_engine_cadence_tb;
             "late_template": run_late_template();
             default:         fail($sformatf("unknown test %s", test_name));
         endcase
+
+        $display("%0d jobs with the window's last row after template row 15, %0d behind a search", window_ends,
+                 windows_ahead);
+        if (windows_ahead == 0)
+            fail("no window was requested behind a search");
 
         $display("%0d jobs in %0d cycles", job_count, cycle);
         finish_run();
