@@ -37,11 +37,15 @@ the first routed floorplan, with its SRAM rows across the whole width, gave
 one column next to the pin segment, and its routed tree gives 1.375 ns at the
 slow corner and 0.569 ns at the fast corner, on wires extracted at
 sign-off's corners (*Run record: outline redesign*). With the spare cells of
-release 1.1 it gives 1.460 ns and 0.604 ns (*Run record: release 1.1,
-second run*, the partition's routed timing stage), within the tolerance
-below. The target is set about those figures, because the top's tree is balanced to the mean arrival that
-the routed engine's views stage measures (section 2.2), and no port budget
-depends on the insertion delay itself.
+release 1.1 it gave 1.460 ns and 0.604 ns (*Run record: release 1.1,
+second run*, the partition's routed timing stage). The partition of release
+1.4, laid out again in its smaller outline, gives 1.460 ns at the slow
+corner, 0.914 ns at the typical corner and 0.601 ns at the fast corner, as
+its views stage measures them (*Run record: release 1.4*), within the
+tolerance below. The target is set about those figures, because the top's
+tree is balanced to the mean arrival that the routed engine's views stage
+measures (section 2.2), and no port budget depends on the insertion delay
+itself.
 
 ============ ===================== ==============
 corner       target insertion      tolerance
@@ -66,10 +70,13 @@ engine's own mean register arrival at the slow corner, as its views stage
 writes it, before that mean, so that the top's registers
 beside a pin segment and the engine's registers see the clock edge within
 0.10 ns of each other. The budgets below assume this offset of at most
-0.10 ns either way. On the layouts of release 1.1 the engines' mean
-register arrival is 2.255 to 2.279 ns against the top's 2.314 ns at the
-slow corner, and 0.914 to 0.938 ns against 0.945 ns at the fast corner
-(``make flat-timing``, *Run record: release 1.1, second run*).
+0.10 ns either way. On the layouts of release 1.4, whose top tree is built
+for skew alone, the engines' mean register arrival is 2.723 to 2.863 ns
+against the top's 2.788 ns at the slow corner, and 1.085 to 1.141 ns
+against 1.095 ns at the fast corner, so no engine lies more than 0.075 ns
+from the top (``make flat-timing``, *Run record: release 1.4*). In release
+1.3 the engines lay 0.012 to 0.020 ns after the top at the slow corner
+(*Run record: release 1.3*).
 
 Without the balance, the top would clock its fan-out register and the engine
 pin at the same time, and the fan-out register would launch a full insertion

@@ -14,9 +14,12 @@ reviewed once before design work and a second time, again from the plan and
 the requirements alone. The redrawn engine floorplan and outline were
 reviewed a third time, from the specification and the requirements alone,
 the spare cells of release 1.1 a fourth time, from the requirements and
-the specification's and integration notes' sections on spares, and the power
+the specification's and integration notes' sections on spares, the power
 changes of release 1.3 a fifth time, from the requirements, the
-specification, the interface and the budgets.
+specification, the interface and the budgets, and the outline, pins, clock
+tree and checks of release 1.4 a sixth time, from the requirements, the
+documents and the flow's settings, with the build outputs read but nothing
+run.
 Each finding was shown on a concrete case worked through the plan by hand.
 Nothing was run in any review, so each finding is covered by the run or
 check named in its row. The fixes of the first two reviews are part of the
@@ -24,8 +27,8 @@ specification and of *esposende-fsp interface*. Those of the third are in
 the specification and the budgets.
 
 Rows R1 to R11 come from the first review, rows S1 to S5 from the second,
-rows T1 to T5 from the third, rows U1 to U6 from the fourth and rows V1 to V8
-from the fifth. The runs are named as in *esposende-fsp test
+rows T1 to T5 from the third, rows U1 to U6 from the fourth, rows V1 to V8
+from the fifth and rows W1 to W10 from the sixth. The runs are named as in *esposende-fsp test
 plan*, section 2, by bench and plusargs. A run marked "passes" was seen to
 pass on the current design, one marked "not run yet" is planned and has no
 result, a case marked "not covered yet" has no run that shows it, and one
@@ -379,7 +382,8 @@ covering run.
      - The outline stays, and the miss is listed with its figure and cause
        in ``signoff/pending`` (``partition_utilization``). The design is not
        padded.
-     - ``make check-utilization``: 59.92%, listed
+     - ``make check-utilization``: 59.92%, listed in release 1.3; release
+       1.4 redraws the outline for release 1.3's RTL, 66.20%, passes
    * - V2
      - If frame-done came from the AXI master's count of write responses, the
        next frame's ``cfg_`` values could reach an engine that still holds
@@ -441,3 +445,101 @@ covering run.
      - The top's tree takes each partition's insertion from its views and
        delays the partition clock pins to match (section 6.2).
      - ``make flat-timing`` (every port budget at both corners)
+   * - W1
+     - Release 1.4 changes the outline after the RTL was frozen and moves
+       the 45 west and east pins 49.14 um (``px_power[0]`` from y = 925.68
+       to 876.54 um), so the pixel stream's neighbour on the west edge no
+       longer lines up with its pins.
+     - high
+     - The outline change is the release's purpose. The integration notes
+       (section 3) list every moved pin with its old and new place, give the
+       frame of the places and what a chip aligned by either edge sees, and
+       section 14 says the hand-off views replace release 1.3's.
+     - ``make check-top-pins`` holds every pin to the record and the rule
+       (passes); the hand-off LEF of the release run
+   * - W2
+     - The integration notes gave the top's mean register arrival at the
+       fast corner as 1.095 ns, while the constraints count the I/O delays
+       from 1.154 ns, so pixel-input hold (+0.083 ns in sign-off) would
+       shrink by 0.059 ns for a chip that aligns to the documented figure.
+     - medium
+     - Integration notes section 4.2 now give the hand-off constraints'
+       delays of ``px_valid`` at each corner and the reference that the
+       top's sign-off reports, beside the flat means.
+     - ``make check-handoff-timing`` (hand-off constraints equal to flat
+       timing within 10 ps); sign-off ``clocks`` figures of the release run
+   * - W3
+     - The documents claimed release 1.4's release run and its fault
+       targets before they were run on the final layouts.
+     - medium
+     - The fault targets of the pin, aspect and LEF checks ran again on the
+       final layouts, and the release figures are those of the clean-clone
+       ``make signoff`` of the release (*Run record: release 1.4*).
+     - ``make check-top-pins-fails``, ``check-floorplan-aspect-fails``,
+       ``check-lef-frozen-fails`` (pass, the checks fail); the release run
+   * - W4
+     - The histogram SRAMs' clock tap is a level count, not a target
+       arrival, and with the tree built for skew alone two levels gave the
+       SRAM its clock after its read register (-0.030 ns on the read path).
+     - medium
+     - The tap is three levels above the nearest leaf at the top, which
+       sign-off times at every SRAM pin in both modes and at every corner.
+       Choosing the tap by arrival is left for a later release.
+     - sign-off ``slack`` at both corners: read paths pass (+0.288 ns on
+       ``u_sram_hist_1``), hold at the SRAM inputs passes (0.126 ns at the
+       fast corner, ``u_sram_line`` ``A_REN``)
+   * - W5
+     - ``make check-top-pins`` allowed any move of a west or east pin along
+       its edge, so a top that left the pixel pins at release 1.3's places
+       above the band would pass.
+     - medium
+     - The check now holds every west and east pin to the record's place
+       shifted with the band's south edge, read from ``u_engine2`` and the
+       partition's LEF, and to its shape, within 1 nm.
+     - ``make check-top-pins`` (passes); ``make check-top-pins-fails`` fails
+       on ``clk`` moved by a TopMetal1 track and on ``px_valid`` moved by a
+       Metal3 track
+   * - W6
+     - The channel sizing counts SRAM nets only. 637 and 456 nets cross the
+       mouths of the blend band and window channel against about 546 and 365
+       tracks at the global router's derating, and global routing ends with
+       1,474 tracks of overflow (869 in release 1.3).
+     - medium
+     - The specification (section 8.4) says so and gives the measured
+       crossings. Detailed routing clears the overflow. No limit on
+       overflow by region is set.
+     - the router's rule and antenna checks in CI (0 violations); sign-off
+       ``drc`` and ``routing``
+   * - W7
+     - At 66% the partition's free spare clusters spread, and the farthest
+       spare of one kind lies 171.7 um from a register (142.8 um in release
+       1.3).
+     - low
+     - Release 1.1's rule judges the cluster's middle, which every register
+       has within 142.7 um. Specification section 8.7 and the release notes
+       give the figure. Holding the partition's spares before legalization
+       is left for a later release.
+     - ``make check-spares`` (passes, and reports the figure)
+   * - W8
+     - The aspect range of 1.40 to 1.60 was only seen to fail at 1.30,
+       while the die stands at 1.587, near the upper end.
+     - low
+     - The fault target now plants a die at 1.65 as well. The range follows
+       the requirements' 3:2 within about 0.1.
+     - ``make check-floorplan-aspect-fails`` (fails at 1.30 and 1.65)
+   * - W9
+     - The partitions' clock-pin delay stops at the first buffer count over
+       the aim, so ``u_engine1`` lands 0.075 ns after the top's mean, near
+       the budgets' 0.10 ns, and the tightest port uses 4.889 of 5.0 ns.
+     - low
+     - Not changed in this release. Flat timing holds every port to its
+       budget in both modes at both corners.
+     - ``make flat-timing`` (passes), ``make flat-skew`` (0.190 of 0.270 ns)
+   * - W10
+     - The run ``test=late_template`` cannot tell the ``template_row``
+       mutant from the RTL, since the bench returns data in request order.
+     - low
+     - The cadence bench now asserts at the ports the premise of the test
+       plan's argument, that each block's last window row is requested after
+       its template row 15 (*esposende-fsp test plan*, section 6.1).
+     - partition cadence bench, all three runs (passes)

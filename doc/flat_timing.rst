@@ -66,32 +66,32 @@ slack, any port over its budget or any port that no entry names.
 2.2 Run
 -------
 
-The results below come from ``make signoff`` of release 1.2, from a clean
-clone of commit d5c5156, on the routed partition of release 1.1 and the
-top of release 1.2, both with extracted parasitics (*Run record: release
-1.2*). The top has its clock tree, so every clock is propagated. The
-extraction covers 29,210 routed nets of the top and 34,036 of the
-partition. 2,256 drivers have no parasitics and are timed on their pin
-loads: 2,165 open outputs of spare cells and 91 other open outputs (unused
-SRAM data bits, partition outputs that the top leaves open and three
-buffers that repair or the change in metal left without a load). None
-drives a load, which would fail the run. The worst slack of each clock is
-listed below. Against release 1.1, only the ``apb_pclk`` setup slack moved,
-by up to 3 ps, and one asynchronous hold slack by 2 ps.
+The results below come from ``make signoff`` of release 1.4, the release
+run (*Run record: release 1.4*). They were read on the working layouts,
+whose GDS equal the release run's by SHA-256. Both levels are routed and
+extracted, and the top's clock tree, built for skew alone in this release,
+propagates every clock. The extraction covers 27,888 routed nets of the top
+and 32,962 of the partition. 2,392 drivers have no parasitics and are timed
+on their pin loads, of which 2,304 are open outputs of spare cells and 88
+are other open outputs. None drives a load, which would fail the run. The
+worst slack of each clock is listed below.
 
 =========== ========= ========= ========= ========= ========== ==========
 run         clk       clk       apb_pclk  apb_pclk  async      async
             setup     hold      setup     hold      setup      hold
 =========== ========= ========= ========= ========= ========== ==========
-func slow   0.094     0.315     5.897     0.440     0.288      1.014
-func fast   1.795     0.110     8.292     0.145     4.075      0.367
-shift slow  27.190    0.315     25.897    0.440     21.664     1.122
-shift fast  28.849    0.110     28.292    0.145     26.638     0.404
+func slow   0.123     0.257     6.322     0.397     0.737      0.769
+func fast   1.737     0.094     8.521     0.131     4.135      0.272
+shift slow  23.509    0.258     26.322    0.397     23.070     0.981
+shift fast  27.483    0.094     28.521    0.131     27.033     0.397
 =========== ========= ========= ========= ========= ========== ==========
 
-All figures are in ns, and every run passes with no negative slack. The
-worst ``clk`` setup paths end inside the partitions, at the SAD array's
-``difference_1[7]`` of lane 27, as in the partition's own sign-off.
+All figures are in ns, and every run passes with no negative slack.
+Release 1.3's flat run gave +0.070 ns of ``clk`` setup and +0.084 ns of
+hold (*Run record: release 1.3*). The worst ``clk`` setup path now ends in
+the top, at the D input of ``u_axi_master.m_axi_wdata[26]``. The worst path
+across a partition port runs from the top's ``scan_in[0]`` into the scan
+chain of ``u_engine0``, with +0.468 ns in functional mode at the slow corner.
 
 Every port meets its budget in every run. The tightest budgets are listed
 below, each with the instance where its share is largest.
@@ -99,29 +99,21 @@ below, each with the instance where its share is largest.
 ================== ========== ============== ======== ========= ==================
 ports              run        instance       share    budget    use
 ================== ========== ============== ======== ========= ==================
-``scan_*`` in      func slow  ``u_engine0``  4.788    5.0 max   96%
-``rst_n`` in       shift slow ``u_engine0``  13.317   15.0 max  89%
-``rst_n`` in       func slow  ``u_engine0``  1.438    2.5 max   58%
-``cfg_*`` in       func slow  ``u_engine0``  2.729    4.8 max   57%
-``r_*`` in         func fast  ``u_engine2``  0.096    0.0 min   hold margin 0.096
+``scan_*`` in      func slow  ``u_engine0``  4.889    5.0 max   98%
+``cfg_*`` in       func slow  ``u_engine0``  4.181    4.8 max   87%
+``rst_n`` in       shift slow ``u_engine2``  12.396   15.0 max  83%
+``rst_n`` in       func slow  ``u_engine2``  1.520    2.5 max   61%
+``scan_*`` out     func slow  ``u_engine3``  3.050    5.0 max   61%
+``aw_*`` in        func fast  ``u_engine1``  0.054    0.0 min   hold margin 0.054
 ================== ========== ============== ======== ========= ==================
 
-Shares and budgets are in ns. Before the top's partition output chains were
-given strong buffers, ``w_data[48]`` of ``u_engine0`` took 3.497 ns of its
-3.3-ns output budget (*Run record: release 1.1*). In the layouts made on the
-way to the second run, the top's synchronized reset took up to 3.53 ns of
-the 2.5-ns ``rst_n`` budget, first with its synchronizer pulled to the
-``rst_n`` port on the north edge, then, with the synchronizer held in the
-middle, with the partitions' pins at the end of a buffer chain of the whole
-reset net; the net is now split into a branch of its own for the partition
-pins. Without the strong buffers on chains into the partitions,
-``scan_in[0]`` of ``u_engine2`` took 5.038 of its 5.0 ns (*Run record:
-release 1.1, second run*).
+Shares and budgets are in ns. The tightest port is ``scan_in[0]`` of
+``u_engine0``, whose share rose from 4.601 ns in release 1.3 to 4.889 ns,
+and the ``cfg_*`` share is set by ``cfg_alpha[5]``.
 
-A session takes 9 to 10 s and 0.7 to 0.8 GB with 2 threads, and writing the
-netlist and parasitics of each level about 3 s. With both levels' views and
-the four sessions side by side, ``make -j4 flat-timing flat-skew`` took
-14.5 s.
+In release 1.4 a session took 8.1 to 9.4 s and 0.68 to 0.74 GB with 2
+threads, and writing the netlist and parasitics of each level about 3 s.
+With ``make -j4`` the four sessions run side by side.
 
 2.3 Earlier runs
 ----------------
@@ -135,6 +127,23 @@ of its 3.3 ns budget in functional mode and 11.06 ns of 10 ns in shift, and
 ``cfg_*`` against 3.3 ns, and that budget was raised to 4.8 ns
 (*esposende-fsp partition budgets*, section 3).
 
+In release 1.1, before the top's partition output chains were given strong
+buffers, ``w_data[48]`` of ``u_engine0`` took 3.497 ns of its 3.3-ns output
+budget (*Run record: release 1.1*). In the layouts made on the way to
+release 1.1's second run, the top's synchronized reset took up to 3.53 ns of
+the 2.5-ns ``rst_n`` budget, first with its synchronizer pulled to the
+``rst_n`` port on the north edge, then, with the synchronizer held in the
+middle, with the partitions' pins at the end of a buffer chain of the whole
+reset net. The net has since been split into a branch of its own for the
+partition pins. Without the strong buffers on chains into the partitions,
+``scan_in[0]`` of ``u_engine2`` took 5.038 of its 5.0 ns (*Run record:
+release 1.1, second run*).
+
+Release 1.2's release run gave +0.094 ns of ``clk`` setup and
++0.110 ns of hold, with the worst setup paths inside the partitions at the
+SAD array's ``difference_1[7]`` of lane 27, and ``scan_*`` took 4.788 of its
+5.0 ns (*Run record: release 1.2*).
+
 3 Skew at port registers
 ========================
 
@@ -142,42 +151,50 @@ Every register on a path across a partition port, on either side, and every
 top register on a path from or to a top port, is compared with the mean
 clock arrival at the registers of its own level and clock. Each partition
 instance counts as a level of its own. Ports that are constant in the mode
-are left out. A register passes within the larger of 2% of the period and
-0.3 ns, an SRAM within the larger of 3% and 0.5 ns. The results are listed
-below, with the limit of the worst register.
+are left out. A register passes within 0.27 ns in both modes, which keeps
+it clear of sign-off's clock rule of the larger of 2% of the period and
+0.3 ns. An SRAM passes within the larger of 3% of the period and 0.5 ns.
+The results of release 1.4 are listed below, with the limit of the worst
+register (*Run record: release 1.4*).
 
 =========== ============ ============== ============ ==========
 run         registers    worst offset   limit        over
 =========== ============ ============== ============ ==========
-func slow   4,329        0.300 ns       0.300 ns     0
-func fast   4,329        0.091 ns       0.300 ns     0
-shift slow  4,911        0.300 ns       0.800 ns     0
-shift fast  4,911        0.091 ns       0.800 ns     0
+func slow   4,280        0.190 ns       0.270 ns     0
+func fast   4,280        -0.082 ns      0.270 ns     0
+shift slow  4,861        0.190 ns       0.270 ns     0
+shift fast  4,861        -0.082 ns      0.270 ns     0
 =========== ============ ============== ============ ==========
 
-At both corners the worst register is the top's
-``u_axi_master.b_in_resp[1]``, at the slow corner at the limit of this check
-(0.300 ns, printed to three places). Sign-off's clocks check, with its limit
-of 0.5 ns for a level with macros, reads it at 0.293 ns.
+At the slow corner the worst register is the top's
+``u_frame_writer.active_bmode``, 0.190 ns after the top's mean. At the fast
+corner it is ``u_blend.weight[0]`` of ``u_engine1``, 0.082 ns before the
+mean of that instance. In release 1.3 the worst offset was 0.153 ns.
 
 The top's tree drives each partition's clock pin the partition's mean
 insertion delay ahead of the top registers' mean arrival, so the registers
 of both levels arrive together on average. The arrivals of the ``clk``
-registers of each level are listed below.
+registers of each level in release 1.4 are listed below.
 
 =============== ========== ====================== ======================
 level           registers  slow corner (ns)       fast corner (ns)
 =============== ========== ====================== ======================
-top             7,594      2.219 to 2.613, 2.314  0.905 to 1.036, 0.945
-``u_engine0``   5,313      2.165 to 2.443, 2.255  0.879 to 1.021, 0.914
-``u_engine1``   5,313      2.164 to 2.443, 2.255  0.878 to 1.020, 0.914
-``u_engine2``   5,313      2.187 to 2.466, 2.278  0.903 to 1.045, 0.938
-``u_engine3``   5,313      2.189 to 2.467, 2.279  0.903 to 1.045, 0.938
+top             7,597      2.635 to 2.978, 2.788  1.026 to 1.147, 1.095
+``u_engine0``   4,457      2.557 to 2.878, 2.723  1.003 to 1.145, 1.085
+``u_engine1``   4,457      2.697 to 3.017, 2.863  1.059 to 1.201, 1.141
+``u_engine2``   4,457      2.565 to 2.885, 2.731  1.006 to 1.148, 1.088
+``u_engine3``   4,457      2.566 to 2.886, 2.732  1.006 to 1.147, 1.087
 =============== ========== ====================== ======================
 
-Each range is followed by its mean. The engines' means lie 0.035 to
-0.059 ns before the top's at the slow corner and 0.007 to 0.031 ns before it
-at the fast corner.
+Each range is followed by its mean. At the slow corner the means of
+``u_engine0``, ``u_engine2`` and ``u_engine3`` lie 0.056 to 0.065 ns before
+the top's and that of ``u_engine1`` 0.075 ns after it. At the fast corner
+the three lie 0.007 to 0.010 ns before the top's and ``u_engine1`` 0.046 ns
+after it. Every engine is therefore within the 0.10 ns that the budgets
+allow (*esposende-fsp partition budgets*, section 2.2). In release 1.3 the
+engines' means lay 0.012 to 0.020 ns after the top's at the slow corner
+(*Run record: release 1.3*) and 0.036 to 0.039 ns after it at the fast
+corner.
 
 4 Partition utilization
 =======================
@@ -188,26 +205,30 @@ hard placement blockages, with fill and decap cells left out
 (*esposende-fsp specification*, section 8.6). The judged figure is that of
 the scan stage, whose cells are the synthesized netlist with its scan
 replacements, as the floorplan sizes the core. It must lie within one point
-of 66%. The figures of ``make check-utilization`` on the redrawn partition
-are listed below.
+of 66%. The figures of ``make check-utilization`` on the partition of
+release 1.4 are listed below (*Run record: release 1.4*).
 
 =================== ============ ============ ============ ===============
 stage               cells        open area    share        SRAMs counted
 =================== ============ ============ ============ ===============
-after scan swap     543,572 um2  823,644 um2  66.00%       75.93%
-placed              574,867 um2  823,644 um2  69.80%       78.18%
-routed              623,927 um2  823,644 um2  75.75%       81.70%
+after scan swap     493,495 um2  745,500 um2  66.20%       76.64%
+placed              530,521 um2  745,500 um2  71.16%       79.45%
+routed              566,904 um2  745,500 um2  76.04%       82.21%
 =================== ============ ============ ============ ===============
 
 The check passes. The placed and routed figures hold the buffers of
-placement, repair and the clock tree and are given for information.
+placement, repair and the clock tree and are given for information. The
+share with the SRAMs counted is over the whole core of 1,316,432 um2. In
+release 1.3's larger outline the partition read 59.92%, and the check was
+listed as open.
 
 5 Checks on bad inputs
 ======================
 
-Each check was run on an input that it must reject, with
-``make flat-timing-fails`` on the routed layouts of the redrawn floorplan.
-The runs and the lines that turned are listed below.
+Each check was run with ``make flat-timing-fails`` on an input that it
+must reject, on the routed layouts of the redrawn floorplan before release
+1.1 (*Run record: outline redesign*). The runs and the lines that turned
+are listed below.
 
 =============================== ==================================================
 bad input                       result

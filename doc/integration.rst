@@ -18,7 +18,7 @@ to the interrupt and test logic on its east edge. The ports, registers and
 behaviour are specified in *esposende-fsp interface*, and the floorplan,
 clocking and budgets in *esposende-fsp specification*.
 
-The block is 3,245.28 um by 2,143.26 um (6.955 mm2). Its figures below come
+The block is 3,245.28 um by 2,044.98 um (6.637 mm2). Its figures below come
 from the routed layouts of the release and the runs named with them.
 
 2 Hand-off views
@@ -115,10 +115,46 @@ edge     layer        ports                                            pins  spa
 north    TopMetal1    ``m_axi_*``                                      258   x 523.58 to 2,270.06
 north    TopMetal1    ``apb_*``                                        87    x 751.58 to 2,721.50
 north    TopMetal1    ``clk``, ``rst_n``                               2     x 2,215.34, 2,233.58
-west     Metal3       ``px_*``                                         28    y 925.68 to 1,198.68
-east     Metal3       ``status_*``                                     5     y 1,043.28 to 1,154.16
-east     Metal3       ``scan_*``                                       12    y 892.08 to 1,065.96
+west     Metal3       ``px_*``                                         28    y 876.54 to 1,149.54
+east     Metal3       ``status_*``                                     5     y 994.14 to 1,105.02
+east     Metal3       ``scan_*``                                       12    y 842.94 to 1,016.82
 ======== ============ ================================================ ===== =====================
+
+All places are given in the block's own frame, with its origin at the
+die's south-west corner. Release 1.4 keeps every pin's edge, order, layer
+and shape and, since the die keeps its width, each north pin's place along
+the edge. A chip that aligns the block by its south edge sees the north
+pins 98.28 um lower and the west and east pins 49.14 um lower than in
+release 1.3, and one that aligns it by its north edge sees the west and east
+pins 49.14 um higher. Either way the pixel stream's neighbour on the west
+edge must be placed or routed again for the new pin places. The north edge
+lies at y = 2,044.98 um (2,143.26 um in release 1.3). The west and east pins
+keep their distance from the band, whose south edge moves from y = 888.30
+to 839.16 um, so each lies 49.14 um further south, as listed below by port.
+
+====== =========================== ===== ======================= =======================
+edge   ports                       pins  release 1.3, y (um)     release 1.4, y (um)
+====== =========================== ===== ======================= =======================
+west   ``px_power``                16    925.68 to 1,158.36      876.54 to 1,109.22
+west   ``px_bmode``                8     1,172.64 to 1,198.68    1,123.50 to 1,149.54
+west   ``px_ready``                1     1,178.52                1,129.38
+west   ``px_valid``                1     1,181.04                1,131.90
+west   ``px_sof``                  1     1,188.60                1,139.46
+west   ``px_eol``                  1     1,192.80                1,143.66
+east   ``scan_in``                 5     892.08 to 895.44        842.94 to 846.30
+east   ``status_surge``            1     1,043.28                994.14
+east   ``scan_mode``               1     1,047.48                998.34
+east   ``scan_out``                5     1,057.56 to 1,065.96    1,008.42 to 1,016.82
+east   ``status_frame_done``       1     1,060.92                1,011.78
+east   ``scan_en``                 1     1,064.28                1,015.14
+east   ``status_busy``             1     1,072.68                1,023.54
+east   ``status_irq``              1     1,152.48                1,103.34
+east   ``status_error``            1     1,154.16                1,105.02
+====== =========================== ===== ======================= =======================
+
+The partition's 272 signal pins keep their places and shapes along its
+north edge, which lies at y = 835.38 um in the partition's own frame
+(884.52 um in release 1.3).
 
 The block routes signals on Metal1 to TopMetal1 and takes chip power on
 TopMetal2, which carries nothing else. Its abstract closes every layer up to
@@ -167,17 +203,34 @@ flat timing of the release layouts (``make flat-timing``).
 =============== =================== ===================
 registers       slow corner         fast corner
 =============== =================== ===================
-top             2.870 ns            1.116 ns
-partitions      2.882 to 2.890 ns   1.152 to 1.155 ns
+top             2.788 ns            1.095 ns
+partitions      2.723 to 2.863 ns   1.085 to 1.141 ns
 =============== =================== ===================
 
-From release 1.3 the insertion is later than in release 1.2 (2.314 and
-0.945 ns), because the clock tree's leaves are smaller buffers and more
-registers sit behind clock gates.
+Release 1.4's top tree is built for skew alone and reaches the top's
+registers 0.08 ns earlier than release 1.3's (2.870 and 1.116 ns). The
+partitions' means lie within 0.075 ns of the top's, ``u_engine1`` the
+latest.
 
-The I/O delays of section 4.1 count from the mean arrival of the top's
-registers, so the chip's clock must reach ``clk`` that much before the edge
-at its own registers for the budgets to hold as written.
+The I/O delays of section 4.1 count from the mean clock arrival at the
+registers, taken with each corner's derates. The hand-off constraints carry
+every port's delays as numbers for each corner, and ``make
+check-handoff-timing`` holds them to flat timing within 10 ps. Those of
+``px_valid`` in functional mode are listed below for release 1.4.
+
+============== ============ ============
+corner         minimum      maximum
+============== ============ ============
+slow           2.631 ns     5.608 ns
+typical        1.618 ns     4.488 ns
+fast           1.044 ns     3.854 ns
+============== ============ ============
+
+Sign-off of the top reports its ``clk`` reference as 2.791 ns, 1.752 ns and
+1.154 ns at the slow, typical and fast corners, against the flat means of
+the table above. The chip's clock must reach ``clk`` early enough for these
+delays to hold as written. Pixel-input hold, the tightest port margin, is
++0.083 ns in sign-off and passes in flat timing.
 
 Every port of a partition has a setup and hold budget, given in
 *esposende-fsp partition budgets*, which the partition's sign-off holds it
@@ -185,8 +238,9 @@ to. Since each level signs off alone, flat timing of both routed levels
 together confirms the budgets: it times every path across a partition port
 with both ends and measures each port's outside share against its budget.
 On the release layouts every port is within its budget in both modes at
-both corners, the tightest being ``scan_in`` of ``u_engine0`` at 4.601 of
-5.0 ns in functional mode (``make flat-timing``).
+both corners, the tightest being ``scan_in`` of ``u_engine0`` at 4.889 of
+5.0 ns in functional mode, against 4.601 ns in release 1.3 (``make
+flat-timing``).
 
 4.3 Resets
 ----------
@@ -341,28 +395,28 @@ supply pins of section 3. Inside it, TopMetal2 straps feed each partition's
 TopMetal1 supply pins and the top's own grid. The static IR drop is limited
 to 3% per rail, shared as 1.0% for the top, from TopMetal2 to the partition
 pins and the top's cells, and 2.0% inside each partition. The figures below
-come from the sign-off ``ir`` and ``power`` checks of the release 1.3 layouts
-(*Run record: release 1.3*), with the supply taken as ideal at each level's
+come from the sign-off ``ir`` and ``power`` checks of the release 1.4 layouts
+(*Run record: release 1.4*), with the supply taken as ideal at each level's
 own supply pins.
 
 =================================== ============== ==============
 figure                              top            partition
 =================================== ============== ==============
-worst static drop, ``VDD``          0.137%         0.068%
-worst static drop, ``VSS``          0.118%         0.089%
+worst static drop, ``VDD``          0.130%         0.077%
+worst static drop, ``VSS``          0.127%         0.135%
 limit                               1.0%           2.0%
-power at the typical corner         173.2 mW       38.03 mW
-power of release 1.2                260.5 mW       56.80 mW
+power at the typical corner         172.2 mW       37.77 mW
+power of release 1.3                173.2 mW       38.03 mW
 =================================== ============== ==============
 
-The drops of the two levels add, 0.21% at most against 3% (``VSS``,
-0.118% + 0.089%, and ``VDD``, 0.137% + 0.068%). The top's sign-off power is that
+The drops of the two levels add, 0.27% at most against 3% (``VSS``,
+0.127% + 0.135%, and ``VDD``, 0.130% + 0.077%). The top's sign-off power is that
 of the sustained workload (top bench ``test=workload``) and counts each
 partition at its own bench run ``test=interior``, in which it searches block
 after block. Simulated flat on the same workload, in which the partitions
-wait on read data for much of each block, the block takes 112.3 mW, each
-partition 22.6 to 23.0 mW and the top's own cells and SRAMs 21.1 mW
-(``make flat-power``; 158.4 mW in release 1.2). The chip's own grid and
+wait on read data for much of each block, the block takes 111.4 mW, each
+partition 22.3 to 22.7 mW and the top's own cells and SRAMs 21.1 mW
+(``make flat-power``; 112.3 mW in release 1.3). The chip's own grid and
 bumps above the block are not part of these figures.
 
 12 Spare cells
@@ -372,16 +426,16 @@ Both levels hold clusters of spare cells for a change in the metal layers
 alone: an inverter and a buffer of two strengths each, a two-input NAND and
 NOR, an AOI, an OAI, a 2:1 mux, an XOR and a scan flip-flop with
 asynchronous reset. The mix, count and placement rule are given in
-*esposende-fsp specification*, section 8.7. The partition holds 30 clusters
-and the top 44, and every register of both lies within 150 um of one, the
-farthest at 131.0 um in the partition and 140.2 um at the top. Every
+*esposende-fsp specification*, section 8.7. The partition holds 35 clusters
+and the top 52, and every register of both lies within 150 um of one, the
+farthest at 142.7 um in the partition and 126.8 um at the top. Every
 spare is held in place (FIRM) in the routed database.
 ``<level>_spares.txt`` lists each spare with its cell, place and
 orientation, whether it is used or free and, if used, its function, and
-``get_cells spare_*`` finds them in the routed database. Release 1.3 lays
+``get_cells spare_*`` finds them in the routed database. Release 1.4 lays
 both levels out anew, so every spare is free again, and the nearest spare
-of each kind lies within 142.8 um of every register in the partition and
-143.8 um at the top.
+of each kind lies within 171.7 um of every register in the partition and
+135.9 um at the top.
 
 Every spare input is tied low, and a spare flip-flop's reset high, through a
 tie cell of its own cluster, and every output is open. A change that uses a
@@ -425,10 +479,12 @@ integration.
 14 Status
 =========
 
-Both levels pass sign-off on the layouts of release 1.3, with the frozen
-checks holding release 1.2's outline, pins and pin order, and every check of
-the project's own passes, as recorded in *Run record: release 1.3*. The
-partition's utilization, 59.92% against the specification's 66%, is listed
-in ``signoff/pending``. The hand-off views of release 1.3 replace those of
-release 1.2 with the same outline, pins and pin order, and the same function
-at every port.
+Both levels pass sign-off on the layouts of release 1.4, with the frozen
+checks holding release 1.3's ports and pin order, and every check of the
+project's own passes, the partition's utilization of 66.20% included, as
+recorded in *Run record: release 1.4*. ``signoff/pending`` is empty. The
+hand-off views of release 1.4 replace those of release 1.3. The partition
+keeps its width, pins and pin order in a shorter outline, and the top keeps
+its width, ports, pin order and north pins in a shorter die, with the west
+and east pins moved as listed in section 3. The function at every port is
+release 1.3's.

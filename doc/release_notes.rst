@@ -6,7 +6,204 @@
 esposende-fsp release notes
 ===============================
 
-1 Release 1.3
+1 Release 1.4
+=============
+
+Release 1.4 recovers area. Both levels are laid out again from release
+1.3's RTL, unchanged, in an outline sized to the specification's 66%
+utilization. The partition keeps its width and loses 49.14 um of height,
+and the die shrinks with it by twice that. The ports and their order are
+kept at both levels, and every target of release 1.3 is held, its power
+included.
+
+1.1 Commits
+-----------
+
+The commits of the release are listed below.
+
+============================ =========== ===================================================
+item                         commit      note
+============================ =========== ===================================================
+start and checks             b724ae2     ``make release-start`` rebuilds release 1.3;
+                                         ``make check-top-pins``; the partition's LEF by
+                                         edge and order; the die's aspect
+outline                      604bf25     the partition's channels, the die, the pin rule,
+                                         the goals
+partition cadence bench      269c4a3     extra bench; ``make credit-survivor-proof``
+top clock tree               9e4e2a9     the top's tree built for skew alone
+figures recorded             fddfc01     ``runs/signoff.csv`` on the final layouts
+review fixes                 fe9d76c     west and east pins held to the band's places,
+                                         aspect fault at 1.65
+load-order check             1b62c71     the cadence bench asserts the survivor's
+                                         premise; the release run is ``make signoff``
+                                         from a clean clone of this commit
+============================ =========== ===================================================
+
+1.2 Outline
+-----------
+
+The outlines of both releases are listed below (*esposende-fsp
+specification*, sections 8.4, 8.6 and 10).
+
+====================================== ====================== ======================
+figure                                 release 1.3            release 1.4
+====================================== ====================== ======================
+partition                              1,599.84 x 884.52 um   1,599.84 x 835.38 um
+partition area                         1,415,090 um2          1,336,474 um2
+partition core                         1,590.24 x 876.96 um   1,590.24 x 827.82 um
+area open to standard cells            823,644 um2            745,500 um2
+partition utilization                  59.92%                 66.20%
+blend band and window channel          228.98 and 170.68 um   210.08 and 140.44 um
+band density at the top                67.54%                 67.54%
+die                                    3,245.28 x 2,143.26 um 3,245.28 x 2,044.98 um
+die area                               6,955,480 um2          6,636,532 um2
+aspect, width over height              1.51                   1.59
+====================================== ====================== ======================
+
+The area open to cells and the utilization are those of ``make
+check-utilization``. The band keeps its 351.54 um, which the histogram's
+SRAM stack sets, so its density is unchanged. The partition's pins keep
+their places along its north edge, and the top's north pins keep theirs.
+The top's 45 west and east pins move 49.14 um south with the band, as
+listed in *esposende-fsp integration notes*, section 3.
+
+1.3 Power, wire and slack
+-------------------------
+
+Sign-off's power at the typical corner in functional mode is listed below
+by kind for both releases, on the same runs as in release 1.3.
+
+================================== ============= ============= ============== ==============
+kind (mW)                          partition 1.3 partition 1.4 top 1.3        top 1.4
+================================== ============= ============= ============== ==============
+registers                          15.13         15.16         8.64           8.71
+clock-tree buffers and inverters   6.38          6.23          5.38           5.36
+clock gates                        1.86          1.76          0.58           0.58
+combinational logic                8.87          8.81          2.86           2.87
+SRAMs                              5.80          5.81          3.59           3.59
+partitions                                                     152.11         151.08
+total                              38.03         37.77         173.16         172.20
+own logic (total less macros)      32.23         31.95         17.47          17.53
+goal                                             39.17                        178.36, 17.99
+workload time (ns)                 96,540.345    96,540.345    968,977.31     968,977.31
+workload energy (nJ)               3,671.1       3,646.2       167,792        166,860
+================================== ============= ============= ============== ==============
+
+The power breakdowns of release 1.4 are kept in ``runs/power/``.
+
+Sign-off's worst slack and the routed wire of both releases are listed
+below.
+
+================== ============ ============ ============ ============ ============ ============
+level              setup 1.3    setup 1.4    hold 1.3     hold 1.4     wire 1.3     wire 1.4
+================== ============ ============ ============ ============ ============ ============
+``fsp_engine``     +0.159 ns    +0.324 ns    +0.073 ns    +0.082 ns    2.005 m      1.952 m
+``esposende_fsp``  +0.140 ns    +0.098 ns    +0.076 ns    +0.061 ns    2.593 m      2.588 m
+================== ============ ============ ============ ============ ============ ============
+
+The top's first layout on the new die read 18.25 mW of own logic against
+the goal of 17.99 mW, all of it in a clock tree that ran a padded branch
+along the north port strip. The top's tree is now built for skew alone,
+and the histogram SRAMs take their clock one level further up the tree
+(*Run record: release 1.4*). The flat run of the top's workload through the
+four routed partitions (``make flat-power``) gives 111.40 mW against
+112.32 mW in release 1.3, with each partition at 22.3 to 22.7 mW and the
+top's own cells and SRAMs at 21.11 mW.
+
+1.4 Spares
+----------
+
+The spare cells follow release 1.1's rules at both levels, and their lists
+are in the hand-off. The figures of ``make check-spares`` are listed below.
+
+================================== ================= =================
+figure                             release 1.3       release 1.4
+================================== ================= =================
+spare clusters, partition and top  30 and 44         35 and 52
+spare share of cell area           1.11% and 1.33%   1.28% and 1.56%
+farthest register to a cluster     131.0 and 140.2   142.7 and 126.8
+(um)
+nearest spare of each kind (um)    142.8 and 143.8   171.7 and 135.9
+================================== ================= =================
+
+The shorter partition holds its registers closer together, and more
+clusters were needed for every register to lie within 145 um of one at
+placement. The partition's spares stay free until the clock tree stands,
+and its legalization at 66% spread some clusters' members, so the farthest
+spare of one kind (``sg13g2_a21oi_1``) lies 171.7 um from a register,
+though every register lies within 142.7 um of a cluster's middle.
+
+1.5 Partition benches and mutants
+---------------------------------
+
+The partition cadence bench (``fsp_engine_cadence_tb``) is sign-off's extra
+bench of the partition, with three runs. It counts for mutants and
+coverage in ``make signoff`` and not at ``--release``, and prints no
+``FIGURE`` line. It catches two survivors of release 1.2, so the
+partition's draw gives 27 of 30 and 20 of 20 with it, and 26 of 30 by the
+partition bench alone. The two survivors of release 1.3 that the test plan
+named for it change no port: the write-address credit with bit 5 out of
+its empty test is proved equal to the RTL at its grant (``make
+credit-survivor-proof``), and ``template_row == 15`` compared as 7 is
+argued and shown by the run ``test=late_template`` (*esposende-fsp test
+plan*, section 6.1). The top's ``bmode_base`` without reset stays a
+survivor that no port can show. The top's draw gives 28 of 30 and 17 of
+20, as in release 1.3. Coverage stays 99.2% and 98.5% at the partition and
+99.6% and 99.4% at the top.
+
+1.6 State
+---------
+
+``make signoff`` from a clean clone of commit 1b62c71, placed beside the
+locked files, gave SIGNOFF PASS at both levels with the lock check passing,
+the frozen checks keeping release 1.3's ports and pin order, the area,
+power and rate goals met, and every own step passing, the partition's
+utilization included (*Run record: release 1.4*). ``signoff run --release``
+passes at both levels, and ``signoff/pending`` is empty. Release 1.4 is
+signed off. The hand-off GDS have SHA-256
+0432da155015b4aad0ebf936fb2ec844fc749256b353f84a40426d4e54bdb121
+(``fsp_engine``) and
+97f8b404c714c52e7297a0b4c5572a89d6299b1d84a0efa974c238e4da376596
+(``esposende_fsp``). Releases 1.0 to 1.3 stay buildable from their commits,
+and ``make release-start`` rebuilds release 1.3's layouts from commit
+1cbfcf6 with the GDS of its hand-off.
+
+1.7 Not run
+-----------
+
+Metal fill and the kit's density rules were not run at either level. The
+flat power run is not part of ``make signoff`` and was run on the working
+layouts, which equal the release run's by hash. The comparison of port
+traces on the two partition mutants was made once, outside make.
+
+1.8 Known weaknesses
+--------------------
+
+* The top's clock tree is built without regard to the data paths, so the
+  tree gives no path skew on purpose. The histogram SRAMs' read paths rest
+  on their clock being taken one level above the nearest leaf, and the
+  top's setup slack is +0.098 ns against +0.140 ns in release 1.3.
+* ``template_row == 15`` compared as 7 rests on an argument and on
+  simulation, not on a proof.
+* The partition's channels carry more nets per micron at their mouths than
+  in release 1.3 (3.03 and 3.25 against 3.00 and 2.75), and its global
+  route overflows 1,474 tracks against 869 before detailed routing clears
+  them. No limit on overflow by region is set (design review W6).
+* The histogram SRAMs' clock tap is chosen by a level count rather than a
+  target arrival (design review W4).
+* In the partition the farthest spare of one kind lies 171.7 um from a
+  register, though every register lies within 142.7 um of a cluster's
+  middle (design review W7).
+* The partitions' clock pins are delayed to the first buffer count past the
+  aim, so ``u_engine1``'s registers arrive 0.075 ns after the top's mean,
+  and the tightest port, ``scan_in`` of ``u_engine0``, uses 4.889 of its
+  5.0 ns (design review W9).
+* The west and east pins moved 49.14 um, so a chip built for release 1.3's
+  pins must be placed or routed again at the pixel stream and status edges
+  (design review W1).
+* The weaknesses of release 1.3 (section 2.8) stand.
+
+2 Release 1.3
 =============
 
 Release 1.3 recovers power. Both levels are laid out anew from RTL that
@@ -16,7 +213,7 @@ with its pins in their order. Every port and programmer-visible register
 behaves as in release 1.2, cycle for cycle, on every bench run. Sign-off
 power falls by 33% at the partition and 34% at the top.
 
-1.1 Commits
+2.1 Commits
 -----------
 
 The commits of the release are listed below.
@@ -38,7 +235,7 @@ flat power                   86ff939     ``make flat-power``
 release run                  da70f93     ``make signoff`` from a clean clone
 ============================ =========== ===================================================
 
-1.2 Power
+2.2 Power
 ---------
 
 Sign-off's power at the typical corner in functional mode is listed below
@@ -88,7 +285,7 @@ and SRAMs at 21.06 mW (33.40 mW in release 1.2). The partitions draw less
 in the workload than in their own run, because they wait on read data for
 much of each block. The reports are kept in ``runs/power/``.
 
-1.3 Changes and their gains
+2.3 Changes and their gains
 ---------------------------
 
 Each change is listed below with its gain, measured with sign-off's power on
@@ -119,7 +316,7 @@ clock slew and 0.58-ns skew, and were left out too. The RTL changes were
 measured together, not one by one. Their estimates before the change are
 in *esposende-fsp specification*, section 12.2.
 
-1.4 State
+2.4 State
 ---------
 
 ``make signoff`` from a clean clone of commit 174de10 gave SIGNOFF PASS at
@@ -135,7 +332,7 @@ is signed off at its power target. The hand-off GDS have SHA-256
 from their commits, and ``make release-start`` rebuilds release 1.2's
 layouts from commit fa6f3ef with the GDS of its hand-off.
 
-1.5 Slack against release 1.2
+2.5 Slack against release 1.2
 -----------------------------
 
 Sign-off's worst slack of both releases is listed below.
@@ -147,7 +344,7 @@ level              setup 1.2      setup 1.3      hold 1.2       hold 1.3
 ``esposende_fsp``  +0.126 ns      +0.140 ns      +0.106 ns      +0.076 ns
 ================== ============== ============== ============== ==============
 
-1.6 Cells, utilization and spares
+2.6 Cells, utilization and spares
 ---------------------------------
 
 The figures of the synthesis and layout are listed below.
@@ -171,7 +368,7 @@ The partition's utilization misses the specification's 66% +- 1 point,
 because the outline stays release 1.2's while the lanes lost 860 registers.
 It is listed in ``signoff/pending``, and the design is not padded.
 
-1.7 Not run
+2.7 Not run
 -----------
 
 Metal fill and the kit's density rules were not run at either level. The
@@ -179,7 +376,7 @@ flat power run is not part of ``make signoff`` (it takes about 25 minutes)
 and was run on the working layouts, which equal the release run's by hash.
 The RTL changes' gains were not measured one by one.
 
-1.8 Known weaknesses
+2.8 Known weaknesses
 --------------------
 
 * The clock gates' test enable is ``scan_mode``, which holds every gate open
@@ -199,7 +396,7 @@ The RTL changes' gains were not measured one by one.
   968,977.31 ns, above the rounded figures of 96,540 and 968,977 ns, which
   the same cycles of the same benches cannot meet.
 
-2 Release 1.2
+3 Release 1.2
 =============
 
 Release 1.2 is the first change of the function made in the metal layers
@@ -210,7 +407,7 @@ byte for byte. The top is release 1.1's routed layout with eleven of its
 spare cells put to use and 24 nets routed again, with no cell added,
 removed, moved or resized.
 
-2.1 Commits
+3.1 Commits
 -----------
 
 The commits that the release rests on are listed below.
@@ -230,7 +427,7 @@ mask comparison              fc5e835     ``make check-masks``
 release run                  d5c5156     ``make signoff`` from a clean clone
 ============================ =========== ===================================================
 
-2.2 The change
+3.2 The change
 --------------
 
 The change is made by a stage of the flow on release 1.1's routed top,
@@ -286,7 +483,7 @@ eight are tie nets of the used spares. The stage then fails if any other
 net, cell, pin or supply wire differs from the base. Each pin that changed
 net is listed in ``eco/release_1_2/connections.txt``.
 
-2.3 Masks
+3.3 Masks
 ---------
 
 The merged GDS of the top is compared with release 1.1's layer by layer
@@ -310,7 +507,7 @@ Metal5          67/0       13.882         1
 The Metal1 mask is unchanged, because every new Metal1 shape of the change,
 the landing of a new Via1 cut, lies within Metal1 that was already drawn.
 
-2.4 Changes for integration
+3.4 Changes for integration
 ---------------------------
 
 The top's GDS, routed netlist, parasitics and views change; its LEF keeps
@@ -320,7 +517,7 @@ their function (*esposende-fsp integration notes*, section 12). Software
 tells the revisions apart by ``ID[7:0]`` (*esposende-fsp interface*,
 section 7.2).
 
-2.5 State
+3.5 State
 ---------
 
 Both levels give SIGNOFF PASS: the partition with 28 checks passed, the
@@ -340,7 +537,7 @@ top's merged GDS has SHA-256
 1.0 and 1.1 stay buildable from their commits, as ``make release-start``
 shows for release 1.1 in every such run.
 
-2.6 Slack against release 1.1
+3.6 Slack against release 1.1
 -----------------------------
 
 The slack of both releases is listed below, from the whole sign-off runs of
@@ -366,13 +563,13 @@ hold   fast    ``u_apb_regs.shadow_last[1]``      ``u_apb_regs.apb_prdata[1]``  
 The setup path runs through the spare a21oi, inv_4 and buf_4 of the bounded
 select, and the hold path through the spare mux of read data bit 1.
 
-2.7 Not run
+3.7 Not run
 -----------
 
 Metal fill and the kit's density rules were not run at either level, as in
 release 1.1.
 
-2.8 Known weaknesses
+3.8 Known weaknesses
 --------------------
 
 The items below stand, though no check fails on them.
@@ -394,7 +591,7 @@ The items below stand, though no check fails on them.
   the same weights and cannot be caught (*esposende-fsp test plan*,
   section 2.7).
 
-3 Release 1.1
+4 Release 1.1
 =============
 
 Release 1.1 is a tape-out base for later changes in the metal layers alone.
@@ -402,7 +599,7 @@ It adds spare cells to both levels, lays both out again within release
 1.0's outline and pins, and runs every deck of the kit at both levels. The
 RTL is that of release 1.0, frozen at da1f9a3.
 
-3.1 Commits
+4.1 Commits
 -----------
 
 The commits that the release rests on are listed below.
@@ -420,10 +617,10 @@ release run                  72695fc     ``make signoff`` from a clean clone (se
 
 A first ``make signoff`` of release 1.1, from a clean clone of commit
 f03fe19, ended open on the spare check at the top (*Run record: release
-1.1*). The layouts were then made again with the changes of section 2.3's
+1.1*). The layouts were then made again with the changes of section 4.3's
 last four items (*Run record: release 1.1, second run*).
 
-3.2 Changes for integration
+4.2 Changes for integration
 ---------------------------
 
 The LEF abstracts of both levels keep release 1.0's outline, pins and pin
@@ -434,7 +631,7 @@ constraints written for each corner change, because both levels were placed
 and routed again around the spare cells. Each level's spare list is a new
 view of the hand-off (*esposende-fsp integration notes*, section 12).
 
-3.3 Contents
+4.3 Contents
 ------------
 
 The changes from release 1.0 are listed below.
@@ -472,7 +669,7 @@ The changes from release 1.0 are listed below.
 * Flat timing sorts the drivers without parasitics and fails on any that
   drives a load.
 
-3.4 State
+4.4 State
 ---------
 
 Both levels give SIGNOFF PASS with the frozen check passing against release
@@ -487,7 +684,7 @@ on both levels' GDS, the hand-off and its timing check (*Run record:
 release 1.1, second run*). Release 1.0 stays buildable from its commit, as
 ``make release-start`` shows in every such run.
 
-3.5 Slack against release 1.0
+4.5 Slack against release 1.0
 -----------------------------
 
 The spares were to cost no setup margin. The slack of both releases is
@@ -508,14 +705,14 @@ constraints read again on the extracted wires, the ECO rounds repaired it,
 and the flow's routed slack (+0.094 ns) and sign-off's (+0.099 ns) now lie
 within 5 ps.
 
-3.6 Not run
+4.6 Not run
 -----------
 
 Metal fill and the kit's density rules were not run at either level, and
 are left to chip integration (*esposende-fsp integration notes*,
 section 13).
 
-3.7 Known weaknesses
+4.7 Known weaknesses
 --------------------
 
 The items below stand, though no check fails on them.
@@ -535,7 +732,7 @@ The items below stand, though no check fails on them.
   delay carries the clock path that its worst path shares with the
   reference register, so delays can differ slightly within a bus.
 
-4 Release 1.0
+5 Release 1.0
 =============
 
 Release 1.0 hands esposende-fsp to chip integration as a hardened block:
@@ -543,7 +740,7 @@ the top level ``esposende_fsp`` with four instances of the partition
 ``fsp_engine``, in IHP SG13G2 at 150 MHz, on a die of 3,245.28 um by
 2,143.26 um (6.955 mm2, 1.51:1).
 
-4.1 Commits
+5.1 Commits
 -----------
 
 The commits that the release rests on are listed below.
@@ -558,7 +755,7 @@ layout flow of the figures   d54321f     last commit that changes a layout stage
 release run                  ea8be62     ``make signoff`` from a clean clone
 ============================ =========== ===================================================
 
-4.2 Contents
+5.2 Contents
 ------------
 
 A checkout holds the RTL and its testbenches, the reference and protocol
@@ -571,7 +768,7 @@ SPEF at the slow, typical and fast corners, the synthesized and routed
 netlists, the constraints of both modes at each corner in plain numbers, the
 partition budgets, the integration notes and a SHA-256 manifest.
 
-4.3 State
+5.3 State
 ---------
 
 Both levels give SIGNOFF PASS, the top's outline goal of 7 mm2 included, and
@@ -584,7 +781,7 @@ signoff`` from a clean clone of commit ea8be62 passed every step in 2,074 s,
 and the figures of the README come from it (*Run record: release
 sign-off*).
 
-4.4 Not run
+5.4 Not run
 -----------
 
 The items below were not run for the release and are left to chip
@@ -595,7 +792,7 @@ integration (*esposende-fsp integration notes*, section 12).
   without them. The partition's sign-off runs them.
 * The stricter antenna deck of the kit's flow notes on the top's GDS.
 
-4.5 Known weaknesses
+5.5 Known weaknesses
 --------------------
 
 The items below stand, though no check fails on them.

@@ -427,6 +427,9 @@ insertion delay, and the top's tree treats each engine clock pin as a sink
 with that delay behind it. The top's registers beside a pin segment and the
 engine's port registers then see the clock edge at the same time. The target
 and the port budgets are given in *esposende-fsp partition budgets*.
+From release 1.4 the top's tree is built for skew alone, without regard to
+the data paths, and its SRAMs take their clock from three levels above
+their nearest leaf, so that their read paths keep an early clock.
 
 Register groups that load only under an enable are clocked through
 ``fsp_clock_gate``, a latch-based ``sg13g2_slgcp_1`` with a test enable.
@@ -557,7 +560,7 @@ lists the outcome of each marker condition.
 8.1 Die
 -------
 
-The die is 3,245.28 um by 2,143.26 um (section 8.6). The four partitions
+The die is 3,245.28 um by 2,044.98 um (section 8.6). The four partitions
 stand in two rows with the top's band between them, so each engine faces the
 band and the AXI4 master at its centre. The regions are listed below from
 north to south.
@@ -573,12 +576,16 @@ channels               39.84 um between the partitions of a row  routing and top
 ====================== ========================================= ===========================================
 
 The pixel stream enters on the west edge, AXI4, APB, clock and reset on the
-north edge, and the status and test ports on the east edge. From release 1.3
-on, the die keeps release 1.2's outline, band and pins whatever the cells
-need. Each of the 392 signal pins is placed from a record of release 1.2's
-routed top (``make pin-record``), because the pin placer's choice within a
-region follows the netlist, and the partition's pins follow its fixed pin
-order.
+north edge, and the status and test ports on the east edge. Release 1.4
+shrinks the die with the partitions and keeps its width, band and port
+strip. Each of the 392 signal pins is placed from a record of release 1.3's
+routed top (``make pin-record``) by a fixed rule, because the pin placer's
+choice within a region follows the netlist. North pins keep their places,
+since the die keeps its width. West and east pins keep their distance from
+the band's south edge, so they lie 49.14 um further south than in release
+1.3. Every pin keeps its edge, its order along it, its layer and its shape,
+and ``make check-top-pins`` holds the routed top to the record. The
+partition's pins follow its fixed pin order.
 
 8.2 Partition orientations
 --------------------------
@@ -629,8 +636,8 @@ row         SRAMs                        pins face     channel or band in front 
 =========== ============================ ============= ==========================================
 north edge  ``window_a`` west,           south         window channel (``window_a``), logic
             ``template`` beside it                     column (``template``)
-column      ``window_b``                 north         window channel, 170 um
-column      ``power``                    south         blend band, 227 um
+column      ``window_b``                 north         window channel, 140 um
+column      ``power``                    south         blend band, 210 um
 south edge  ``persist_0`` west,          north         blend band, which runs the whole width
             ``persist_1`` east
 =========== ============================ ============= ==========================================
@@ -657,9 +664,41 @@ global routing on that count: six SRAMs in the column with four channels of
 fencing the channels for the SRAMs' read registers kept other logic out but
 left the blend band over capacity and the read registers too far from their
 SRAMs. With ``window_a`` and the template on the north edge, the column holds
-``window_b`` and ``power`` alone, the window channel and the blend band
-have 397 um of height between them, and global routing finishes within
-capacity (*Run record: outline redesign*).
+``window_b`` and ``power`` alone (*Run record: outline redesign*).
+
+The window channel and the blend band share the height that 66% leaves at
+the core's width, 350.52 um from release 1.4 on (399.66 um in releases 1.0
+to 1.3). The window channel serves two SRAMs and needs about 130 um by the
+count above. The blend band's west end serves ``persist_0`` and ``power``
+(about 344 nets, so 155 um) and also holds the blend and write-back units.
+On release 1.3's routed partition 687 nets crossed the blend band's mouth
+(3.0 per um) and 470 the window channel's (2.8 per um), and global routing
+left most of its overflow at the blend band's west end. Two splits were
+judged at placement and global route, and both routed without a rule or
+antenna violation, as listed below (*Run record: release 1.4*).
+
+============================ ============== ============== ==============
+quantity                     release 1.3    split A        split B (used)
+============================ ============== ============== ==============
+blend band                   228.98 um      202.52 um      210.08 um
+window channel               170.68 um      148.00 um      140.44 um
+placed setup, slow corner    +0.505 ns      +0.408 ns      +0.410 ns
+global route overflow        869 tracks     1,657 tracks   1,474 tracks
+routed wire                  2.005 m        1.965 m        1.952 m
+nets at the blend band mouth 687            603            637
+nets at the window mouth     470            489            456
+============================ ============== ============== ==============
+
+Split B keeps more of the blend band, where release 1.3's overflow lay, and
+gives the lower overflow, the shorter wire and the better routed setup
+slack (+0.337 against +0.292 ns in the flow). The counts of SRAM nets above
+leave out the logic placed inside the channels, whose nets cross the mouths
+too. At the global router's 2.6 tracks per um, split B's channels offer
+about 546 and 365 tracks at their mouths, against the 637 and 456 nets that
+cross them when routed. Global routing therefore ends with overflow at the
+west ends of the window channel and the blend band and along the column's
+east edge, and detailed routing, which uses more of the tracks, clears it
+with no rule violation.
 
 8.5 Layers and power grid
 -------------------------
@@ -681,36 +720,41 @@ across their Metal4 supply pins.
 8.6 Outline
 -----------
 
-The outline is fixed at RTL freeze from the synthesized netlists of the
-frozen RTL at ``LANES`` = 32. The floorplan stages compute it from the
-netlists, and the areas below are theirs.
+The outline was first fixed at RTL freeze from the synthesized netlists at
+``LANES`` = 32 (section 10.4). Release 1.4 fixes it again for release 1.3's
+RTL, whose power changes took 860 registers out of the SAD lanes. The
+floorplan stages compute it from the netlists, and the areas below are
+theirs.
 
 Utilization is the standard cells' area, with every flip-flop counted at the
 area of its scan replacement, over the core area open to standard cells: the
 core less the SRAMs, their halos and the placement blockages on their pin
 edges. Since the SRAMs take more than a third of the partition's core, this
 is the density that sets the die's cost and the routing of the logic. The
-partition is sized to 66% by it. Its width follows from the area at 66% and
-its height from the SRAM rows of section 8.4.
+partition is sized to 66% by it. Its width stays at release 1.2's 1,590.24
+um, so the pins keep their places along the north edge, and its height
+follows from the SRAM rows and channels of section 8.4.
 
 ======================================== ==================
 partition quantity                       value
 ======================================== ==================
-standard cells after synthesis           466,932 um2
-scan replacement of 5,280 flip-flops     76,640 um2
+standard cells after synthesis           429,309 um2
+scan replacement of 4,422 flip-flops     64,186 um2
 six SRAMs                                515,391 um2
 SRAMs with halos and pin strips          570,682 um2
-core                                     1,590.24 x 876.96 um
-area open to standard cells              823,895 um2
-utilization                              65.98%
-utilization with the SRAMs counted       75.93%
-partition with its margins               1,599.84 x 884.52 um
+core                                     1,590.24 x 827.82 um
+area open to standard cells              745,750 um2
+utilization                              66.17%
+utilization with the SRAMs counted       76.64%
+partition with its margins               1,599.84 x 835.38 um
+partition area                           1,336,474 um2
 ======================================== ==================
 
 ``make check-utilization`` measures the figure on the scan stage's layout
 from the rows that the halos leave and the hard blockages, and fails where it
-lies more than one point from 66%. The placed and routed densities, which
-hold the buffers of repair and of the clock tree, are reported beside it.
+lies more than one point from 66%. On release 1.4's layout it reads 66.20%
+(745,500 um2 open). The placed and routed densities, which hold the buffers
+of repair and of the clock tree, are reported beside it.
 
 The band's height is the larger of the histogram's SRAM stack (349.54 um)
 and the top's cells at 70% of the band's open area, rounded up to whole rows.
@@ -718,17 +762,20 @@ and the top's cells at 70% of the band's open area, rounded up to whole rows.
 ======================================== ==================
 top quantity                             value
 ======================================== ==================
-standard cells after synthesis           476,236 um2
+standard cells after synthesis           472,535 um2
 scan replacement of 7,740 flip-flops     112,348 um2
 three SRAMs                              242,022 um2
-band height for the cells at 70%         343.79 um
+band height for the cells at 70%         342.16 um
 band, 93 rows                            351.54 um
-band density                             67.97%
+band density                             67.54%
 die width (2 partitions, one channel)    3,245.28 um
-die height (2 rows, band, port strip)    2,143.26 um
-die area                                 6.955 mm2
-aspect ratio                             1.51 : 1
+die height (2 rows, band, port strip)    2,044.98 um
+die area                                 6.637 mm2
+aspect ratio                             1.59 : 1
 ======================================== ==================
+
+``make check-floorplan`` holds the die's width over its height between 1.40
+and 1.60.
 
 The first outline, sized with the SRAMs counted in the 66%, came to
 3,492.96 x 2,290.68 um (8.00 mm2) with the partition's rows about 56% full
@@ -736,9 +783,8 @@ and two 784-um SRAMs side by side setting its width. Three attempts that kept
 that floorplan did not reach 7 mm2: cutting the top's queues (9,854 to 7,740
 flip-flops), ``LANES`` = 16 (6.998 mm2 but 723 output pixels per 1,000
 cycles against the goal of 800), and seven engine cuts studied at synthesis
-(3,232 flip-flops, 7.32 mm2). The redrawn partition of section 8.4 keeps the
-frozen RTL and reaches 6.955 mm2 at 1.51:1, with 0.6% of area to spare
-(*Run record: outline redesign*).
+(3,232 flip-flops, 7.32 mm2). The redrawn partition of section 8.4 kept the
+frozen RTL and reached 6.955 mm2 at 1.51:1 (*Run record: outline redesign*).
 
 8.7 Spare cells
 ---------------
@@ -798,6 +844,12 @@ routed level is what judges the reach. On the layouts of release 1.1 no
 cluster was added after the tree at either level; in a run of the top with
 free spares one was, and with the reach cut to 115 um six were, as the rule
 allows.
+
+In release 1.4's partition, at 66% in the shorter outline, legalization
+spread the free clusters' members further. Every register lies within
+142.7 um of a cluster's middle, but the farthest spare of one kind
+(``sg13g2_a21oi_1``) lies 171.7 um from a register, against 142.8 um in
+release 1.3. The rule judges the cluster's middle, so the check passes.
 
 Every input of a spare is tied through a tie cell of its own cluster, with
 at most eight inputs on a tie cell, and every output is left open. A spare
@@ -1075,14 +1127,13 @@ The six SRAMs of an engine take 0.515 mm2, that is 5 x 784.48 x 118.78 um2
 for the 256x64 macros and 416.64 x 118.78 um2 for the template, and 0.571
 mm2 with their halos and pin strips. Utilization counts the standard cells
 over the rest of the core (section 8.6), so the partition holds its cells
-at 66% in 0.571 mm2 plus 1.52 times their area. The plan's estimate of
-0.418 mm2 of cells a partition would have given 1.20 mm2. The first
-synthesis measured 0.544 mm2 with scan (section 10.4), which gives the
-1.395 mm2 core of section 8.6.
+at 66% in 0.571 mm2 plus 1.52 times their area. Release 1.3's netlist
+measures 0.493 mm2 of cells with scan, which gives the 1.316 mm2 core of
+section 8.6 (1.395 mm2 for the 0.544 mm2 of releases 1.0 to 1.2).
 
 The persist row on the south edge sets the narrowest width at 1,576.52 um
-(two SRAMs and their halos), and the SRAM rows of section 8.4 set the
-height. The core of 1,590.24 by 876.96 um meets both.
+(two SRAMs and their halos), and the SRAM rows and channels of section 8.4
+set the height. The core of 1,590.24 by 827.82 um meets both.
 
 10.3 Die size
 -------------
@@ -1095,39 +1146,45 @@ The figures are listed below.
 ======================= ============ ============
 quantity                width        height
 ======================= ============ ============
-two partitions          3,199.68 um  1,769.04 um
+two partitions          3,199.68 um  1,670.76 um
 channel                 39.84 um
 band                                 351.54 um
 port strip                           15.12 um
 rounding to rows                     0.00 um
 core margins            5.76 um      7.56 um
-die                     3,245.28 um  2,143.26 um
+die                     3,245.28 um  2,044.98 um
 ======================= ============ ============
 
-The die of 6.955 mm2 is 0.6% inside the 7 mm2 of the requirements at
-1.51:1.
+The die of 6.637 mm2 is 5.2% inside the 7 mm2 of the requirements at
+1.59:1.
 
-10.4 Outline at RTL freeze
---------------------------
+10.4 Outline of each release
+----------------------------
 
 The plan's estimates did not hold at 32 lanes with the flip-flop count of
 the review (*esposende-fsp design review*, row R3). The first synthesis
 counted the cells, flip-flops and area of each level, with ``LANES`` at 32,
-the only size that reaches the throughput goal.
+the only size that reaches the throughput goal, and fixed the outline of
+releases 1.0 to 1.3. Release 1.3's power changes removed 860 of the
+engine's registers, and release 1.4 fixes the outline again from release
+1.3's netlists. The figures are listed below.
 
-========================== ============================ ========================
-figure                     measured                     estimate
-========================== ============================ ========================
-engine cells               25,765                       25,500
-engine flip-flops          5,280                        3,300
-engine standard cells      0.54 mm2 with scan           0.418 mm2
-partition                  1,599.84 x 884.52 um         1,645 x 860 um
-band                       351.54 um                    330 um
-die                        3,245.28 x 2,143.26 um       3,350 x 2,090 um
-die area, width:height     6.955 mm2, 1.51              7.00 mm2, 1.60
-========================== ============================ ========================
+========================== ====================== ====================== ==================
+figure                     release 1.0            release 1.4            plan's estimate
+========================== ====================== ====================== ==================
+engine cells               25,765                 25,217                 25,500
+engine flip-flops          5,280                  4,422                  3,300
+engine standard cells      0.544 mm2 with scan    0.493 mm2 with scan    0.418 mm2
+partition utilization      66.0%                  66.2%                  66%
+partition                  1,599.84 x 884.52 um   1,599.84 x 835.38 um   1,645 x 860 um
+band                       351.54 um              351.54 um              330 um
+die                        3,245.28 x 2,143.26 um 3,245.28 x 2,044.98 um 3,350 x 2,090 um
+die area, width:height     6.955 mm2, 1.51        6.637 mm2, 1.59        7.00 mm2, 1.60
+========================== ====================== ====================== ==================
 
-The outline is fixed with the RTL at freeze (README).
+Releases 1.1 to 1.3 kept release 1.0's outline, in which release 1.3's
+partition came to 59.92%. Release 1.4's figures are those of release 1.3's
+netlists.
 
 11 Changes after the second review
 ==================================
@@ -1301,4 +1358,14 @@ flat run, the top's own cells and SRAMs  33.40          21.06
 Sign-off's power of release 1.3 is 38.03 mW at the partition (goal 48.28 mW)
 and 173.16 mW at the top (goal 221.46 mW), whose own logic takes 17.47 mW
 (goal 25.09 mW). The figures by kind and the gain of each change are listed
-in *esposende-fsp release notes*, section 1.
+in *esposende-fsp release notes*, section 2.
+
+12.5 Release 1.4
+----------------
+
+Release 1.4 keeps release 1.3's RTL in a smaller outline, and its goals
+allow 3% over release 1.3's power. Sign-off's power is 37.77 mW at the
+partition (goal 39.17 mW) and 172.20 mW at the top (goal 178.36 mW), whose
+own logic takes 17.53 mW (goal 17.99 mW). The flat run of the top's workload
+gives 111.40 mW against 112.32 mW. The figures by kind are listed in
+*esposende-fsp release notes*, section 1.

@@ -279,6 +279,46 @@ hold, whose worst is listed with its corner.
      - not reported
      - 0
      - 173.16 mW, pins as in release 1.2
+   * - release 1.4, partition split A
+     - 604bf25 (blend band 202.52 um)
+     - ``fsp_engine``
+     - routed
+     - +0.408 (placed), +0.292 (flow)
+     - 0
+     - +0.070 (flow, fast)
+     - 1,657
+     - 0
+     - 1,965,368 um of wire, utilization 66.17%
+   * - release 1.4, partition
+     - 604bf25
+     - ``fsp_engine``
+     - routed, GDS
+     - +0.410 (placed), +0.337 (flow), +0.324 (sign-off)
+     - 0
+     - +0.052 (flow, fast), +0.082 (sign-off)
+     - 1,474
+     - 0
+     - 1,336,474 um2, utilization 66.20%, 37.77 mW
+   * - release 1.4, top, timing-driven tree
+     - 604bf25
+     - ``esposende_fsp``
+     - routed, GDS
+     - +0.096 (flow), +0.087 (sign-off)
+     - 0
+     - +0.097 (flow, fast), +0.065 (sign-off)
+     - 2,837
+     - 0
+     - 6,636,532 um2, own logic 18.25 mW over 17.99 mW
+   * - release 1.4, top
+     - 9e4e2a9
+     - ``esposende_fsp``
+     - routed, GDS
+     - +0.123 (flow), +0.098 (sign-off)
+     - 0
+     - +0.094 (flow, fast), +0.061 (sign-off)
+     - 2,996
+     - 0
+     - 172.20 mW, own logic 17.53 mW
 
 The records are listed below.
 
@@ -314,6 +354,11 @@ The records are listed below.
   flow's power changes judged on release 1.2's RTL, the RTL's changes, the
   top's pins held to release 1.2's places, the partition's insertion taken
   from its pin, and ``make signoff`` of release 1.3 from a clean clone.
+* ``2026-12-25_release_1_4.rst``: the partition's channels for 66%, two
+  splits judged at placement and global route, the die and its pin rule,
+  the top's clock tree for the own-logic power goal, the partition cadence
+  bench and the proof of the credit survivor, and ``make signoff`` of
+  release 1.4 from a clean clone.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each
 level. It is written by ``signoff run ... --record`` and compared by the
