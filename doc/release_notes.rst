@@ -27,7 +27,7 @@ item                         commit      note
 start and checks             b724ae2     ``make release-start`` rebuilds release 1.3;
                                          ``make check-top-pins``; the partition's LEF by
                                          edge and order; the die's aspect
-outline                      604bf25     the partition's channels, the die, the pin rule,
+outline                      06a4b18     the partition's channels, the die, the pin rule,
                                          the goals
 partition cadence bench      269c4a3     extra bench; ``make credit-survivor-proof``
 top clock tree               9e4e2a9     the top's tree built for skew alone

@@ -280,7 +280,7 @@ hold, whose worst is listed with its corner.
      - 0
      - 173.16 mW, pins as in release 1.2
    * - release 1.4, partition split A
-     - 604bf25 (blend band 202.52 um)
+     - trial before 06a4b18, blend band 202.52 um
      - ``fsp_engine``
      - routed
      - +0.408 (placed), +0.292 (flow)
@@ -290,7 +290,7 @@ hold, whose worst is listed with its corner.
      - 0
      - 1,965,368 um of wire, utilization 66.17%
    * - release 1.4, partition
-     - 604bf25
+     - 06a4b18
      - ``fsp_engine``
      - routed, GDS
      - +0.410 (placed), +0.337 (flow), +0.324 (sign-off)
@@ -300,7 +300,7 @@ hold, whose worst is listed with its corner.
      - 0
      - 1,336,474 um2, utilization 66.20%, 37.77 mW
    * - release 1.4, top, timing-driven tree
-     - 604bf25
+     - 06a4b18
      - ``esposende_fsp``
      - routed, GDS
      - +0.096 (flow), +0.087 (sign-off)
