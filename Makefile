@@ -6,6 +6,15 @@ SHELL      := /bin/bash
 BUILD      := build
 THREADS    ?= 4
 
+# Main clock period of the functional mode, set once in the constraints
+MAIN_PERIOD_NS := $(shell sed -n 's/^set main_period_ns[[:space:]]*\([0-9.]*\).*/\1/p' constraints/main_period.sdc)
+ifeq ($(MAIN_PERIOD_NS),)
+$(error no main period found in constraints/main_period.sdc)
+endif
+
+# A period that every timing check must fail, nine tenths of the main one
+MAIN_PERIOD_FAULT_NS := $(shell awk 'BEGIN {printf "%.3f", 0.9 * $(MAIN_PERIOD_NS)}')
+
 .PHONY: all test ci ci-function ci-layout ci-equiv clean
 
 all: place
@@ -28,6 +37,7 @@ CI_DIR     := $(BUILD)/ci
 CI_CHECKS  ?= lock,design,bench,mutants,coverage
 
 ci-function:
+	$(MAKE) --no-print-directory check-period
 	signoff run signoff/fsp_engine.toml -j $(THREADS) --only $(CI_CHECKS) --out $(CI_DIR)/fsp_engine
 	signoff run signoff/esposende_fsp.toml -j $(THREADS) --only $(CI_CHECKS) --out $(CI_DIR)/esposende_fsp
 	$(MAKE) --no-print-directory check-clock-gates

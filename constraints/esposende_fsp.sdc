@@ -6,11 +6,13 @@
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] main_period.sdc]
+
 if {$sdc_mode eq "shift"} {
     set main_period 40.0
     set apb_period  40.0
 } else {
-    set main_period 6.666
+    set main_period $main_period_ns
     set apb_period  20.0
 }
 
@@ -104,7 +106,7 @@ set_output_delay {*}$apb_outside -min 0.0  [get_ports {apb_prdata* apb_pready ap
 if {$sdc_mode eq "shift"} {
     set test_budget 10.0
 } else {
-    set test_budget 3.3
+    set test_budget 2.75
 }
 set main_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set main_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
@@ -151,9 +153,10 @@ if {$sdc_mode eq "shift" || [info exists ::fsp_scan_free]} {
 # clk and apb_pclk are asynchronous and meet only in the register file's
 # four-phase handshakes. A receiver samples the holding registers no earlier
 # than two of its own edges after the request, so bounding every crossing
-# path to one main period keeps the payload settled before it is sampled.
-set_max_delay 6.666 -ignore_clock_latency -from [get_clocks clk]      -to [get_clocks apb_pclk]
-set_max_delay 6.666 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
+# path to one functional main period, in both modes, keeps the payload
+# settled before it is sampled.
+set_max_delay $main_period_ns -ignore_clock_latency -from [get_clocks clk]      -to [get_clocks apb_pclk]
+set_max_delay $main_period_ns -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
 # Hold across asynchronous clocks has no meaning
 set_false_path -hold -from [get_clocks clk]      -to [get_clocks apb_pclk]
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]

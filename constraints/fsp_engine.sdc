@@ -6,10 +6,12 @@
 # ----------------------------------------------------------------------------
 # Clock
 # ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] main_period.sdc]
+
 if {$sdc_mode eq "shift"} {
     set clock_period 40.0
 } else {
-    set clock_period 6.666
+    set clock_period $main_period_ns
 }
 
 create_clock -name clk -period $clock_period [get_ports clk]
@@ -78,7 +80,7 @@ set_input_delay {*}$outside -min 0.0 $data_inputs
 
 # The frame constants come from one context register in the band for all
 # four engines, so they get a larger outside share.
-set_input_delay {*}$outside -max 4.8 [get_ports cfg_*]
+set_input_delay {*}$outside -max 4.3 [get_ports cfg_*]
 set_input_delay {*}$outside -min 0.0 [get_ports cfg_*]
 
 set data_outputs [get_ports {ar_valid ar_addr* ar_len* ar_narrow aw_valid aw_addr* w_valid w_data* w_last done_valid}]
@@ -86,14 +88,14 @@ set_output_delay {*}$outside -max 3.3   $data_outputs
 set_output_delay {*}$outside -min -0.15 $data_outputs
 
 # Scan
-# The top drives each partition's scan_in from its own port, 3.3 ns or
-# 10 ns outside, across the band, and in shift its rst_n likewise, since
+# The top drives each partition's scan_in from its own port, half a period
+# or 10 ns outside, across the band, and in shift its rst_n likewise, since
 # test mode bypasses the synchronizer.
 if {$sdc_mode eq "shift"} {
     set scan_budget  15.0
     set reset_budget 15.0
 } else {
-    set scan_budget  5.0
+    set scan_budget  4.4
     set reset_budget 2.5
 }
 

@@ -35,8 +35,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 6.666,
-      "target_ns": 6.666
+      "period_ns": 5.555,
+      "target_ns": 5.555
     },
     {
       "port": "apb_pclk",

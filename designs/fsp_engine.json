@@ -17,7 +17,7 @@
     "rtl/fsp_engine.v"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 6.666, "target_ns": 6.666}],
+  "clocks": [{"port": "clk", "period_ns": 5.555, "target_ns": 5.555}],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {
     "top": "fsp_engine_tb",

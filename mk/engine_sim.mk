@@ -31,7 +31,7 @@ sim-engine: $(ENGINE_SIM_BINARY)
 	  | { failed=0; while read -r args; do \
 	      name=$$(echo $$args | tr -d '+' | tr ' ' ','); \
 	      start=$$(date +%s.%N); \
-	      $(ENGINE_SIM_BINARY) $$args +period_ns=6.666 > $(ENGINE_SIM_DIR)/$$name.log 2>&1; \
+	      $(ENGINE_SIM_BINARY) $$args +period_ns=$(MAIN_PERIOD_NS) > $(ENGINE_SIM_DIR)/$$name.log 2>&1; \
 	      seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	      last=$$(grep -v '^- \|^%Error\|^Aborting' $(ENGINE_SIM_DIR)/$$name.log | tail -n 1); \
 	      if [ "$$last" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $(ENGINE_SIM_DIR)/$$name.log; then status=PASS; \
@@ -42,7 +42,7 @@ sim-engine: $(ENGINE_SIM_BINARY)
 
 # The reference self-test must fail on a spoiled hand-worked value
 sim-engine-fault: $(ENGINE_SIM_BINARY)
-	@$(ENGINE_SIM_BINARY) +test=interior +wrong_expectation +period_ns=6.666 > $(ENGINE_SIM_DIR)/fault.log 2>&1; \
+	@$(ENGINE_SIM_BINARY) +test=interior +wrong_expectation +period_ns=$(MAIN_PERIOD_NS) > $(ENGINE_SIM_DIR)/fault.log 2>&1; \
 	  if grep -q '^BENCH FAIL' $(ENGINE_SIM_DIR)/fault.log && ! grep -q '^BENCH PASS' $(ENGINE_SIM_DIR)/fault.log; \
 	  then grep '^BENCH FAIL' $(ENGINE_SIM_DIR)/fault.log; echo "PASS the spoiled expectation fails"; \
 	  else echo "FAIL the spoiled expectation was not caught"; exit 1; fi

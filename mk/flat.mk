@@ -122,7 +122,7 @@ check-utilization:
 # ----------------------------------------------------------------------------
 # Each check on a bad input
 # ----------------------------------------------------------------------------
-# Flat timing must fail with the main period cut to 6.0 ns and with the
+# Flat timing must fail with the main period cut to nine tenths and with the
 # partition's w_* output budget cut to 1.0 ns, skew with a limit of 0.1 ns
 # at the slow corner, where the routed top's registers spread widest,
 # flat timing also with a loaded net of the top without parasitics, and
@@ -138,8 +138,10 @@ flat-fails-parasitics:
 
 flat-timing-fails: $(FLAT_VIEWS)
 	@mkdir -p $(FAILS_DIR)
-	@sed 's/set main_period 6.666/set main_period 6.0/' constraints/esposende_fsp.sdc > $(FAILS_DIR)/esposende_fsp.sdc
-	@cp constraints/esposende_fsp_func.sdc $(FAILS_DIR)/
+	@cp constraints/esposende_fsp.sdc constraints/esposende_fsp_func.sdc $(FAILS_DIR)/
+	@sed 's/^set main_period_ns .*/set main_period_ns $(MAIN_PERIOD_FAULT_NS)/' constraints/main_period.sdc > $(FAILS_DIR)/main_period.sdc
+	@! cmp -s constraints/main_period.sdc $(FAILS_DIR)/main_period.sdc \
+	    || { echo "flat: no main period found to cut" >&2; exit 1; }
 	@sed '/^name = "w_\*"/,/^$$/ s/^output_ns = .*/output_ns = [-0.15, 1.0]/' $(FLAT_BUDGETS) > $(FAILS_DIR)/budgets.toml
 	@$(call flat_run,$(FAILS_DIR)/period.log,func,slow,$(FAILS_DIR)/esposende_fsp_func.sdc,$(FLAT_BUDGETS),$(SKEW_PCT),$(SKEW_NS))
 	@$(call flat_run,$(FAILS_DIR)/budget.log,func,slow,constraints/esposende_fsp_func.sdc,$(FAILS_DIR)/budgets.toml,$(SKEW_PCT),$(SKEW_NS))
@@ -150,7 +152,7 @@ flat-timing-fails: $(FLAT_VIEWS)
 	    $(FLAT_DIR)/esposende_fsp_slow.spef > $(FAILS_DIR)/views/esposende_fsp_slow.spef
 	@$(MAKE) --no-print-directory FLAT_DIR=$(FAILS_DIR)/views flat-fails-parasitics
 	@status=0; \
-	grep -E '^slack: setup clk .* FAIL$$' $(FAILS_DIR)/period.log || { echo "flat: a 6.0 ns period passed setup" >&2; status=1; }; \
+	grep -E '^slack: setup clk .* FAIL$$' $(FAILS_DIR)/period.log || { echo "flat: a $(MAIN_PERIOD_FAULT_NS) ns period passed setup" >&2; status=1; }; \
 	grep -E '^budget: u_engine[0-3] +w_\* +out .* FAIL$$' $(FAILS_DIR)/budget.log || { echo "flat: a 1.0 ns w_* budget passed" >&2; status=1; }; \
 	grep -E '^skew: [0-9]+ register .* [1-9][0-9]* over$$' $(FAILS_DIR)/skew.log || { echo "flat: a 0.1 ns skew limit passed" >&2; status=1; }; \
 	grep -E '^parasitics: of those, .* [1-9][0-9]* with loads' $(FAILS_DIR)/parasitics.log || { echo "flat: a loaded net without parasitics passed" >&2; status=1; }; \

@@ -72,7 +72,7 @@ define gate_check_judge
 ulimit -c 0; failed=0; logs=; start=$$(date +%s.%N); \
 for args in $(GATE_CHECK_$(3)_RUNS); do \
   name=$$(echo $$args | sed 's/^+test=//; s/[^A-Za-z0-9_]/_/g'); log=$(2)/$$name.log; logs="$$logs $$log"; \
-  status=0; timeout $(GATE_CHECK_$(3)_SECONDS) $(2)/obj/V$(GATE_CHECK_$(3)_TB) $$args +verilator+quiet +period_ns=6.666 \
+  status=0; timeout $(GATE_CHECK_$(3)_SECONDS) $(2)/obj/V$(GATE_CHECK_$(3)_TB) $$args +verilator+quiet +period_ns=$(MAIN_PERIOD_NS) \
       > $$log 2>&1 || status=$$?; \
   if [ $$status = 124 ]; then echo "FAIL $(1) $$name: no end within $(GATE_CHECK_$(3)_SECONDS) s"; failed=1; \
   elif [ $$status != 0 ]; then echo "FAIL $(1) $$name: exit $$status"; failed=1; fi; \

@@ -108,21 +108,21 @@ check-handoff-timing:
 	exit $$status
 
 # The check must fail on a copy of the functional slow constraints with the
-# main period cut from 6.666 to 6.0 ns, and on a copy of the shift slow ones
+# main period cut to nine tenths, and on a copy of the shift slow ones
 # with 5 ns added to the output delay of every scan output.
 HANDOFF_FAILS := $(HANDOFF_LOGS)/fails
 
 check-handoff-timing-fails:
 	$(handoff_inputs)
 	@mkdir -p $(HANDOFF_FAILS)
-	@sed 's/^create_clock -name clk -period 6\.666000 /create_clock -name clk -period 6.000000 /' \
+	@sed "s/^create_clock -name clk -period $$(printf '%.6f' $(MAIN_PERIOD_NS)) /create_clock -name clk -period $$(printf '%.6f' $(MAIN_PERIOD_FAULT_NS)) /" \
 	    $(HANDOFF_DIR)/esposende_fsp_func_slow.sdc > $(HANDOFF_FAILS)/period.sdc
 	@awk '/^set_output_delay .* -max \[get_ports \{scan_out\[[0-9]\]\}\]$$/ { $$2 = sprintf("%.6f", $$2 + 5); changed++ } \
 	      { print } END { exit !changed }' \
 	    $(HANDOFF_DIR)/esposende_fsp_shift_slow.sdc > $(HANDOFF_FAILS)/scan_out.sdc \
 	    || { echo "handoff: no scan output delay found to change" >&2; exit 1; }
 	@! cmp -s $(HANDOFF_DIR)/esposende_fsp_func_slow.sdc $(HANDOFF_FAILS)/period.sdc \
-	    || { echo "handoff: no main clock of 6.666 ns found to change" >&2; exit 1; }
+	    || { echo "handoff: no main clock of $(MAIN_PERIOD_NS) ns found to change" >&2; exit 1; }
 	@$(call handoff_timing_run,func,slow,$(HANDOFF_FAILS)/period.sdc,$(HANDOFF_FAILS)/period.log) || true
 	@$(call handoff_timing_run,shift,slow,$(HANDOFF_FAILS)/scan_out.sdc,$(HANDOFF_FAILS)/scan_out.log) || true
 	@status=0; \

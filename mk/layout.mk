@@ -30,9 +30,10 @@ LAYOUT_COMMON  := flow/load.tcl
 ENGINE_FLOW    := $(LAYOUT_COMMON) flow/fsp_engine.tcl
 TOP_FLOW       := $(LAYOUT_COMMON) flow/esposende_fsp.tcl
 
-# A mode's constraints source the level's shared file
-ENGINE_CONSTRAINTS = $(ENGINE_SDC) $(wildcard constraints/fsp_engine.sdc)
-TOP_CONSTRAINTS    = $(TOP_SDC) $(wildcard constraints/esposende_fsp.sdc)
+# A mode's constraints source the level's shared file, which sources the
+# main period
+ENGINE_CONSTRAINTS = $(ENGINE_SDC) $(wildcard constraints/fsp_engine.sdc) constraints/main_period.sdc
+TOP_CONSTRAINTS    = $(TOP_SDC) $(wildcard constraints/esposende_fsp.sdc) constraints/main_period.sdc
 
 # ----------------------------------------------------------------------------
 # Stage recipe
@@ -432,8 +433,8 @@ early-placed: early-placed-engine early-placed-top
 # ----------------------------------------------------------------------------
 # Frozen pins of the top
 # ----------------------------------------------------------------------------
-# The top's pins as release 1.2 placed them, written again from the layout
-# that release-start rebuilds from release 1.2's commit.
+# The top's pins as the release before placed them, written again from the
+# layout that release-start rebuilds from its commit.
 pin-record: release-start
 	python3 flow/pin_record.py --def $(RELEASE_START_LAYOUT)/esposende_fsp/7_droute.def \
 	    --source "release $(RELEASE_START_NAME)'s routed top (commit $(shell echo $(RELEASE_START_COMMIT) | cut -c1-7))" \

@@ -14,7 +14,7 @@ top_supply_layer = "TopMetal2"
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 6.666
+period_ns = 5.555                 # 180 MHz grade: 240 frames/s at 0.8 pixels per cycle with 14% margin
 uncertainty_ns = [0.05, 0.2]
 
 [[timing.clock]]

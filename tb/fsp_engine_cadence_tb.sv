@@ -34,7 +34,7 @@ module fsp_engine_cadence_tb;
     // Clock and ports
     // ------------------------------------------------------------------------
 
-    real         period_ns = 6.666;
+    real         period_ns;
     logic        clk       = 1'b0;
     logic        rst_n     = 1'b0;
 
@@ -111,8 +111,10 @@ module fsp_engine_cadence_tb;
         .scan_out       (scan_out)
     );
 
+    // The main period comes from the constraints, through make or sign-off
     initial begin
-        void'($value$plusargs("period_ns=%f", period_ns));
+        if (!$value$plusargs("period_ns=%f", period_ns))
+            $fatal(1, "no +period_ns given");
         forever #(period_ns / 2.0) clk = ~clk;
     end
 

@@ -36,9 +36,10 @@ module fsp_reset_x_tb;
     logic clk;
     logic apb_pclk;
 
+    // The main period comes from the constraints, through make
     initial begin
-        period_ns = 6.666;
-        void'($value$plusargs("period_ns=%f", period_ns));
+        if (!$value$plusargs("period_ns=%f", period_ns))
+            $fatal(1, "no +period_ns given");
         clk = 1'b0;
         forever #(period_ns / 2.0) clk = ~clk;
     end
