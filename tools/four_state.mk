@@ -17,7 +17,7 @@ FOUR_STATE_ORDERS := together main_first apb_first
 # Arguments: log name, RTL files, plusargs
 define four_state_run
 	nice $(POPPY) sim --threads $(THREADS) -DFUNCTIONAL --timescale 1ns/1ps $(TB_MODELS) $(2) \
-	    $(FOUR_STATE_BENCH) --top fsp_reset_x_tb $(3) +period_ns=6.666 > $(FOUR_STATE_DIR)/$(1).log 2>&1
+	    $(FOUR_STATE_BENCH) --top fsp_reset_x_tb $(3) +period_ns=$(MAIN_PERIOD_NS) > $(FOUR_STATE_DIR)/$(1).log 2>&1
 endef
 
 sim-4state:
@@ -69,7 +69,7 @@ sim-random-start:
 	  log=$(FOUR_STATE_DIR)/random_$${run}_$$seed.log; status=0; \
 	  nice $(POPPY) sim --threads $(THREADS) -DFUNCTIONAL --timescale 1ns/1ps $(TB_MODELS) $(TB_RTL) $(TB_BENCH) \
 	      --top esposende_fsp_tb --two-state=random:$$seed --two-state-module esposende_fsp \
-	      +test=$$run +period_ns=6.666 > $$log 2>&1 || status=$$?; \
+	      +test=$$run +period_ns=$(MAIN_PERIOD_NS) > $$log 2>&1 || status=$$?; \
 	  if [ $$status = 0 ] && [ "$$(grep '^BENCH' $$log | tail -n 1)" = "BENCH PASS" ]; \
 	  then echo "PASS $$run seed $$seed"; else echo "FAIL $$run seed $$seed (exit $$status)"; failed=1; \
 	       grep -m 3 'ERROR\|^BENCH FAIL' $$log; fi; \
@@ -90,7 +90,7 @@ sim-bypass-fails:
 	    || { echo "FAIL no_bypass: the bypass is not found in rtl/fsp_reset_sync.v"; exit 1; }
 	@status=0; nice $(POPPY) sim --threads $(THREADS) -DFUNCTIONAL --timescale 1ns/1ps $(TB_MODELS) \
 	    $(filter-out %/fsp_reset_sync.v,$(TB_RTL)) $(BYPASS_DIR)/fsp_reset_sync.v $(TB_BENCH) \
-	    --top esposende_fsp_tb +test=reset_both +period_ns=6.666 > $(BYPASS_DIR).log 2>&1 || status=$$?; \
+	    --top esposende_fsp_tb +test=reset_both +period_ns=$(MAIN_PERIOD_NS) > $(BYPASS_DIR).log 2>&1 || status=$$?; \
 	  if grep -q 'synchronizer is not bypassed' $(BYPASS_DIR).log && ! grep -q '^BENCH PASS' $(BYPASS_DIR).log; \
 	  then grep -m 1 'not bypassed' $(BYPASS_DIR).log; echo "PASS no_bypass: the run fails"; \
 	  else echo "FAIL no_bypass: the run did not report the missing bypass"; exit 1; fi

@@ -212,7 +212,7 @@ RUN ?= +test=reset
 sim-engine-4state:
 	@mkdir -p $(POPPY_DIR)
 	nice $(POPPY) sim --threads $(THREADS) -DFUNCTIONAL --timescale 1ns/1ps $(POPPY_MODELS) $(SYNTH_RTL) \
-	    $(POPPY_ENGINE_BENCH) --top fsp_engine_tb $(RUN) +period_ns=6.666 > $(POPPY_DIR)/engine.log 2>&1 \
+	    $(POPPY_ENGINE_BENCH) --top fsp_engine_tb $(RUN) +period_ns=$(MAIN_PERIOD_NS) > $(POPPY_DIR)/engine.log 2>&1 \
 	    || { tail -5 $(POPPY_DIR)/engine.log; exit 1; }
 	@tail -1 $(POPPY_DIR)/engine.log
 
