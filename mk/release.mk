@@ -1,5 +1,5 @@
 # ============================================================================
-# release.mk : release 1.3's layouts, the start of [frozen]
+# release.mk : release 1.4's layouts, the start of [frozen]
 # ============================================================================
 
 .PHONY: release-start
@@ -7,20 +7,20 @@
 # ----------------------------------------------------------------------------
 # Release 1.3
 # ----------------------------------------------------------------------------
-# Release 1.4 lays both levels out again from release 1.3's RTL in a smaller
-# outline, with the ports and their order kept, so sign-off compares both
-# levels with release 1.3's routed layouts. Those are rebuilt from release
-# 1.3's commit by its own make in a build folder of their own, and are built
-# again only when the commit named here changes.
-RELEASE_START_COMMIT := 1cbfcf6a6e5e0b3d7513f3578e14215fac4d8dc6
-RELEASE_START_NAME   := 1.3
+# Release 1.5 closes both levels at a shorter main period in release 1.4's
+# outline, with its ports, their order and their places kept, so sign-off
+# compares both levels with release 1.4's routed layouts. Those are rebuilt
+# from release 1.4's commit by its own make in a build folder of their own,
+# and are built again only when the commit named here changes.
+RELEASE_START_COMMIT := 390667055f9033b4c7bffc41fd10acc26cf52e24
+RELEASE_START_NAME   := 1.4
 RELEASE_START_DIR    := $(BUILD)/release_$(RELEASE_START_NAME)
 RELEASE_START_STAMP  := $(RELEASE_START_DIR)/built.stamp
 RELEASE_START_LAYOUT := $(RELEASE_START_DIR)/src/build/layout
 
-# GDS of release 1.3's hand-off
-RELEASE_START_GDS    := fsp_engine=25c93bdb9ff8c73ddd21a1359d36813416dbd81457c5cd670f20132689b661b3 \
-                        esposende_fsp=56db96bda8c9faf64650fadf9286ca00014e4208fc212f1d3b1f0289748120f9
+# GDS of release 1.4's hand-off
+RELEASE_START_GDS    := fsp_engine=0432da155015b4aad0ebf936fb2ec844fc749256b353f84a40426d4e54bdb121 \
+                        esposende_fsp=97f8b404c714c52e7297a0b4c5572a89d6299b1d84a0efa974c238e4da376596
 
 release-start:
 	@if [ -f $(RELEASE_START_STAMP) ] && [ "$$(cat $(RELEASE_START_STAMP))" = "$(RELEASE_START_COMMIT)" ] \
@@ -95,8 +95,8 @@ check-lef-frozen-fails: release-start views-engine
 .PHONY: check-top-pins check-top-pins-fails
 
 PIN_RECORD      := flow/pins/esposende_fsp.txt
-PIN_RECORD_DIE  := 3245.28 2143.26
-PIN_RECORD_BAND := 888.30
+PIN_RECORD_DIE  := 3245.28 2044.98
+PIN_RECORD_BAND := 839.16
 PIN_FAULT_DIR   := $(BUILD)/pin_fault
 PIN_COMPARE      = python3 flow/pin_compare.py --record $(PIN_RECORD) --record-die $(PIN_RECORD_DIE) \
                    --record-band $(PIN_RECORD_BAND) --block-lef $(VIEWS_DIR)/fsp_engine.lef --south-block u_engine2

@@ -22,34 +22,33 @@ synth = "build/synth/fsp_engine/synth.v"
 def   = "build/layout/fsp_engine/7_droute.def"
 gds   = "build/layout/fsp_engine/8_final.gds"
 
-# Release 1.3's routed partition, rebuilt from its commit by make
-# release-start: the ports and their order stay, the outline shrinks
+# Release 1.4's routed partition, rebuilt from its commit by make
+# release-start: the ports, their order and places, and the outline stay
 [frozen]
-start  = "build/release_1.3/src/build/layout/fsp_engine/7_droute.def"
-keep   = ["ports", "pin_order"]
-reason = "release 1.4 lays the partition out again from release 1.3's RTL in a smaller outline, with its ports and their order kept"
+start  = "build/release_1.4/src/build/layout/fsp_engine/7_droute.def"
+keep   = ["ports", "pin_order", "pins", "outline"]
+reason = "release 1.5 lays the partition out again for a 5.555 ns main period in release 1.4's outline, with its ports, their order and places kept, as a drop-in for the chip"
 
 # ----------------------------------------------------------------------------
-# Goals of release 1.4
+# Goals of release 1.5
 # ----------------------------------------------------------------------------
-# The outline at 66% utilization, with release 1.3's power at most 3% higher
-# on the bench's interior run, which may take no longer than release 1.2's
-# 96,540.345 ns (the same cycles of the same bench), nor its first block
+# Release 1.4's outline, its cycles on the bench's interior run plus 1%, at
+# the new period, and its energy on that run at most 10% higher
 [[goal]]
 figure = "die_area_um2"
 max = 1355000
 
 [[goal]]
-figure = "power_mw"
-max = 39.17
+figure = "bench_cycles"
+max = 4636
 
 [[goal]]
 figure = "workload_ns"
-max = 96540.345
+max = 81255
 
 [[goal]]
-figure = "bench_cycles"
-max = 4591
+figure = "workload_energy_nj"
+max = 4011
 
 [[mode]]
 name = "func"
@@ -83,7 +82,7 @@ driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "cfg_*"
-input_ns = [0.0, 4.8]
+input_ns = [0.0, 4.3]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
@@ -125,8 +124,8 @@ load_ff = 21
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 5.0]
-output_ns = [-0.15, 5.0]
+input_ns = [0.0, 4.4]
+output_ns = [-0.15, 4.4]
 driver = "sg13g2_buf_4"
 load_ff = 21
 
