@@ -70,12 +70,16 @@ clock_tree_synthesis \
 # ----------------------------------------------------------------------------
 # SRAMs on the register tree
 # ----------------------------------------------------------------------------
-# Each SRAM gets a buffer of its own beside its clock pin, fed from the net
-# sram_clock_levels above the leaf nearest to the pin, so the SRAM is
-# clocked ahead of that leaf. Its read path, its longest, and hold at its
-# inputs both gain from an early clock, and its inputs have time to spare.
+# An SRAM's read data arrives close to a whole period after its clock at the
+# slow corner, so each SRAM is clocked sram_clock_advance ahead of the
+# registers' mean arrival. It gets a buffer of its own beside its clock pin,
+# fed from the tree net whose arrival, with the buffer and the wire to it,
+# lies nearest to that aim. Its inputs give up the advance, and their setup
+# is timed against the early clock like any other path.
 # Hung on a leaf directly, its long wire gave 1.7 ns of slew at the pin.
 set sram_clock_cell   sg13g2_buf_8
+set sram_buffer_delay 0.17
+set sram_wire_delay   0.25
 
 # Net feeding a tree net through buffers and inverters, with the number of
 # inverters passed
@@ -131,49 +135,50 @@ proc leaf_nets {source} {
     return $leaves
 }
 
-# Net some levels above a leaf that keeps the clock's sense and has room
-# for one more load, or NULL
-proc leaf_parent {leaf levels source} {
-    set net $leaf
-    for {set level 0} {$level < $levels} {incr level} {
+# Tree nets below one source net, driven by a buffer, that keep the clock's
+# sense and have room for one more load, with the place and slow arrival of
+# their driver
+proc sram_clock_candidates {source} {
+    set candidates {}
+    foreach net [[ord::get_db_block] getNets] {
         set driver [net_driver $net]
-        if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
-            return NULL
+        if {$driver eq "NULL" || [llength [$net getITerms]] > $::cluster_size} {
+            continue
         }
-        set net [[[$driver getInst] findITerm A] getNet]
+        set master [[$driver getInst] getMaster]
+        if {![string match sg13g2_buf* [$master getName]] || [string match *_clock_buffer [[$driver getInst] getName]]} {
+            continue
+        }
+        lassign [tree_source $net] root inversions
+        if {$root ne $source || $inversions % 2 != 0} {
+            continue
+        }
+        set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+        lappend candidates [list $net {*}[iterm_center $driver] [get_property $pin arrival_max_rise]]
     }
-    lassign [tree_source $net] root inversions
-    if {$root ne $source || $inversions % 2 != 0 || [llength [$net getITerms]] > $::cluster_size} {
-        return NULL
-    }
-    return $net
+    return $candidates
 }
 
+# The registers' mean arrival on the tree as built
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set_cmd_units -time ns
+set register_mean [mean_clock_arrival clk slow]
+set sram_aim [expr {$register_mean - $sram_clock_advance}]
+puts [format "cts: registers' mean clock arrival %.3f ns at the slow corner, SRAM clock aim %.3f ns" \
+    $register_mean $sram_aim]
+
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set leaves_of [dict create]
+set candidates_of [dict create]
+set sram_pins {}
 foreach pair $sram_clocks {
     lassign $pair iterm source
-    if {![dict exists $leaves_of $source]} {
-        dict set leaves_of $source [leaf_nets $source]
+    if {![dict exists $candidates_of $source]} {
+        dict set candidates_of $source [sram_clock_candidates $source]
     }
     set macro [$iterm getInst]
     lassign [iterm_center $iterm] pin_x pin_y
-    set ranked {}
-    foreach leaf [dict get $leaves_of $source] {
-        lassign $leaf net x y
-        lappend ranked [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $net]
-    }
-    set parent NULL
-    foreach candidate [lsort -real -index 0 $ranked] {
-        set parent [leaf_parent [lindex $candidate 1] $sram_clock_levels $source]
-        if {$parent ne "NULL"} {
-            break
-        }
-    }
-    if {$parent eq "NULL"} {
-        error "cts: no tree net near [$macro getName] has room for its clock"
-    }
-    $iterm connect $parent
 
     # Beside the pin, on the side that faces the rows
     set macro_box [$macro getBBox]
@@ -182,14 +187,39 @@ foreach pair $sram_clocks {
     } else {
         set buffer_y [expr {double([$macro_box yMin]) / $dbu - 6.0}]
     }
+    set buffer_x [expr {double($pin_x) / $dbu}]
+
+    set ranked {}
+    foreach candidate [dict get $candidates_of $source] {
+        lassign $candidate net x y arrival
+        set distance [expr {(abs($x / double($dbu) - $buffer_x) + abs($y / double($dbu) - $buffer_y)) / 1000.0}]
+        set estimate [expr {$arrival + $sram_buffer_delay + $sram_wire_delay * $distance}]
+        lappend ranked [list [expr {abs($estimate - $sram_aim)}] $net $estimate [expr {$distance * 1000.0}]]
+    }
+    if {$ranked eq {}} {
+        error "cts: no tree net has room for the clock of [$macro getName]"
+    }
+    lassign [lindex [lsort -real -index 0 $ranked] 0] miss parent estimate distance
+    $iterm connect $parent
+
     set name [string map {. _} [$macro getName]]
-    set buffer [insert_buffer -buffer_cell $sram_clock_cell -load_pins [get_pins [$macro getName]/[[$iterm getMTerm] getName]] \
-        -location [list [expr {double($pin_x) / $dbu}] $buffer_y] \
-        -buffer_name ${name}_clock_buffer -net_name ${name}_clock]
+    set pin_name [$macro getName]/[[$iterm getMTerm] getName]
+    set buffer [insert_buffer -buffer_cell $sram_clock_cell -load_pins [get_pins $pin_name] \
+        -location [list $buffer_x $buffer_y] -buffer_name ${name}_clock_buffer -net_name ${name}_clock]
     set_dont_touch [get_cells [$buffer getName]]
     set_dont_touch [get_nets [[[$buffer findITerm X] getNet] getName]]
-    puts [format "cts: %s clocked from %s, %.1f um from the nearest leaf" [$macro getName] [$parent getName] \
-        [expr {[lindex [lsort -real -index 0 $ranked] 0 0] / double($dbu)}]]
+    lappend sram_pins $pin_name
+    puts [format "cts: %s clocked from %s %.1f um away, estimated %.3f ns" $pin_name [$parent getName] \
+        $distance $estimate]
+}
+
+# Arrivals as placed, against the aim
+detailed_placement
+estimate_parasitics -placement
+foreach pin_name $sram_pins {
+    set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+    puts [format "cts: %s clock at %.3f ns, %.3f ns ahead of the registers' mean (aim %.3f)" \
+        $pin_name $arrival [expr {$register_mean - $arrival}] $sram_clock_advance]
 }
 
 # ----------------------------------------------------------------------------

@@ -25,10 +25,10 @@ set channel_width     39.84
 set band_density      0.70
 set band_min_height   302.40
 
-# Pins of release 1.3's routed top, on its die of 3,245.28 x 2,143.26 um
-# with the band from y = 888.30 um
+# Pins of release 1.4's routed top, on its die of 3,245.28 x 2,044.98 um
+# with the band from y = 839.16 um
 set pin_record_file    $flow_dir/pins/esposende_fsp.txt
-set pin_record_outline {3245.28 2143.26 888.30}
+set pin_record_outline {3245.28 2044.98 839.16}
 set macro_halo        3.78
 set pin_side_halo     7.56
 
@@ -163,6 +163,11 @@ set timing_driven     1
 set place_repair_timing 1
 set keep_port_buffers   1
 
+# The kept port buffers drive the wire beyond the pin: 0.177 pF on the
+# AXI4 and APB outputs, which a buf_1 drove at 1.12 ns of slew.
+set port_input_cell     sg13g2_buf_4
+set port_output_cell    sg13g2_buf_8
+
 # Repair keeps no slack, capacitance or slew in hand: the routed database is
 # repaired on wires extracted at sign-off's corners.
 set setup_margin      0.0
@@ -189,7 +194,6 @@ set block_step       0.08
 # The tree is built for skew alone. Built against the data paths on release
 # 1.4's die, it spent 0.7 mW more of the workload's power on strong buffers
 # along the north port strip, whose registers are clocked in every cycle.
-# Without that help the histogram SRAMs' read paths failed by 0.030 ns, so
-# the SRAMs take their clock from three levels above the nearest leaf.
+# The SRAMs are clocked ahead of the registers, as in the partition.
 set cts_timing_driven 0
-set sram_clock_levels 3
+set sram_clock_advance 0.9

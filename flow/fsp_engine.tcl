@@ -115,7 +115,11 @@ set sram_m5_offset    4.0
 # Clock tree
 # ----------------------------------------------------------------------------
 set cts_timing_driven 1
-set sram_clock_levels 2
+
+# SRAM read data takes up to 5.44 ns from the clock with the derate, so the
+# SRAMs are clocked ahead of the registers, by more than the 0.77 ns that
+# the read path of release 1.4's layout missed the 5.555-ns period by.
+set sram_clock_advance 0.9
 
 # ----------------------------------------------------------------------------
 # Spare cells
@@ -150,6 +154,8 @@ set spare_hold_early  0
 # ----------------------------------------------------------------------------
 set place_density     0.72
 set timing_driven     1
+set port_input_cell     sg13g2_buf_1
+set port_output_cell    sg13g2_buf_1
 set place_repair_timing 1
 set keep_port_buffers   0
 

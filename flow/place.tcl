@@ -98,7 +98,8 @@ source $flow_dir/scan_stitch.tcl
 # Port buffers
 # Every port that switches gets a buffer of its own, so that the level's
 # timing and the budgets do not rest on the wire beyond the pin.
-buffer_ports -inputs -outputs
+buffer_ports -inputs -buffer_cell $port_input_cell
+buffer_ports -outputs -buffer_cell $port_output_cell
 
 # Later repair at the top took four port buffers out again, so there each
 # is kept. In the partition, kept buffers stopped hold repair at its inputs.
