@@ -45,10 +45,28 @@ MAIN_DOMAIN = ("IRQ_STATUS", "STATUS", "FRAMES", "LAST")
 
 # Reset lengths in ps: 8 cycles of the slower clock, 160 ns, and a margin
 RESET_MINIMUM_PS = 160000
-CLK_PS           = 6666
 
-# Steps of one clk cycle over the copy window, 21 apb_pclk cycles
-SWEEP_STEPS      = 64
+# ----------------------------------------------------------------------------
+# Reset sweep windows
+# ----------------------------------------------------------------------------
+# The locked cases were sized at 6.666 ns and keep that clk period whatever
+# the bench runs at. A case at another period keeps each sweep's margin over
+# the handshake in time, and takes as many steps of one clk cycle as cover
+# the handshake and that margin.
+
+LOCKED_CLK_PS       = 6666
+APB_PS              = 20000
+HANDSHAKE_PS        = 16 * APB_PS
+
+# Margins of the locked sweeps of 48, 60 and 64 steps. The handshake sweeps
+# have none, and their 48 cycles of 6.666 ns fall 32 ps short of the handshake.
+HANDSHAKE_MARGIN_PS = 48 * LOCKED_CLK_PS - HANDSHAKE_PS
+PERSIST_MARGIN_PS   = 60 * LOCKED_CLK_PS - HANDSHAKE_PS
+BASE_MARGIN_PS      = 64 * LOCKED_CLK_PS - HANDSHAKE_PS
+
+
+def sweep_steps(margin_ps, clk_ps):
+    return -(-(HANDSHAKE_PS + margin_ps) // clk_ps)
 
 
 # ----------------------------------------------------------------------------
@@ -123,9 +141,12 @@ def random_power(generator, width, height, low, high):
 
 class Case:
 
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, clk_ps=LOCKED_CLK_PS, period_option=""):
         self.name = name
         self.random = random.Random(seed)
+        self.clk_ps = clk_ps
+        self.period_option = period_option
+        self.sweeps = []
         self.program = []
         self.stream = []
         self.consumed = 0
@@ -136,6 +157,11 @@ class Case:
         self.bmode_words = []
         self.device = model.Device()
         self.frame_index_at_reset = 0
+
+    def steps(self, label, margin_ps):
+        count = sweep_steps(margin_ps, self.clk_ps)
+        self.sweeps.append((label, count))
+        return count
 
     # Program
     def command(self, opcode, argument=0, extra=0):
@@ -299,7 +325,7 @@ class Case:
     def write_files(self, folder):
         self.advance(len(self.stream))
         os.makedirs(folder, exist_ok=True)
-        command = "python3 model/fsp_cases.py --out tests/cases %s" % self.name
+        command = "python3 model/fsp_cases.py --out tests/cases %s%s" % (self.period_option, self.name)
 
         def emit(name, values, digits):
             with open(os.path.join(folder, name), "w") as handle:
@@ -359,6 +385,9 @@ class Case:
         print("%-12s %4d commands %7d pixels %3d inputs %3d frames %3d odd-dx blocks %3d motions" % (
             self.name, len(self.program), len(self.stream), len(self.inputs), len(self.frames),
             odd, len(motion)))
+        for label, count in self.sweeps:
+            print("%-12s %s sweep, %d steps of %d ps, %d ps" % (
+                self.name, label, count, self.clk_ps, count * self.clk_ps))
 
 
 # ----------------------------------------------------------------------------
@@ -730,22 +759,7 @@ def case_reset_main():
     case.done_all()
     case.read_frames()
     case.read_last()
-
-    # rst_n swept over the configuration handshake, one clk cycle a step,
-    # with a frame after every third step to show the new geometry arrived
-    for offset in range(48):
-        small_width = 64 if (offset // 3) % 2 else 32
-        case.write("GEOMETRY", geometry_value(small_width, 32), settle=False)
-        case.cycles(offset)
-        length = RESET_MINIMUM_PS if offset % 2 == 0 else RESET_MINIMUM_PS + 1000 * offset
-        case.reset(RESET_MAIN, length_ps=length, phase_ps=(1709 * offset) % CLK_PS)
-        if offset % 3 == 2 or offset == 47:
-            case.send(texture.cut(2 * offset, 4 * offset, small_width, 32),
-                      random_power(case.random, small_width, 32, 0x1000, 0xF000))
-            case.done_all()
-            case.read_frames()
-        else:
-            case.cycles(270)
+    reset_main_handshake_sweep(case, texture)
 
     # rst_n swept over the first decimated pixel of a frame, then a whole frame
     case.write("GEOMETRY", geometry_value(64, 32))
@@ -753,7 +767,7 @@ def case_reset_main():
         first = case.send(texture.cut(offset, 3 * offset, 64, 32),
                           random_power(case.random, 64, 32, 0x1000, 0xF000))
         case.pixel_at(first + 64 + offset // 2)
-        case.reset(RESET_MAIN, phase_ps=(2222 * offset) % CLK_PS)
+        case.reset(RESET_MAIN, phase_ps=(2222 * offset) % case.clk_ps)
         case.cycles(270)
         case.send(texture.cut(2 * offset, offset, 64, 32),
                   random_power(case.random, 64, 32, 0x1000, 0xF000))
@@ -761,6 +775,25 @@ def case_reset_main():
     case.read_frames()
     case.idle()
     return case
+
+
+def reset_main_handshake_sweep(case, texture):
+    """rst_n swept over the configuration handshake, one clk cycle a step,
+    with a frame after every third step to show the new geometry arrived."""
+    steps = case.steps("handshake", HANDSHAKE_MARGIN_PS)
+    for offset in range(steps):
+        small_width = 64 if (offset // 3) % 2 else 32
+        case.write("GEOMETRY", geometry_value(small_width, 32), settle=False)
+        case.cycles(offset)
+        length = RESET_MINIMUM_PS if offset % 2 == 0 else RESET_MINIMUM_PS + 1000 * offset
+        case.reset(RESET_MAIN, length_ps=length, phase_ps=(1709 * offset) % case.clk_ps)
+        if offset % 3 == 2 or offset == steps - 1:
+            case.send(texture.cut(2 * offset, 4 * offset, small_width, 32),
+                      random_power(case.random, small_width, 32, 0x1000, 0xF000))
+            case.done_all()
+            case.read_frames()
+        else:
+            case.cycles(270)
 
 
 def case_reset_apb():
@@ -782,14 +815,7 @@ def case_reset_apb():
     case.send(*frames[2])
     case.done_all()
     case.read_frames()
-
-    # apb_presetn swept over configuration copies, one clk cycle a step
-    for offset in range(60):
-        case.write("PERSIST", 0x11 + offset, settle=False)
-        case.cycles(offset)
-        length = RESET_MINIMUM_PS if offset % 2 == 0 else RESET_MINIMUM_PS + 1300 * offset
-        case.reset(RESET_APB, length_ps=length, phase_ps=(700 * offset) % CLK_PS)
-        case.read("PERSIST", 0xC0)
+    reset_apb_persist_sweep(case)
 
     # Enable again, which restarts at frame 0
     case.write("GEOMETRY", geometry_value(width, height), settle=False)
@@ -805,6 +831,16 @@ def case_reset_apb():
     return case
 
 
+def reset_apb_persist_sweep(case):
+    """apb_presetn swept over configuration copies, one clk cycle a step."""
+    for offset in range(case.steps("PERSIST", PERSIST_MARGIN_PS)):
+        case.write("PERSIST", 0x11 + offset, settle=False)
+        case.cycles(offset)
+        length = RESET_MINIMUM_PS if offset % 2 == 0 else RESET_MINIMUM_PS + 1300 * offset
+        case.reset(RESET_APB, length_ps=length, phase_ps=(700 * offset) % case.clk_ps)
+        case.read("PERSIST", 0xC0)
+
+
 def reset_apb_base_sweep(case):
     """apb_presetn swept over the configuration copy after a write, while a
     frame starts, with bases whose upper bits reset to 0."""
@@ -812,7 +848,7 @@ def reset_apb_base_sweep(case):
     settings = ((32, 32, 0x3A, 0x07), (64, 32, 0x9C, 0x2B))
     texture = Texture(case.random, 128, 64)
     program_base(case, bases[0], settings[0])
-    for step in range(SWEEP_STEPS):
+    for step in range(case.steps("BASE", BASE_MARGIN_PS)):
         base = bases[step % 2]
         width, height = settings[step % 2][:2]
         case.done_all()
@@ -865,14 +901,7 @@ def case_reset_both():
     case.cycles(300)
     case.read("CTRL", 0)
     case.read("FRAMES", 0)
-
-    # Both swept over a status read's handshake, one clk cycle a step
-    for offset in range(48):
-        case.read("FRAMES", 0)
-        case.cycles(offset)
-        length = RESET_MINIMUM_PS if offset % 2 == 0 else RESET_MINIMUM_PS + 700 * offset
-        case.reset(RESET_BOTH, length_ps=length, phase_ps=(1111 * offset) % CLK_PS)
-        case.read("GEOMETRY", 0x0F1F)
+    reset_both_handshake_sweep(case)
     case.pixels_wait()
     case.cycles(300)
 
@@ -888,6 +917,16 @@ def case_reset_both():
     case.read_last()
     case.idle()
     return case
+
+
+def reset_both_handshake_sweep(case):
+    """Both swept over a status read's handshake, one clk cycle a step."""
+    for offset in range(case.steps("handshake", HANDSHAKE_MARGIN_PS)):
+        case.read("FRAMES", 0)
+        case.cycles(offset)
+        length = RESET_MINIMUM_PS if offset % 2 == 0 else RESET_MINIMUM_PS + 700 * offset
+        case.reset(RESET_BOTH, length_ps=length, phase_ps=(1111 * offset) % case.clk_ps)
+        case.read("GEOMETRY", 0x0F1F)
 
 
 def case_pixel_errors():
@@ -999,6 +1038,50 @@ def case_restart_window():
     return case
 
 
+# ----------------------------------------------------------------------------
+# Reset sweeps at the main period
+# ----------------------------------------------------------------------------
+# The sweeps of the reset runs alone, sized at the period given on the
+# command line
+
+def case_reset_main_sweep(clk_ps, option):
+    case = Case("reset_main_sweep", 23, clk_ps, option)
+    start(case, 32, 32, alpha=0xB0)
+    case.memory(latency=3, r_gap=10, interleave=True)
+    reset_main_handshake_sweep(case, Texture(case.random, 96, 320))
+    case.idle()
+    return case
+
+
+def case_reset_apb_sweep(clk_ps, option):
+    case = Case("reset_apb_sweep", 24, clk_ps, option)
+    start(case, 64, 64, alpha=0x60)
+    case.memory(latency=3, r_gap=10, interleave=True)
+    reset_apb_persist_sweep(case)
+    reset_apb_base_sweep(case)
+    case.idle()
+    return case
+
+
+def case_reset_both_sweep(clk_ps, option):
+    case = Case("reset_both_sweep", 25, clk_ps, option)
+    width, height = 64, 64
+    start(case, width, height, alpha=0x30)
+    case.memory(latency=5, r_gap=20, interleave=True, reorder=True, aw_stall=10)
+
+    # A frame cut by both resets, whose rest streams in during the sweep
+    texture = Texture(case.random, 128, 128)
+    first = case.send(texture.cut(0, 0, width, height),
+                      random_power(case.random, width, height, 0x2000, 0x9FFF))
+    case.pixel_at(first + 11 * width + 33)
+    case.reset(RESET_BOTH, phase_ps=3333)
+    case.cycles(300)
+    reset_both_handshake_sweep(case)
+    case.pixels_wait()
+    case.idle()
+    return case
+
+
 CASES = {
     "workload":     case_workload,
     "motion":       case_motion,
@@ -1014,14 +1097,36 @@ CASES = {
     "restart_window": case_restart_window,
 }
 
+PERIOD_CASES = {
+    "reset_main_sweep": case_reset_main_sweep,
+    "reset_apb_sweep":  case_reset_apb_sweep,
+    "reset_both_sweep": case_reset_both_sweep,
+}
+
 
 def main():
     parser = argparse.ArgumentParser(description="writes the top-level bench's case files")
     parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--period-ns", help="clk period of the reset sweep cases")
     parser.add_argument("names", nargs="*")
     arguments = parser.parse_args()
-    for name in arguments.names or CASES:
-        case = CASES[name]()
+    names = arguments.names or list(CASES) + list(PERIOD_CASES)
+    unknown = [name for name in names if name not in CASES and name not in PERIOD_CASES]
+    if unknown:
+        parser.error("no case named %s" % ", ".join(unknown))
+
+    # The sweep cases are sized at the main period, which only make knows
+    sized = [name for name in names if name in PERIOD_CASES]
+    if sized and arguments.period_ns is None:
+        parser.error("%s: the clk period must be given with --period-ns" % ", ".join(sized))
+    if sized:
+        clk_ps = round(float(arguments.period_ns) * 1000)
+        if clk_ps <= 0:
+            parser.error("--period-ns must be positive")
+        option = "--period-ns %s " % arguments.period_ns
+
+    for name in names:
+        case = CASES[name]() if name in CASES else PERIOD_CASES[name](clk_ps, option)
         case.write_files(os.path.join(arguments.out, name))
     return 0
 

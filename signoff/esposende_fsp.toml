@@ -28,39 +28,38 @@ synth = "build/synth/esposende_fsp/synth.v"
 def   = "build/layout/esposende_fsp/7_droute.def"
 gds   = "build/layout/esposende_fsp/8_final.gds"
 
-# Release 1.3's routed top, rebuilt from its commit by make release-start:
-# the ports and their order stay, the die shrinks with the partitions
+# Release 1.4's routed top, rebuilt from its commit by make release-start:
+# the ports, their order and places, and the die stay
 [frozen]
-start  = "build/release_1.3/src/build/layout/esposende_fsp/7_droute.def"
-keep   = ["ports", "pin_order"]
-reason = "release 1.4 lays the top out again from release 1.3's RTL in a smaller die, with its ports and their order kept"
+start  = "build/release_1.4/src/build/layout/esposende_fsp/7_droute.def"
+keep   = ["ports", "pin_order", "pins", "outline"]
+reason = "release 1.5 lays the top out again for a 5.555 ns main period in release 1.4's die, with its ports, their order and places kept, as a drop-in for the chip"
 
 # ----------------------------------------------------------------------------
-# Goals of release 1.4
+# Goals of release 1.5
 # ----------------------------------------------------------------------------
-# The die shrunk with the partitions, with release 1.3's power and own logic
-# at most 3% higher on the workload, which may take no longer than release
-# 1.2's 968,977.31 ns, at its rate less 1%
+# Release 1.4's die, its rate and its cycles on the workload plus 1% at the
+# new period, and its energy and own logic's energy at most 10% higher
 [[goal]]
 figure = "die_area_um2"
 max = 6715000
 
 [[goal]]
-figure = "power_mw"
-max = 178.36
-
-[[goal]]
-figure = "own_logic_power_mw"
-value = "power_mw - macro_power_mw"
-max = 17.99
-
-[[goal]]
 figure = "workload_ns"
-max = 968977.31
+max = 815556
 
 [[goal]]
 figure = "bench_px_per_kcycle"
 min = 885
+
+[[goal]]
+figure = "workload_energy_nj"
+max = 183546
+
+[[goal]]
+figure = "own_logic_energy_nj"
+value = "(power_mw - macro_power_mw) * workload_ns / 1000"
+max = 18687
 
 [[mode]]
 name = "func"
@@ -145,8 +144,8 @@ input_ns = [0.0, 10.0]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 3.3]
-output_ns = [0.0, 3.3]
+input_ns = [0.0, 2.75]
+output_ns = [0.0, 2.75]
 
 [[timing.port]]
 name = "scan_*"
@@ -197,6 +196,17 @@ hold = { scan_en = 0, scan_mode = 0, "fsp_engine/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are added by the layout's scan step, which also joins the test enable of the clock gates that synthesis inferred to scan_mode and drives each partition's scan_in from a chain; the RTL ties the partitions' scan_in and its own scan_out low"
+
+# ----------------------------------------------------------------------------
+# Reset sweeps at the main period
+# ----------------------------------------------------------------------------
+# The reset runs' cases were sized at 6.666 ns and cover only part of the
+# handshake windows at the main period. These cases cover them whole.
+[[extra_bench]]
+top       = "esposende_fsp_tb"
+files     = ["tb/fsp_tb_case.sv", "tb/fsp_tb_memory.sv", "tb/fsp_tb_axi_checker.sv", "tb/fsp_tb_pixel_source.sv", "tb/esposende_fsp_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=reset_main_sweep", "+test=reset_apb_sweep", "+test=reset_both_sweep"]
 
 # ----------------------------------------------------------------------------
 # Faults of the surge weight's bound and the identifier
