@@ -73,13 +73,23 @@ clock_tree_synthesis \
 # An SRAM's read data arrives close to a whole period after its clock at the
 # slow corner, so each SRAM is clocked sram_clock_advance ahead of the
 # registers' mean arrival. It gets a buffer of its own beside its clock pin,
-# fed from the tree net whose arrival, with the buffer and the wire to it,
-# lies nearest to that aim. Its inputs give up the advance, and their setup
-# is timed against the early clock like any other path.
-# Hung on a leaf directly, its long wire gave 1.7 ns of slew at the pin.
+# fed from the tree net within sram_clock_reach whose arrival, with the
+# buffer and the wire to it, lies nearest to that aim, and delay buffers
+# beside the pin then bring an early arrival up to the aim. Its inputs give
+# up the advance, and their setup is timed against the early clock like any
+# other path. Without a reach, the top hung its SRAMs 0.8 to 1.2 mm from
+# trunk nets, whose load made the registers' mean 0.86 ns later, and a
+# branch of repeaters of its own from the clock pin reached the partition's
+# far SRAMs only 0.03 ns ahead.
 set sram_clock_cell   sg13g2_buf_8
+set sram_delay_cell   sg13g2_buf_2
 set sram_buffer_delay 0.17
-set sram_wire_delay   0.25
+set sram_wire_delay   0.5
+
+proc iterm_center {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
 
 # Net feeding a tree net through buffers and inverters, with the number of
 # inverters passed
@@ -104,11 +114,6 @@ proc tree_source {net} {
         set net [$input getNet]
     }
     list $net $inversions
-}
-
-proc iterm_center {iterm} {
-    set box [$iterm getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
 # Tree nets below one source net that drive register clock pins and keep
@@ -189,37 +194,53 @@ foreach pair $sram_clocks {
     }
     set buffer_x [expr {double($pin_x) / $dbu}]
 
+    # Nearest to the aim within reach once the delay buffers are added
     set ranked {}
     foreach candidate [dict get $candidates_of $source] {
         lassign $candidate net x y arrival
-        set distance [expr {(abs($x / double($dbu) - $buffer_x) + abs($y / double($dbu) - $buffer_y)) / 1000.0}]
-        set estimate [expr {$arrival + $sram_buffer_delay + $sram_wire_delay * $distance}]
-        lappend ranked [list [expr {abs($estimate - $sram_aim)}] $net $estimate [expr {$distance * 1000.0}]]
+        set distance [expr {abs($x / double($dbu) - $buffer_x) + abs($y / double($dbu) - $buffer_y)}]
+        if {$distance > $sram_clock_reach} {
+            continue
+        }
+        set estimate [expr {$arrival + $sram_buffer_delay + $sram_wire_delay * $distance / 1000.0}]
+        set trimmed [expr {$estimate + min(max($sram_aim - $estimate, 0.0), $sram_clock_trim)}]
+        lappend ranked [list [expr {abs($trimmed - $sram_aim)}] $net $estimate $distance]
     }
     if {$ranked eq {}} {
-        error "cts: no tree net has room for the clock of [$macro getName]"
+        error "cts: no tree net within $sram_clock_reach um has room for the clock of [$macro getName]"
     }
     lassign [lindex [lsort -real -index 0 $ranked] 0] miss parent estimate distance
     $iterm connect $parent
 
-    set name [string map {. _} [$macro getName]]
+    set name [string map {. _} [$macro getName]]_[[$iterm getMTerm] getName]
     set pin_name [$macro getName]/[[$iterm getMTerm] getName]
     set buffer [insert_buffer -buffer_cell $sram_clock_cell -load_pins [get_pins $pin_name] \
         -location [list $buffer_x $buffer_y] -buffer_name ${name}_clock_buffer -net_name ${name}_clock]
     set_dont_touch [get_cells [$buffer getName]]
-    set_dont_touch [get_nets [[[$buffer findITerm X] getNet] getName]]
-    lappend sram_pins $pin_name
+    lappend sram_pins [list $pin_name $name $buffer_x $buffer_y]
     puts [format "cts: %s clocked from %s %.1f um away, estimated %.3f ns" $pin_name [$parent getName] \
         $distance $estimate]
 }
-
-# Arrivals as placed, against the aim
 detailed_placement
 estimate_parasitics -placement
-foreach pin_name $sram_pins {
+
+# Delay beside each pin up to the aim
+foreach entry $sram_pins {
+    lassign $entry pin_name name buffer_x buffer_y
+    set added 0
+    while {[get_property [get_pins $pin_name] arrival_max_rise] < $sram_aim - $sram_clock_step / 2
+            && $added < $sram_clock_trim / $sram_clock_step} {
+        set buffer [insert_buffer -buffer_cell $sram_delay_cell -load_pins [get_pins $pin_name] \
+            -location [list $buffer_x $buffer_y] -buffer_name ${name}_clock_delay_$added -net_name ${name}_clock_$added]
+        set_dont_touch [get_cells [$buffer getName]]
+        incr added
+        detailed_placement
+        estimate_parasitics -placement
+    }
+    set_dont_touch [get_nets -of_objects [get_pins $pin_name]]
     set arrival [get_property [get_pins $pin_name] arrival_max_rise]
-    puts [format "cts: %s clock at %.3f ns, %.3f ns ahead of the registers' mean (aim %.3f)" \
-        $pin_name $arrival [expr {$register_mean - $arrival}] $sram_clock_advance]
+    puts [format "cts: %s clock at %.3f ns after %d delay buffers, %.3f ns ahead of the registers' mean (aim %.3f)" \
+        $pin_name $arrival $added [expr {$register_mean - $arrival}] $sram_clock_advance]
 }
 
 # ----------------------------------------------------------------------------

@@ -168,6 +168,12 @@ set keep_port_buffers   1
 set port_input_cell     sg13g2_buf_4
 set port_output_cell    sg13g2_buf_8
 
+# Three rows along the north edge stay empty for the wires of its 392 pins.
+# Filled with port registers and repair buffers at the 5.555-ns period, the
+# strip overflowed global routing with 26 to 93 gcell edges short of tracks.
+set north_pin_keepout   11.34
+
+
 # Repair keeps no slack, capacitance or slew in hand: the routed database is
 # repaired on wires extracted at sign-off's corners.
 set setup_margin      0.0
@@ -179,6 +185,11 @@ set repair_margin     0
 # that much in hand above release 1.0's slack in the flow (+0.088 ns), so
 # the spares spend none of it.
 set eco_setup_margin  0.11
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+set groute_adjustments {Metal2 0.65 Metal3 0.50 Metal4-Metal5 0.15}
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -197,3 +208,6 @@ set block_step       0.08
 # The SRAMs are clocked ahead of the registers, as in the partition.
 set cts_timing_driven 0
 set sram_clock_advance 0.9
+set sram_clock_reach   350.0
+set sram_clock_step    0.08
+set sram_clock_trim    1.0

@@ -112,6 +112,11 @@ set sram_m5_pitch     15.0
 set sram_m5_offset    4.0
 
 # ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+set groute_adjustments {Metal2 0.65 Metal3 0.50 Metal4-Metal5 0.15}
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 set cts_timing_driven 1
@@ -120,6 +125,9 @@ set cts_timing_driven 1
 # SRAMs are clocked ahead of the registers, by more than the 0.77 ns that
 # the read path of release 1.4's layout missed the 5.555-ns period by.
 set sram_clock_advance 0.9
+set sram_clock_reach   900.0
+set sram_clock_step    0.08
+set sram_clock_trim    1.0
 
 # ----------------------------------------------------------------------------
 # Spare cells

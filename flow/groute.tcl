@@ -99,10 +99,11 @@ global_connect
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-# Metal2 is kept light, because crowding it slows detailed routing most.
-set_global_routing_layer_adjustment Metal2        0.65
-set_global_routing_layer_adjustment Metal3        0.50
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+# The level's settings keep Metal2 light, because crowding it slows
+# detailed routing most.
+foreach {layers adjustment} $groute_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
 
 global_route -congestion_report_file $layout_dir/6_groute_congestion.rpt -verbose
 

@@ -85,6 +85,18 @@ if {[info exists reset_sync_cells]} {
     set_dont_touch $reset_net
 }
 
+# Keep-out under the north pins
+# The top's rows along the north edge take no cells, so that the wires from
+# its 392 pins have room to turn along the edge.
+if {[info exists north_pin_keepout]} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set core  [$block getCoreArea]
+    set depth [expr {round($north_pin_keepout * $dbu)}]
+    odb::dbBlockage_create $block [$core xMin] [expr {[$core yMax] - $depth}] [$core xMax] [$core yMax]
+    puts [format "place: no cells within %.2f um of the core's north edge" $north_pin_keepout]
+}
+
 # Global placement
 if {$timing_driven} {
     global_placement -timing_driven -density $place_density
