@@ -95,7 +95,7 @@ if {$sdc_mode eq "shift"} {
     set scan_budget  15.0
     set reset_budget 15.0
 } else {
-    set scan_budget  4.4
+    set scan_budget  4.2
     set reset_budget 2.5
 }
 

@@ -124,8 +124,8 @@ load_ff = 21
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 4.4]
-output_ns = [-0.15, 4.4]
+input_ns = [0.0, 4.2]
+output_ns = [-0.15, 4.2]
 driver = "sg13g2_buf_4"
 load_ff = 21
 
