@@ -20,7 +20,8 @@ Every budget counts from the mean clock arrival at the engine's registers,
 as the engine's constraints set it. An input budget is the time by which data
 has left the top and reached the engine pin. An output budget is the time that
 the top needs from the engine pin to its own register. The clock is ``clk`` at
-6.666 ns in functional mode and 40 ns in scan shift. The setup uncertainty of
+5.555 ns in functional mode (the 180 MHz grade of release 1.5; 6.666 ns
+before) and 40 ns in scan shift. The setup uncertainty of
 0.2 ns and the hold uncertainty of 0.05 ns belong to the level that captures.
 
 2 Clock balance
@@ -41,17 +42,20 @@ release 1.1 it gave 1.460 ns and 0.604 ns (*Run record: release 1.1,
 second run*, the partition's routed timing stage). The partition of release
 1.4, laid out again in its smaller outline, gives 1.460 ns at the slow
 corner, 0.914 ns at the typical corner and 0.601 ns at the fast corner, as
-its views stage measures them (*Run record: release 1.4*), within the
-tolerance below. The target is set about those figures, because the top's
-tree is balanced to the mean arrival that the routed engine's views stage
-measures (section 2.2), and no port budget depends on the insertion delay
-itself.
+its views stage measures them (*Run record: release 1.4*). The partition of
+release 1.5 hangs its SRAMs' clock buffers on the root net of its tree, for
+their designed arrival ahead of the registers, and that load makes the
+registers' mean later: 1.611 ns at the slow corner, 0.999 ns at the typical
+corner and 0.646 ns at the fast corner (*Run record: release 1.5*). The
+target is set about those figures, because the top's tree is balanced to the
+mean arrival that the routed engine's views stage measures (section 2.2),
+and no port budget depends on the insertion delay itself.
 
 ============ ===================== ==============
 corner       target insertion      tolerance
 ============ ===================== ==============
-slow         1.40 ns               +/- 0.10 ns
-fast         0.57 ns               +/- 0.05 ns
+slow         1.60 ns               +/- 0.10 ns
+fast         0.65 ns               +/- 0.05 ns
 ============ ===================== ==============
 
 All four instances share one layout and one set of timing views, so they have
@@ -100,25 +104,28 @@ corner.
 =========================================== ====== ============== =============== ================
 ports                                       dir    setup budget   internal share  hold budget
 =========================================== ====== ============== =============== ================
-``job_valid``, ``job_bx``, ``job_by``       in     3.3 ns         3.166 ns        0.0 ns
-``cfg_*``                                   in     4.8 ns         1.666 ns        0.0 ns
-``ar_ready``, ``aw_ready``, ``w_ready``     in     3.3 ns         3.166 ns        0.0 ns
-``r_valid``, ``r_data``, ``b_valid``        in     3.3 ns         3.166 ns        0.0 ns
-``ar_valid``, ``ar_addr``, ``ar_len``,      out    3.3 ns         3.166 ns        -0.15 ns
+``job_valid``, ``job_bx``, ``job_by``       in     3.3 ns         2.055 ns        0.0 ns
+``cfg_*``                                   in     4.3 ns         1.055 ns        0.0 ns
+``ar_ready``, ``aw_ready``, ``w_ready``     in     3.3 ns         2.055 ns        0.0 ns
+``r_valid``, ``r_data``, ``b_valid``        in     3.3 ns         2.055 ns        0.0 ns
+``ar_valid``, ``ar_addr``, ``ar_len``,      out    3.3 ns         2.055 ns        -0.15 ns
 ``ar_narrow``
-``aw_valid``, ``aw_addr``                   out    3.3 ns         3.166 ns        -0.15 ns
-``w_valid``, ``w_data``, ``w_last``         out    3.3 ns         3.166 ns        -0.15 ns
-``done_valid``                              out    3.3 ns         3.166 ns        -0.15 ns
-``rst_n``                                   in     2.5 ns         3.966 ns        0.0 ns
-``scan_in``, ``scan_en``, ``scan_mode``     in     5.0 ns         1.466 ns        0.0 ns
-``scan_out``                                out    5.0 ns         1.466 ns        -0.15 ns
+``aw_valid``, ``aw_addr``                   out    3.3 ns         2.055 ns        -0.15 ns
+``w_valid``, ``w_data``, ``w_last``         out    3.3 ns         2.055 ns        -0.15 ns
+``done_valid``                              out    3.3 ns         2.055 ns        -0.15 ns
+``rst_n``                                   in     2.5 ns         2.855 ns        0.0 ns
+``scan_in``, ``scan_en``, ``scan_mode``     in     4.2 ns         1.155 ns        0.0 ns
+``scan_out``                                out    4.2 ns         1.155 ns        -0.15 ns
 =========================================== ====== ============== =============== ================
 
 The frame constants ``cfg_*`` reach all four engines from one context
 register in the band, and flat timing of the routed top measured up to
 3.88 to 4.36 ns outside the engine (*esposende-fsp flat timing*, runs of
-2026-12-24), so they get 4.8 ns. Each is captured by an input register beside
-the pin segment, so the engine needs well under its 1.666 ns share.
+2026-12-24), so they got 4.8 ns at 6.666 ns. At 5.555 ns that left the
+engine 0.555 ns, and its input registers beside the pin segment took 0.882 ns
+with the port buffer, wire, setup and clock offset on release 1.4's routed
+partition (*Run record: release 1.5*), so the budget moves to 4.3 ns and the
+top's repair closes its side within it.
 
 An output hold budget of -0.15 ns means that the engine must hold the old
 value at its pin until 0.15 ns after its mean clock edge, plus the hold
@@ -134,9 +141,12 @@ mode and 10 ns in shift, across the band. In shift, test mode bypasses the
 top's reset synchronizer, so ``rst_n`` also comes from the top's port. Flat
 timing of the placed top measured 4.36 ns outside the engine at ``scan_in``
 in functional mode, 11.06 ns in shift, and 11.83 ns at ``rst_n`` in shift
-(*esposende-fsp flat timing*, runs of 2026-12-24), so the scan ports get 5.0 ns in
-functional mode (section 3.1) and these ports 15.0 ns in shift, listed
-below.
+(*esposende-fsp flat timing*, runs of 2026-12-24), so the scan ports got 5.0 ns
+in functional mode at 6.666 ns and these ports 15.0 ns in shift, listed
+below. At 5.555 ns the top's own functional test budget falls from 3.3 to
+2.75 ns, about half the period, and the engine's scan ports get 4.2 ns in
+functional mode: with 4.4 ns the engine's first scan flop missed by
+0.009 ns at sign-off (*Run record: release 1.5*).
 
 =========================================== ====== ============== =============== ================
 ports                                       dir    setup budget   internal share  hold budget
@@ -172,11 +182,12 @@ offset of the capturing clock from the mean     0.10 ns     0.10 ns
 total                                           1.33 ns     1.33 ns
 =============================================== =========== ===========
 
-The path needs about 1.3 ns of the 6.466 ns that remain after the uncertainty,
-so the budget is set near the middle of the period, at 3.3 ns. The launching
-level keeps about 2.4 ns of margin and the capturing level about 2.7 ns, which
-covers a dispatcher or frame-constant register of the top up to about 800 um
-from the pin segment. ``rst_n`` drives about 5,300 reset pins in the engine
+The path needs about 1.3 ns of the 5.355 ns that remain after the uncertainty
+at 5.555 ns. The budget of 3.3 ns, set at the middle of the 6.666-ns period,
+is kept: the engine's side of every data port met its 2.055 ns share on
+release 1.4's routed partition at the new period, and the top keeps about
+2.0 ns of margin, which covers a dispatcher or frame-constant register of the
+top up to about 600 um from the pin segment. ``rst_n`` drives about 5,300 reset pins in the engine
 through a buffer tree across the partition, so the engine gets 1.0 ns more of
 the period for it, and the top, whose reset synchronizer stands at the band's
 centre within 500 um of every engine pin segment, keeps 2.5 ns. The top's

@@ -112,8 +112,8 @@ signoff:
 	@$(call signoff_step,gds,,$(SIGNOFF_MAKE) gds)
 	@$(call signoff_step,timing-routed,,$(SIGNOFF_MAKE) timing-engine-routed timing-top-routed)
 
-# Release 1.3's layouts, the start of the frozen check, the partition's
-# abstract and the top's pins held to release 1.3's, and both floorplans
+# Release 1.4's layouts, the start of the frozen check, the partition's
+# abstract and the top's pins held to release 1.4's, and both floorplans
 	@$(call signoff_step,release-start,,$(SIGNOFF_MAKE) release-start)
 	@$(call signoff_step,check-lef-frozen,,$(SIGNOFF_MAKE) check-lef-frozen)
 	@$(call signoff_step,check-top-pins,,$(SIGNOFF_MAKE) check-top-pins)
@@ -127,6 +127,8 @@ signoff:
 	@$(call signoff_step,flat-timing,,$(SIGNOFF_MAKE) flat-timing)
 	@$(call signoff_step,flat-skew,,$(SIGNOFF_MAKE) flat-skew)
 	@$(call signoff_step,check-utilization,partition_utilization,$(SIGNOFF_MAKE) check-utilization)
+	@$(call signoff_step,check-period,,$(SIGNOFF_MAKE) check-period)
+	@$(call signoff_step,check-cases,,$(SIGNOFF_MAKE) check-cases)
 # The shift check's own default for the top is the placed database
 	@$(call signoff_step,check-scan-shift,,$(SIGNOFF_MAKE) check-scan-shift TOP_DB=$(SIGNOFF_TOP_DB))
 	@$(call signoff_step,sim-4state,,$(SIGNOFF_MAKE) sim-4state)
