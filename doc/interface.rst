@@ -579,3 +579,12 @@ ports or in the registers differs between the revisions.
        0 and ``p`` = 255 gave a weight of 0x0505, which keeps under 4% of
        the power. The new low byte of ``ID`` lets software tell the
        revisions apart.
+
+Releases 1.3 to 1.5 carry revision 2. Release 1.5 moves AXI4 handshakes
+only within what AXI4 leaves to the master. A read or write address is
+issued only while its port holds none, write beats pass a two-entry
+register slice, and a burst of the input is offered one cycle after it is
+complete. Addresses and beats can therefore appear in other cycles than with
+release 1.4's RTL, and requests of different IDs can be issued in another
+order. ``px_ready`` keeps the rule of section 3.3, and its cycles move with
+the write channel's, since the frame writer's buffer drains later.

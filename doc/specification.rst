@@ -350,7 +350,7 @@ unit                     function
 ``fsp_decimator``        2x2 B-mode average with the line buffer (1P 256x32)
 ``fsp_frame_writer``     packs power and decimated B-mode into 8-beat write bursts
 ``fsp_axi_master``       read arbiter over four engines, write arbiter over five sources,
-                         ID map, response tracking, frame-done
+                         ID map, AXI4 port registers and write data slice, response tracking
 ``fsp_read_fanout``      registered distribution of read data to the engines, with a valid
                          for each engine from the read ID
 ``fsp_dispatcher``       block sequencing, engine allocation, ordering rules of section 4
@@ -378,6 +378,25 @@ were. ``LAST.WEIGHT`` and the frame context both take the weight from that
 register, so the blend uses the bounded weight. The bound came with release
 1.2, which changes the function in the metal layers alone. The exact rule
 is in *esposende-fsp interface*, section 6.3.
+
+The percentile scan adds 20 times each bin's count to a running sum of 25
+bits and compares the sum with 19 times the pixel count. From release 1.5
+the sum is held in two parts split at bit 10. The low part is added one
+cycle ahead, beside the scaling, and its carry enters the high part together
+with the same bin, so the high part equals bits 24:10 of the whole sum in
+every cycle. The comparison needs only those bits, because the target has
+no bits below bit 10, and the percentile comes out in the same cycle as
+before.
+
+The frame writer offers its next burst to the write arbiter from registers.
+The offer is formed one cycle after the burst's descriptor is queued, and
+it is withdrawn for one cycle after each grant while the queues take the
+grant in. The pixel input decides ``px_ready`` one cycle ahead, for the
+pixel held in its input register and for the one that may be accepted in
+the same cycle. Three outcomes are formed from registers (no pixel
+accepted, a pixel without ``px_sof``, a pixel with it), and ``px_valid``
+and ``px_sof`` only choose among them, which gives the same decision as
+before in fewer gates behind the pins.
 
 5.2 Engine
 ----------
@@ -1078,6 +1097,46 @@ partition budgets*.
 The static drop is limited to 3% per rail. The drops of the two levels add,
 so the limit is shared as 1.0% for the top, from TopMetal2 to the partition
 pins and the top's cells, and 2.0% inside a partition.
+
+9.5 AXI4 handshakes
+-------------------
+
+At the 5.555-ns period of release 1.5 an AXI4 input has 5.555 - 3.6 - 0.2
+= 1.755 ns from the mean clock arrival of the top's registers to its first
+register. In release 1.4 each ready input fed the arbiters' grants and,
+through them, the counts of the request queues, up to 18 cells deep. From
+release 1.5 each ready loads only the registers at the port, as listed
+below.
+
+======= =============================================== ======================================
+channel registers that the ready loads                  issue rule
+======= =============================================== ======================================
+AR      ``m_axi_arvalid``                               a request is taken only while
+                                                        ``m_axi_arvalid`` is low
+AW      ``m_axi_awvalid``                               a burst is granted only while
+                                                        ``m_axi_awvalid`` is low
+W       ``m_axi_wvalid``, ``m_axi_wlast``,              a beat is taken only while the skid
+        ``m_axi_wdata`` and the skid register's valid   register is empty
+======= =============================================== ======================================
+
+The address channels lose at most the cycle after a transfer. Write grants
+are at least three cycles apart anyway, since the beats of a burst come
+first, and the read data of the bursts in flight covers the gap between
+two read requests. The write data channel keeps one beat a cycle with a
+two-entry slice, the port registers and a skid register. A beat taken
+while the port is held waits in the skid register. ``m_axi_wready`` only
+chooses between the two next states of the port registers, which are
+formed from registers alone, because its pin lies 1.1 to 1.6 mm along the
+north edge from those of ``m_axi_wdata``. The read return is not changed,
+so the read-beat path of section 9.2 keeps its four stages.
+
+The arbiters read every request from registers. An engine's read and write
+requests are set from the next counts of its queues, so they equal the
+tests of the counts in every cycle. The frame writer's offer is registered
+(section 5.1), so its bursts are granted one cycle later than in release
+1.4. On the workload (``make bench``, ``test=workload``) the five measured
+frames take 91,858 cycles against 91,623 with release 1.4's RTL (+0.26%),
+and the rate is 891 output pixels per 1,000 cycles against 894.
 
 10 Sizes and margins
 ====================

@@ -138,8 +138,8 @@ module fsp_axi_master (
     wire [11:0]  ar_count;
     wire [11:0]  aw_count;
     wire [15:0]  w_count;
-    wire [3:0]   ar_waiting;
-    wire [3:0]   write_waiting;
+    reg  [3:0]   ar_waiting;
+    reg  [3:0]   write_waiting;
 
     // An engine sends on its registered copy of ready, so three more
     // requests can arrive after ready falls; ready needs four free entries.
@@ -182,23 +182,26 @@ module fsp_axi_master (
                 .count       (w_count[e*4 +: 4])
             );
 
-            always @(posedge clk or negedge rst_n) begin
-                if (!rst_n) begin
-                    eng_ar_ready[e] <= 1'b0;
-                    eng_aw_ready[e] <= 1'b0;
-                    eng_w_ready[e]  <= 1'b0;
-                end else begin
-                    eng_ar_ready[e] <= ar_next == 3'd0;
-                    eng_aw_ready[e] <= aw_next == 3'd0;
-                    eng_w_ready[e]  <= w_next <= 4'd4;
-                end
-            end
-
             // An engine's write burst is offered once four of its beats are
             // here, and the rest pass as they arrive. Ready holds up to four
-            // queued beats, so the fourth always comes.
-            assign ar_waiting[e]    = ar_count[e*3 +: 3] != 3'd0;
-            assign write_waiting[e] = (aw_count[e*3 +: 3] != 3'd0) && (w_count[e*4 +: 4] >= 4'd4);
+            // queued beats, so the fourth always comes. The arbiters read
+            // the requests from registers, set from the next counts, so that
+            // they follow the counts in the same cycle.
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    eng_ar_ready[e]  <= 1'b0;
+                    eng_aw_ready[e]  <= 1'b0;
+                    eng_w_ready[e]   <= 1'b0;
+                    ar_waiting[e]    <= 1'b0;
+                    write_waiting[e] <= 1'b0;
+                end else begin
+                    eng_ar_ready[e]  <= ar_next == 3'd0;
+                    eng_aw_ready[e]  <= aw_next == 3'd0;
+                    eng_w_ready[e]   <= w_next <= 4'd4;
+                    ar_waiting[e]    <= ar_next != 3'd0;
+                    write_waiting[e] <= (aw_next != 3'd0) && (w_next >= 4'd4);
+                end
+            end
         end
     endgenerate
 
@@ -223,8 +226,10 @@ module fsp_axi_master (
         end
     end
 
-    wire       ar_free = !m_axi_arvalid || m_axi_arready;
-    wire       ar_take = ar_free && ar_found;
+    // A request is taken only while the port register is empty, so that
+    // m_axi_arready loads m_axi_arvalid alone. The cycle this leaves after
+    // each transfer is covered by the beats of the bursts ahead.
+    wire        ar_take     = !m_axi_arvalid && ar_found;
     wire [34:0] ar_selected = ar_head[ar_choice*35 +: 35];
 
     assign ar_pop = ar_take ? (4'b0001 << ar_choice) : 4'b0000;
@@ -233,9 +238,9 @@ module fsp_axi_master (
         if (!rst_n) begin
             m_axi_arvalid <= 1'b0;
             ar_last       <= 2'd3;
-        end else if (ar_free) begin
-            m_axi_arvalid <= ar_found;
-            if (ar_found)
+        end else begin
+            m_axi_arvalid <= m_axi_arvalid ? !m_axi_arready : ar_found;
+            if (ar_take)
                 ar_last <= ar_choice;
         end
     end
@@ -265,6 +270,7 @@ module fsp_axi_master (
     reg        w_busy;
     reg  [2:0] w_source;
     reg  [2:0] w_remaining;
+    reg        w_skid_valid;
     integer    j;
 
     always @(*) begin
@@ -282,11 +288,12 @@ module fsp_axi_master (
         end
     end
 
-    wire aw_free  = !m_axi_awvalid || m_axi_awready;
-    wire wr_grant = aw_free && !w_busy && wr_found;
-    wire w_free   = !m_axi_wvalid || m_axi_wready;
+    // As on the read channel, an address is granted only while the port
+    // register is empty. Grants are at least three cycles apart, because a
+    // burst's beats come first.
+    wire wr_grant = !m_axi_awvalid && !w_busy && wr_found;
     wire w_has    = (w_source == 3'd4) || (w_count[w_source[1:0]*4 +: 4] != 4'd0);
-    wire w_take   = w_busy && w_free && w_has;
+    wire w_take   = w_busy && !w_skid_valid && w_has;
 
     wire [25:0] wr_addr = (wr_choice == 3'd4) ? fw_addr : aw_head[wr_choice[1:0]*26 +: 26];
     wire [2:0]  wr_len  = (wr_choice == 3'd4) ? fw_len : 3'd7;
@@ -303,11 +310,8 @@ module fsp_axi_master (
             w_busy        <= 1'b0;
             w_source      <= 3'd0;
             w_remaining   <= 3'd0;
-            m_axi_wvalid  <= 1'b0;
-            m_axi_wlast   <= 1'b0;
         end else begin
-            if (aw_free)
-                m_axi_awvalid <= wr_grant;
+            m_axi_awvalid <= m_axi_awvalid ? !m_axi_awready : wr_grant;
 
             if (wr_grant) begin
                 wr_last     <= wr_choice;
@@ -319,11 +323,6 @@ module fsp_axi_master (
                 if (w_remaining == 3'd0)
                     w_busy <= 1'b0;
             end
-
-            if (w_free) begin
-                m_axi_wvalid <= w_take;
-                m_axi_wlast  <= w_take && (w_remaining == 3'd0);
-            end
         end
     end
 
@@ -333,9 +332,43 @@ module fsp_axi_master (
             m_axi_awaddr <= {wr_addr, 6'd0};
             m_axi_awlen  <= {5'd0, wr_len};
         end
+    end
 
+    // ------------------------------------------------------------------------
+    // Write data slice
+    // ------------------------------------------------------------------------
+    // Beats follow each other in every cycle, so a beat taken while the port
+    // is held waits in the skid register, and the arbiter takes the next
+    // one only while that register is empty. m_axi_wready arrives late and
+    // far from m_axi_wdata, so it only chooses between the two next states
+    // of the port registers, which are kept as wires through synthesis.
+    reg [64:0] w_skid_word;
+
+    wire [63:0] w_data       = (w_source == 3'd4) ? fw_data : w_head[w_source[1:0]*64 +: 64];
+    wire [64:0] w_word       = {w_remaining == 3'd0, w_data};
+    wire        w_next_valid = w_skid_valid || w_take;
+    wire [64:0] w_next_word  = w_skid_valid ? w_skid_word : w_word;
+    (* keep *) wire [63:0] w_moved_data = w_next_valid ? w_next_word[63:0] : m_axi_wdata;
+    (* keep *) wire [63:0] w_held_data  = (w_next_valid && !m_axi_wvalid) ? w_next_word[63:0] : m_axi_wdata;
+    wire        w_next_last  = w_next_valid && w_next_word[64];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            m_axi_wvalid <= 1'b0;
+            m_axi_wlast  <= 1'b0;
+            w_skid_valid <= 1'b0;
+        end else begin
+            m_axi_wvalid <= m_axi_wready ? w_next_valid : (m_axi_wvalid || w_next_valid);
+            m_axi_wlast  <= (m_axi_wready || !m_axi_wvalid) ? w_next_last : m_axi_wlast;
+            w_skid_valid <= m_axi_wready ? 1'b0 : (m_axi_wvalid && w_next_valid);
+        end
+    end
+
+    always @(posedge clk) begin
         if (w_take)
-            m_axi_wdata <= (w_source == 3'd4) ? fw_data : w_head[w_source[1:0]*64 +: 64];
+            w_skid_word <= w_word;
+
+        m_axi_wdata <= m_axi_wready ? w_moved_data : w_held_data;
     end
 
     // ------------------------------------------------------------------------
@@ -390,6 +423,13 @@ module fsp_axi_master (
 
             assert property (@(posedge clk) disable iff (!checking)
                 eng_w_ready[e] |-> w_count[e*4 +: 4] <= 4'd4);
+
+            // Requests as their queues' counts give them
+            assert property (@(posedge clk) disable iff (!checking)
+                ar_waiting[e] == (ar_count[e*3 +: 3] != 3'd0));
+
+            assert property (@(posedge clk) disable iff (!checking)
+                write_waiting[e] == ((aw_count[e*3 +: 3] != 3'd0) && (w_count[e*4 +: 4] >= 4'd4)));
         end
     endgenerate
 `endif

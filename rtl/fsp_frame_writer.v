@@ -173,11 +173,15 @@ module fsp_frame_writer (
     wire [4:0]  tags;
     wire        tag_head;
 
+    reg         offer_valid;
+    reg         offer_bmode;
+    reg  [29:0] offer_desc;
+
     wire power_ready = power_descs != 3'd0;
     wire bmode_ready = bmode_descs != 3'd0;
     wire choose      = bmode_ready && (!power_ready || !last_bmode);
-    wire grant_power = source_grant && !choose;
-    wire grant_bmode = source_grant && choose;
+    wire grant_power = source_grant && !offer_bmode;
+    wire grant_bmode = source_grant && offer_bmode;
 
     fsp_fifo #(.WIDTH(64), .DEPTH(12), .PTR_WIDTH(4), .COUNT_WIDTH(4)) u_power_beats (
         .clk         (clk),
@@ -229,7 +233,7 @@ module fsp_frame_writer (
         .rst_n       (rst_n),
         .test_enable (test_enable),
         .push        (source_grant),
-        .push_data   (choose ? bmode_next[29] : power_next[29]),
+        .push_data   (offer_desc[29]),
         .pop         (response),
         .head        (tag_head),
         .count       (tags)
@@ -242,8 +246,8 @@ module fsp_frame_writer (
             almost_full  <= 1'b0;
         end else begin
             if (source_grant) begin
-                active_bmode <= choose;
-                last_bmode   <= choose;
+                active_bmode <= offer_bmode;
+                last_bmode   <= offer_bmode;
             end
 
             // The link is held only once a whole burst of eight beats is
@@ -254,9 +258,28 @@ module fsp_frame_writer (
         end
     end
 
-    assign source_request = (power_ready || bmode_ready) && (tags != 5'd16);
-    assign source_addr    = choose ? bmode_next[25:0] : power_next[25:0];
-    assign source_len     = choose ? bmode_next[28:26] : power_next[28:26];
+    // Registered offer
+    // The arbiter stands at the middle of the band, so the request and its
+    // descriptor leave here from registers. The offer is withdrawn in the
+    // cycle after a grant, while the descriptor queues and the tag count
+    // take the grant in.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            offer_valid <= 1'b0;
+        else
+            offer_valid <= (power_ready || bmode_ready) && (tags != 5'd16) && !source_grant;
+    end
+
+    always @(posedge clk) begin
+        if (power_ready || bmode_ready) begin
+            offer_bmode <= choose;
+            offer_desc  <= choose ? bmode_next : power_next;
+        end
+    end
+
+    assign source_request = offer_valid;
+    assign source_addr    = offer_desc[25:0];
+    assign source_len     = offer_desc[28:26];
     assign source_data    = active_bmode ? bmode_head : power_head;
 
     // ------------------------------------------------------------------------

@@ -245,11 +245,19 @@ module fsp_pixel_in (
     // ------------------------------------------------------------------------
     // The decision covers the pixel in the input register and the one that
     // may be accepted in this cycle, so a frame end or start seen one cycle
-    // late never admits a pixel that the rules hold off.
-    wire in_frame_next  = in_frame ? !frame_ends : frame_start;
-    wire ends_on_next   = in_frame && (frame_pixel ? (x_before_end && y_at_end) : last_pixel);
-    wire in_frame_after = in_frame_next ? !(accept && ends_on_next) : (accept && px_sof && armed_enable);
-    wire ready_next     = !clear_busy && (in_frame_after ? !writer_almost_full : (!cfg_enable || start_allowed));
+    // late never admits a pixel that the rules hold off. Each outcome of
+    // this cycle's pixel is decided from registers and kept as a wire
+    // through synthesis, so that px_valid and px_sof, which arrive late,
+    // only choose among them.
+    wire in_frame_next = in_frame ? !frame_ends : frame_start;
+    wire ends_on_next  = in_frame && (frame_pixel ? (x_before_end && y_at_end) : last_pixel);
+    wire ready_inside  = !clear_busy && !writer_almost_full;
+    wire ready_between = !clear_busy && (!cfg_enable || start_allowed);
+    (* keep *) wire ready_idle  = in_frame_next ? ready_inside : ready_between;
+    (* keep *) wire ready_plain = (in_frame_next && !ends_on_next) ? ready_inside : ready_between;
+    (* keep *) wire ready_start = (in_frame_next ? !ends_on_next : armed_enable) ? ready_inside : ready_between;
+    wire ready_taken = px_sof ? ready_start : ready_plain;
+    wire ready_next  = accept ? ready_taken : ready_idle;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)

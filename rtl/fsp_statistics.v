@@ -60,8 +60,10 @@ module fsp_statistics (
     // Percentile scan
     // ------------------------------------------------------------------------
     reg [19:0] h1;
-    reg [24:0] scaled;
-    reg [24:0] cumulative;
+    reg [14:0] scaled_high;
+    reg [9:0]  cumulative_low;
+    reg        carry;
+    reg [14:0] cumulative_high;
     reg [7:0]  bin1;
     reg [7:0]  bin2;
     reg [7:0]  bin3;
@@ -99,18 +101,28 @@ module fsp_statistics (
     wire [5:0] columns = {1'b0, frame_width} + 1'b1;
     wire [4:0] rows    = {1'b0, frame_height} + 1'b1;
 
+    // The running sum of 20 h is split at bit 10, because one 25-bit adder
+    // did not fit the main period. The low part is added a cycle early,
+    // beside the scaling, and its carry joins the high part with the same
+    // bin, so the high part always equals bits 24:10 of the whole sum.
+    wire [24:0] scaled  = {1'b0, h1, 4'd0} + {3'd0, h1, 2'd0};
+    wire [10:0] low_sum = {1'b0, first1 ? 10'd0 : cumulative_low} + {1'b0, scaled[9:0]};
+
     always @(posedge stats_clk) begin
-        blocks <= columns * rows;
-        target <= {blocks, 4'd0} + {3'd0, blocks, 1'b0} + {4'd0, blocks};
-        h1     <= scan_count;
-        bin1   <= scan_first ? 8'd0 : bin1 + 1'b1;
-        scaled <= {1'b0, h1, 4'd0} + {3'd0, h1, 2'd0};
-        bin2   <= bin1;
-        cumulative <= (first2 ? 25'd0 : cumulative) + scaled;
-        bin3   <= bin2;
+        blocks          <= columns * rows;
+        target          <= {blocks, 4'd0} + {3'd0, blocks, 1'b0} + {4'd0, blocks};
+        h1              <= scan_count;
+        bin1            <= scan_first ? 8'd0 : bin1 + 1'b1;
+        scaled_high     <= scaled[24:10];
+        cumulative_low  <= low_sum[9:0];
+        carry           <= low_sum[10];
+        bin2            <= bin1;
+        cumulative_high <= (first2 ? 15'd0 : cumulative_high) + scaled_high + {14'd0, carry};
+        bin3            <= bin2;
     end
 
-    wire reached = cumulative >= {1'b0, target, 10'd0};
+    // The target has no bits below 10, so the high part decides
+    wire reached = cumulative_high >= {1'b0, target};
 
     always @(posedge stats_clk or negedge rst_n) begin
         if (!rst_n) begin
