@@ -33,7 +33,10 @@ proc add_port_diodes {cell} {
         set diode [odb::dbInst_create $block $master port_diode_$name]
         $diode setLocation [$box xMin] [expr {[$box yMin] - 8000}]
         $diode setPlacementStatus PLACED
+        set kept [$net isDoNotTouch]
+        $net setDoNotTouch 0
         [$diode findITerm A] connect $net
+        $net setDoNotTouch $kept
         incr added
     }
     return $added

@@ -113,6 +113,43 @@ source $flow_dir/scan_stitch.tcl
 buffer_ports -inputs -buffer_cell $port_input_cell
 buffer_ports -outputs -buffer_cell $port_output_cell
 
+# Where the level keeps them, each port buffer goes beside its pin, inside
+# the core and below any keep-out, and the port's own net is kept as it is,
+# so that repair buffers its inner net and leaves the wire to the pin short.
+if {$keep_port_buffers} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set core  [$block getCoreArea]
+    set top   [expr {[$core yMax] - round([expr {[info exists north_pin_keepout] ? $north_pin_keepout : 0.0}] * $dbu)}]
+    set placed 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND CLOCK} || [$bterm getNet] eq "NULL"} {
+            continue
+        }
+        set buffers {}
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+                lappend buffers [$iterm getInst]
+            }
+        }
+        if {[llength $buffers] != 1 || [llength [[$bterm getNet] getITerms]] != 1} {
+            continue
+        }
+        set buffer [lindex $buffers 0]
+        set master [$buffer getMaster]
+        set box [$bterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2 - [$master getWidth] / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2 - [$master getHeight] / 2}]
+        set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
+        set y [expr {max([$core yMin], min($y, $top - [$master getHeight]))}]
+        $buffer setLocation $x $y
+        set_dont_touch [get_nets [[$bterm getNet] getName]]
+        incr placed
+    }
+    puts "place: $placed port buffers beside their pins"
+    detailed_placement
+}
+
 # Later repair at the top took four port buffers out again, so there each
 # is kept. In the partition, kept buffers stopped hold repair at its inputs.
 foreach port [expr {$keep_port_buffers ? [concat [all_inputs -no_clocks] [all_outputs]] : {}}] {
