@@ -136,8 +136,8 @@ uncertainty.
 
 In scan shift every functional port but ``rst_n`` keeps the budget of
 section 3.1 at the 40 ns clock. The top drives each engine's ``scan_in[0]``
-straight from its own ``scan_in`` port, whose budget is 3.3 ns in functional
-mode and 10 ns in shift, across the band. In shift, test mode bypasses the
+straight from its own ``scan_in`` port, whose budget is 2.75 ns in functional
+mode at 5.555 ns (3.3 ns at 6.666 ns) and 10 ns in shift, across the band. In shift, test mode bypasses the
 top's reset synchronizer, so ``rst_n`` also comes from the top's port. Flat
 timing of the placed top measured 4.36 ns outside the engine at ``scan_in``
 in functional mode, 11.06 ns in shift, and 11.83 ns at ``rst_n`` in shift
@@ -185,9 +185,12 @@ total                                           1.33 ns     1.33 ns
 The path needs about 1.3 ns of the 5.355 ns that remain after the uncertainty
 at 5.555 ns. The budget of 3.3 ns, set at the middle of the 6.666-ns period,
 is kept: the engine's side of every data port met its 2.055 ns share on
-release 1.4's routed partition at the new period, and the top keeps about
-2.0 ns of margin, which covers a dispatcher or frame-constant register of the
-top up to about 600 um from the pin segment. ``rst_n`` drives about 5,300 reset pins in the engine
+release 1.4's routed partition at the new period. The top's side keeps its
+margin of about 2.4 ns on an input and 2.8 ns on an output, as at 6.666 ns,
+which covers a dispatcher or frame-constant register of the top up to about
+800 um from the pin segment. It is the engine's margin that shrinks, to
+about 1.55 ns on a path that it captures and 1.2 ns on one that it
+launches. ``rst_n`` drives about 5,300 reset pins in the engine
 through a buffer tree across the partition, so the engine gets 1.0 ns more of
 the period for it, and the top, whose reset synchronizer stands at the band's
 centre within 500 um of every engine pin segment, keeps 2.5 ns. The top's
@@ -257,7 +260,7 @@ east at about half that distance.
 -------------------------
 
 The top's scan ports are timed in both modes. In functional mode they keep
-half of the main period (3.3 ns), so that a chain's last register and the
+about half of the main period (2.75 ns of 5.555 ns), so that a chain's last register and the
 unused chain inputs are constrained like other ports. In shift they have
 10 ns of the 40 ns clock, a quarter of the period for the tester's skew and
 the wire to the chip's test pins. The resets are timed in shift, where

@@ -19,7 +19,12 @@ changes of release 1.3 a fifth time, from the requirements, the
 specification, the interface and the budgets, and the outline, pins, clock
 tree and checks of release 1.4 a sixth time, from the requirements, the
 documents and the flow's settings, with the build outputs read but nothing
-run.
+run. The order of release 1.5, the 180 MHz grade, was read against the
+requirements, the specification, the interface, the budgets, the locked
+benches and the kit's SRAM Liberty before the work started (a seventh
+review), and the changed design of release 1.5 was reviewed an eighth time
+from the requirements and the documents, with simulations of its own
+allowed.
 Each finding was shown on a concrete case worked through the plan by hand.
 Nothing was run in any review, so each finding is covered by the run or
 check named in its row. The fixes of the first two reviews are part of the
@@ -28,7 +33,8 @@ the specification and the budgets.
 
 Rows R1 to R11 come from the first review, rows S1 to S5 from the second,
 rows T1 to T5 from the third, rows U1 to U6 from the fourth, rows V1 to V8
-from the fifth and rows W1 to W10 from the sixth. The runs are named as in *esposende-fsp test
+from the fifth, rows W1 to W10 from the sixth, rows X1 to X5 from the
+seventh and rows Y1 and on from the eighth. The runs are named as in *esposende-fsp test
 plan*, section 2, by bench and plusargs. A run marked "passes" was seen to
 pass on the current design, one marked "not run yet" is planned and has no
 result, a case marked "not covered yet" has no run that shows it, and one
@@ -543,3 +549,64 @@ covering run.
        plan's argument, that each block's last window row is requested after
        its template row 15 (*esposende-fsp test plan*, section 6.1).
      - partition cadence bench, all three runs (passes)
+   * - X1
+     - At ``--release`` the partition's own bench catches 26 of 30 mutants,
+       exactly the bar. A pipeline stage in the read requester, whose two
+       release 1.2 survivors only the cadence bench caught, would redraw its
+       mutants, and one new survivor would leave ``--release`` short.
+     - high
+     - Mutants are drawn again after each RTL change, and a survivor gets
+       assertions bound into the design and added to the main bench's file
+       list, or an extra bench with the item listed. The partition's RTL is
+       unchanged in release 1.5, so its draw is release 1.4's. The top's
+       redraw on the pipelined RTL catches 28 of 30 and 17 of 20 with no
+       survivor in the changed code. The sign-off command does not take
+       ``--release`` with ``--only``, so the draws were run with ``--only
+       mutants`` and the whole ``--release`` runs count the main benches.
+     - sign-off ``mutants`` at both levels (passes); ``signoff run
+       --release`` at both levels (release notes, section 1)
+   * - X2
+     - The locked reset cases step the reset one ``clk`` cycle at a time,
+       sized at 6.666 ns, so at 5.555 ns their 48 and 64 steps reach only
+       13.3 and 17.8 of the 16 and 21.4 ``apb_pclk`` cycles of the windows.
+     - high
+     - The project's own cases ``reset_main_sweep``, ``reset_apb_sweep`` and
+       ``reset_both_sweep`` take 58, 72 and 77 steps at the main period, run
+       by an extra bench of the top; the test plan gives each sweep's window.
+     - top extra bench, three runs (pass); ``make check-cases`` (passes, and
+       fails on one changed line)
+   * - X3
+     - With the new limits copied alone, CI's ``sdc`` check fails on the
+       6.666-ns constraints, and with the period moved too, release 1.4's
+       layouts miss setup and CI's routed-slack check fails.
+     - medium
+     - The first commits carried the limits, the period at 5.555 ns and the
+       two ``routed_slack`` rows with the first timing's worst slack
+       (-0.787 and -1.013 ns), which left ``signoff/pending`` once the flow
+       met timing.
+     - CI's ``sdc`` and routed-slack checks
+   * - X4
+     - The order cited ``m_axi_wdata[26]`` at +0.123 ns as an output-budget
+       path, but that slack lies at the port register's D input, a
+       full-period path from the band that misses by about 0.99 ns at
+       5.555 ns.
+     - medium
+     - The band-to-port-register class was closed inside the top: the
+       frame writer's offer and the arbiters' requests are registered, and
+       the write-data ready selects a registered next state. The port
+       registers stay within 0.270 ns of the mean, and the write channel's
+       shift is listed for the port-trace comparison.
+     - sign-off ``slack`` at the top; ``make flat-skew`` (0.162 ns);
+       ``make check-port-trace`` (passes with its list)
+   * - X5
+     - The kit's setup reaches 0.97 ns on the SRAMs' memory and write
+       enables and 0.65 ns on the read enables, so an SRAM clock advanced by
+       0.6 ns or more takes that much from the enable paths.
+     - medium
+     - The SRAMs are clocked at a designed arrival 0.9 ns ahead of the
+       registers' mean, and every input class is timed at that arrival. On
+       the final layouts the worst SRAM input is a partition data input at
+       +0.338 ns and a top memory enable at +0.869 ns, with the partition's
+       enables at +2.25 ns or more (``flow/sram_input_slack.tcl``,
+       *Run record: release 1.5*).
+     - sign-off ``slack`` at both levels (passes)

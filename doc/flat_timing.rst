@@ -66,53 +66,50 @@ slack, any port over its budget or any port that no entry names.
 2.2 Run
 -------
 
-The results below come from ``make signoff`` of release 1.4, the release
-run (*Run record: release 1.4*). They were read on the working layouts,
-whose GDS equal the release run's by SHA-256. Both levels are routed and
-extracted, and the top's clock tree, built for skew alone in this release,
-propagates every clock. The extraction covers 27,888 routed nets of the top
-and 32,962 of the partition. 2,392 drivers have no parasitics and are timed
-on their pin loads, of which 2,304 are open outputs of spare cells and 88
-are other open outputs. None drives a load, which would fail the run. The
-worst slack of each clock is listed below.
+The results below come from the final layouts of release 1.5 at the
+5.555-ns period, whose GDS equal the release run's by SHA-256 (*Run record:
+release 1.5*). Both levels are routed and extracted, and the top's clock
+tree, built for skew alone, propagates every clock. The extraction covers
+28,500 routed nets of the top and 33,480 of the partition. 2,224 drivers
+have no parasitics and are timed on their pin loads, of which 2,136 are open
+outputs of spare cells and 88 are other open outputs. None drives a load,
+which would fail the run. The worst slack of each clock is listed below.
 
 =========== ========= ========= ========= ========= ========== ==========
 run         clk       clk       apb_pclk  apb_pclk  async      async
             setup     hold      setup     hold      setup      hold
 =========== ========= ========= ========= ========= ========== ==========
-func slow   0.123     0.257     6.322     0.397     0.737      0.769
-func fast   1.737     0.094     8.521     0.131     4.135      0.272
-shift slow  23.509    0.258     26.322    0.397     23.070     0.981
-shift fast  27.483    0.094     28.521    0.131     27.033     0.397
+func slow   0.030     0.224     6.440     0.221     0.591      1.052
+func fast   1.032     0.094     8.528     0.063     3.496      0.368
+shift slow  24.552    0.224     26.440    0.221     24.420     0.586
+shift fast  27.836    0.094     28.528    0.063     27.706     0.197
 =========== ========= ========= ========= ========= ========== ==========
 
 All figures are in ns, and every run passes with no negative slack.
-Release 1.3's flat run gave +0.070 ns of ``clk`` setup and +0.084 ns of
-hold (*Run record: release 1.3*). The worst ``clk`` setup path now ends in
-the top, at the D input of ``u_axi_master.m_axi_wdata[26]``. The worst path
-across a partition port runs from the top's ``scan_in[0]`` into the scan
-chain of ``u_engine0``, with +0.468 ns in functional mode at the slow corner.
+Release 1.4's flat run at 6.666 ns gave +0.123 ns of ``clk`` setup and
++0.094 ns of hold. Release 1.4's layouts timed flat at 5.555 ns gave
+-0.988 ns of ``clk`` setup (TNS -1,113 ns) and -0.374 ns of recovery at the
+slow corner (*Run record: release 1.5*).
 
-Every port meets its budget in every run. The tightest budgets are listed
-below, each with the instance where its share is largest.
+Every port meets its budget in every run. The budgets were derived again
+for 5.555 ns (*esposende-fsp partition budgets*, section 3). The tightest
+are listed below, each with the instance where its share is largest.
 
 ================== ========== ============== ======== ========= ==================
 ports              run        instance       share    budget    use
 ================== ========== ============== ======== ========= ==================
-``scan_*`` in      func slow  ``u_engine0``  4.889    5.0 max   98%
-``cfg_*`` in       func slow  ``u_engine0``  4.181    4.8 max   87%
-``rst_n`` in       shift slow ``u_engine2``  12.396   15.0 max  83%
-``rst_n`` in       func slow  ``u_engine2``  1.520    2.5 max   61%
-``scan_*`` out     func slow  ``u_engine3``  3.050    5.0 max   61%
-``aw_*`` in        func fast  ``u_engine1``  0.054    0.0 min   hold margin 0.054
+``scan_*`` in      func slow  ``u_engine2``  3.789    4.2 max   90%
+``cfg_*`` in       func slow  ``u_engine0``  3.788    4.3 max   88%
+``rst_n`` in       shift slow ``u_engine0``  11.890   15.0 max  79%
+``w_*`` out        func slow  ``u_engine1``  1.193    3.3 max   36%
+``scan_*`` in      func fast  ``u_engine3``  0.085    0.0 min   hold margin 0.085
+``r_*`` in         func fast  ``u_engine2``  0.090    0.0 min   hold margin 0.090
 ================== ========== ============== ======== ========= ==================
 
-Shares and budgets are in ns. The tightest port is ``scan_in[0]`` of
-``u_engine0``, whose share rose from 4.601 ns in release 1.3 to 4.889 ns,
-and the ``cfg_*`` share is set by ``cfg_alpha[5]``.
+Shares and budgets are in ns.
 
-In release 1.4 a session took 8.1 to 9.4 s and 0.68 to 0.74 GB with 2
-threads, and writing the netlist and parasitics of each level about 3 s.
+In release 1.5 a session took 5.8 to 5.9 s and 0.68 to 0.76 GB with 2
+threads, and writing the netlist and parasitics of each level 2 to 2.3 s.
 With ``make -j4`` the four sessions run side by side.
 
 2.3 Earlier runs
@@ -154,47 +151,43 @@ instance counts as a level of its own. Ports that are constant in the mode
 are left out. A register passes within 0.27 ns in both modes, which keeps
 it clear of sign-off's clock rule of the larger of 2% of the period and
 0.3 ns. An SRAM passes within the larger of 3% of the period and 0.5 ns.
-The results of release 1.4 are listed below, with the limit of the worst
-register (*Run record: release 1.4*).
+The results of release 1.5 are listed below, with the limit of the worst
+register (*Run record: release 1.5*).
 
 =========== ============ ============== ============ ==========
 run         registers    worst offset   limit        over
 =========== ============ ============== ============ ==========
-func slow   4,280        0.190 ns       0.270 ns     0
-func fast   4,280        -0.082 ns      0.270 ns     0
-shift slow  4,861        0.190 ns       0.270 ns     0
-shift fast  4,861        -0.082 ns      0.270 ns     0
+func slow   4,164        0.162 ns       0.270 ns     0
+func fast   4,164        0.083 ns       0.270 ns     0
+shift slow  4,870        0.162 ns       0.270 ns     0
+shift fast  4,870        0.083 ns       0.270 ns     0
 =========== ============ ============== ============ ==========
 
-At the slow corner the worst register is the top's
-``u_frame_writer.active_bmode``, 0.190 ns after the top's mean. At the fast
-corner it is ``u_blend.weight[0]`` of ``u_engine1``, 0.082 ns before the
-mean of that instance. In release 1.3 the worst offset was 0.153 ns.
+At the slow corner the worst register is ``blend_alpha[2]`` of
+``u_engine3``, 0.162 ns from the mean of that instance, and at the fast
+corner ``u_blend.write_addr[6]`` of ``u_engine0``. In release 1.4 the worst
+offset was 0.190 ns, at the top's ``u_frame_writer.active_bmode``.
 
 The top's tree drives each partition's clock pin the partition's mean
 insertion delay ahead of the top registers' mean arrival, so the registers
 of both levels arrive together on average. The arrivals of the ``clk``
-registers of each level in release 1.4 are listed below.
+registers of each level in release 1.5 are listed below.
 
 =============== ========== ====================== ======================
 level           registers  slow corner (ns)       fast corner (ns)
 =============== ========== ====================== ======================
-top             7,597      2.635 to 2.978, 2.788  1.026 to 1.147, 1.095
-``u_engine0``   4,457      2.557 to 2.878, 2.723  1.003 to 1.145, 1.085
-``u_engine1``   4,457      2.697 to 3.017, 2.863  1.059 to 1.201, 1.141
-``u_engine2``   4,457      2.565 to 2.885, 2.731  1.006 to 1.148, 1.088
-``u_engine3``   4,457      2.566 to 2.886, 2.732  1.006 to 1.147, 1.087
+top             7,678      2.820 to 3.139, 2.934  1.115 to 1.233, 1.169
+``u_engine0``   4,457      2.827 to 3.112, 2.950  1.107 to 1.248, 1.164
+``u_engine1``   4,457      2.828 to 3.113, 2.951  1.107 to 1.248, 1.165
+``u_engine2``   4,457      2.829 to 3.114, 2.952  1.108 to 1.249, 1.165
+``u_engine3``   4,457      2.844 to 3.130, 2.968  1.113 to 1.254, 1.171
 =============== ========== ====================== ======================
 
-Each range is followed by its mean. At the slow corner the means of
-``u_engine0``, ``u_engine2`` and ``u_engine3`` lie 0.056 to 0.065 ns before
-the top's and that of ``u_engine1`` 0.075 ns after it. At the fast corner
-the three lie 0.007 to 0.010 ns before the top's and ``u_engine1`` 0.046 ns
-after it. Every engine is therefore within the 0.10 ns that the budgets
-allow (*esposende-fsp partition budgets*, section 2.2). In release 1.3 the
-engines' means lay 0.012 to 0.020 ns after the top's at the slow corner
-(*Run record: release 1.3*) and 0.036 to 0.039 ns after it at the fast
-corner.
+Each range is followed by its mean. At the slow corner the engines' means
+lie 0.016 to 0.034 ns after the top's, and at the fast corner within
+0.005 ns of it either way, so every engine is within the 0.10 ns that the
+budgets allow (*esposende-fsp partition budgets*, section 2.2). In release
+1.4 the engines lay up to 0.075 ns from the top's mean at the slow corner.
 
 4 Partition utilization
 =======================
@@ -206,37 +199,40 @@ hard placement blockages, with fill and decap cells left out
 the scan stage, whose cells are the synthesized netlist with its scan
 replacements, as the floorplan sizes the core. It must lie within one point
 of 66%. The figures of ``make check-utilization`` on the partition of
-release 1.4 are listed below (*Run record: release 1.4*).
+release 1.5 are listed below (*Run record: release 1.5*).
 
 =================== ============ ============ ============ ===============
 stage               cells        open area    share        SRAMs counted
 =================== ============ ============ ============ ===============
-after scan swap     493,495 um2  745,500 um2  66.20%       76.64%
-placed              530,521 um2  745,500 um2  71.16%       79.45%
-routed              566,904 um2  745,500 um2  76.04%       82.21%
+after scan swap     497,793 um2  745,500 um2  66.77%       76.96%
+placed              534,947 um2  745,500 um2  71.76%       79.79%
+routed              570,678 um2  745,500 um2  76.55%       82.50%
 =================== ============ ============ ============ ===============
 
 The check passes. The placed and routed figures hold the buffers of
 placement, repair and the clock tree and are given for information. The
-share with the SRAMs counted is over the whole core of 1,316,432 um2. In
-release 1.3's larger outline the partition read 59.92%, and the check was
-listed as open.
+share with the SRAMs counted is over the whole core of 1,316,432 um2.
+Release 1.4 read 66.20%. Synthesis at 5.555 ns at medium effort would have
+read 67.42%, and high effort keeps the partition within the band
+(*Run record: release 1.5*).
 
 5 Checks on bad inputs
 ======================
 
 Each check was run with ``make flat-timing-fails`` on an input that it
-must reject, on the routed layouts of the redrawn floorplan before release
-1.1 (*Run record: outline redesign*). The runs and the lines that turned
-are listed below.
+must reject, on the final layouts of release 1.5 (*Run record: release
+1.5*). The runs and the lines that turned are listed below.
 
 =============================== ==================================================
 bad input                       result
 =============================== ==================================================
-main period cut to 6.0 ns       clk setup -0.655 ns, TNS -95.729 ns, FAIL
-``w_*`` output budget 1.0 ns    ``u_engine0`` ``w_*`` out 2.435 of 1.000, FAIL
-skew limit 0.1 ns (func slow)   179 registers over, FAIL
-placed partition judged as the  69.80% against 66% +- 1 point, FAIL
+main period cut to nine tenths  clk setup -0.525 ns, TNS -505.207 ns, FAIL
+(5.000 ns)
+``w_*`` output budget 1.0 ns    ``u_engine1`` ``w_*`` out 1.193 of 1.000, FAIL
+skew limit 0.1 ns (func slow)   248 registers over, FAIL
+a loaded net of the top without ``u_axi_master.ar_last[0]`` counted with its loads,
+parasitics                      FAIL
+placed partition judged as the  71.76% against 66% +- 1 point, FAIL
 synthesized netlist
 =============================== ==================================================
 

@@ -10,7 +10,8 @@ esposende-fsp integration notes
 ========
 
 esposende-fsp is the flash-artifact suppressor and persistence stage of a
-power Doppler ultrasound ASIC, in IHP SG13G2 at 150 MHz. It is delivered as
+power Doppler ultrasound ASIC, in IHP SG13G2, in the 180 MHz grade of
+release 1.5 (the requirements' 150 MHz with margin). It is delivered as
 one hard block, ``esposende_fsp``, which contains four instances of the
 hardened partition ``fsp_engine``. It connects to the Doppler estimator on
 its west edge, to the memory fabric and the APB bus on its north edge, and
@@ -80,7 +81,7 @@ and constraints with the kit's Liberty, times both levels flat in both modes
 at both corners, and compares each path group's worst setup and hold slack
 with flat timing. On the release layouts every difference is 0 ps against a
 limit of 10 ps. ``make check-handoff-timing-fails`` shows the check failing
-on a main period cut to 6.0 ns and on scan outputs delayed by 5 ns.
+on a main period cut to nine tenths (5.000 ns) and on scan outputs delayed by 5 ns.
 
 2.2 Rebuilding the views
 ------------------------
@@ -121,7 +122,10 @@ east     Metal3       ``scan_*``                                       12    y 8
 ======== ============ ================================================ ===== =====================
 
 All places are given in the block's own frame, with its origin at the
-die's south-west corner. Release 1.4 keeps every pin's edge, order, layer
+die's south-west corner. Release 1.5 keeps every pin of release 1.4 at its
+place, with its layer and shape, and the die's outline (``make
+check-top-pins``), so the 180 MHz grade replaces release 1.4 in the chip's
+floorplan as it stands. Release 1.4 kept every pin's edge, order, layer
 and shape and, since the die keeps its width, each north pin's place along
 the edge. A chip that aligns the block by its south edge sees the north
 pins 98.28 um lower and the west and east pins 49.14 um lower than in
@@ -175,7 +179,7 @@ run at 25 MHz in shift mode.
 ============== ============================ ===========================================
 clock          functional                   used by
 ============== ============================ ===========================================
-``clk``        150 MHz (6.666 ns)           pixel stream, AXI4 master, status outputs
+``clk``        180 MHz (5.555 ns)           pixel stream, AXI4 master, status outputs
 ``apb_pclk``   50 MHz (20 ns)               APB4 register file
 ============== ============================ ===========================================
 
@@ -203,20 +207,22 @@ flat timing of the release layouts (``make flat-timing``).
 =============== =================== ===================
 registers       slow corner         fast corner
 =============== =================== ===================
-top             2.788 ns            1.095 ns
-partitions      2.723 to 2.863 ns   1.085 to 1.141 ns
+top             2.934 ns            1.169 ns
+partitions      2.950 to 2.968 ns   1.164 to 1.171 ns
 =============== =================== ===================
 
-Release 1.4's top tree is built for skew alone and reaches the top's
-registers 0.08 ns earlier than release 1.3's (2.870 and 1.116 ns). The
-partitions' means lie within 0.075 ns of the top's, ``u_engine1`` the
-latest.
+The top's tree is built for skew alone, as in release 1.4 (2.788 and
+1.095 ns). Release 1.5's registers see the edge 0.15 ns later at the slow
+corner, since each partition's registers lie later behind its pin (section
+4.1 of *esposende-fsp partition budgets*) and the SRAMs hang on the tree for
+their early clock. The partitions' means lie within 0.034 ns of the top's,
+``u_engine3`` the latest.
 
 The I/O delays of section 4.1 count from the mean clock arrival at the
 registers, taken with each corner's derates. The hand-off constraints carry
 every port's delays as numbers for each corner, and ``make
 check-handoff-timing`` holds them to flat timing within 10 ps. Those of
-``px_valid`` in functional mode are listed below for release 1.4.
+``px_valid`` in functional mode are listed below for release 1.5.
 
 ============== ============ ============
 corner         minimum      maximum
@@ -226,8 +232,8 @@ typical        1.618 ns     4.488 ns
 fast           1.044 ns     3.854 ns
 ============== ============ ============
 
-Sign-off of the top reports its ``clk`` reference as 2.791 ns, 1.752 ns and
-1.154 ns at the slow, typical and fast corners, against the flat means of
+Sign-off of the top reports its ``clk`` reference as 2.948 ns, 1.865 ns and
+1.240 ns at the slow, typical and fast corners, against the flat means of
 the table above. The chip's clock must reach ``clk`` early enough for these
 delays to hold as written. Pixel-input hold, the tightest port margin, is
 +0.083 ns in sign-off and passes in flat timing.
@@ -238,8 +244,9 @@ to. Since each level signs off alone, flat timing of both routed levels
 together confirms the budgets: it times every path across a partition port
 with both ends and measures each port's outside share against its budget.
 On the release layouts every port is within its budget in both modes at
-both corners, the tightest being ``scan_in`` of ``u_engine0`` at 4.889 of
-5.0 ns in functional mode, against 4.601 ns in release 1.3 (``make
+both corners. At 5.555 ns the budgets were derived again, and the tightest
+is ``scan_in[0]`` of ``u_engine2`` at 3.789 of 4.2 ns in functional mode
+(90%), then ``cfg_weight[9]`` of ``u_engine0`` at 3.788 of 4.3 ns (``make
 flat-timing``).
 
 4.3 Resets
@@ -395,8 +402,8 @@ supply pins of section 3. Inside it, TopMetal2 straps feed each partition's
 TopMetal1 supply pins and the top's own grid. The static IR drop is limited
 to 3% per rail, shared as 1.0% for the top, from TopMetal2 to the partition
 pins and the top's cells, and 2.0% inside each partition. The figures below
-come from the sign-off ``ir`` and ``power`` checks of the release 1.4 layouts
-(*Run record: release 1.4*), with the supply taken as ideal at each level's
+come from the sign-off ``ir`` and ``power`` checks of the release 1.5 layouts
+(*Run record: release 1.5*), with the supply taken as ideal at each level's
 own supply pins.
 
 =================================== ============== ==============
@@ -427,15 +434,16 @@ alone: an inverter and a buffer of two strengths each, a two-input NAND and
 NOR, an AOI, an OAI, a 2:1 mux, an XOR and a scan flip-flop with
 asynchronous reset. The mix, count and placement rule are given in
 *esposende-fsp specification*, section 8.7. The partition holds 35 clusters
-and the top 52, and every register of both lies within 150 um of one, the
-farthest at 142.7 um in the partition and 126.8 um at the top. Every
+(1.28% of its other cells' area) and the top 38 (1.12%), and every register
+of both lies within 150 um of one, the farthest at 140.8 um in the partition
+and 130.6 um at the top. Every
 spare is held in place (FIRM) in the routed database.
 ``<level>_spares.txt`` lists each spare with its cell, place and
 orientation, whether it is used or free and, if used, its function, and
-``get_cells spare_*`` finds them in the routed database. Release 1.4 lays
+``get_cells spare_*`` finds them in the routed database. Release 1.5 lays
 both levels out anew, so every spare is free again, and the nearest spare
-of each kind lies within 171.7 um of every register in the partition and
-135.9 um at the top.
+of each kind lies within 176.4 um of every register in the partition and
+141.8 um at the top.
 
 Every spare input is tied low, and a spare flip-flop's reset high, through a
 tie cell of its own cluster, and every output is open. A change that uses a

@@ -26,7 +26,7 @@ ports are listed by interface in the table below.
 ===================== ===== ===== ============ ============================================================
 port                  dir   width clock        description
 ===================== ===== ===== ============ ============================================================
-``clk``               in    1                  main clock, 150 MHz
+``clk``               in    1                  main clock, 180 MHz
 ``rst_n``             in    1                  main reset, asynchronous assertion
 ``px_valid``          in    1     ``clk``      pixel valid
 ``px_ready``          out   1     ``clk``      pixel accepted when high with ``px_valid``

@@ -6,7 +6,204 @@
 esposende-fsp release notes
 ===============================
 
-1 Release 1.4
+1 Release 1.5
+=============
+
+Release 1.5 is the 180 MHz grade of the block. Both levels are closed at a
+main period of 5.555 ns at the slow corner, with release 1.4's outline,
+ports, pin order and pin places at both levels, so the chip takes the grade
+as a drop-in. The SRAMs are clocked at a designed arrival, four units of the
+top are pipelined for named paths, the top's port buffers stand beside
+their pins, and the partition's port budgets are derived again. Release 1.4
+stays the 150 MHz release and is buildable from its commit.
+
+1.1 Commits
+-----------
+
+The commits of the release are listed below.
+
+============================ =========== ===================================================
+item                         commit      note
+============================ =========== ===================================================
+period and lock              f0e2b30     the main period set once at 5.555 ns, the limits,
+                                         ``make check-period``, budgets, pending rows
+simulator runs               f106eb8     the period passed to the runs of ``tools/``
+start and goals              b01f3c0     ``make release-start`` rebuilds release 1.4; the
+                                         partition's frozen check and goals
+SRAM clocks                  8e0b4a3     a designed arrival ahead of the registers; the
+                                         top's port buffer cells
+reset sweeps                 b9cb2af     cases at the main period, extra bench, the top's
+                                         frozen check and goals
+top keep-out                 941d32d     three empty rows under the north pins; the SRAMs'
+                                         reach
+scan budget                  a60f18f     the partition's scan ports at 4.2 ns
+synthesis effort             4596664     high effort, for the partition's utilization
+port trace                   572a71f     comparison with release 1.4's RTL and its list
+sign-off steps               e30a780     ``check-period`` and ``check-cases`` in ``make
+                                         signoff``; the budgets document
+top RTL                      57573c6     AXI4 handshakes, frame-writer offer, statistics
+                                         sum, pixel ready
+port buffers                 588a389     each kept port buffer beside its pin
+figures recorded             c8a4479     ``runs/signoff.csv`` on the final layouts; the
+                                         release run is ``make signoff`` from a clean clone
+                                         of this commit
+============================ =========== ===================================================
+
+1.2 Release 1.4 at 5.555 ns and what closed it
+----------------------------------------------
+
+Release 1.4's routed layouts, rebuilt from its commit, missed setup at
+5.555 ns by 0.787 ns on 611 endpoints of the partition and by 1.013 ns on
+613 of the top. The classes are listed below with what closed each
+(*Run record: release 1.5*, sections 1 and 2).
+
+==================================== ========= ======== ==========================================
+class                                endpoints worst    closed by
+==================================== ========= ======== ==========================================
+partition: SRAM read data            352       -0.752   the SRAMs' designed clock arrival
+partition: blend, weak drivers       26        -0.787   repair at the new period
+partition: SAD lanes, depth          173       -0.689   repair at the new period
+partition: ``cfg_*`` inputs          51        -0.378   the budget moved from 4.8 to 4.3 ns
+partition: scan ports (functional)   8         -0.658   the budget moved from 5.0 to 4.2 ns
+partition: reset recovery            1         -0.181   repair at the new period
+top: AXI4 ready inputs               247       -1.013   RTL: addresses taken while valid is low,
+                                                        a write-data slice
+top: band to write-channel registers 57        -0.928   RTL: registered offer and requests
+top: AXI4 output ports               139       -0.704   port buffers of 4x and 8x strength beside
+                                                        their pins
+top: SRAM read data                  72        -0.823   the SRAMs' designed clock arrival
+top: reset recovery                  59        -0.401   repair at the new period
+top: pixel input, decimator          19        -0.870   RTL: the px_ready decision; repair
+top: histogram, statistics, fan-out  16        -0.322   RTL: the statistics sum split; repair
+top: scan ports (functional)         3         -0.775   the top's test budget of 2.75 ns
+top: read-return data input          1         -0.487   the port buffer beside its pin
+==================================== ========= ======== ==========================================
+
+The SRAMs' inputs give up the advance: on the final layouts the worst is a
+partition data input (``A_DIN``) at +0.338 ns, the partition's enables have
++2.25 ns or more, and the top's worst is a memory enable at +0.869 ns
+(``flow/sram_input_slack.tcl``, flow parasitics, slow corner).
+
+1.3 RTL changes
+---------------
+
+Each RTL change serves a named path of the routed top at the slow corner.
+The partition's RTL is release 1.4's.
+
+======================= ============================================================ ============ ============
+unit                    path and change                                              before       after
+======================= ============================================================ ============ ============
+``fsp_axi_master``      ``m_axi_arready`` into the read queues: a read address is    -0.885 ns    +0.282 ns
+                        taken only while ``m_axi_arvalid`` is low
+``fsp_axi_master``      ``m_axi_awready`` into the write queues and descriptors: a   -1.292 ns    +0.411 ns
+                        grant only while ``m_axi_awvalid`` is low
+``fsp_axi_master``      ``m_axi_wready`` into the write queues: a two-entry          -1.448 ns    closed with
+                        write-data slice whose ready selects a registered state                   the port
+                                                                                                  buffers
+``fsp_axi_master``      queue counts to the arbiters: requests registered from the   -0.030 ns    +0.324 ns
+                        next counts
+``fsp_frame_writer``    ``u_tags.count`` to ``m_axi_awaddr``: the burst offer        -1.160 ns    +0.324 ns
+                        registered and withdrawn a cycle after a grant
+``fsp_statistics``      ``first2`` to ``cumulative[24]``: the sum split at bit 10,   -0.564 ns    +0.981 ns
+                        the low part a cycle ahead
+``fsp_pixel_in``        ``px_sof`` to ``px_ready``: three registered outcomes that   -0.575 ns    +0.415 ns
+                        ``px_valid`` and ``px_sof`` select
+======================= ============================================================ ============ ============
+
+Frame-writer bursts leave a cycle later when nothing stalls, a read address
+leaves an idle cycle between back-to-back reads, and the order of bursts of
+different sources can change, all of which *esposende-fsp interface*
+(sections 3.3 and 4.2) leaves free. The workload runs at 891 output pixels
+per 1,000 cycles (894 in release 1.4) in 0.26% more cycles, and a read beat
+still reaches its engine SRAM 3 edges after the transfer.
+``make check-port-trace`` compares every port with release 1.4's RTL, and
+its list ``flow/port_trace_free.txt`` names the ports, channels and runs
+that may differ, each with its reason.
+
+1.4 Figures against release 1.4
+-------------------------------
+
+Sign-off's figures of both releases are listed below (``runs/signoff.csv``;
+release 1.4 at 6.666 ns).
+
+================================== ============= ============= ============== ==============
+figure                             partition 1.4 partition 1.5 top 1.4        top 1.5
+================================== ============= ============= ============== ==============
+main period                        6.666 ns      5.555 ns      6.666 ns       5.555 ns
+setup slack (slow)                 +0.324 ns     +0.020 ns     +0.098 ns      +0.034 ns
+hold slack (fast)                  +0.082 ns     +0.068 ns     +0.061 ns      +0.058 ns
+synthesized cells                  25,217        25,341        16,879         17,404
+cell area after routing            566,904 um2   570,678 um2   699,829 um2    709,739 um2
+utilization (scan stage)           66.20%        66.77%
+outline                            1,599.84 x    unchanged     3,245.28 x     unchanged
+                                   835.38 um                   2,044.98 um
+power at the typical corner        37.77 mW      45.15 mW      172.20 mW      206.23 mW
+own logic (total less macros)                                  17.53 mW       21.33 mW
+workload time                      96,540.345 ns 80,464.77 ns  968,977.31 ns  809,117.31 ns
+workload energy                    3,646 nJ      3,633 nJ      166,860 nJ     166,866 nJ
+own logic's energy                                             16,988 nJ      17,262 nJ
+energy goal                                      4,011 nJ                     183,546 nJ,
+                                                                              18,687 nJ
+routed wire                        1.952 m       1.944 m       2.588 m        2.650 m
+port-register skew (flat)          0.190 ns      0.162 ns
+================================== ============= ============= ============== ==============
+
+Power rises with the clock, and the energy of each workload stays within
+0.4% of release 1.4's at both levels, well within the goals of 10% over.
+The top's own logic takes 1.6% more energy than in release 1.4, for the
+pipeline registers and the stronger port buffers.
+
+1.5 Spares
+----------
+
+The spare cells follow release 1.1's rules at both levels (``make
+check-spares``): the partition holds 35 clusters (1.28% of its other cells'
+area) and the top 38 (1.12%), every register lies within 140.8 um and
+130.6 um of a cluster, and the nearest spare of each kind within 176.4 um
+and 141.8 um.
+
+1.6 Mutants
+-----------
+
+The partition's RTL is unchanged, so its draw is release 1.4's: 27 of 30
+and 20 of 20 with the cadence bench, 26 of 30 and 19 of 20 by its own bench,
+which binds at ``--release``. The top's mutants were drawn again on the
+pipelined RTL: 28 of 30 and 17 of 20, the same figures as release 1.4's,
+with no survivor in the changed code. The sign-off command does not take
+``--release`` together with ``--only``, so the draws were run with ``--only
+mutants``, and the whole ``--release`` runs count the main benches alone.
+
+1.7 State
+---------
+
+The release run's result is given here when it ends.
+
+1.8 Not run
+-----------
+
+* Metal fill and the kit's density rules, at either level.
+* ``make flat-power`` runs outside ``make signoff``.
+* The port-trace comparison leaves four bench runs uncompared, whose
+  stimulus follows the design's own timing (``reset_main``, ``reset_both``,
+  ``restart_window``, ``axi_stress``); both versions must still pass them.
+
+1.9 Known weaknesses
+--------------------
+
+* The partition's setup slack is +0.020 ns at sign-off and the top's
+  +0.034 ns: the grade has little margin at the slow corner.
+* The port-trace list frees most of the top's ports as channels, since the
+  pipelined AXI4 handshakes move every later transfer and the bench's
+  memory follows them, so the comparison holds the order and content of the
+  transfers rather than their cycles.
+* The partition's SRAMs hang on the root net of its tree, whose load makes
+  its registers' mean arrival 0.15 ns later than in release 1.4 (1.611 ns at
+  the slow corner).
+* The SRAM clock's reach and aim are settings of each level, checked by the
+  clock-tree stage's report and by sign-off's slack, not by a check of
+  their own.
+
+2 Release 1.4
 =============
 
 Release 1.4 recovers area. Both levels are laid out again from release
@@ -16,7 +213,7 @@ and the die shrinks with it by twice that. The ports and their order are
 kept at both levels, and every target of release 1.3 is held, its power
 included.
 
-1.1 Commits
+2.1 Commits
 -----------
 
 The commits of the release are listed below.
@@ -39,7 +236,7 @@ load-order check             1b62c71     the cadence bench asserts the survivor'
                                          from a clean clone of this commit
 ============================ =========== ===================================================
 
-1.2 Outline
+2.2 Outline
 -----------
 
 The outlines of both releases are listed below (*esposende-fsp
@@ -67,7 +264,7 @@ their places along its north edge, and the top's north pins keep theirs.
 The top's 45 west and east pins move 49.14 um south with the band, as
 listed in *esposende-fsp integration notes*, section 3.
 
-1.3 Power, wire and slack
+2.3 Power, wire and slack
 -------------------------
 
 Sign-off's power at the typical corner in functional mode is listed below
@@ -110,7 +307,7 @@ four routed partitions (``make flat-power``) gives 111.40 mW against
 112.32 mW in release 1.3, with each partition at 22.3 to 22.7 mW and the
 top's own cells and SRAMs at 21.11 mW.
 
-1.4 Spares
+2.4 Spares
 ----------
 
 The spare cells follow release 1.1's rules at both levels, and their lists
@@ -133,7 +330,7 @@ and its legalization at 66% spread some clusters' members, so the farthest
 spare of one kind (``sg13g2_a21oi_1``) lies 171.7 um from a register,
 though every register lies within 142.7 um of a cluster's middle.
 
-1.5 Partition benches and mutants
+2.5 Partition benches and mutants
 ---------------------------------
 
 The partition cadence bench (``fsp_engine_cadence_tb``) is sign-off's extra
@@ -151,7 +348,7 @@ survivor that no port can show. The top's draw gives 28 of 30 and 17 of
 20, as in release 1.3. Coverage stays 99.2% and 98.5% at the partition and
 99.6% and 99.4% at the top.
 
-1.6 State
+2.6 State
 ---------
 
 ``make signoff`` from a clean clone of commit 1b62c71, placed beside the
@@ -168,7 +365,7 @@ signed off. The hand-off GDS have SHA-256
 and ``make release-start`` rebuilds release 1.3's layouts from commit
 1cbfcf6 with the GDS of its hand-off.
 
-1.7 Not run
+2.7 Not run
 -----------
 
 Metal fill and the kit's density rules were not run at either level. The
@@ -176,7 +373,7 @@ flat power run is not part of ``make signoff`` and was run on the working
 layouts, which equal the release run's by hash. The comparison of port
 traces on the two partition mutants was made once, outside make.
 
-1.8 Known weaknesses
+2.8 Known weaknesses
 --------------------
 
 * The top's clock tree is built without regard to the data paths, so the
@@ -203,7 +400,7 @@ traces on the two partition mutants was made once, outside make.
   (design review W1).
 * The weaknesses of release 1.3 (section 2.8) stand.
 
-2 Release 1.3
+3 Release 1.3
 =============
 
 Release 1.3 recovers power. Both levels are laid out anew from RTL that
@@ -213,7 +410,7 @@ with its pins in their order. Every port and programmer-visible register
 behaves as in release 1.2, cycle for cycle, on every bench run. Sign-off
 power falls by 33% at the partition and 34% at the top.
 
-2.1 Commits
+3.1 Commits
 -----------
 
 The commits of the release are listed below.
@@ -235,7 +432,7 @@ flat power                   86ff939     ``make flat-power``
 release run                  da70f93     ``make signoff`` from a clean clone
 ============================ =========== ===================================================
 
-2.2 Power
+3.2 Power
 ---------
 
 Sign-off's power at the typical corner in functional mode is listed below
@@ -285,7 +482,7 @@ and SRAMs at 21.06 mW (33.40 mW in release 1.2). The partitions draw less
 in the workload than in their own run, because they wait on read data for
 much of each block. The reports are kept in ``runs/power/``.
 
-2.3 Changes and their gains
+3.3 Changes and their gains
 ---------------------------
 
 Each change is listed below with its gain, measured with sign-off's power on
@@ -316,7 +513,7 @@ clock slew and 0.58-ns skew, and were left out too. The RTL changes were
 measured together, not one by one. Their estimates before the change are
 in *esposende-fsp specification*, section 12.2.
 
-2.4 State
+3.4 State
 ---------
 
 ``make signoff`` from a clean clone of commit 174de10 gave SIGNOFF PASS at
@@ -332,7 +529,7 @@ is signed off at its power target. The hand-off GDS have SHA-256
 from their commits, and ``make release-start`` rebuilds release 1.2's
 layouts from commit fa6f3ef with the GDS of its hand-off.
 
-2.5 Slack against release 1.2
+3.5 Slack against release 1.2
 -----------------------------
 
 Sign-off's worst slack of both releases is listed below.
@@ -344,7 +541,7 @@ level              setup 1.2      setup 1.3      hold 1.2       hold 1.3
 ``esposende_fsp``  +0.126 ns      +0.140 ns      +0.106 ns      +0.076 ns
 ================== ============== ============== ============== ==============
 
-2.6 Cells, utilization and spares
+3.6 Cells, utilization and spares
 ---------------------------------
 
 The figures of the synthesis and layout are listed below.
@@ -368,7 +565,7 @@ The partition's utilization misses the specification's 66% +- 1 point,
 because the outline stays release 1.2's while the lanes lost 860 registers.
 It is listed in ``signoff/pending``, and the design is not padded.
 
-2.7 Not run
+3.7 Not run
 -----------
 
 Metal fill and the kit's density rules were not run at either level. The
@@ -376,7 +573,7 @@ flat power run is not part of ``make signoff`` (it takes about 25 minutes)
 and was run on the working layouts, which equal the release run's by hash.
 The RTL changes' gains were not measured one by one.
 
-2.8 Known weaknesses
+3.8 Known weaknesses
 --------------------
 
 * The clock gates' test enable is ``scan_mode``, which holds every gate open
@@ -396,7 +593,7 @@ The RTL changes' gains were not measured one by one.
   968,977.31 ns, above the rounded figures of 96,540 and 968,977 ns, which
   the same cycles of the same benches cannot meet.
 
-3 Release 1.2
+4 Release 1.2
 =============
 
 Release 1.2 is the first change of the function made in the metal layers
@@ -407,7 +604,7 @@ byte for byte. The top is release 1.1's routed layout with eleven of its
 spare cells put to use and 24 nets routed again, with no cell added,
 removed, moved or resized.
 
-3.1 Commits
+4.1 Commits
 -----------
 
 The commits that the release rests on are listed below.
@@ -427,7 +624,7 @@ mask comparison              fc5e835     ``make check-masks``
 release run                  d5c5156     ``make signoff`` from a clean clone
 ============================ =========== ===================================================
 
-3.2 The change
+4.2 The change
 --------------
 
 The change is made by a stage of the flow on release 1.1's routed top,
@@ -483,7 +680,7 @@ eight are tie nets of the used spares. The stage then fails if any other
 net, cell, pin or supply wire differs from the base. Each pin that changed
 net is listed in ``eco/release_1_2/connections.txt``.
 
-3.3 Masks
+4.3 Masks
 ---------
 
 The merged GDS of the top is compared with release 1.1's layer by layer
@@ -507,7 +704,7 @@ Metal5          67/0       13.882         1
 The Metal1 mask is unchanged, because every new Metal1 shape of the change,
 the landing of a new Via1 cut, lies within Metal1 that was already drawn.
 
-3.4 Changes for integration
+4.4 Changes for integration
 ---------------------------
 
 The top's GDS, routed netlist, parasitics and views change; its LEF keeps
@@ -517,7 +714,7 @@ their function (*esposende-fsp integration notes*, section 12). Software
 tells the revisions apart by ``ID[7:0]`` (*esposende-fsp interface*,
 section 7.2).
 
-3.5 State
+4.5 State
 ---------
 
 Both levels give SIGNOFF PASS: the partition with 28 checks passed, the
@@ -537,7 +734,7 @@ top's merged GDS has SHA-256
 1.0 and 1.1 stay buildable from their commits, as ``make release-start``
 shows for release 1.1 in every such run.
 
-3.6 Slack against release 1.1
+4.6 Slack against release 1.1
 -----------------------------
 
 The slack of both releases is listed below, from the whole sign-off runs of
@@ -563,13 +760,13 @@ hold   fast    ``u_apb_regs.shadow_last[1]``      ``u_apb_regs.apb_prdata[1]``  
 The setup path runs through the spare a21oi, inv_4 and buf_4 of the bounded
 select, and the hold path through the spare mux of read data bit 1.
 
-3.7 Not run
+4.7 Not run
 -----------
 
 Metal fill and the kit's density rules were not run at either level, as in
 release 1.1.
 
-3.8 Known weaknesses
+4.8 Known weaknesses
 --------------------
 
 The items below stand, though no check fails on them.
@@ -591,7 +788,7 @@ The items below stand, though no check fails on them.
   the same weights and cannot be caught (*esposende-fsp test plan*,
   section 2.7).
 
-4 Release 1.1
+5 Release 1.1
 =============
 
 Release 1.1 is a tape-out base for later changes in the metal layers alone.
@@ -599,7 +796,7 @@ It adds spare cells to both levels, lays both out again within release
 1.0's outline and pins, and runs every deck of the kit at both levels. The
 RTL is that of release 1.0, frozen at da1f9a3.
 
-4.1 Commits
+5.1 Commits
 -----------
 
 The commits that the release rests on are listed below.
@@ -620,7 +817,7 @@ f03fe19, ended open on the spare check at the top (*Run record: release
 1.1*). The layouts were then made again with the changes of section 4.3's
 last four items (*Run record: release 1.1, second run*).
 
-4.2 Changes for integration
+5.2 Changes for integration
 ---------------------------
 
 The LEF abstracts of both levels keep release 1.0's outline, pins and pin
@@ -631,7 +828,7 @@ constraints written for each corner change, because both levels were placed
 and routed again around the spare cells. Each level's spare list is a new
 view of the hand-off (*esposende-fsp integration notes*, section 12).
 
-4.3 Contents
+5.3 Contents
 ------------
 
 The changes from release 1.0 are listed below.
@@ -669,7 +866,7 @@ The changes from release 1.0 are listed below.
 * Flat timing sorts the drivers without parasitics and fails on any that
   drives a load.
 
-4.4 State
+5.4 State
 ---------
 
 Both levels give SIGNOFF PASS with the frozen check passing against release
@@ -684,7 +881,7 @@ on both levels' GDS, the hand-off and its timing check (*Run record:
 release 1.1, second run*). Release 1.0 stays buildable from its commit, as
 ``make release-start`` shows in every such run.
 
-4.5 Slack against release 1.0
+5.5 Slack against release 1.0
 -----------------------------
 
 The spares were to cost no setup margin. The slack of both releases is
@@ -705,14 +902,14 @@ constraints read again on the extracted wires, the ECO rounds repaired it,
 and the flow's routed slack (+0.094 ns) and sign-off's (+0.099 ns) now lie
 within 5 ps.
 
-4.6 Not run
+5.6 Not run
 -----------
 
 Metal fill and the kit's density rules were not run at either level, and
 are left to chip integration (*esposende-fsp integration notes*,
 section 13).
 
-4.7 Known weaknesses
+5.7 Known weaknesses
 --------------------
 
 The items below stand, though no check fails on them.
@@ -732,7 +929,7 @@ The items below stand, though no check fails on them.
   delay carries the clock path that its worst path shares with the
   reference register, so delays can differ slightly within a bus.
 
-5 Release 1.0
+6 Release 1.0
 =============
 
 Release 1.0 hands esposende-fsp to chip integration as a hardened block:
@@ -740,7 +937,7 @@ the top level ``esposende_fsp`` with four instances of the partition
 ``fsp_engine``, in IHP SG13G2 at 150 MHz, on a die of 3,245.28 um by
 2,143.26 um (6.955 mm2, 1.51:1).
 
-5.1 Commits
+6.1 Commits
 -----------
 
 The commits that the release rests on are listed below.
@@ -755,7 +952,7 @@ layout flow of the figures   d54321f     last commit that changes a layout stage
 release run                  ea8be62     ``make signoff`` from a clean clone
 ============================ =========== ===================================================
 
-5.2 Contents
+6.2 Contents
 ------------
 
 A checkout holds the RTL and its testbenches, the reference and protocol
@@ -768,7 +965,7 @@ SPEF at the slow, typical and fast corners, the synthesized and routed
 netlists, the constraints of both modes at each corner in plain numbers, the
 partition budgets, the integration notes and a SHA-256 manifest.
 
-5.3 State
+6.3 State
 ---------
 
 Both levels give SIGNOFF PASS, the top's outline goal of 7 mm2 included, and
@@ -781,7 +978,7 @@ signoff`` from a clean clone of commit ea8be62 passed every step in 2,074 s,
 and the figures of the README come from it (*Run record: release
 sign-off*).
 
-5.4 Not run
+6.4 Not run
 -----------
 
 The items below were not run for the release and are left to chip
@@ -792,7 +989,7 @@ integration (*esposende-fsp integration notes*, section 12).
   without them. The partition's sign-off runs them.
 * The stricter antenna deck of the kit's flow notes on the top's GDS.
 
-5.5 Known weaknesses
+6.5 Known weaknesses
 --------------------
 
 The items below stand, though no check fails on them.

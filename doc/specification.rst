@@ -10,8 +10,8 @@ esposende-fsp specification
 ========
 
 esposende-fsp is the flash-artifact suppressor and motion-compensated
-persistence stage of a power Doppler ultrasound ASIC, in IHP SG13G2 at
-150 MHz. It takes frames of up to 512 lines by 1,024 samples from the Doppler
+persistence stage of a power Doppler ultrasound ASIC, in IHP SG13G2. The
+requirements ask for 150 MHz, and release 1.5 is a 180 MHz grade of it. It takes frames of up to 512 lines by 1,024 samples from the Doppler
 estimator, each pixel carrying an 8-bit B-mode sample and a 16-bit log power.
 It writes each frame to an external frame store through a 64-bit AXI4
 master, scales down the power of flash frames, and writes back a persisted
@@ -430,12 +430,17 @@ periods in the two modes are listed below.
 ============= ============= ====================== ==============
 clock         port          functional             scan shift
 ============= ============= ====================== ==============
-``clk``       ``clk``       6.666 ns (150 MHz)     40 ns (25 MHz)
+``clk``       ``clk``       5.555 ns (180 MHz)     40 ns (25 MHz)
 ``apb_pclk``  ``apb_pclk``  20 ns (50 MHz)         40 ns (25 MHz)
 ============= ============= ====================== ==============
 
 Setup is timed at the slow corner (1.08 V, 125 C) with OCV and hold also at
 the fast corner. The clock uncertainty is 200 ps for setup and 50 ps for hold.
+The main period is set once, in ``constraints/main_period.sdc``, which both
+levels' constraints read and make passes to the benches and the own
+checks. Releases 1.0 to 1.4 ran it at 6.666 ns (150 MHz). The 5.555-ns grade
+carries 240 frames a second at 0.8 pixels a cycle with the same 14% margin
+(section 10.1).
 
 6.2 Clock trees
 ---------------
@@ -447,8 +452,22 @@ with that delay behind it. The top's registers beside a pin segment and the
 engine's port registers then see the clock edge at the same time. The target
 and the port budgets are given in *esposende-fsp partition budgets*.
 From release 1.4 the top's tree is built for skew alone, without regard to
-the data paths, and its SRAMs take their clock from three levels above
-their nearest leaf, so that their read paths keep an early clock.
+the data paths.
+
+An SRAM's read data arrives up to 5.44 ns after its clock at the slow corner
+with the derate, so at 5.555 ns each SRAM is clocked at a designed arrival
+0.9 ns ahead of the registers' mean arrival at the slow corner. After the
+tree is built, the clock-tree stage hangs each SRAM clock pin on a buffer of
+its own beside the pin, fed from the tree net within a reach (900 um in the
+partition, 350 um at the top) whose arrival, with that buffer and its wire,
+lies nearest the aim, and adds delay buffers beside the pin while the
+arrival is more than half a step early. The stage prints each SRAM's
+arrival against the aim. The SRAMs' inputs give up the advance, and their
+setup is timed against the early clock: the enables (``A_MEN``, ``A_WEN``,
+``A_REN`` and the ``B_`` pins), whose setup reaches 0.97 ns, have the least
+margin, and the run record lists each pin class's worst slack. Releases up to 1.4 took the SRAMs' clock a fixed
+number of levels above their nearest leaf, which at 5.555 ns left them no
+advance (*Run record: release 1.5*).
 
 Register groups that load only under an enable are clocked through
 ``fsp_clock_gate``, a latch-based ``sg13g2_slgcp_1`` with a test enable.
@@ -1147,7 +1166,8 @@ and the rate is 891 output pixels per 1,000 cycles against 894.
 200 frames a second of 524,288 pixels need 104.9 Mpixels/s, which is 0.70
 output pixels a cycle at 150 MHz. The target is 0.8 pixels a cycle, which
 carries 229 frames a second (150 MHz x 0.8/524,288), a margin of 14% over
-200.
+200. The 180 MHz grade of release 1.5 carries 275 frames a second at the
+same rate, 14% over 240 frames a second, which need 157.3 MHz.
 
 The search gives four engines 4 x 1,024 pixels in 65,536/``LANES`` cycles,
 that is ``LANES``/16 pixels a cycle, less the load stalls of at most 352
@@ -1417,7 +1437,7 @@ flat run, the top's own cells and SRAMs  33.40          21.06
 Sign-off's power of release 1.3 is 38.03 mW at the partition (goal 48.28 mW)
 and 173.16 mW at the top (goal 221.46 mW), whose own logic takes 17.47 mW
 (goal 25.09 mW). The figures by kind and the gain of each change are listed
-in *esposende-fsp release notes*, section 2.
+in *esposende-fsp release notes*, section 3.
 
 12.5 Release 1.4
 ----------------
@@ -1427,4 +1447,4 @@ allow 3% over release 1.3's power. Sign-off's power is 37.77 mW at the
 partition (goal 39.17 mW) and 172.20 mW at the top (goal 178.36 mW), whose
 own logic takes 17.53 mW (goal 17.99 mW). The flat run of the top's workload
 gives 111.40 mW against 112.32 mW. The figures by kind are listed in
-*esposende-fsp release notes*, section 1.
+*esposende-fsp release notes*, section 2.
