@@ -319,6 +319,76 @@ hold, whose worst is listed with its corner.
      - 2,996
      - 0
      - 172.20 mW, own logic 17.53 mW
+   * - release 1.4 at 5.555 ns, partition
+     - 3906670 (rebuilt), timed at 5.555 ns
+     - ``fsp_engine``
+     - routed, sign-off timing
+     - -0.787 (sign-off)
+     - -211.2, 611 endpoints
+     - +0.082 (sign-off)
+     - 1,474
+     - 0
+     - release 1.4's layout at the new period
+   * - release 1.4 at 5.555 ns, top
+     - 3906670 (rebuilt), timed at 5.555 ns
+     - ``esposende_fsp``
+     - routed, sign-off timing
+     - -1.013 (sign-off)
+     - -242.9, 613 endpoints
+     - +0.061 (sign-off)
+     - 2,996
+     - 0
+     - release 1.4's layout at the new period
+   * - release 1.5, partition, SRAM clocks and budgets
+     - a60f18f
+     - ``fsp_engine``
+     - routed
+     - +0.055 (flow)
+     - 0
+     - +0.034 (flow, fast)
+     - not recorded
+     - 0
+     - netlist synthesized at 6.666 ns
+   * - release 1.5, top before the RTL changes
+     - 941d32d
+     - ``esposende_fsp``
+     - routed
+     - -1.430 (flow)
+     - -276.454
+     - not recorded
+     - 0 after the keep-out
+     - 0
+     - release 1.4's RTL
+   * - release 1.5, top, pipelined RTL
+     - 57573c6
+     - ``esposende_fsp``
+     - routed
+     - -0.305 (flow)
+     - -12.300
+     - +0.064 (flow, fast)
+     - not recorded
+     - 0
+     - ``m_axi_wready`` to ``m_axi_wdata`` left
+   * - release 1.5, partition
+     - 4596664
+     - ``fsp_engine``
+     - routed, GDS
+     - +0.047 (flow), +0.020 (sign-off)
+     - 0
+     - +0.072 (flow, fast), +0.068 (sign-off)
+     - not recorded
+     - 0
+     - 1,336,474 um2, utilization 66.77%, 45.15 mW
+   * - release 1.5, top
+     - 588a389
+     - ``esposende_fsp``
+     - routed, GDS
+     - +0.080 (flow), +0.034 (sign-off)
+     - 0
+     - +0.063 (flow, fast), +0.058 (sign-off)
+     - not recorded
+     - 0
+     - 206.23 mW, own logic 17,262 nJ
 
 The records are listed below.
 
@@ -354,6 +424,9 @@ The records are listed below.
   flow's power changes judged on release 1.2's RTL, the RTL's changes, the
   top's pins held to release 1.2's places, the partition's insertion taken
   from its pin, and ``make signoff`` of release 1.3 from a clean clone.
+* ``2026-12-25_release_1_5.rst``: release 1.4's layouts at 5.555 ns sorted
+  by cause, the SRAM clock arrival, the top's keep-out, port buffers and
+  RTL changes with their paths, and the release run of the 180 MHz grade.
 * ``2026-12-25_release_1_4.rst``: the partition's channels for 66%, two
   splits judged at placement and global route, the die and its pin rule,
   the top's clock tree for the own-logic power goal, the partition cadence
