@@ -41,6 +41,7 @@ ci-function:
 	signoff run signoff/fsp_engine.toml -j $(THREADS) --only $(CI_CHECKS) --out $(CI_DIR)/fsp_engine
 	signoff run signoff/esposende_fsp.toml -j $(THREADS) --only $(CI_CHECKS) --out $(CI_DIR)/esposende_fsp
 	$(MAKE) --no-print-directory check-clock-gates
+	$(MAKE) --no-print-directory check-px-ready
 	$(MAKE) --no-print-directory check-port-trace
 
 ci-layout:

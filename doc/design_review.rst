@@ -610,3 +610,41 @@ covering run.
        enables at +2.25 ns or more (``flow/sram_input_slack.tcl``,
        *Run record: release 1.5*).
      - sign-off ``slack`` at both levels (passes)
+   * - Y1
+     - The budgets document said that the top keeps about 2.0 ns of margin
+       on the partition's data ports at 5.555 ns. The top's budget stayed at
+       3.3 ns, so its margin is still about 2.4 ns on an input and 2.8 ns on
+       an output. It is the engine's margin that shrank, to about 1.55 and
+       1.2 ns.
+     - low
+     - The budgets document (section 4.1) gives both levels' margins.
+     - ``make flat-timing`` (passes, every budget met)
+   * - Y2
+     - The budgets document gave the top's functional scan budget as 3.3 ns
+       in two places, while the constraints and the sign-off configuration
+       use 2.75 ns.
+     - low
+     - Both places read 2.75 ns, about half of 5.555 ns.
+     - sign-off ``slack`` and ``sdc`` at the top (pass)
+   * - Y3
+     - The port-trace list frees the pixel channel, so no check held
+       ``px_ready`` to the interface's causes. A copy of the pixel input that
+       drops ``px_ready`` for a cycle after every pixel with
+       ``px_power[5:0]`` = 5 passed the workload at 889 px/kcycle and most
+       of the comparison.
+     - low
+     - ``make check-px-ready`` binds a monitor into the top bench that
+       counts every cycle of ``px_ready`` low by cause (reset or clearing,
+       a frame that may not start, the writer full) from the design's state
+       and fails on a low cycle with no cause. It runs in CI and in ``make
+       signoff``. It was added after the release run of ``make signoff``
+       and was run on its own on the release layouts' RTL.
+     - ``make check-px-ready`` (five runs, 0 unexplained low cycles);
+       ``make check-px-ready-fails`` (fails on the planted drop)
+   * - Y4
+     - The test plan said that the ``BASE`` sweep's folded phase puts the
+       reset 0.045 ns after the edge, while the bench waits 0.3 ns plus
+       the phase, which gives 0.345 ns.
+     - low
+     - The test plan says 0.345 ns.
+     - top bench ``test=reset_apb`` and ``test=reset_apb_sweep`` (pass)

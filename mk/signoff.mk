@@ -129,6 +129,7 @@ signoff:
 	@$(call signoff_step,check-utilization,partition_utilization,$(SIGNOFF_MAKE) check-utilization)
 	@$(call signoff_step,check-period,,$(SIGNOFF_MAKE) check-period)
 	@$(call signoff_step,check-cases,,$(SIGNOFF_MAKE) check-cases)
+	@$(call signoff_step,check-px-ready,,$(SIGNOFF_MAKE) check-px-ready)
 # The shift check's own default for the top is the placed database
 	@$(call signoff_step,check-scan-shift,,$(SIGNOFF_MAKE) check-scan-shift TOP_DB=$(SIGNOFF_TOP_DB))
 	@$(call signoff_step,sim-4state,,$(SIGNOFF_MAKE) sim-4state)

@@ -1,5 +1,5 @@
 # ============================================================================
-# sim.mk : top-level bench, case generation and read-latency check
+# sim.mk : top-level bench, cases, read-latency and px_ready checks
 # ============================================================================
 
 TB_DIR       := $(BUILD)/tb_top
@@ -23,7 +23,7 @@ TB_VERILATOR = verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -W
 LATENCY_BINARY := $(TB_DIR)/latency/Vfsp_read_latency_check
 
 .PHONY: cases check-cases check-cases-fails bench bench-reset-sweeps check-bench-checker \
-        check-latency check-latency-fails bench-signoff model-self-test
+        check-latency check-latency-fails check-px-ready check-px-ready-fails bench-signoff model-self-test
 
 # ----------------------------------------------------------------------------
 # Case files
@@ -161,3 +161,61 @@ check-latency-fails: $(LATENCY_BINARY)
 	  if grep -q '^BENCH FAIL' $(TB_DIR)/latency-fails.log && ! grep -q '^BENCH PASS' $(TB_DIR)/latency-fails.log; \
 	  then grep -m 1 '^BENCH FAIL' $(TB_DIR)/latency-fails.log; echo "PASS a bound of 2 edges fails"; \
 	  else echo "FAIL a bound of 2 edges was not seen to fail"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# px_ready causes
+# ----------------------------------------------------------------------------
+
+PX_READY_DIR    := $(TB_DIR)/px_ready
+PX_READY_BINARY := $(PX_READY_DIR)/obj/Vesposende_fsp_tb
+PX_READY_TESTS  := workload motion pixel_errors reconfig restart_window
+PX_READY_PLANT  := $(TB_DIR)/px_ready_plant
+
+# Arguments: folder, RTL files
+define px_ready_build
+	mkdir -p $(1)
+	$(TB_VERILATOR) --top-module esposende_fsp_tb --Mdir $(1)/obj -o Vesposende_fsp_tb \
+	    $(TB_MODELS) $(2) $(TB_BENCH) tb/fsp_px_ready_check.sv \
+	    > $(1)/build.log 2>&1 || { tail -30 $(1)/build.log; exit 1; }
+endef
+
+# A run passes when its last line before the summary is BENCH PASS and the
+# summary finds no unexplained cycle. Arguments: folder, test
+define px_ready_run
+$(1)/obj/Vesposende_fsp_tb +test=$(2) +verilator+quiet +period_ns=$(MAIN_PERIOD_NS) > $(1)/$(2).log 2>&1; \
+	[ "$$(grep -v '^- \|^px_ready: ' $(1)/$(2).log | tail -n 1)" = "BENCH PASS" ] && \
+	[ "$$(grep -c '^px_ready: ' $(1)/$(2).log)" = 1 ] && \
+	grep -q '^px_ready: [0-9]* low cycles, .*, 0 unexplained$$' $(1)/$(2).log
+endef
+
+$(PX_READY_BINARY): $(TB_DESIGN) $(TB_RTL) $(TB_BENCH) tb/fsp_px_ready_check.sv tb/fsp_tb_cells.v
+	$(call px_ready_build,$(PX_READY_DIR),$(TB_RTL))
+
+check-px-ready: $(PX_READY_BINARY)
+	@failed=0; for test in $(PX_READY_TESTS); do \
+	  start=$$(date +%s.%N); \
+	  if $(call px_ready_run,$(PX_READY_DIR),$$test); then status=PASS; else status=FAIL; failed=$$((failed + 1)); fi; \
+	  printf "%-4s %-16s %7.2f s\n" $$status $$test $$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  grep -h '^px_ready: \|^BENCH\|%Error' $(PX_READY_DIR)/$$test.log | head -4 | sed 's/^/     /'; \
+	done; [ $$failed -eq 0 ]
+
+# The check must fail on a copy of the pixel input that drops px_ready for a
+# cycle after each accepted pixel with px_power[5:0] equal to 5
+PX_READY_PLANT_RTL = $(patsubst rtl/fsp_pixel_in.v,$(PX_READY_PLANT)/rtl/fsp_pixel_in.v,$(TB_RTL))
+
+$(PX_READY_PLANT)/rtl/fsp_pixel_in.v: rtl/fsp_pixel_in.v mk/sim.mk
+	@mkdir -p $(@D)
+	@sed 's/px_ready <= ready_next;/px_ready <= ready_next \&\& !(accept \&\& px_power[5:0] == 6'"'"'d5);/' $< > $@
+	@test "$$(diff $< $@ | grep -c '^[<>]')" = 2 \
+	    || { rm -f $@; echo "FAIL the line to change is not found once in rtl/fsp_pixel_in.v"; exit 1; }
+
+$(PX_READY_PLANT)/obj/Vesposende_fsp_tb: $(TB_DESIGN) $(TB_RTL) $(TB_BENCH) $(PX_READY_PLANT)/rtl/fsp_pixel_in.v \
+                                         tb/fsp_px_ready_check.sv tb/fsp_tb_cells.v
+	$(call px_ready_build,$(PX_READY_PLANT),$(PX_READY_PLANT_RTL))
+
+check-px-ready-fails: $(PX_READY_PLANT)/obj/Vesposende_fsp_tb
+	@if $(call px_ready_run,$(PX_READY_PLANT),workload); then \
+	    grep -h '^px_ready: \|^BENCH' $(PX_READY_PLANT)/workload.log; echo "FAIL the check passed the planted px_ready drop"; exit 1; fi
+	@grep -m 1 '^px_ready: unexplained low cycle' $(PX_READY_PLANT)/workload.log \
+	  || { tail -20 $(PX_READY_PLANT)/workload.log; echo "FAIL the planted run failed for another reason"; exit 1; }
+	@echo "PASS the check fails on the planted px_ready drop"
