@@ -118,7 +118,7 @@ $(FLAT_POWER_SAIF): $(FLAT_POWER_BINARY) $(FLAT_POWER_DATA)
 	@rm -f $@
 	@echo "flat power: $(FLAT_POWER_RUN) on the netlists"
 	@ulimit -c 0; status=0; \
-	$(call flat_power_time,run) $(FLAT_POWER_BINARY) $(FLAT_POWER_RUN) +saif=$@.new \
+	$(call flat_power_time,run) $(FLAT_POWER_BINARY) $(FLAT_POWER_RUN) +period_ns=$(MAIN_PERIOD_NS) +saif=$@.new \
 	    > $(FLAT_POWER_DIR)/run.log 2>&1 || status=$$?; \
 	grep -h '^workload:\|^FIGURE\|^BENCH' $(FLAT_POWER_DIR)/run.log; \
 	if [ $$status != 0 ] || ! grep -qx 'BENCH PASS' $(FLAT_POWER_DIR)/run.log || grep -q '^BENCH FAIL' $(FLAT_POWER_DIR)/run.log; then \
