@@ -113,7 +113,14 @@ $(FLAT_POWER_BINARY): $(FLAT_POWER_DIR)/cells.v $(FLAT_POWER_SOURCES) $(FLAT_POW
 	    $(FLAT_POWER_BENCH) $(filter %.sv,$(FLAT_POWER_DUMP)) > $(FLAT_POWER_DIR)/build.log 2>&1 \
 	    || { tail -30 $(FLAT_POWER_DIR)/build.log; exit 1; }
 
-$(FLAT_POWER_SAIF): $(FLAT_POWER_BINARY) $(FLAT_POWER_DATA)
+# The run's words, rewritten only when they change, so that a new period or
+# run takes a new activity
+$(FLAT_POWER_DIR)/run.words: FORCE
+	@mkdir -p $(@D)
+	@echo '$(FLAT_POWER_RUN) +period_ns=$(MAIN_PERIOD_NS)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLAT_POWER_SAIF): $(FLAT_POWER_BINARY) $(FLAT_POWER_DATA) $(FLAT_POWER_DIR)/run.words
 	@test -n "$(FLAT_POWER_RUN)" || { echo "flat power: no workload run in $(FLAT_POWER_DESIGN)" >&2; exit 1; }
 	@rm -f $@
 	@echo "flat power: $(FLAT_POWER_RUN) on the netlists"
