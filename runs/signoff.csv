@@ -8,7 +8,6 @@ esposende_fsp,exceptions,12
 esposende_fsp,hold_slack_ns,0.058087
 esposende_fsp,max_delays_ns,25.555
 esposende_fsp,own_logic_energy_nj,17261.9
-esposende_fsp,own_logic_power_mw,17.5322
 esposende_fsp,period_ns,5.555
 esposende_fsp,power_mw,206.232
 esposende_fsp,setup_slack_ns,0.033634
