@@ -1448,3 +1448,15 @@ partition (goal 39.17 mW) and 172.20 mW at the top (goal 178.36 mW), whose
 own logic takes 17.53 mW (goal 17.99 mW). The flat run of the top's workload
 gives 111.40 mW against 112.32 mW. The figures by kind are listed in
 *esposende-fsp release notes*, section 2.
+
+12.6 Release 1.5
+----------------
+
+Release 1.5 runs the clock at 5.555 ns, so power rises with it and its goals
+are set on energy over the same workloads, at most 10% over release 1.4's.
+Sign-off's power is 45.15 mW at the partition and 206.23 mW at the top,
+whose own logic takes 21.33 mW. The partition's interior run takes
+3,633 nJ (goal 4,011 nJ), the top's workload 166,866 nJ (goal 183,546 nJ)
+and the top's own logic 17,262 nJ of it (goal 18,687 nJ), within 0.4%, 0.1%
+and 1.6% of release 1.4's. The figures are listed in *esposende-fsp release
+notes*, section 1.
