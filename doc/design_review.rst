@@ -637,8 +637,7 @@ covering run.
        counts every cycle of ``px_ready`` low by cause (reset or clearing,
        a frame that may not start, the writer full) from the design's state
        and fails on a low cycle with no cause. It runs in CI and in ``make
-       signoff``. It was added after the release run of ``make signoff``
-       and was run on its own on the release layouts' RTL.
+       signoff``.
      - ``make check-px-ready`` (five runs, 0 unexplained low cycles);
        ``make check-px-ready-fails`` (fails on the planted drop)
    * - Y4

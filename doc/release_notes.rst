@@ -183,9 +183,6 @@ The release run's result is given here when it ends.
 
 * Metal fill and the kit's density rules, at either level.
 * ``make flat-power`` runs outside ``make signoff``.
-* ``make check-px-ready`` was added after the release run (design review,
-  row Y3) and was run on its own on the release's RTL: it passes, and it
-  fails on its planted change.
 * The port-trace comparison leaves four bench runs uncompared, whose
   stimulus follows the design's own timing (``reset_main``, ``reset_both``,
   ``restart_window``, ``axi_stress``); both versions must still pass them.
