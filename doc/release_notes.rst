@@ -44,9 +44,11 @@ sign-off steps               e30a780     ``check-period`` and ``check-cases`` in
 top RTL                      57573c6     AXI4 handshakes, frame-writer offer, statistics
                                          sum, pixel ready
 port buffers                 588a389     each kept port buffer beside its pin
-figures recorded             c8a4479     ``runs/signoff.csv`` on the final layouts; the
-                                         release run is ``make signoff`` from a clean clone
-                                         of this commit
+figures recorded             c8a4479     ``runs/signoff.csv`` on the final layouts
+review fixes                 cb478b5     ``make check-px-ready``; the eighth review's rows
+record fixed                 9cb1988     release 1.4's own-logic power row out of
+                                         ``runs/signoff.csv``; the release run is ``make
+                                         signoff`` from a clean clone of this commit
 ============================ =========== ===================================================
 
 1.2 Release 1.4 at 5.555 ns and what closed it
