@@ -153,7 +153,12 @@ port-register skew (flat)          0.190 ns      0.162 ns
 Power rises with the clock, and the energy of each workload stays within
 0.4% of release 1.4's at both levels, well within the goals of 10% over.
 The top's own logic takes 1.6% more energy than in release 1.4, for the
-pipeline registers and the stronger port buffers.
+pipeline registers and the stronger port buffers. The flat run of the top's
+workload through the four routed partitions (``make flat-power``) gives
+134.20 mW over 809,177 ns, 108,593 nJ against release 1.4's 107,951 nJ
+(111.40 mW over 969,037 ns), with each partition at 26.95 to 27.30 mW and
+the top's own cells and SRAMs at 25.66 mW
+(``runs/power/release_1_5_flat_power.txt``).
 
 1.5 Spares
 ----------

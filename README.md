@@ -37,7 +37,7 @@ Sign-off figures come from the whole sign-off of the final layouts
 | skew at port registers | the project's 0.270 ns in both modes | worst 0.162 ns (`make flat-skew`) | met |
 | read beat to engine SRAM write | 5 cycles | 3 edges after the transfer edge, worst of 44,064 beats (`make check-latency`) | met |
 | rate | `bench_px_per_kcycle` at least 885, partition `bench_cycles` at most 4,636, `workload_ns` at most 81,255 and 815,556 ns | 891 px/kcycle, 4,591 cycles, 80,464.77 ns and 809,117.31 ns (sign-off `goals`) | met |
-| energy | `workload_energy_nj` at most 4,011 (partition) and 183,546 (top), own logic at most 18,687 nJ | 3,633 nJ and 166,866 nJ, own logic 17,262 nJ (sign-off `goals`); power 45.15 mW and 206.23 mW at 180 MHz | met |
+| energy | `workload_energy_nj` at most 4,011 (partition) and 183,546 (top), own logic at most 18,687 nJ | 3,633 nJ and 166,866 nJ, own logic 17,262 nJ (sign-off `goals`); power 45.15 mW and 206.23 mW at 180 MHz; flat run of the workload through the four routed partitions 134.20 mW, 108,593 nJ against 107,951 nJ in release 1.4 (`make flat-power`) | met |
 | outline and pins | release 1.4's outline and pins at both levels, 7 mm2, 1.40 to 1.60 | partition 1,599.84 x 835.38 um, die 3,245.28 x 2,044.98 um (6.637 mm2, 1.59:1); sign-off `frozen` keeps ports, pin order, pins and outline against release 1.4's routed layouts rebuilt from its commit (`make release-start`); `make check-lef-frozen`, `make check-top-pins` | met |
 | partition utilization | 66% +- 1 point | 66.77% of the area open to cells (`make check-utilization`) | met |
 | function | the interface's behaviour; port timing only where the interface leaves it free | 12 top runs, 3 reset-sweep runs and 12 partition runs pass; every port not on the list `flow/port_trace_free.txt` equal to release 1.4's RTL at every edge of 8 bench runs, 4 runs whose stimulus follows the design's timing not compared (`make check-port-trace`) | met |
