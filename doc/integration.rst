@@ -227,16 +227,15 @@ check-handoff-timing`` holds them to flat timing within 10 ps. Those of
 ============== ============ ============
 corner         minimum      maximum
 ============== ============ ============
-slow           2.631 ns     5.608 ns
-typical        1.618 ns     4.488 ns
-fast           1.044 ns     3.854 ns
+slow           2.800 ns     5.795 ns
+typical        1.723 ns     4.605 ns
+fast           1.108 ns     3.925 ns
 ============== ============ ============
 
 Sign-off of the top reports its ``clk`` reference as 2.948 ns, 1.865 ns and
 1.240 ns at the slow, typical and fast corners, against the flat means of
 the table above. The chip's clock must reach ``clk`` early enough for these
-delays to hold as written. Pixel-input hold, the tightest port margin, is
-+0.083 ns in sign-off and passes in flat timing.
+delays to hold as written.
 
 Every port of a partition has a setup and hold budget, given in
 *esposende-fsp partition budgets*, which the partition's sign-off holds it
@@ -409,21 +408,21 @@ own supply pins.
 =================================== ============== ==============
 figure                              top            partition
 =================================== ============== ==============
-worst static drop, ``VDD``          0.130%         0.077%
-worst static drop, ``VSS``          0.127%         0.135%
+worst static drop, ``VDD``          0.119%         0.103%
+worst static drop, ``VSS``          0.190%         0.151%
 limit                               1.0%           2.0%
-power at the typical corner         172.2 mW       37.77 mW
-power of release 1.3                173.2 mW       38.03 mW
+power at the typical corner         206.2 mW       45.15 mW
+power of release 1.4 at 150 MHz     172.2 mW       37.77 mW
 =================================== ============== ==============
 
-The drops of the two levels add, 0.27% at most against 3% (``VSS``,
-0.127% + 0.135%, and ``VDD``, 0.130% + 0.077%). The top's sign-off power is that
+The drops of the two levels add, 0.34% at most against 3% (``VSS``,
+0.190% + 0.151%, and ``VDD``, 0.119% + 0.103%). The top's sign-off power is that
 of the sustained workload (top bench ``test=workload``) and counts each
 partition at its own bench run ``test=interior``, in which it searches block
 after block. Simulated flat on the same workload, in which the partitions
-wait on read data for much of each block, the block takes 111.4 mW, each
-partition 22.3 to 22.7 mW and the top's own cells and SRAMs 21.1 mW
-(``make flat-power``; 112.3 mW in release 1.3). The chip's own grid and
+wait on read data for much of each block, the block takes 134.2 mW, each
+partition 27.0 to 27.3 mW and the top's own cells and SRAMs 25.7 mW
+(``make flat-power``; 111.4 mW at 150 MHz in release 1.4). The chip's own grid and
 bumps above the block are not part of these figures.
 
 12 Spare cells
@@ -487,12 +486,12 @@ integration.
 14 Status
 =========
 
-Both levels pass sign-off on the layouts of release 1.4, with the frozen
-checks holding release 1.3's ports and pin order, and every check of the
-project's own passes, the partition's utilization of 66.20% included, as
-recorded in *Run record: release 1.4*. ``signoff/pending`` is empty. The
-hand-off views of release 1.4 replace those of release 1.3. The partition
-keeps its width, pins and pin order in a shorter outline, and the top keeps
-its width, ports, pin order and north pins in a shorter die, with the west
-and east pins moved as listed in section 3. The function at every port is
-release 1.3's.
+Both levels pass sign-off on the layouts of release 1.5 at 5.555 ns, with
+the frozen checks holding release 1.4's ports, pin order, pins and outline,
+and every check of the project's own passes, as recorded in *Run record:
+release 1.5* and *esposende-fsp release notes*, section 1.
+``signoff/pending`` is empty. The hand-off views of release 1.5 replace
+those of release 1.4 and are timed at 5.555 ns. Every pin keeps release
+1.4's place, so the block replaces release 1.4 in the chip as it stands.
+The function at the ports follows *esposende-fsp interface*, whose section
+10 gives the handshake timing that release 1.5 changes.

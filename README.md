@@ -45,7 +45,7 @@ Sign-off figures come from the whole sign-off of the final layouts
 | spare cells | about 1% of each level's cell area, every register within about 150 um of a cluster | partition 35 clusters, farthest register 140.8 um; top 38 clusters, 130.6 um (`make check-spares`) | met |
 | no cell that drives nothing | every placed logic cell drives a load | none at either level (`make check-unloaded`) | met |
 | cells | about 129,000 | 118,768 after synthesis (17,404 top + 4 x 25,341) | near the plan |
-| static IR drop | 3% per rail (2% partition, 1% top) | sign-off `ir` passes at both levels; 0.151% in the partition | met |
+| static IR drop | 3% per rail (2% partition, 1% top) | 0.103% (VDD) and 0.151% (VSS) in the partition, 0.119% and 0.190% at the top (sign-off `ir`) | met |
 | routing, DRC, LVS | no violation, every deck at both levels | 0 router rule and 0 antenna violations; sign-off `drc` (the kit's extra rules included at the top), `lvs` and `antenna` pass | met |
 | scan | full scan, chains shift | every chain shifts end to end (`make check-scan-shift`) | met |
 | clock gating | every gate closes when idle | all 249 top RTL gates closed in idle functional cycles (`make check-clock-gates`) | met |
