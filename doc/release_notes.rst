@@ -183,7 +183,18 @@ mutants``, and the whole ``--release`` runs count the main benches alone.
 1.7 State
 ---------
 
-The release run's result is given here when it ends.
+The release run is ``make signoff`` on a clean clone of 9cb1988 beside the
+locked files, with an empty home at eight threads. It gave SIGNOFF PASS at
+``fsp_engine`` (31 checks) and ``esposende_fsp`` (33 checks, the lock, the
+frozen checks against release 1.4, the goals, the six faults and the kit's
+extra DRC rules included), and every own check passed, the partition's
+utilization of 66.77% and the ``px_ready`` check included (*Run record:
+release 1.5*, section 4). The hand-off GDS are 2f0abc3a... (``esposende_fsp``)
+and c27be49c... (``fsp_engine``) by SHA-256, equal to the working
+checkout's. ``signoff/pending`` is empty. ``signoff run --release`` on the
+same clone is given in the run record. A first release run, of c8a4479,
+failed only the top's record check, on release 1.4's own-logic power row
+left in ``runs/signoff.csv``, which 9cb1988 removed.
 
 1.8 Not run
 -----------

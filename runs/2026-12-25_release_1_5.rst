@@ -174,5 +174,53 @@ level               setup slow   hold slow    setup fast   hold fast
 4 Sign-off
 ==========
 
-Sign-off's figures on the final layouts, recorded in ``runs/signoff.csv``,
-and the release run are given in the release notes' section 1.
+The figures were recorded with ``--record`` on the final layouts
+(c8a4479). The partition's first whole run on the working checkout failed
+DRC and LVS on a GDS streamed before its last layout, and passed both once
+the GDS was streamed again. The top's first recording left out the
+partitions' power, since their whole run at the default folder had not yet
+passed (25.62 mW instead of 206.23 mW), and was taken again after it.
+
+The first release run, ``make signoff`` on a clean clone of c8a4479, passed
+every step but the top's sign-off, whose record check failed on a row of
+release 1.4 that release 1.5 no longer measures::
+
+    FAIL  record       16 of 17 items passed, 0 s
+            fail measured: 1 recorded figures were not measured: own_logic_power_mw
+
+9cb1988 removed the row, and the release run was made again on a clean
+clone of it, beside the locked files, with an empty home at eight threads.
+Its step results are listed below (seconds).
+
+===================== ====== ======= ===================== ====== =======
+step                  result time    step                  result time
+===================== ====== ======= ===================== ====== =======
+synth                 PASS   36      check-px-ready        PASS   28
+route                 PASS   102     check-scan-shift      PASS   32
+gds                   PASS   11      sim-4state            PASS   6
+timing-routed         PASS   12      check-latency         PASS   18
+release-start         PASS   116     equiv-routed-top      PASS   9
+check-lef-frozen      PASS   4       equiv-routed-engine   PASS   24
+check-top-pins        PASS   5       index-proof           PASS   5
+check-floorplan       PASS   4       credit-survivor-proof PASS   3
+signoff-fsp_engine    PASS   799     check-clock-gates     PASS   42
+signoff-esposende_fsp PASS   1395    check-port-trace      PASS   109
+flat-timing           PASS   35      check-unloaded        PASS   4
+flat-skew             PASS   35      check-spares          PASS   5
+check-utilization     PASS   4       antenna-strict        see below
+check-period          PASS   5       power-report          see below
+check-cases           PASS   13      handoff               see below
+===================== ====== ======= ===================== ====== =======
+
+The two sign-off lines::
+
+    SIGNOFF PASS fsp_engine: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS esposende_fsp: 33 passed; not applicable: rebuilt
+
+Both levels' GDS equal the working checkout's by SHA-256 (2f0abc3a...
+``esposende_fsp``, c27be49c... ``fsp_engine``). ``signoff run --release``
+on the same clone gave ``SIGNOFF PASS fsp_engine: 31 passed``, with 26 of
+30 and 19 of 20 mutants caught by the partition's own bench.
+
+CI (``.ci/run``) passed on a clean clone of c85baf0 with an empty home in
+about 23 minutes.
