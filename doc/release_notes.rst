@@ -188,11 +188,13 @@ locked files, with an empty home at eight threads. It gave SIGNOFF PASS at
 ``fsp_engine`` (31 checks) and ``esposende_fsp`` (33 checks, the lock, the
 frozen checks against release 1.4, the goals, the six faults and the kit's
 extra DRC rules included), and every own check passed, the partition's
-utilization of 66.77% and the ``px_ready`` check included (*Run record:
-release 1.5*, section 4). The hand-off GDS are 2f0abc3a... (``esposende_fsp``)
+utilization of 66.77% and the ``px_ready`` check included: ``signoff: PASS,
+every step passed`` after 3,912 s of steps (*Run record: release 1.5*,
+section 4). The hand-off GDS are 2f0abc3a... (``esposende_fsp``)
 and c27be49c... (``fsp_engine``) by SHA-256, equal to the working
 checkout's. ``signoff/pending`` is empty. ``signoff run --release`` on the
-same clone is given in the run record. A first release run, of c8a4479,
+same clone passes at both levels (31 and 33 checks). Release 1.5 is signed
+off at 5.555 ns. A first release run, of c8a4479,
 failed only the top's record check, on release 1.4's own-logic power row
 left in ``runs/signoff.csv``, which 9cb1988 removed.
 

@@ -207,12 +207,13 @@ signoff-fsp_engine    PASS   799     check-clock-gates     PASS   42
 signoff-esposende_fsp PASS   1395    check-port-trace      PASS   109
 flat-timing           PASS   35      check-unloaded        PASS   4
 flat-skew             PASS   35      check-spares          PASS   5
-check-utilization     PASS   4       antenna-strict        see below
-check-period          PASS   5       power-report          see below
-check-cases           PASS   13      handoff               see below
+check-utilization     PASS   4       antenna-strict        PASS   974
+check-period          PASS   5       power-report          PASS   13
+check-cases           PASS   13      handoff               PASS   55
 ===================== ====== ======= ===================== ====== =======
 
-The two sign-off lines::
+``check-handoff-timing`` passed too (9 s). The run ended with ``signoff:
+PASS, every step passed`` after 3,912 s of steps. The two sign-off lines::
 
     SIGNOFF PASS fsp_engine: 31 passed; not applicable: rebuilt, levels, faults
     SIGNOFF PASS esposende_fsp: 33 passed; not applicable: rebuilt
@@ -220,7 +221,9 @@ The two sign-off lines::
 Both levels' GDS equal the working checkout's by SHA-256 (2f0abc3a...
 ``esposende_fsp``, c27be49c... ``fsp_engine``). ``signoff run --release``
 on the same clone gave ``SIGNOFF PASS fsp_engine: 31 passed``, with 26 of
-30 and 19 of 20 mutants caught by the partition's own bench.
+30 and 19 of 20 mutants caught by the partition's own bench, and ``SIGNOFF
+PASS esposende_fsp: 33 passed``. The power breakdowns of the run are kept in
+``runs/power/release_1_5_*.rst``.
 
 CI (``.ci/run``) passed on a clean clone of c85baf0 with an empty home in
 about 23 minutes.

@@ -23,7 +23,10 @@ AXI4 handshakes, frame-writer offer, statistics sum and pixel-ready decision
 are pipelined, the top's port buffers stand beside their pins, and the
 partition's port budgets are derived again for the shorter period. The
 release is described in `doc/release_notes.rst`; release 1.4 stays the
-150 MHz release and is buildable from its commit.
+150 MHz release and is buildable from its commit. `make signoff` from a
+clean clone of commit 9cb1988 gave SIGNOFF PASS at both levels at 5.555 ns
+with every own check passing, `signoff run --release` passes at both
+levels, and `signoff/pending` is empty: release 1.5 is signed off.
 
 The targets of the requirements and the figures measured are listed below.
 Sign-off figures come from the whole sign-off of the final layouts
@@ -52,7 +55,7 @@ Sign-off figures come from the whole sign-off of the final layouts
 | equivalence | routed netlist equal to RTL | sign-off `equiv` and `rtl`, `make equiv-routed`, `make index-proof`, `make credit-survivor-proof` | met |
 | coverage | 90% of lines and branches | 99.2% and 98.5% (partition, with the cadence bench), 99.65% and 99.47% (top) | met |
 | mutants | 85% of all, 70% of control | partition 27 of 30 and 20 of 20 (26 of 30 and 19 of 20 by its own bench, which binds at `--release`); top 28 of 30 and 17 of 20 | met |
-| sign-off | SIGNOFF PASS at both levels and the project's checks passing | see the release notes' section 1 for the release run | see release notes |
+| sign-off | SIGNOFF PASS at both levels and the project's checks passing | `make signoff` from a clean clone of commit 9cb1988 beside the locked files: SIGNOFF PASS at both levels (31 and 33 checks) with the lock check, the frozen checks against release 1.4, the rate and energy goals and the kit's extra DRC rules, and every own check passing; `signoff run --release` passes at both levels | signed off |
 
 No metal fill is drawn at either level, and the kit's density rules were
 not run; both are left to chip integration (`doc/integration.rst`,
