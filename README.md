@@ -69,7 +69,7 @@ the project's sign-off and judges each level from `signoff/`.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks: sign-off's lock, design, bench, mutant and coverage checks at both levels, the period check, the clock-gate check, the port-trace comparison with release 1.4's RTL, the flow at full size through detailed routing of both levels, the floorplan and spare checks, early sign-off, a fail on any router or antenna violation, negative routed slack that `signoff/pending` does not list or failing spare check, a cell that drives nothing, the proof of the routed netlists against the RTL, the index proof and the proof of the surviving credit mutant |
+| `make test` | the CI checks: sign-off's lock, design, bench, mutant and coverage checks at both levels, the period check, the clock-gate check, the `px_ready` check, the port-trace comparison with release 1.4's RTL, the flow at full size through detailed routing of both levels, the floorplan and spare checks, early sign-off, a fail on any router or antenna violation, negative routed slack that `signoff/pending` does not list or failing spare check, a cell that drives nothing, the proof of the routed netlists against the RTL, the index proof and the proof of the surviving credit mutant |
 | `make signoff` | rebuilds every level to GDS, runs the whole sign-off of the partition and then the top, and every project check below; outside CI |
 | `make handoff` | builds the hand-off views of both levels into `build/handoff/` with a SHA-256 manifest: GDS, LEF, Liberty and SPEF at each corner, synthesized and routed netlists, constraints in plain numbers for each mode and corner, budgets and integration notes |
 | `make check-handoff-timing` | times both levels flat from the hand-off files alone and compares every worst slack with flat timing, within 10 ps |
@@ -94,6 +94,7 @@ the project's sign-off and judges each level from `signoff/`.
 | `make sim-4state` | four-state reset simulation: no control output unknown after reset |
 | `make check-utilization`, `make check-floorplan` | utilization of the partition, and the placed design against the floorplan and scan targets and the die's aspect |
 | `make check-latency` | the 5-cycle read-beat bound |
+| `make check-px-ready` | every cycle of `px_ready` low traced to a cause that the interface allows |
 | `make bench`, `make model` | the top bench in the simulator, and the protocol models (outside CI) |
 
 `.ci/run` installs what it needs and calls `make test`.
