@@ -86,9 +86,11 @@ port                  dir   width clock        description
 ===================== ===== ===== ============ ============================================================
 
 Every output is driven from a register. Inputs are registered before any
-logic except ``px_valid`` and the AXI4 ``*ready`` and ``*valid`` handshakes,
-which follow the AXI4 and valid/ready rules exactly: a transfer takes place at
-a rising edge of ``clk`` at which both valid and ready are high.
+logic except ``px_valid``, ``px_sof`` and the AXI4 ``*ready`` and ``*valid``
+handshakes, which follow the AXI4 and valid/ready rules exactly: a transfer
+takes place at a rising edge of ``clk`` at which both valid and ready are
+high. From release 1.5, ``px_sof`` also selects the next ``px_ready`` through
+one multiplexer ahead of its register.
 
 ``m_axi_awsize``, ``m_axi_awburst``, ``m_axi_wstrb`` and ``m_axi_arburst`` are
 constant. ``m_axi_awid`` takes the values 0 to 4 and ``m_axi_arid`` 0 to 3, so
