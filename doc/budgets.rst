@@ -191,7 +191,7 @@ which covers a dispatcher or frame-constant register of the top up to about
 800 um from the pin segment. It is the engine's margin that shrinks, to
 about 1.55 ns on a path that it captures and 1.2 ns on one that it
 launches. ``rst_n`` drives about 5,300 reset pins in the engine
-through a buffer tree across the partition, so the engine gets 1.0 ns more of
+through a buffer tree across the partition, so the engine gets 0.8 ns more of
 the period for it, and the top, whose reset synchronizer stands at the band's
 centre within 500 um of every engine pin segment, keeps 2.5 ns. The top's
 placement holds the synchronizer there and gives the engines' ``rst_n`` pins

@@ -60,7 +60,9 @@ file                            contents                                        
 =============================== =================================================== ==============
 
 The corners are the kit's slow corner (1.08 V, 125 C), typical corner
-(1.20 V, 25 C) and fast corner (1.32 V, -40 C). Each level is extracted once
+(1.20 V, 25 C) and fast corner (1.32 V, -40 C). The kit supplies its SRAM
+views for the fast corner at 1.32 V, -55 C, and the flow and flat timing read
+them for that corner. Each level is extracted once
 with the kit's rules, and the slow and fast files carry its capacitance
 scaled to 1.12 and 0.88 times nominal, the maximum and minimum RC that
 sign-off uses.
@@ -349,7 +351,9 @@ waits until every earlier frame is done (``STATUS.DRAINING``). To change
 ``BASE`` and ``GEOMETRY`` together without a frame started between the two
 writes, clear ``CTRL.ENABLE``, wait for ``STATUS.BUSY`` to fall, write both
 and set ``CTRL.ENABLE`` again. When ``CTRL.ENABLE`` is cleared, no new frame
-starts and a frame whose input has begun completes.
+starts and a frame whose input has begun completes. ``CTRL.ENABLE`` must stay
+clear for at least 16 ``apb_pclk`` cycles for its next rise to restart the
+sequence. A shorter clear may not reach the main domain.
 
 9 Interrupts and status
 =======================

@@ -101,7 +101,8 @@ AXI4 master for the interconnect.
 =============
 
 The frame store is a region of 5 MB at the programmed ``BASE`` (a multiple of
-1 MB). The buffers lie at fixed offsets from it, as listed below.
+1 MB). ``BASE`` is at most 0xFFB0_0000, so that the region lies below 4 GB.
+The buffers lie at fixed offsets from it, as listed below.
 
 =================== =========== ========= ===================================
 buffer              offset      size      line stride
@@ -133,7 +134,8 @@ previous persisted map, read    persisted (N-1) mod 2
 persisted map, written          persisted N mod 2
 =============================== =====================
 
-Frame 0 reads neither the previous B-mode nor the previous persisted map.
+Frame 0 reads no template rows, and neither the previous B-mode nor the
+previous persisted map.
 
 3 Pixel stream
 ==============
@@ -201,7 +203,7 @@ transaction                 ID     size  bursts
 =========================== ====== ===== ==================================
 power line write            4      3     W/32 bursts of 8 beats a line
 decimated B-mode write      4      3     a half line of W/16 beats in bursts of up to 8
-template row read           e      2     16 bursts of 4 beats a block
+template row read           e      2     16 bursts of 4 beats a block, none in frame 0
 power row read              e      3     32 bursts of 8 beats a block
 window row read             e      3     up to 48 bursts of up to 6 beats a block
 warp row read               e      3     32 bursts of 8 (even dx) or 9 (odd dx) beats
@@ -284,7 +286,9 @@ responses, so no buffer of the old sequence is overwritten while it is read.
 A restart also clears the statistics history (6.3).
 
 When ``CTRL.ENABLE`` falls, no new frame starts. A frame whose input has
-begun is completed through processing.
+begun is completed through processing. ``CTRL.ENABLE`` must stay clear for at
+least 16 ``apb_pclk`` cycles for its next rise to restart the sequence. A
+shorter clear may not reach the main domain.
 
 6 Processing
 ============
@@ -399,10 +403,13 @@ offset  register        access reset       fields
 0x028   ``LAST``        RO     0x0000_8000 [7:0] P95, [15:8] MEAN (S >> 3), [31:16] WEIGHT of the last statistics
 ======= =============== ====== =========== =========================================================
 
-``STATUS.INPUT`` is high while a frame's input runs, ``PROCESSING`` while a
-frame is processed, ``DRAINING`` while a restart waits for earlier frames, and
-``BUSY`` while any of them or a statistics pass is under way. ``LAST.MEAN`` is
-0 while the history holds fewer than eight entries.
+``STATUS.INPUT`` is high from a frame's first pixel until the last write
+response of its input, ``PROCESSING`` while a frame is processed,
+``DRAINING`` while a restart waits for earlier frames, and ``BUSY`` while any
+of them or a statistics pass is under way. ``LAST.MEAN`` is S >> 3 of the
+frame's own decision (6.3), and 0 for a frame decided while the history held
+fewer than eight entries. ``LAST`` reads its reset value until the first
+statistics after a reset complete.
 
 The low byte of ``ID`` is the revision of the function that section 10
 lists. It reads 0x01 in releases 1.0 and 1.1 and 0x02 from release 1.2.
@@ -461,7 +468,7 @@ what each does alone.
 reset                        effect
 ============================ ================================================================
 ``rst_n`` alone              every frame in flight is lost, no AXI4 transaction is outstanding afterwards (the fabric is reset with it), histograms are cleared (3.3), history cleared, ``IRQ_STATUS``, ``FRAMES`` and ``LAST`` return to reset values. Configuration registers keep their values, and if ``CTRL.ENABLE`` is set the next frame is frame 0 of a new sequence.
-``apb_presetn`` alone        configuration registers return to their reset values, so ``ENABLE`` falls in the main domain within 16 ``apb_pclk`` cycles of the release (5.3). Until then the main domain keeps the last configuration it received, ``ENABLE`` included, with its frames and state.
+``apb_presetn`` alone        configuration registers return to their reset values, so ``ENABLE`` falls in the main domain within 16 ``apb_pclk`` cycles of the release (5.3). Until then the main domain keeps the last configuration it received, ``ENABLE`` included, with its frames and state. A clear of ``IRQ_STATUS`` that has not reached the main domain when ``apb_presetn`` is asserted may be lost.
 ============================ ================================================================
 
 While a domain is in reset, and until its synchronized release, no port of
