@@ -137,10 +137,18 @@ if {$sdc_mode eq "shift" || [info exists ::fsp_scan_free]} {
     set_input_delay {*}$main_outside -min 0.0          [get_ports rst_n]
     set_input_delay {*}$apb_outside  -max $test_budget [get_ports apb_presetn]
     set_input_delay {*}$apb_outside  -min 0.0          [get_ports apb_presetn]
+    if {$sdc_mode eq "func"} {
+        # With test mode off, rst_n also reaches the status copy's
+        # synchronizer on apb_pclk as data, which functional timing bounds
+        # from the port. Its test delay counts from clk and means nothing
+        # there.
+        set_false_path -from [get_ports rst_n] -to [get_clocks apb_pclk]
+    }
 } else {
     # Both resets are asserted asynchronously and released through a
     # two-stage synchronizer, so each keeps only a bound of one period of its
-    # own clock and no removal check.
+    # own clock and no removal check. rst_n also reaches the status copy's
+    # synchronizer on apb_pclk as data, which the same bound covers.
     set_max_delay $main_period -ignore_clock_latency -from [get_ports rst_n]
     set_false_path -hold -from [get_ports rst_n]
     set_max_delay $apb_period -ignore_clock_latency -from [get_ports apb_presetn]

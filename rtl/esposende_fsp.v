@@ -87,6 +87,9 @@ module esposende_fsp (
         .rst_n_out (apb_rst_n)
     );
 
+    // Clear of the status copy on apb_pclk, held off in test mode
+    wire status_clear_n = rst_n | scan_mode;
+
     // ------------------------------------------------------------------------
     // Registers and status
     // ------------------------------------------------------------------------
@@ -106,6 +109,7 @@ module esposende_fsp (
     fsp_apb_regs u_apb_regs (
         .apb_pclk       (apb_pclk),
         .apb_rst_n      (apb_rst_n),
+        .rst_n_pin      (status_clear_n),
         .apb_paddr      (apb_paddr),
         .apb_psel       (apb_psel),
         .apb_penable    (apb_penable),

@@ -5,6 +5,7 @@
 module fsp_apb_regs (
     input  wire        apb_pclk,
     input  wire        apb_rst_n,
+    input  wire        rst_n_pin,
     input  wire [11:0] apb_paddr,
     input  wire        apb_psel,
     input  wire        apb_penable,
@@ -297,17 +298,30 @@ module fsp_apb_regs (
         status_hold <= {last_word, frame_count, status_word, irq_status};
     end
 
+    // The receiving side mirrors the main domain, so the main reset pin, not
+    // the APB reset, clears it. The pin crosses as a level and clears it
+    // synchronously, so an APB reset alone leaves the copy running and no
+    // asynchronous reset meets a read of these registers.
+    wire main_running_apb;
+
+    fsp_sync #(.RESET_VALUE(1'b1)) u_main_reset_sync (
+        .clk   (apb_pclk),
+        .rst_n (1'b1),
+        .d     (rst_n_pin),
+        .q     (main_running_apb)
+    );
+
     fsp_sync #(.RESET_VALUE(1'b0)) u_status_req_sync (
         .clk   (apb_pclk),
-        .rst_n (apb_rst_n),
+        .rst_n (1'b1),
         .d     (status_req),
         .q     (status_req_apb)
     );
 
     wire capture_status = status_req_apb && !status_ack;
 
-    always @(posedge apb_pclk or negedge apb_rst_n) begin
-        if (!apb_rst_n)
+    always @(posedge apb_pclk) begin
+        if (!main_running_apb)
             status_ack <= 1'b0;
         else if (capture_status)
             status_ack <= 1'b1;
@@ -315,8 +329,8 @@ module fsp_apb_regs (
             status_ack <= 1'b0;
     end
 
-    always @(posedge apb_pclk or negedge apb_rst_n) begin
-        if (!apb_rst_n) begin
+    always @(posedge apb_pclk) begin
+        if (!main_running_apb) begin
             shadow_irq_status <= 5'h00;
             shadow_status     <= 4'h0;
             shadow_frames     <= 16'h0000;
