@@ -158,7 +158,7 @@ output_ns = [0.0, 10.0]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "main reset, asserted asynchronously and released through the two-stage synchronizer u_reset_main; scan mode bypasses it and shift times it as data"
+reason = "main reset, asserted asynchronously and released through the two-stage synchronizer u_reset_main; it also crosses to apb_pclk as a level through u_apb_regs.u_main_reset_sync, which clears the status copy synchronously; scan mode bypasses the first and holds the second off, and shift times it as data"
 
 [[crossing]]
 scheme = "reset"
@@ -201,12 +201,15 @@ reason = "scan flip-flops and chains are added by the layout's scan step, which 
 # Reset sweeps at the main period
 # ----------------------------------------------------------------------------
 # The reset runs' cases were sized at 6.666 ns and cover only part of the
-# handshake windows at the main period. These cases cover them whole.
+# handshake windows at the main period. These cases cover them whole. The
+# last one asserts apb_presetn alone across the status copy while frames
+# run, and its first read after each release must return the main domain's
+# STATUS, FRAMES, IRQ_STATUS or LAST rather than their reset values.
 [[extra_bench]]
 top       = "esposende_fsp_tb"
 files     = ["tb/fsp_tb_case.sv", "tb/fsp_tb_memory.sv", "tb/fsp_tb_axi_checker.sv", "tb/fsp_tb_pixel_source.sv", "tb/esposende_fsp_tb.sv"]
 timescale = "1ns/1ps"
-plusargs  = ["+test=reset_main_sweep", "+test=reset_apb_sweep", "+test=reset_both_sweep"]
+plusargs  = ["+test=reset_main_sweep", "+test=reset_apb_sweep", "+test=reset_both_sweep", "+test=reset_status_sweep"]
 
 # ----------------------------------------------------------------------------
 # Faults of the surge weight's bound and the identifier
