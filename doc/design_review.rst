@@ -24,7 +24,10 @@ requirements, the specification, the interface, the budgets, the locked
 benches and the kit's SRAM Liberty before the work started (a seventh
 review), and the changed design of release 1.5 was reviewed an eighth time
 from the requirements and the documents, with simulations of its own
-allowed.
+allowed. The change of release 1.5.1 to the status copy's reset was reviewed
+a ninth time, in its first form, from the requirements, the interface, the
+specification, the RTL and the constraints, with simulations and timing of
+its own allowed.
 Each finding was shown on a concrete case worked through the plan by hand.
 Nothing was run in any review, so each finding is covered by the run or
 check named in its row. The fixes of the first two reviews are part of the
@@ -34,7 +37,7 @@ the specification and the budgets.
 Rows R1 to R11 come from the first review, rows S1 to S5 from the second,
 rows T1 to T5 from the third, rows U1 to U6 from the fourth, rows V1 to V8
 from the fifth, rows W1 to W10 from the sixth, rows X1 to X5 from the
-seventh and rows Y1 and on from the eighth. The runs are named as in *esposende-fsp test
+seventh, rows Y1 to Y4 from the eighth and rows Z1 to Z5 from the ninth. The runs are named as in *esposende-fsp test
 plan*, section 2, by bench and plusargs. A run marked "passes" was seen to
 pass on the current design, one marked "not run yet" is planned and has no
 result, a case marked "not covered yet" has no run that shows it, and one
@@ -647,3 +650,55 @@ covering run.
      - low
      - The test plan says 0.345 ns.
      - top bench ``test=reset_apb`` and ``test=reset_apb_sweep`` (pass)
+   * - Z1
+     - In the first form the status copy's reset was ``rst_n`` or
+       ``apb_presetn`` through a third reset synchronizer. In shift, test
+       mode bypasses it, so ``rst_n``, timed from ``clk``, reached 62 reset
+       pins on ``apb_pclk`` under the crossings' 5.555 ns bound and missed
+       it by up to 6.97 ns.
+     - high
+     - The copy is cleared synchronously from a level synchronizer of
+       ``rst_n`` on ``apb_pclk``, whose input test mode holds high, so no
+       reset crosses the domains in shift.
+     - sign-off ``slack`` in shift at the top (passes)
+   * - Z2
+     - In the first form the copy's reset was low only while both pins
+       were, so ``apb_presetn`` held for 400 ns with ``rst_n`` falling
+       0.1 ns before its release gave a 0.1 ns pulse, under the reset
+       pulse width of the kit's flip-flops, on the synchronizer and 57
+       copy bits.
+     - medium
+     - No reset of the copy is built from two pins. The level synchronizer
+       clears it synchronously, so a short overlap at most delays the clear
+       by one ``apb_pclk`` cycle.
+     - top bench ``test=reset_both`` and ``test=reset_status_sweep``
+       (pass)
+   * - Z3
+     - A main reset alone left the copy holding the frames and statistics
+       of before the reset (``FRAMES`` 0x2, ``LAST`` 0x8000_00F3 with
+       ``rst_n`` held 2,000 ns), values older than 16 ``apb_pclk`` cycles,
+       and the first read after the release still returned them.
+     - medium
+     - The copy is cleared within 4 ``apb_pclk`` cycles of the assertion of
+       ``rst_n``, so reads during and after it return the main domain's
+       reset values (*esposende-fsp interface*, section 7.3).
+     - top bench ``test=reset_status_sweep``, its ``rst_n`` steps (pass;
+       19 of 19 failed on release 1.5's RTL)
+   * - Z4
+     - No run read a main-domain register as the first access after a
+       reset, and every case read waits 60 ``clk`` cycles after a reset, so
+       release 1.5's RTL passed every reset run.
+     - medium
+     - The top bench takes a command that makes the first access after the
+       next reset a read of a given register with an expected value, and
+       ``test=reset_status_sweep`` reads ``STATUS``, ``FRAMES``,
+       ``IRQ_STATUS`` and ``LAST`` first after each reset alone.
+     - top bench ``test=reset_status_sweep`` (passes; all 92 first reads
+       failed on release 1.5's RTL)
+   * - Z5
+     - The interface (sections 7.3 and 8.1), the specification (6.5, 7.1
+       and 7.2), the constraints' comments and the crossing reasons still
+       described a copy reset by the APB reset.
+     - low
+     - All of them describe the copy's clear from ``rst_n``.
+     - read against the RTL

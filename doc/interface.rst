@@ -85,6 +85,14 @@ port                  dir   width clock        description
 ``scan_out``          out   5                  chain outputs
 ===================== ===== ===== ============ ============================================================
 
+In functional mode ``clk`` runs at up to 180 MHz and ``apb_pclk`` at up to
+50 MHz. The bounds in ``apb_pclk`` cycles of sections 7 and 8 hold at these
+rates. They hold for any rates at which ``clk`` is at least as fast as
+``apb_pclk`` while each synchronizer settles in its first stage. One that
+settles a cycle late adds a cycle of its clock, and the bound on a read's
+age then holds while ``clk`` runs at least 8/3 times as fast as
+``apb_pclk``.
+
 Every output is driven from a register. Inputs are registered before any
 logic except ``px_valid``, ``px_sof`` and the AXI4 ``*ready`` and ``*valid``
 handshakes, which follow the AXI4 and valid/ready rules exactly: a transfer
@@ -176,15 +184,19 @@ pixels between frames without ``px_sof``     accepted and discarded, no error
 ``px_ready`` is low in these cases only:
 
 * while ``rst_n`` is asserted and until the synchronized reset is released,
-  and then for the 256-cycle clearing of both histogram SRAMs (256 cycles at
-  least, counted from the first cycle after the synchronized release);
+  and then for the 256-cycle clearing of both histogram SRAMs, 257 cycles in
+  all from the synchronized release;
 * when the next pixel could start a frame (the input is between frames) and
   frame N may not start yet: frame-done of frame N-2 has not been reached, or
   the frame is the first after a restart or enable and an earlier frame is not
   yet done with all its reads and writes complete;
 * inside a frame, when the frame writer's buffer is full. This happens when
-  the AXI4 write channel is held off, and when 16 input bursts are waiting
-  for their write responses, the most that the frame writer tracks.
+  the AXI4 write channel is held off or carries the engines' bursts, and
+  when 16 input bursts are waiting for their write responses, the most that
+  the frame writer tracks.
+
+``px_ready`` is decided one cycle ahead of the pixel that it admits, so it
+follows these causes with the lags of section 7.5.
 
 4 AXI4 master
 =============
@@ -259,7 +271,7 @@ the order in which the bursts were issued, not to the frame in input when it
 arrives.
 
 At frame-done, ``status_frame_done`` pulses for one cycle, ``FRAMES``
-increments and ``IRQ_STATUS.FRAME_DONE`` is set.
+increments and ``IRQ_STATUS.FRAME_DONE`` is set, all in one cycle (7.5).
 
 5.2 Frame context
 -----------------
@@ -380,7 +392,11 @@ without wait states, in the first cycle of its access phase. ``apb_pslverr`` is 
 an address that is not in the table, whose write is dropped and whose read
 data is 0. ``apb_pstrb`` selects the bytes that a write changes. While
 ``apb_presetn`` is asserted and until its synchronized release,
-``apb_pready`` is low.
+``apb_pready`` is low. It rises at the third ``apb_pclk`` edge after
+``apb_presetn`` rises, or the fourth where the synchronizer's first stage
+settles late. From then on every access completes without wait states, the
+first included, and a read of ``STATUS``, ``FRAMES``, ``LAST`` or
+``IRQ_STATUS`` returns the main domain's values (7.3).
 
 7.2 Map
 -------
@@ -422,9 +438,18 @@ domain through a four-phase request and acknowledge handshake, repeated for as
 long as both domains are out of reset, so a write takes effect in the main
 domain within 16 ``apb_pclk`` cycles. The read-only registers and
 ``IRQ_STATUS`` live on ``clk`` and reach the read data through a second
-handshake in the other direction, so a read returns values at most 16
-``apb_pclk`` cycles old. A write of ones to ``IRQ_STATUS`` clears those bits in
-the main domain within 16 ``apb_pclk`` cycles, through the first handshake.
+handshake in the other direction, repeated for as long as the main domain is
+out of reset, so a read returns values at most 16 ``apb_pclk`` cycles old.
+A write of ones to ``IRQ_STATUS`` clears those bits in the main domain within
+16 ``apb_pclk`` cycles, through the first handshake.
+
+The copies that reads return follow the main domain's reset, not the APB
+domain's. ``apb_presetn`` alone neither clears nor stops them, so the first
+access after its release returns values at most 16 ``apb_pclk`` cycles old.
+``rst_n`` clears them within 4 ``apb_pclk`` cycles of its assertion, so while
+it is asserted, and after its release until the main domain changes them,
+reads of ``STATUS``, ``FRAMES``, ``LAST`` and ``IRQ_STATUS`` return their
+reset values.
 Each handshake carries its payload from holding registers that the sending
 domain's reset does not clear and that change only while the receiver cannot
 be sampling them.
@@ -451,6 +476,37 @@ read requests of several engines                       order is free (round robi
 write bursts of several sources                        order is free (round robin), each burst whole
 ====================================================== =====================================================
 
+7.5 Lags
+--------
+
+The lags between an event and the outputs that follow it are listed below,
+in ``clk`` edges counted from the edge at which the event's transfer or
+register load takes place.
+
+============================================== ============================================= ==============================
+event                                          output                                        lag, most
+============================================== ============================================= ==============================
+``status_frame_done`` of frame N-2, or the     ``px_ready`` high for frame N's first pixel   2
+end of a drain
+the write channel accepting again inside a     ``px_ready`` high                             95 while fewer than 16 input
+frame                                                                                        bursts await responses,
+                                                                                             otherwise free
+synchronized release of ``rst_n``              ``px_ready`` high                             257, exactly
+last write response of a frame                 ``status_frame_done``, ``FRAMES``,            7
+                                               ``IRQ_STATUS.FRAME_DONE``
+last pixel of a frame                          ``LAST``, ``status_surge``,                   271, or 295 for a surge frame
+                                               ``IRQ_STATUS.SURGE``
+first pixel of a frame                         ``status_busy`` high                          2
+last write response of the last frame          ``status_busy`` low                           8, or 10 after a drain
+error response or misplaced pixel marker       ``status_error`` high                         3
+``IRQ_STATUS`` or ``IRQ_ENABLE`` change in     ``status_irq``                                1
+the main domain
+============================================== ============================================= ==============================
+
+The lag of ``px_ready`` inside a frame is free once 16 input bursts await
+their write responses, because the frame writer then waits for a response.
+Registers reached over APB add the age of a read (7.3).
+
 8 Resets and modes
 ==================
 
@@ -467,8 +523,8 @@ what each does alone.
 ============================ ================================================================
 reset                        effect
 ============================ ================================================================
-``rst_n`` alone              every frame in flight is lost, no AXI4 transaction is outstanding afterwards (the fabric is reset with it), histograms are cleared (3.3), history cleared, ``IRQ_STATUS``, ``FRAMES`` and ``LAST`` return to reset values. Configuration registers keep their values, and if ``CTRL.ENABLE`` is set the next frame is frame 0 of a new sequence.
-``apb_presetn`` alone        configuration registers return to their reset values, so ``ENABLE`` falls in the main domain within 16 ``apb_pclk`` cycles of the release (5.3). Until then the main domain keeps the last configuration it received, ``ENABLE`` included, with its frames and state. A clear of ``IRQ_STATUS`` that has not reached the main domain when ``apb_presetn`` is asserted may be lost.
+``rst_n`` alone              every frame in flight is lost, no AXI4 transaction is outstanding afterwards (the fabric is reset with it), histograms are cleared (3.3), history cleared, ``IRQ_STATUS``, ``FRAMES`` and ``LAST`` return to reset values, and reads return them within 4 ``apb_pclk`` cycles of the assertion (7.3). Configuration registers keep their values, and if ``CTRL.ENABLE`` is set the next frame is frame 0 of a new sequence.
+``apb_presetn`` alone        configuration registers return to their reset values, so ``ENABLE`` falls in the main domain within 16 ``apb_pclk`` cycles of the release (5.3). Until then the main domain keeps the last configuration it received, ``ENABLE`` included, with its frames and state. A clear of ``IRQ_STATUS`` that has not reached the main domain when ``apb_presetn`` is asserted may be lost. ``STATUS``, ``FRAMES``, ``LAST`` and ``IRQ_STATUS`` go on following the main domain, and the first access after the release returns them at most 16 ``apb_pclk`` cycles old (7.3).
 ============================ ================================================================
 
 While a domain is in reset, and until its synchronized release, no port of

@@ -47,7 +47,7 @@ In all the design holds about 128,500 cells (26,500 + 4 x 25,500) and
 
 ``LANES`` is the number of SAD lanes in each engine. It may be 8, 16 or 32,
 and 32 is planned. Each lane evaluates one candidate displacement at four
-pixels a cycle, so a block search takes 65,536/``LANES`` cycles.
+pixels a cycle, so a block search takes 65,536/``LANES`` cycles of passes.
 ``LANES`` is fixed when the first synthesis has counted the cells and their
 area. Section 10.1 shows that 16 is the smallest value that reaches the
 throughput target.
@@ -147,7 +147,7 @@ from the frame's edges.
      - 288
    * - search 1,024 displacements, -16 to +15 half-resolution pixels in x and y
      -
-     - none, 65,536/``LANES`` cycles
+     - none, 65,536/``LANES`` cycles of passes
      - 0
    * - fetch warp, the previous persisted map at twice the winning offset
      - ``persist_0`` or ``persist_1`` 256x64, ping-pong by block
@@ -205,16 +205,20 @@ compares the lane sums at the end of each pass. All SRAM reads are registered
 at the SRAM's pins, because the macros' clock-to-output is about 5.2 to 5.5 ns
 at the slow corner, and the second row register hides the extra cycle.
 
-A search has 32 x 32/``LANES`` passes, that is 65,536/``LANES`` cycles. The
+A search takes a 4-cycle preload of the first window row and then
+32 x 32/``LANES`` passes, that is 65,536/``LANES`` cycles of passes. Besides
+its passes and stalls a block takes up to 13 + ``LANES`` cycles more: the
+start cycle, the preload, seven cycles for the last read to reach the lane
+sums, one cycle a lane for the minimum unit and one for its result. The
 cycles a block are listed below for each allowed value.
 
-========= ======== ================= ============== ======================
-``LANES`` passes   cycles of passes  stalls, most   cycles a block, most
-========= ======== ================= ============== ======================
-8         128      8,192             352            8,544
-16        64       4,096             352            4,448
-32        32       2,048             352            2,400
-========= ======== ================= ============== ======================
+========= ======== ================= ============== ========= ======================
+``LANES`` passes   cycles of passes  stalls, most   overhead  cycles a block, most
+========= ======== ================= ============== ========= ======================
+8         128      8,192             352            21        8,565
+16        64       4,096             352            29        4,477
+32        32       2,048             352            45        2,445
+========= ======== ================= ============== ========= ======================
 
 3.4 Eligibility and ties
 ------------------------
@@ -511,8 +515,21 @@ The two clocks share no paths but the two handshakes of ``fsp_apb_regs``
 and the reset synchronizers. One handshake copies the configuration registers
 and ``IRQ_STATUS`` clears to ``clk``. The other copies the read-only
 registers and ``IRQ_STATUS`` back to ``apb_pclk``. Both use a four-phase
-request and acknowledge through ``fsp_sync``, repeated for as long as both
-domains are out of reset, so either side recovers from its own reset alone.
+request and acknowledge through ``fsp_sync``. The configuration copy is
+repeated for as long as both domains are out of reset, and the status copy
+for as long as the main domain is, so either side recovers from its own
+reset alone.
+
+The status copy's receiving side on ``apb_pclk`` (its request synchronizer,
+its acknowledge and the registers that reads return) mirrors the main
+domain, so the APB reset does not touch it. ``rst_n`` crosses to ``apb_pclk``
+as a level through a third ``fsp_sync`` and clears it synchronously, within
+4 ``apb_pclk`` cycles of its assertion. An APB reset alone then leaves the
+copy running, and the first read after it current, and no asynchronous reset
+meets a read of these registers. No reset is built from both reset pins,
+since a short overlap of the two would give a pulse under the flip-flops'
+minimum reset width. In test mode the level is held high, so no reset
+crosses the domains in shift.
 
 Each handshake carries its payload from holding registers that the sending
 domain's reset does not clear. The sender rewrites them only while the
@@ -532,7 +549,8 @@ and the receiver could capture a mixture of old and cleared values
 ``rst_n`` resets the main domain and is also the AXI4 interface's reset, so
 the frame-store fabric is reset with it. ``apb_presetn`` resets the APB
 domain. Both are asserted asynchronously and released through a two-stage
-synchronizer (``fsp_reset_sync``) in their own domain. Each engine receives
+synchronizer (``fsp_reset_sync``) in their own domain. ``rst_n`` also clears
+the status copy on ``apb_pclk`` through a level synchronizer (6.5). Each engine receives
 the top's synchronized main reset. The table below summarizes what each
 reset does alone. *esposende-fsp interface*, section 8.1, gives the exact
 outcome.
@@ -548,11 +566,13 @@ outcome.
        afterwards. Histograms, history, ``IRQ_STATUS``, ``FRAMES`` and
        ``LAST`` return to their reset values. Configuration registers keep
        their values, and with ``CTRL.ENABLE`` set the next frame is frame 0 of
-       a new sequence.
+       a new sequence. Reads of the status registers return reset values
+       within 4 ``apb_pclk`` cycles of the assertion.
    * - ``apb_presetn`` alone
      - Configuration registers return to their reset values, so ``ENABLE``
        falls in the main domain within 16 ``apb_pclk`` cycles of the release.
-       The main domain keeps its frames and state.
+       The main domain keeps its frames and state, and the status copy keeps
+       following it.
 
 While a domain is in reset, and until its synchronized reset is released, no
 port of that domain accepts a transfer. ``px_ready``, ``m_axi_rready``,
@@ -566,16 +586,19 @@ data valids. After the release of ``rst_n``, ``px_ready`` stays low for the
 Each reset must be held low for at least 8 cycles of ``apb_pclk`` and
 8 cycles of ``clk``, which is 160 ns in functional mode
 (*esposende-fsp interface*, section 8.1). The length follows from the two
-handshakes of section 6.5. A reset of one domain puts its side of both
-handshakes into the reset state, and the other domain must see that state
-before the release, or the two sides would resume out of step. A level
+handshakes of section 6.5. A reset of the main domain puts its side of both
+handshakes into the reset state, and a reset of the APB domain its side of
+the configuration handshake. The other domain must see that state before
+the release, or the two sides would resume out of step. The status copy's
+clear must also pass its level synchronizer, which takes at most three
+``apb_pclk`` cycles. A level
 crosses a two-stage synchronizer in at most three cycles of the receiving
 clock, two stages and one cycle of phase. For a handshake to return to a
 state that both sides agree on, the reset level must cross to the other
 domain and the other domain's answer must cross back, which takes at most six
 cycles of the slower clock. The two handshakes run in parallel. Eight cycles
 leave two cycles of margin, and 8 cycles of ``apb_pclk`` (160 ns) also
-cover 8 cycles of ``clk`` (53 ns). With both clocks at 25 MHz the same rule
+cover 8 cycles of ``clk`` (44.4 ns at 5.555 ns). With both clocks at 25 MHz the same rule
 gives 320 ns.
 
 7.3 Pixel link after reset
@@ -1169,9 +1192,9 @@ carries 229 frames a second (150 MHz x 0.8/524,288), a margin of 14% over
 200. The 180 MHz grade of release 1.5 carries 275 frames a second at the
 same rate, 14% over 240 frames a second, which need 157.3 MHz.
 
-The search gives four engines 4 x 1,024 pixels in 65,536/``LANES`` cycles,
-that is ``LANES``/16 pixels a cycle, less the load stalls of at most 352
-cycles a block. The read channel carries at most one beat a cycle, and a block
+The search gives four engines 4 x 1,024 pixels in 65,536/``LANES`` +
+13 + ``LANES`` cycles (section 3.3), a little under ``LANES``/16 pixels a
+cycle, less the load stalls of at most 352 cycles a block. The read channel carries at most one beat a cycle, and a block
 needs 864 to 896 read beats, so the channel limits the rate to 1,024/864 =
 1.18 pixels a cycle at best and 1,024/896 = 1.14 when every winning dx is odd.
 The rate for each value of ``LANES`` is the lower of the two bounds, as listed
@@ -1180,9 +1203,9 @@ below.
 ========= ================ ========================= ================== =============
 ``LANES`` search, no stall search, 352 stalls        read channel       rate, at most
 ========= ================ ========================= ================== =============
-8         0.50             0.48 (4,096/8,544)        1.14 to 1.18       0.48 to 0.50
-16        1.00             0.92 (4,096/4,448)        1.14 to 1.18       0.92 to 1.00
-32        2.00             1.71 (4,096/2,400)        1.14 to 1.18       1.14 to 1.18
+8         0.50             0.48 (4,096/8,565)        1.14 to 1.18       0.48 to 0.50
+16        0.99             0.91 (4,096/4,477)        1.14 to 1.18       0.91 to 0.99
+32        1.96             1.68 (4,096/2,445)        1.14 to 1.18       1.14 to 1.18
 ========= ================ ========================= ================== =============
 
 At 32 lanes the read channel sets the rate, and at 16 the search with its
