@@ -284,6 +284,55 @@ if {[info exists block_insertion]} {
 }
 
 # ----------------------------------------------------------------------------
+# Late port registers
+# ----------------------------------------------------------------------------
+# Where the level names them, port registers whose input path is the long
+# one of the two are clocked port_register_lag after the registers' mean,
+# both taken at the late arrival. A register whose tree arrival is earlier
+# gets a delay buffer beside its clock pin. The W channel's registers met 0.035 ns from the W ready pin with
+# 0.277 ns to spare toward their data pins, and the tree's own choice moved
+# them between 0.07 and 0.22 ns after the mean from one layout to the next.
+proc pin_arrival {pin} {
+    get_property $pin arrival_max_rise
+}
+
+if {[info exists late_port_registers]} {
+    estimate_parasitics -placement
+    set arrivals {}
+    foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell ref_name] in [concat $sram_masters $block_masters]
+            || [llength [get_pins -quiet -of_objects $cell -filter "name == GCLK"]]} {
+            continue
+        }
+        lappend arrivals [pin_arrival $pin]
+    }
+    set late_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set late_aim  [expr {$late_mean + $port_register_lag}]
+    set delayed 0
+    foreach pin [get_pins -of_objects [get_cells $late_port_registers] -filter "name == CLK"] {
+        if {[pin_arrival $pin] >= $late_aim - $port_register_step / 2} {
+            continue
+        }
+        set name  [string map {. _ [ _ ] _ $ _} [get_full_name [get_cells -of_objects $pin]]]
+        set box   [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] getBBox]
+        insert_buffer -buffer_cell $port_register_delay_cell -load_pins $pin \
+            -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+            -buffer_name ${name}_clock_delay -net_name ${name}_clock
+        incr delayed
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set arrivals {}
+    foreach pin [get_pins -of_objects [get_cells $late_port_registers] -filter "name == CLK"] {
+        lappend arrivals [expr {[pin_arrival $pin] - $late_mean}]
+    }
+    set arrivals [lsort -real $arrivals]
+    puts [format "cts: %d late port registers, %d delayed, %.3f to %.3f ns after the mean (aim %.3f)" \
+        [llength $arrivals] $delayed [lindex $arrivals 0] [lindex $arrivals end] $port_register_lag]
+}
+
+# ----------------------------------------------------------------------------
 # Far sinks of a leaf
 # ----------------------------------------------------------------------------
 # A cluster can take a few registers from the far side of an SRAM row. Their

@@ -168,6 +168,15 @@ set keep_port_buffers   1
 set port_input_cell     sg13g2_buf_4
 set port_output_cell    sg13g2_buf_8
 
+# Of the north inputs, the AXI4 ready and valid handshakes alone have logic
+# ahead of their registers, and each fans out across the band, so their
+# buffers are the strongest.
+set port_handshake_inputs {m_axi_awready m_axi_wready m_axi_arready m_axi_rvalid m_axi_bvalid}
+set port_handshake_cell   sg13g2_buf_16
+
+# The W channel's output buffers sit beside their port registers
+set port_buffers_at_registers {m_axi_wdata* m_axi_wlast m_axi_wvalid}
+
 # Three rows along the north edge stay empty for the wires of its 392 pins.
 # Filled with port registers and repair buffers at the 5.555-ns period, the
 # strip overflowed global routing with 26 to 93 gcell edges short of tracks.
@@ -211,3 +220,11 @@ set sram_clock_advance 0.9
 set sram_clock_reach   350.0
 set sram_clock_step    0.08
 set sram_clock_trim    1.0
+
+# The W channel's port registers take the W ready input through their next
+# value and drive the data pins beside their output buffers, so the slack of
+# the first path is the smaller and they are clocked late.
+set late_port_registers      {u_axi_master.m_axi_wdata* u_axi_master.m_axi_wlast* u_axi_master.m_axi_wvalid*}
+set port_register_lag        0.18
+set port_register_step       0.15
+set port_register_delay_cell sg13g2_buf_2

@@ -113,40 +113,178 @@ source $flow_dir/scan_stitch.tcl
 buffer_ports -inputs -buffer_cell $port_input_cell
 buffer_ports -outputs -buffer_cell $port_output_cell
 
-# Where the level keeps them, each port buffer goes beside its pin, inside
-# the core and below any keep-out, and the port's own net is kept as it is,
-# so that repair buffers its inner net and leaves the wire to the pin short.
+# Where the level keeps them, each port buffer goes near its pin, and the
+# port's own net is kept as it is, so that repair buffers its inner net and
+# leaves the wire to the pin short. An input's buffer takes the free row
+# site nearest its pin, found from the rows and placement blockages, since a
+# buffer left on a partition for legalization went wherever rows had room,
+# up to 1,400 um of wire from its pin, where the external driver drives the
+# whole wire. The inputs take their sites in order of their worst setup
+# slack at placement, so the few free sites near the north pins, above the
+# channel between the partitions, go to the tightest paths.
 if {$keep_port_buffers} {
     set block [ord::get_db_block]
-    set dbu   [$block getDbUnitsPerMicron]
-    set core  [$block getCoreArea]
-    set top   [expr {[$core yMax] - round([expr {[info exists north_pin_keepout] ? $north_pin_keepout : 0.0}] * $dbu)}]
-    set placed 0
+
+    # Free stretches of each row
+    set stretches {}
+    foreach row [$block getRows] {
+        set box   [$row getBBox]
+        set free  [list [list [$box xMin] [$box xMax]]]
+        foreach blockage [$block getBlockages] {
+            set cut [$blockage getBBox]
+            if {[$cut yMin] >= [$box yMax] || [$cut yMax] <= [$box yMin]} {
+                continue
+            }
+            set kept {}
+            foreach stretch $free {
+                lassign $stretch x0 x1
+                if {[$cut xMax] <= $x0 || [$cut xMin] >= $x1} {
+                    lappend kept $stretch
+                    continue
+                }
+                if {[$cut xMin] > $x0} { lappend kept [list $x0 [$cut xMin]] }
+                if {[$cut xMax] < $x1} { lappend kept [list [$cut xMax] $x1] }
+            }
+            set free $kept
+        }
+        foreach stretch $free {
+            lappend stretches [list [$box yMin] {*}$stretch [$row getSpacing] [$box xMin]]
+        }
+    }
+
+    # Port buffers, inputs by worst slack
+    estimate_parasitics -placement
+    set core       [$block getCoreArea]
+    set north_edge [expr {[$core yMax] - round([expr {[info exists north_pin_keepout] ? $north_pin_keepout : 0.0}] * [$block getDbUnitsPerMicron])}]
+    set ports {}
     foreach bterm [$block getBTerms] {
         if {[$bterm getSigType] in {POWER GROUND CLOCK} || [$bterm getNet] eq "NULL"} {
             continue
         }
-        set buffers {}
-        foreach iterm [[$bterm getNet] getITerms] {
-            if {[string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
-                lappend buffers [$iterm getInst]
-            }
-        }
-        if {[llength $buffers] != 1 || [llength [[$bterm getNet] getITerms]] != 1} {
+        set iterms [[$bterm getNet] getITerms]
+        if {[llength $iterms] != 1 || ![string match sg13g2_buf* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
             continue
         }
-        set buffer [lindex $buffers 0]
-        set master [$buffer getMaster]
-        set box [$bterm getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2 - [$master getWidth] / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2 - [$master getHeight] / 2}]
-        set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
-        set y [expr {max([$core yMin], min($y, $top - [$master getHeight]))}]
-        $buffer setLocation $x $y
+        set buffer [[lindex $iterms 0] getInst]
         set_dont_touch [get_nets [[$bterm getNet] getName]]
+        if {[info exists port_handshake_inputs] && [$bterm getName] in $port_handshake_inputs} {
+            $buffer swapMaster [[ord::get_db] findMaster $port_handshake_cell]
+        }
+
+        # An output's buffer goes under its pin, and legalization puts it
+        # beside the port register that placement has drawn there.
+        if {[$bterm getIoType] ne "INPUT"} {
+            set box [$bterm getBBox]
+            set master [$buffer getMaster]
+            set x [expr {([$box xMin] + [$box xMax]) / 2 - [$master getWidth] / 2}]
+            set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
+            set y [expr {max([$core yMin], min(([$box yMin] + [$box yMax]) / 2, $north_edge) - [$master getHeight])}]
+            $buffer setLocation $x $y
+            continue
+        }
+        set paths  [find_timing_paths -through [get_ports [$bterm getName]] -path_delay max]
+        set slack  [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1.0}]
+        lappend ports [list $slack $bterm $buffer]
+    }
+
+    set placed 0
+    set moved  0.0
+    set firm   {}
+    foreach entry [lsort -real -index 0 $ports] {
+        lassign $entry slack bterm buffer
+        set master [$buffer getMaster]
+        set width  [$master getWidth]
+        set box    [$bterm getBBox]
+        set pin_x  [expr {([$box xMin] + [$box xMax]) / 2}]
+        set pin_y  [expr {([$box yMin] + [$box yMax]) / 2}]
+        set best   {}
+        set index  0
+        foreach stretch $stretches {
+            lassign $stretch y x0 x1 site origin
+            if {$x1 - $x0 >= $width} {
+                set x [expr {max($x0, min($pin_x - $width / 2, $x1 - $width))}]
+                set x [expr {$origin + int(ceil(double($x - $origin) / $site)) * $site}]
+                if {$x + $width <= $x1} {
+                    set distance [expr {abs($x + $width / 2 - $pin_x) + abs($y - $pin_y)}]
+                    if {$best eq "" || $distance < [lindex $best 0]} {
+                        set best [list $distance $index $x $y]
+                    }
+                }
+            }
+            incr index
+        }
+        if {$best eq ""} {
+            error "place: no free row site for the buffer of [$bterm getName]"
+        }
+        lassign $best distance index x y
+
+        # The stretch loses the buffer's sites
+        lassign [lindex $stretches $index] y x0 x1 site origin
+        set pieces {}
+        if {$x > $x0} { lappend pieces [list $y $x0 $x $site $origin] }
+        if {$x + $width < $x1} { lappend pieces [list $y [expr {$x + $width}] $x1 $site $origin] }
+        set stretches [lreplace $stretches $index $index {*}$pieces]
+
+        if {$placed < 8} {
+            puts [format "place: %-16s slack %6.3f ns, buffer %.0f um from its pin" [$bterm getName] \
+                $slack [expr {double($distance) / [$block getDbUnitsPerMicron]}]]
+        }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus FIRM
+        lappend firm $buffer
+        set moved [expr {$moved + $distance}]
         incr placed
     }
-    puts "place: $placed port buffers beside their pins"
+    puts [format "place: %d input buffers at the free sites nearest their pins, %.0f um of wire to them" \
+        $placed [expr {$moved / [$block getDbUnitsPerMicron]}]]
+    detailed_placement
+
+    # Firm while the outputs' buffers were legalized
+    foreach buffer $firm {
+        $buffer setPlacementStatus PLACED
+    }
+}
+
+# Output buffers beside their port registers
+# Where the level names the ports, each output buffer goes beside the
+# register that drives it, with any buffers that placement put between
+# them. The W channel's registers take their next value from the W ready
+# input, so each path from the ready pin to a data pin runs through one of
+# them. Left beside its pin, a buffer was reached over up to 180 um of wire
+# from the register's own weak output, which cost the data outputs up to
+# 0.8 ns.
+if {[info exists port_buffers_at_registers]} {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach port [get_ports $port_buffers_at_registers] {
+        set bterm [$block findBTerm [get_name $port]]
+        set chain [list [[lindex [[$bterm getNet] getITerms] 0] getInst]]
+        set driver {}
+        while {1} {
+            set driver {}
+            foreach iterm [[[[lindex $chain end] findITerm A] getNet] getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} {
+                break
+            }
+            lappend chain $driver
+        }
+        if {$driver eq "" || ![string match sg13g2_sdf* [[$driver getMaster] getName]]} {
+            continue
+        }
+
+        lassign [$driver getLocation] x y
+        set x [expr {$x + [[$driver getMaster] getWidth]}]
+        foreach inst [lreverse $chain] {
+            $inst setLocation $x $y
+            set x [expr {$x + [[$inst getMaster] getWidth]}]
+        }
+        incr moved
+    }
+    puts "place: $moved output buffers beside their port registers"
     detailed_placement
 }
 
