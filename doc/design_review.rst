@@ -671,8 +671,8 @@ covering run.
      - No reset of the copy is built from two pins. The level synchronizer
        clears it synchronously, so a short overlap at most delays the clear
        by one ``apb_pclk`` cycle.
-     - top bench ``test=reset_both`` and ``test=reset_status_sweep``
-       (pass)
+     - top bench ``test=reset_both``, ``test=reset_status_apb_sweep`` and
+       ``test=reset_status_main_sweep`` (pass)
    * - Z3
      - A main reset alone left the copy holding the frames and statistics
        of before the reset (``FRAMES`` 0x2, ``LAST`` 0x8000_00F3 with
@@ -682,19 +682,21 @@ covering run.
      - The copy is cleared within 4 ``apb_pclk`` cycles of the assertion of
        ``rst_n``, so reads during and after it return the main domain's
        reset values (*esposende-fsp interface*, section 7.3).
-     - top bench ``test=reset_status_sweep``, its ``rst_n`` steps (pass;
-       19 of 19 failed on release 1.5's RTL)
+     - top bench ``test=reset_status_main_sweep`` (passes; 15 of 15 first
+       reads failed on release 1.5's RTL)
    * - Z4
      - No run read a main-domain register as the first access after a
        reset, and every case read waits 60 ``clk`` cycles after a reset, so
        release 1.5's RTL passed every reset run.
      - medium
-     - The top bench takes a command that makes the first access after the
-       next reset a read of a given register with an expected value, and
-       ``test=reset_status_sweep`` reads ``STATUS``, ``FRAMES``,
-       ``IRQ_STATUS`` and ``LAST`` first after each reset alone.
-     - top bench ``test=reset_status_sweep`` (passes; all 92 first reads
-       failed on release 1.5's RTL)
+     - Two sweep cases of the extra bench reset one domain alone with no
+       ``ID`` read and start a read of ``STATUS``, ``FRAMES``,
+       ``IRQ_STATUS`` or ``LAST`` as the reset ends, so that it completes in
+       the first cycle in which ``apb_pready`` is high, and compare it with
+       the main domain's value exactly.
+     - top bench ``test=reset_status_apb_sweep`` and
+       ``test=reset_status_main_sweep`` (pass; all 73 first reads failed on
+       release 1.5's RTL)
    * - Z5
      - The interface (sections 7.3 and 8.1), the specification (6.5, 7.1
        and 7.2), the constraints' comments and the crossing reasons still

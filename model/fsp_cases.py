@@ -34,7 +34,6 @@ OP_ERRORS      = 0x0D
 OP_SET_WATCH   = 0x0E
 OP_STATUS      = 0x0F
 OP_IDLE        = 0x10
-OP_FIRST_READ  = 0x11
 
 RESET_MAIN = 1
 RESET_APB  = 2
@@ -64,9 +63,6 @@ HANDSHAKE_PS        = 16 * APB_PS
 HANDSHAKE_MARGIN_PS = 48 * LOCKED_CLK_PS - HANDSHAKE_PS
 PERSIST_MARGIN_PS   = 60 * LOCKED_CLK_PS - HANDSHAKE_PS
 BASE_MARGIN_PS      = 64 * LOCKED_CLK_PS - HANDSHAKE_PS
-
-# Margin of the status copy sweep, which has no locked case
-STATUS_MARGIN_PS    = 4 * APB_PS
 
 
 def sweep_steps(margin_ps, clk_ps):
@@ -192,10 +188,6 @@ class Case:
             # Main-domain values reach the read data up to 16 apb_pclk cycles late
             self.cycles(60)
         self.command(OP_READ, (model.REGISTER[name] << 32) | expected, mask)
-
-    def first_read(self, name, expected, mask=0xFFFFFFFF):
-        """Makes the first access after the next reset a read of `name` in place of ID."""
-        self.command(OP_FIRST_READ, (model.REGISTER[name] << 32) | expected, mask)
 
     def read_address(self, address, expected, error):
         self.command(OP_READ, (int(error) << 48) | (address << 32) | expected, 0xFFFFFFFF)
@@ -1090,34 +1082,38 @@ def case_reset_both_sweep(clk_ps, option):
     return case
 
 
-# Width, height, base, alpha and threshold of the status copy sweep
+# Width, height, base, alpha and threshold of the status copy sweeps
 STATUS_SETTING = (32, 32, 0x00600000, 0x48, 0x0C)
 
 STATUS_REGISTERS = ("STATUS", "FRAMES", "IRQ_STATUS", "LAST")
 
 
-def case_reset_status_sweep(clk_ps, option):
-    case = Case("reset_status_sweep", 26, clk_ps, option)
+def status_case(name, seed, clk_ps, option):
+    case = Case(name, seed, clk_ps, option)
     start(case, *STATUS_SETTING[:2], base=STATUS_SETTING[2], alpha=STATUS_SETTING[3],
           threshold=STATUS_SETTING[4])
     case.memory(latency=4, r_gap=6, interleave=True)
-    texture = Texture(case.random, 96, 96)
-    reset_apb_status_sweep(case, texture)
-    reset_main_status_sweep(case, texture)
-    case.idle()
-    return case
+    return case, Texture(case.random, 96, 96)
 
 
-def reset_apb_status_sweep(case, texture):
-    """apb_presetn alone swept over the status copy, one clk cycle a step,
-    with frame 0 of a sequence done and frame 1 some 256 pixels into its
-    input. The first access after each release reads the four main-domain
-    registers in turn, so each is read every fourth step and covers the
-    whole window in steps of four clk cycles. At 5.555 ns the sweep takes 73
-    steps, and STATUS covers 0 to 400.0 ns, FRAMES 5.6 to 383.3 ns,
-    IRQ_STATUS 11.1 to 388.9 ns and LAST 16.7 to 394.4 ns."""
+def first_read(case, name, expected):
+    """A read that the bench starts as soon as the reset before it ends, so
+    that it completes in the first cycle in which apb_pready is high."""
+    case.read_address(model.REGISTER[name], expected, False)
+
+
+def case_reset_status_apb_sweep(clk_ps, option):
+    """apb_presetn alone swept over the status copy's handshake, one clk
+    cycle a step, with frame 0 of a sequence done and frame 1 some 256
+    pixels into its input. The first access after each release reads the
+    four main-domain registers in turn and must see the main domain's value,
+    so each register is read every fourth step and covers the handshake in
+    steps of four clk cycles. At 5.555 ns the sweep takes 58 steps, and
+    STATUS covers 0 to 311.1 ns, FRAMES 5.6 to 316.6 ns, IRQ_STATUS 11.1 to
+    300.0 ns and LAST 16.7 to 305.5 ns."""
+    case, texture = status_case("reset_status_apb_sweep", 26, clk_ps, option)
     width, height, base, alpha, threshold = STATUS_SETTING
-    for step in range(case.steps("status", STATUS_MARGIN_PS)):
+    for step in range(case.steps("status", 0)):
         case.send(texture.cut(step, 2 * step, width, height),
                   random_power(case.random, width, height, 0x1000, 0xF000))
         case.done_all()
@@ -1125,19 +1121,19 @@ def reset_apb_status_sweep(case, texture):
                           random_power(case.random, width, height, 0x1000, 0xF000))
         case.pixel_at(first + 256)
         case.advance()
+        case.cycles(step)
 
         # BUSY and INPUT set, PROCESSING and DRAINING clear
         name = STATUS_REGISTERS[step % 4]
-        expected, mask = {
-            "STATUS":     (0x3, 0xF),
-            "FRAMES":     (case.device.frames_done, 0xFFFFFFFF),
-            "IRQ_STATUS": (case.device.irq_status, 0x1F),
-            "LAST":       (case.device.last, 0xFFFFFFFF),
+        expected = {
+            "STATUS":     0x3,
+            "FRAMES":     case.device.frames_done,
+            "IRQ_STATUS": case.device.irq_status,
+            "LAST":       case.device.last,
         }[name]
-        case.cycles(step)
-        case.first_read(name, expected, mask)
         length = RESET_MINIMUM_PS if step % 2 == 0 else RESET_MINIMUM_PS + 40000 * step
-        case.reset(RESET_APB, length_ps=length, phase_ps=(1301 * step) % case.clk_ps)
+        case.reset(RESET_APB, length_ps=length, phase_ps=(1301 * step) % case.clk_ps, first_access=False)
+        first_read(case, name, expected)
 
         # Frame 1 runs to its end and later px_sof pixels are discarded
         case.send_probes(0x5A, 0x2345 + step, 16, 0)
@@ -1149,16 +1145,19 @@ def reset_apb_status_sweep(case, texture):
         case.write("IRQ_ENABLE", 0x1F, settle=False)
         case.write("IRQ_STATUS", 0x1F, settle=False)
         case.write("CTRL", 1)
+    case.idle()
+    return case
 
 
-def reset_main_status_sweep(case, texture):
-    """rst_n alone swept over the status copy in steps of four clk cycles,
-    each with frame 0 of a sequence done and frame 1 some 256 pixels into
-    its input. The main domain holds its reset values from the assertion
-    on, so the first access after each release must read them. At 5.555 ns
-    the sweep takes 19 steps over 0 to 400.0 ns."""
+def case_reset_status_main_sweep(clk_ps, option):
+    """rst_n alone swept over the status copy's handshake in steps of four
+    clk cycles, each with frame 0 of a sequence done and frame 1 some 256
+    pixels into its input. The main domain holds its reset values from the
+    assertion on, so the first access after each release must read them. At
+    5.555 ns the sweep takes 15 steps over 0 to 311.1 ns."""
+    case, texture = status_case("reset_status_main_sweep", 27, clk_ps, option)
     width, height = STATUS_SETTING[:2]
-    for step in range(0, case.steps("status", STATUS_MARGIN_PS), 4):
+    for step in range(0, case.steps("status", 0), 4):
         case.send(texture.cut(step + 1, step, width, height),
                   random_power(case.random, width, height, 0x1000, 0xF000))
         case.done_all()
@@ -1169,14 +1168,16 @@ def reset_main_status_sweep(case, texture):
         case.cycles(step)
 
         name = STATUS_REGISTERS[(step // 4) % 4]
-        case.first_read(name, model.REGISTER_RESET[name])
         length = RESET_MINIMUM_PS if (step // 4) % 2 == 0 else RESET_MINIMUM_PS + 40000 * step
-        case.reset(RESET_MAIN, length_ps=length, phase_ps=(1301 * step) % case.clk_ps)
+        case.reset(RESET_MAIN, length_ps=length, phase_ps=(1301 * step) % case.clk_ps, first_access=False)
+        first_read(case, name, model.REGISTER_RESET[name])
 
         # The rest of frame 1 is discarded, and the histogram clear ends
         case.cycles(270)
         case.write("IRQ_STATUS", 0x1F, settle=False)
     case.pixels_wait()
+    case.idle()
+    return case
 
 
 CASES = {
@@ -1198,7 +1199,8 @@ PERIOD_CASES = {
     "reset_main_sweep": case_reset_main_sweep,
     "reset_apb_sweep":  case_reset_apb_sweep,
     "reset_both_sweep": case_reset_both_sweep,
-    "reset_status_sweep": case_reset_status_sweep,
+    "reset_status_apb_sweep":  case_reset_status_apb_sweep,
+    "reset_status_main_sweep": case_reset_status_main_sweep,
 }
 
 

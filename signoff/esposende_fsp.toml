@@ -202,14 +202,14 @@ reason = "scan flip-flops and chains are added by the layout's scan step, which 
 # ----------------------------------------------------------------------------
 # The reset runs' cases were sized at 6.666 ns and cover only part of the
 # handshake windows at the main period. These cases cover them whole. The
-# last one asserts apb_presetn alone across the status copy while frames
-# run, and its first read after each release must return the main domain's
-# STATUS, FRAMES, IRQ_STATUS or LAST rather than their reset values.
+# last two reset one domain alone across the status copy while frames run,
+# and the first read after each release must return the main domain's
+# STATUS, FRAMES, IRQ_STATUS or LAST.
 [[extra_bench]]
 top       = "esposende_fsp_tb"
 files     = ["tb/fsp_tb_case.sv", "tb/fsp_tb_memory.sv", "tb/fsp_tb_axi_checker.sv", "tb/fsp_tb_pixel_source.sv", "tb/esposende_fsp_tb.sv"]
 timescale = "1ns/1ps"
-plusargs  = ["+test=reset_main_sweep", "+test=reset_apb_sweep", "+test=reset_both_sweep", "+test=reset_status_sweep"]
+plusargs  = ["+test=reset_main_sweep", "+test=reset_apb_sweep", "+test=reset_both_sweep", "+test=reset_status_apb_sweep", "+test=reset_status_main_sweep"]
 
 # ----------------------------------------------------------------------------
 # Faults of the surge weight's bound and the identifier

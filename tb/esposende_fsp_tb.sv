@@ -29,7 +29,6 @@ module esposende_fsp_tb;
     localparam int OP_SET_WATCH  = 8'h0E;
     localparam int OP_STATUS     = 8'h0F;
     localparam int OP_IDLE       = 8'h10;
-    localparam int OP_FIRST_READ = 8'h11;
 
     localparam logic [11:0] ADDRESS_ID         = 12'h000;
     localparam logic [11:0] ADDRESS_IRQ_STATUS = 12'h00C;
@@ -478,57 +477,20 @@ module esposende_fsp_tb;
                            address, data, expected, mask));
     endtask
 
-    // A read whose setup phase is the first apb_pclk cycle after a reset
+    // An ID read whose setup phase is the first apb_pclk cycle after a reset
     // ends. After rst_n alone the APB domain is out of reset, so the read
     // must also complete without wait states.
-    task automatic apb_first_read(input logic [11:0] address, output logic [31:0] data,
-                                  output logic error);
-        apb_psel    = 1'b1;
-        apb_penable = 1'b0;
-        apb_pwrite  = 1'b0;
-        apb_paddr   = address;
-        apb_pstrb   = 4'h0;
-        apb_transfer(1'b0, address, 32'd0, 4'h0, data, error, 1'b1);
-    endtask
-
     task automatic apb_first_access(input string which);
         logic [31:0] data;
         logic        error;
-        apb_first_read(ADDRESS_ID, data, error);
+        apb_psel    = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite  = 1'b0;
+        apb_paddr   = ADDRESS_ID;
+        apb_pstrb   = 4'h0;
+        apb_transfer(1'b0, ADDRESS_ID, 32'd0, 4'h0, data, error, 1'b1);
         if (data !== ID_VALUE || error !== 1'b0)
             fail($sformatf("first APB read of ID after %s: 0x%08x pslverr %b", which, data, error));
-    endtask
-
-    // Armed first read
-    bit          first_armed;
-    logic [11:0] first_address;
-    logic [31:0] first_expected;
-    logic [31:0] first_mask;
-
-    function automatic string register_name(input logic [11:0] address);
-        case (address)
-            12'h000: return "ID";
-            12'h004: return "CTRL";
-            12'h008: return "IRQ_ENABLE";
-            12'h00C: return "IRQ_STATUS";
-            12'h010: return "BASE";
-            12'h014: return "GEOMETRY";
-            12'h018: return "PERSIST";
-            12'h01C: return "SURGE";
-            12'h020: return "STATUS";
-            12'h024: return "FRAMES";
-            12'h028: return "LAST";
-            default: return $sformatf("0x%03x", address);
-        endcase
-    endfunction
-
-    task automatic apb_first_check(input string which);
-        logic [31:0] data;
-        logic        error;
-        apb_first_read(first_address, data, error);
-        if (error !== 1'b0 || (data & first_mask) !== (first_expected & first_mask))
-            fail($sformatf("first APB read of %s after %s: 0x%08x pslverr %b, expected 0x%08x under mask 0x%08x",
-                           register_name(first_address), which, data, error, first_expected, first_mask));
     endtask
 
     // ------------------------------------------------------------------------
@@ -589,11 +551,8 @@ module esposende_fsp_tb;
             rst_n = 1'b1;
         if (which[1])
             apb_presetn = 1'b1;
-        if (first && first_armed)
-            apb_first_check(which == 1 ? "rst_n" : which == 2 ? "apb_presetn" : "both resets");
-        else if (first)
+        if (first)
             apb_first_access(which == 1 ? "rst_n" : which == 2 ? "apb_presetn" : "both resets");
-        first_armed = 1'b0;
 
         // Leave scan mode only once both synchronizers have passed the
         // release, so that neither domain sees its reset again
@@ -699,12 +658,6 @@ module esposende_fsp_tb;
                                            status_irq, status_error, extra[1], extra[2]));
                     end
                 end
-                OP_FIRST_READ: begin
-                    first_armed    = 1'b1;
-                    first_address  = word[43:32];
-                    first_expected = word[31:0];
-                    first_mask     = extra[31:0];
-                end
                 OP_IDLE: begin
                     repeat (200) @(posedge clk);
                     apb_read(12'h020, 32'd0, 32'h0000_000F, 1'b0);
@@ -748,7 +701,6 @@ module esposende_fsp_tb;
         latency       = 2;
         pixel_end     = 0;
         read_handshakes = 0;
-        first_armed   = 1'b0;
         if (!$value$plusargs("test=%s", name))
             name = "workload";
         watchdog_cycles = 3000000;

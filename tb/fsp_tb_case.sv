@@ -9,7 +9,7 @@ package fsp_tb_case;
     // ------------------------------------------------------------------------
 
     localparam int PROGRAM_WORDS = 4096;
-    localparam int STREAM_WORDS  = 1 << 18;
+    localparam int STREAM_WORDS  = 1 << 17;
     localparam int INPUT_WORDS   = 512;
     localparam int FRAME_WORDS   = 512;
     localparam int PERSIST_WORDS = 1 << 16;
