@@ -389,6 +389,26 @@ hold, whose worst is listed with its corner.
      - not recorded
      - 0
      - 206.23 mW, own logic 17,262 nJ
+   * - release 1.5.1, top, release 1.5's flow
+     - dd0fb35
+     - ``esposende_fsp``
+     - routed
+     - -0.067 (flow)
+     - -1.629
+     - not recorded
+     - not recorded
+     - 0
+     - W ready to W data class
+   * - release 1.5.1, top
+     - 030761e
+     - ``esposende_fsp``
+     - routed, GDS
+     - +0.083 (flow), +0.005 (sign-off)
+     - 0
+     - +0.077 (flow, fast), +0.072 (sign-off)
+     - not recorded
+     - 0
+     - 703,261 um2 of cells, 206.48 mW, own logic 17,465 nJ
 
 The records are listed below.
 
@@ -427,6 +447,10 @@ The records are listed below.
 * ``2026-12-25_release_1_5.rst``: release 1.4's layouts at 5.555 ns sorted
   by cause, the SRAM clock arrival, the top's keep-out, port buffers and
   RTL changes with their paths, and the release run of the 180 MHz grade.
+* ``2026-12-26_release_1_5_1.rst``: the status copy's reset after an APB
+  reset alone, the two forms of the fix and the runs that show it, the
+  top's W channel closed again in its new layout, and the release run of
+  release 1.5.1.
 * ``2026-12-25_release_1_4.rst``: the partition's channels for 66%, two
   splits judged at placement and global route, the die and its pin rule,
   the top's clock tree for the own-logic power goal, the partition cadence
