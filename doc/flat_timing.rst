@@ -66,11 +66,11 @@ slack, any port over its budget or any port that no entry names.
 2.2 Run
 -------
 
-The results below come from the final layouts of release 1.5 at the
-5.555-ns period, whose GDS equal the release run's by SHA-256 (*Run record:
-release 1.5*). Both levels are routed and extracted, and the top's clock
-tree, built for skew alone, propagates every clock. The extraction covers
-28,500 routed nets of the top and 33,480 of the partition. 2,224 drivers
+The results below come from the release run of release 1.5.1 at the
+5.555-ns period (*Run record: release 1.5.1*). Both levels are routed and
+extracted, and the top's clock tree, built for skew alone, propagates every
+clock. The extraction covers 28,049 routed nets of the top and 33,480 of
+the partition. 2,224 drivers
 have no parasitics and are timed on their pin loads, of which 2,136 are open
 outputs of spare cells and 88 are other open outputs. None drives a load,
 which would fail the run. The worst slack of each clock is listed below.
@@ -79,14 +79,15 @@ which would fail the run. The worst slack of each clock is listed below.
 run         clk       clk       apb_pclk  apb_pclk  async      async
             setup     hold      setup     hold      setup      hold
 =========== ========= ========= ========= ========= ========== ==========
-func slow   0.030     0.224     6.440     0.221     0.591      1.052
-func fast   1.032     0.094     8.528     0.063     3.496      0.368
-shift slow  24.552    0.224     26.440    0.221     24.420     0.586
-shift fast  27.836    0.094     28.528    0.063     27.706     0.197
+func slow   0.025     0.180     6.318     0.292     0.596      0.759
+func fast   0.985     0.075     8.536     0.089     3.468      0.243
+shift slow  23.953    0.180     26.318    0.292     24.259     0.714
+shift fast  27.698    0.075     28.536    0.089     27.627     0.235
 =========== ========= ========= ========= ========= ========== ==========
 
 All figures are in ns, and every run passes with no negative slack.
-Release 1.4's flat run at 6.666 ns gave +0.123 ns of ``clk`` setup and
+Release 1.5's flat run gave +0.030 ns of ``clk`` setup and +0.094 ns of
+hold. Release 1.4's flat run at 6.666 ns gave +0.123 ns of ``clk`` setup and
 +0.094 ns of hold. Release 1.4's layouts timed flat at 5.555 ns gave
 -0.988 ns of ``clk`` setup (TNS -1,113 ns) and -0.374 ns of recovery at the
 slow corner (*Run record: release 1.5*).
@@ -98,12 +99,12 @@ are listed below, each with the instance where its share is largest.
 ================== ========== ============== ======== ========= ==================
 ports              run        instance       share    budget    use
 ================== ========== ============== ======== ========= ==================
-``scan_*`` in      func slow  ``u_engine2``  3.789    4.2 max   90%
-``cfg_*`` in       func slow  ``u_engine0``  3.788    4.3 max   88%
-``rst_n`` in       shift slow ``u_engine0``  11.890   15.0 max  79%
-``w_*`` out        func slow  ``u_engine1``  1.193    3.3 max   36%
-``scan_*`` in      func fast  ``u_engine3``  0.085    0.0 min   hold margin 0.085
-``r_*`` in         func fast  ``u_engine2``  0.090    0.0 min   hold margin 0.090
+``scan_*`` in      func slow  ``u_engine0``  3.964    4.2 max   94%
+``cfg_*`` in       func slow  ``u_engine0``  3.932    4.3 max   91%
+``rst_n`` in       shift slow ``u_engine3``  12.107   15.0 max  81%
+``w_*`` out        func slow  ``u_engine3``  1.159    3.3 max   35%
+``ar_*`` in        func fast  ``u_engine3``  0.061    0.0 min   hold margin 0.061
+``r_*`` in         func fast  ``u_engine0``  0.077    0.0 min   hold margin 0.077
 ================== ========== ============== ======== ========= ==================
 
 Shares and budgets are in ns.
@@ -151,43 +152,45 @@ instance counts as a level of its own. Ports that are constant in the mode
 are left out. A register passes within 0.27 ns in both modes, which keeps
 it clear of sign-off's clock rule of the larger of 2% of the period and
 0.3 ns. An SRAM passes within the larger of 3% of the period and 0.5 ns.
-The results of release 1.5 are listed below, with the limit of the worst
-register (*Run record: release 1.5*).
+The results of release 1.5.1 are listed below, with the limit of the worst
+register (*Run record: release 1.5.1*).
 
 =========== ============ ============== ============ ==========
 run         registers    worst offset   limit        over
 =========== ============ ============== ============ ==========
-func slow   4,164        0.162 ns       0.270 ns     0
+func slow   4,164        0.172 ns       0.270 ns     0
 func fast   4,164        0.083 ns       0.270 ns     0
-shift slow  4,870        0.162 ns       0.270 ns     0
-shift fast  4,870        0.083 ns       0.270 ns     0
+shift slow  4,809        0.172 ns       0.270 ns     0
+shift fast  4,809        0.083 ns       0.270 ns     0
 =========== ============ ============== ============ ==========
 
-At the slow corner the worst register is ``blend_alpha[2]`` of
-``u_engine3``, 0.162 ns from the mean of that instance, and at the fast
-corner ``u_blend.write_addr[6]`` of ``u_engine0``. In release 1.4 the worst
-offset was 0.190 ns, at the top's ``u_frame_writer.active_bmode``.
+At the slow corner the worst register is the top's
+``u_axi_master.m_axi_wdata[55]``, one of the W channel's port registers that
+are clocked late by design (*esposende-fsp specification*, section 8.1),
+0.172 ns from the top's mean, and at the fast corner
+``u_blend.write_addr[6]`` of ``u_engine0``. In release 1.5 the worst offset
+was 0.162 ns, at ``blend_alpha[2]`` of ``u_engine3``.
 
 The top's tree drives each partition's clock pin the partition's mean
 insertion delay ahead of the top registers' mean arrival, so the registers
 of both levels arrive together on average. The arrivals of the ``clk``
-registers of each level in release 1.5 are listed below.
+registers of each level in release 1.5.1 are listed below.
 
 =============== ========== ====================== ======================
 level           registers  slow corner (ns)       fast corner (ns)
 =============== ========== ====================== ======================
-top             7,678      2.820 to 3.139, 2.934  1.115 to 1.233, 1.169
-``u_engine0``   4,457      2.827 to 3.112, 2.950  1.107 to 1.248, 1.164
-``u_engine1``   4,457      2.828 to 3.113, 2.951  1.107 to 1.248, 1.165
-``u_engine2``   4,457      2.829 to 3.114, 2.952  1.108 to 1.249, 1.165
-``u_engine3``   4,457      2.844 to 3.130, 2.968  1.113 to 1.254, 1.171
+top             7,678      2.743 to 3.064, 2.860  1.061 to 1.205, 1.118
+``u_engine0``   4,457      2.714 to 2.999, 2.837  1.057 to 1.197, 1.114
+``u_engine1``   4,457      2.713 to 2.999, 2.837  1.057 to 1.198, 1.114
+``u_engine2``   4,457      2.721 to 3.006, 2.845  1.060 to 1.201, 1.117
+``u_engine3``   4,457      2.713 to 2.998, 2.837  1.058 to 1.199, 1.116
 =============== ========== ====================== ======================
 
 Each range is followed by its mean. At the slow corner the engines' means
-lie 0.016 to 0.034 ns after the top's, and at the fast corner within
-0.005 ns of it either way, so every engine is within the 0.10 ns that the
-budgets allow (*esposende-fsp partition budgets*, section 2.2). In release
-1.4 the engines lay up to 0.075 ns from the top's mean at the slow corner.
+lie 0.015 to 0.023 ns before the top's, and at the fast corner within
+0.004 ns of it, so every engine is within the 0.10 ns that the budgets allow
+(*esposende-fsp partition budgets*, section 2.2). In release 1.5 they lay
+0.016 to 0.034 ns after it.
 
 4 Partition utilization
 =======================

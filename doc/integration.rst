@@ -405,28 +405,29 @@ supply pins of section 3. Inside it, TopMetal2 straps feed each partition's
 TopMetal1 supply pins and the top's own grid. The static IR drop is limited
 to 3% per rail, shared as 1.0% for the top, from TopMetal2 to the partition
 pins and the top's cells, and 2.0% inside each partition. The figures below
-come from the sign-off ``ir`` and ``power`` checks of the release 1.5 layouts
-(*Run record: release 1.5*), with the supply taken as ideal at each level's
-own supply pins.
+come from the sign-off ``ir`` and ``power`` checks of the release 1.5.1
+layouts (*Run record: release 1.5.1*), with the supply taken as ideal at
+each level's own supply pins.
 
 =================================== ============== ==============
 figure                              top            partition
 =================================== ============== ==============
-worst static drop, ``VDD``          0.119%         0.103%
-worst static drop, ``VSS``          0.190%         0.151%
+worst static drop, ``VDD``          0.121%         0.103%
+worst static drop, ``VSS``          0.222%         0.151%
 limit                               1.0%           2.0%
-power at the typical corner         206.2 mW       45.15 mW
+power at the typical corner         206.5 mW       45.15 mW
 power of release 1.4 at 150 MHz     172.2 mW       37.77 mW
 =================================== ============== ==============
 
-The drops of the two levels add, 0.34% at most against 3% (``VSS``,
-0.190% + 0.151%, and ``VDD``, 0.119% + 0.103%). The top's sign-off power is that
+The drops of the two levels add, 0.38% at most against 3% (``VSS``,
+0.222% + 0.151%, and ``VDD``, 0.121% + 0.103%). The top's sign-off power is that
 of the sustained workload (top bench ``test=workload``) and counts each
 partition at its own bench run ``test=interior``, in which it searches block
 after block. Simulated flat on the same workload, in which the partitions
-wait on read data for much of each block, the block takes 134.2 mW, each
-partition 27.0 to 27.3 mW and the top's own cells and SRAMs 25.7 mW
-(``make flat-power``; 111.4 mW at 150 MHz in release 1.4). The chip's own grid and
+wait on read data for much of each block, release 1.5's layouts took
+134.2 mW, each partition 27.0 to 27.3 mW and the top's own cells and SRAMs
+25.7 mW (``make flat-power``, not run again for release 1.5.1; 111.4 mW at
+150 MHz in release 1.4). The chip's own grid and
 bumps above the block are not part of these figures.
 
 12 Spare cells
@@ -490,12 +491,13 @@ integration.
 14 Status
 =========
 
-Both levels pass sign-off on the layouts of release 1.5 at 5.555 ns, with
+Both levels pass sign-off on the layouts of release 1.5.1 at 5.555 ns, with
 the frozen checks holding release 1.4's ports, pin order, pins and outline,
 and every check of the project's own passes, as recorded in *Run record:
-release 1.5* and *esposende-fsp release notes*, section 1.
-``signoff/pending`` is empty. The hand-off views of release 1.5 replace
-those of release 1.4 and are timed at 5.555 ns. Every pin keeps release
-1.4's place, so the block replaces release 1.4 in the chip as it stands.
-The function at the ports follows *esposende-fsp interface*, whose section
-10 gives the handshake timing that release 1.5 changes.
+release 1.5.1* and *esposende-fsp release notes*, section 1.
+``signoff/pending`` is empty. The hand-off views of release 1.5.1 replace
+those of release 1.5. The partition's are unchanged, and the top's GDS,
+netlists, parasitics and timing views change with its new layout. Every pin
+keeps release 1.4's place, so the block replaces release 1.5 in the chip as
+it stands. The function at the ports follows *esposende-fsp interface*,
+whose section 10 gives what releases 1.5 and 1.5.1 change.

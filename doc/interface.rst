@@ -618,8 +618,8 @@ responses has arrived.
 ===================
 
 Each revision of the function is listed below with the releases that carry
-it. The revision number is the low byte of ``ID`` (7.2). Nothing else at the
-ports or in the registers differs between the revisions.
+it. The revision number is the low byte of ``ID`` (7.2). Releases of one
+revision differ only as the paragraphs below the table state.
 
 .. list-table::
    :header-rows: 1
@@ -653,3 +653,11 @@ complete. Addresses and beats can therefore appear in other cycles than with
 release 1.4's RTL, and requests of different IDs can be issued in another
 order. ``px_ready`` keeps the rule of section 3.3, and its cycles move with
 the write channel's, since the frame writer's buffer drains later.
+
+Release 1.5.1 carries revision 2 as well, and its reads of ``STATUS``,
+``FRAMES``, ``LAST`` and ``IRQ_STATUS`` around a reset of one domain alone
+follow section 7.3. After ``apb_presetn`` alone, release 1.5 returned the
+reset values for at least three ``apb_pclk`` cycles after ``apb_pready``
+rose, and while ``rst_n`` was asserted it returned the values of before the
+reset. ``ID`` reads the same in both releases, so software cannot tell them
+apart by it.

@@ -6,7 +6,125 @@
 esposende-fsp release notes
 ===============================
 
-1 Release 1.5
+1 Release 1.5.1
+===============
+
+Release 1.5.1 corrects the reads of the status registers after a reset of
+one domain alone. The APB side of the status copy is now cleared from
+``rst_n`` through a level synchronizer, not by ``apb_presetn``, so the
+first read after an APB reset alone returns the main domain's values, and
+reads during and after ``rst_n`` return its reset values. The partition is
+release 1.5's, unchanged. The top is laid out again at 5.555 ns with its
+outline, ports and pins.
+
+1.1 Commits
+-----------
+
+The commits of the release are listed below.
+
+============================ =========== ===================================================
+item                         commit      note
+============================ =========== ===================================================
+documents                    786b355     ``STATUS.INPUT``, ``LAST``, frame 0, ``BASE``, a
+                                         short ``ENABLE`` clear, a clear lost at an APB
+                                         reset, the SRAM views' fast corner, the reset
+                                         margin
+status copy                  dd0fb35     cleared from ``rst_n`` through a level
+                                         synchronizer, held off in test mode
+status sweeps                7069401     two cases of the extra bench with a main-domain
+                                         read as the first access after each reset
+port trace                   27f9904     ``pixel_errors`` not compared, with its reason
+documents                    df75eb1     the reads after each reset, the ninth review,
+                                         block overhead, clock ratios, lags
+top layout                   030761e     port buffers' sites, the W channel's output
+                                         buffers and late port registers
+figures recorded             d96f631     ``runs/signoff.csv`` on the final layouts; the
+                                         release run is ``make signoff`` from a clean clone
+                                         of this commit
+============================ =========== ===================================================
+
+1.2 Figures against release 1.5
+-------------------------------
+
+Sign-off's figures of the top are listed below (``runs/signoff.csv``). The
+partition's are release 1.5's.
+
+================================== ============= =============
+figure                             top 1.5       top 1.5.1
+================================== ============= =============
+setup slack (slow)                 +0.034 ns     +0.005 ns
+hold slack (fast)                  +0.058 ns     +0.072 ns
+synthesized cells                  17,404        17,396
+cell area after routing            709,739 um2   703,261 um2
+power at the typical corner        206.23 mW     206.48 mW
+workload energy                    166,866 nJ    167,069 nJ
+own logic's energy                 17,262 nJ     17,465 nJ
+routed wire                        2.650 m       2.677 m
+port-register skew (flat)          0.162 ns      0.172 ns
+static IR drop, VDD and VSS        0.119% and    0.121% and
+                                   0.190%        0.222%
+flat timing, clk setup and hold    +0.030 and    +0.025 and
+                                   +0.094 ns     +0.075 ns
+spare clusters, farthest register  38, 130.6 um  38, 122.9 um
+================================== ============= =============
+
+The top's layout keeps release 1.5's clock tree and repair, and three
+changes to the port buffers and the W channel's registers closed it at
+5.555 ns again (*Run record: release 1.5.1*, section 3). Its setup slack is
+the W ready input into the W channel's port registers.
+
+1.3 State
+---------
+
+The release run is ``make signoff`` on a clean clone of d96f631 beside the
+locked files, with an empty home at eight threads. It gave SIGNOFF PASS at
+``fsp_engine`` (31 checks) and ``esposende_fsp`` (33 checks, the lock, the
+frozen checks against release 1.4, the goals, the six faults and the kit's
+extra DRC rules included), and every own check passed: ``signoff: PASS,
+every step passed`` after 4,035 s of steps (*Run record: release 1.5.1*,
+section 4). The hand-off GDS are c4e8ec6d... (``esposende_fsp``) and
+c27be49c... (``fsp_engine``) by SHA-256, equal to the working checkout's.
+``signoff/pending`` is empty. ``signoff run --release`` on the same clone
+passes at both levels (31 and 33 checks; the top's mutants 27 of 30 and 17
+of 20, the partition's 26 of 30 and 19 of 20). Release 1.5.1 is signed off
+at 5.555 ns.
+
+1.4 Not run
+-----------
+
+* Metal fill and the kit's density rules, at either level.
+* ``make flat-power`` runs outside ``make signoff`` and was not run for this
+  release.
+* The port-trace comparison leaves five bench runs uncompared
+  (``reset_main``, ``reset_both``, ``restart_window``, ``axi_stress`` and
+  ``pixel_errors``); both versions must still pass them.
+
+1.5 Known weaknesses
+--------------------
+
+* The top's setup slack is +0.005 ns at sign-off, on the W ready input
+  into the W channel's port registers, where the flow gives +0.083 ns:
+  sign-off times the port's wire about 0.09 ns slower. The partition's is
+  +0.020 ns.
+* The W channel's port registers are clocked late by one delay buffer
+  each, sized by the tree's estimate at the clock-tree stage. The flat
+  skew check holds them within 0.27 ns of the mean; nothing else checks
+  the lag.
+* A reset built from both reset pins was rejected for its runt pulse, but
+  a reset pin that glitches shorter than two ``apb_pclk`` cycles may still
+  be missed by the level synchronizer, so the copy would keep its values
+  through that glitch; the specification's minimum reset length excludes
+  it.
+* One mutant of the top survives at ``--release``: ``scan_mode`` stuck at 1
+  in ``status_clear_n``, which leaves the status copy uncleared by
+  ``rst_n``. The extra bench's ``test=reset_status_main_sweep`` catches it,
+  but a release counts the main bench alone, which reads the registers too
+  late after a reset to see it; an assertion bound into the main bench is
+  not written yet (*esposende-fsp test plan*, section 6.1).
+* The weaknesses of release 1.5 (section 2.9) stand, apart from its setup
+  margin at the top.
+
+2 Release 1.5
 =============
 
 Release 1.5 is the 180 MHz grade of the block. Both levels are closed at a
@@ -17,7 +135,7 @@ top are pipelined for named paths, the top's port buffers stand beside
 their pins, and the partition's port budgets are derived again. Release 1.4
 stays the 150 MHz release and is buildable from its commit.
 
-1.1 Commits
+2.1 Commits
 -----------
 
 The commits of the release are listed below.
@@ -51,7 +169,7 @@ record fixed                 9cb1988     release 1.4's own-logic power row out o
                                          signoff`` from a clean clone of this commit
 ============================ =========== ===================================================
 
-1.2 Release 1.4 at 5.555 ns and what closed it
+2.2 Release 1.4 at 5.555 ns and what closed it
 ----------------------------------------------
 
 Release 1.4's routed layouts, rebuilt from its commit, missed setup at
@@ -86,7 +204,7 @@ partition data input (``A_DIN``) at +0.338 ns, the partition's enables have
 +2.25 ns or more, and the top's worst is a memory enable at +0.869 ns
 (``flow/sram_input_slack.tcl``, flow parasitics, slow corner).
 
-1.3 RTL changes
+2.3 RTL changes
 ---------------
 
 Each RTL change serves a named path of the routed top at the slow corner.
@@ -122,7 +240,7 @@ still reaches its engine SRAM 3 edges after the transfer.
 its list ``flow/port_trace_free.txt`` names the ports, channels and runs
 that may differ, each with its reason.
 
-1.4 Figures against release 1.4
+2.4 Figures against release 1.4
 -------------------------------
 
 Sign-off's figures of both releases are listed below (``runs/signoff.csv``;
@@ -160,7 +278,7 @@ workload through the four routed partitions (``make flat-power``) gives
 the top's own cells and SRAMs at 25.66 mW
 (``runs/power/release_1_5_flat_power.txt``).
 
-1.5 Spares
+2.5 Spares
 ----------
 
 The spare cells follow release 1.1's rules at both levels (``make
@@ -169,7 +287,7 @@ area) and the top 38 (1.12%), every register lies within 140.8 um and
 130.6 um of a cluster, and the nearest spare of each kind within 176.4 um
 and 141.8 um.
 
-1.6 Mutants
+2.6 Mutants
 -----------
 
 The partition's RTL is unchanged, so its draw is release 1.4's: 27 of 30
@@ -180,7 +298,7 @@ with no survivor in the changed code. The sign-off command does not take
 ``--release`` together with ``--only``, so the draws were run with ``--only
 mutants``, and the whole ``--release`` runs count the main benches alone.
 
-1.7 State
+2.7 State
 ---------
 
 The release run is ``make signoff`` on a clean clone of 9cb1988 beside the
@@ -198,7 +316,7 @@ off at 5.555 ns. A first release run, of c8a4479,
 failed only the top's record check, on release 1.4's own-logic power row
 left in ``runs/signoff.csv``, which 9cb1988 removed.
 
-1.8 Not run
+2.8 Not run
 -----------
 
 * Metal fill and the kit's density rules, at either level.
@@ -207,7 +325,7 @@ left in ``runs/signoff.csv``, which 9cb1988 removed.
   stimulus follows the design's own timing (``reset_main``, ``reset_both``,
   ``restart_window``, ``axi_stress``); both versions must still pass them.
 
-1.9 Known weaknesses
+2.9 Known weaknesses
 --------------------
 
 * The partition's setup slack is +0.020 ns at sign-off and the top's
@@ -223,7 +341,7 @@ left in ``runs/signoff.csv``, which 9cb1988 removed.
   clock-tree stage's report and by sign-off's slack, not by a check of
   their own.
 
-2 Release 1.4
+3 Release 1.4
 =============
 
 Release 1.4 recovers area. Both levels are laid out again from release
@@ -233,7 +351,7 @@ and the die shrinks with it by twice that. The ports and their order are
 kept at both levels, and every target of release 1.3 is held, its power
 included.
 
-2.1 Commits
+3.1 Commits
 -----------
 
 The commits of the release are listed below.
@@ -256,7 +374,7 @@ load-order check             1b62c71     the cadence bench asserts the survivor'
                                          from a clean clone of this commit
 ============================ =========== ===================================================
 
-2.2 Outline
+3.2 Outline
 -----------
 
 The outlines of both releases are listed below (*esposende-fsp
@@ -284,7 +402,7 @@ their places along its north edge, and the top's north pins keep theirs.
 The top's 45 west and east pins move 49.14 um south with the band, as
 listed in *esposende-fsp integration notes*, section 3.
 
-2.3 Power, wire and slack
+3.3 Power, wire and slack
 -------------------------
 
 Sign-off's power at the typical corner in functional mode is listed below
@@ -327,7 +445,7 @@ four routed partitions (``make flat-power``) gives 111.40 mW against
 112.32 mW in release 1.3, with each partition at 22.3 to 22.7 mW and the
 top's own cells and SRAMs at 21.11 mW.
 
-2.4 Spares
+3.4 Spares
 ----------
 
 The spare cells follow release 1.1's rules at both levels, and their lists
@@ -350,7 +468,7 @@ and its legalization at 66% spread some clusters' members, so the farthest
 spare of one kind (``sg13g2_a21oi_1``) lies 171.7 um from a register,
 though every register lies within 142.7 um of a cluster's middle.
 
-2.5 Partition benches and mutants
+3.5 Partition benches and mutants
 ---------------------------------
 
 The partition cadence bench (``fsp_engine_cadence_tb``) is sign-off's extra
@@ -368,7 +486,7 @@ survivor that no port can show. The top's draw gives 28 of 30 and 17 of
 20, as in release 1.3. Coverage stays 99.2% and 98.5% at the partition and
 99.6% and 99.4% at the top.
 
-2.6 State
+3.6 State
 ---------
 
 ``make signoff`` from a clean clone of commit 1b62c71, placed beside the
@@ -385,7 +503,7 @@ signed off. The hand-off GDS have SHA-256
 and ``make release-start`` rebuilds release 1.3's layouts from commit
 1cbfcf6 with the GDS of its hand-off.
 
-2.7 Not run
+3.7 Not run
 -----------
 
 Metal fill and the kit's density rules were not run at either level. The
@@ -393,7 +511,7 @@ flat power run is not part of ``make signoff`` and was run on the working
 layouts, which equal the release run's by hash. The comparison of port
 traces on the two partition mutants was made once, outside make.
 
-2.8 Known weaknesses
+3.8 Known weaknesses
 --------------------
 
 * The top's clock tree is built without regard to the data paths, so the
@@ -418,9 +536,9 @@ traces on the two partition mutants was made once, outside make.
 * The west and east pins moved 49.14 um, so a chip built for release 1.3's
   pins must be placed or routed again at the pixel stream and status edges
   (design review W1).
-* The weaknesses of release 1.3 (section 2.8) stand.
+* The weaknesses of release 1.3 (section 4.8) stand.
 
-3 Release 1.3
+4 Release 1.3
 =============
 
 Release 1.3 recovers power. Both levels are laid out anew from RTL that
@@ -430,7 +548,7 @@ with its pins in their order. Every port and programmer-visible register
 behaves as in release 1.2, cycle for cycle, on every bench run. Sign-off
 power falls by 33% at the partition and 34% at the top.
 
-3.1 Commits
+4.1 Commits
 -----------
 
 The commits of the release are listed below.
@@ -452,7 +570,7 @@ flat power                   86ff939     ``make flat-power``
 release run                  da70f93     ``make signoff`` from a clean clone
 ============================ =========== ===================================================
 
-3.2 Power
+4.2 Power
 ---------
 
 Sign-off's power at the typical corner in functional mode is listed below
@@ -502,7 +620,7 @@ and SRAMs at 21.06 mW (33.40 mW in release 1.2). The partitions draw less
 in the workload than in their own run, because they wait on read data for
 much of each block. The reports are kept in ``runs/power/``.
 
-3.3 Changes and their gains
+4.3 Changes and their gains
 ---------------------------
 
 Each change is listed below with its gain, measured with sign-off's power on
@@ -533,7 +651,7 @@ clock slew and 0.58-ns skew, and were left out too. The RTL changes were
 measured together, not one by one. Their estimates before the change are
 in *esposende-fsp specification*, section 12.2.
 
-3.4 State
+4.4 State
 ---------
 
 ``make signoff`` from a clean clone of commit 174de10 gave SIGNOFF PASS at
@@ -549,7 +667,7 @@ is signed off at its power target. The hand-off GDS have SHA-256
 from their commits, and ``make release-start`` rebuilds release 1.2's
 layouts from commit fa6f3ef with the GDS of its hand-off.
 
-3.5 Slack against release 1.2
+4.5 Slack against release 1.2
 -----------------------------
 
 Sign-off's worst slack of both releases is listed below.
@@ -561,7 +679,7 @@ level              setup 1.2      setup 1.3      hold 1.2       hold 1.3
 ``esposende_fsp``  +0.126 ns      +0.140 ns      +0.106 ns      +0.076 ns
 ================== ============== ============== ============== ==============
 
-3.6 Cells, utilization and spares
+4.6 Cells, utilization and spares
 ---------------------------------
 
 The figures of the synthesis and layout are listed below.
@@ -585,7 +703,7 @@ The partition's utilization misses the specification's 66% +- 1 point,
 because the outline stays release 1.2's while the lanes lost 860 registers.
 It is listed in ``signoff/pending``, and the design is not padded.
 
-3.7 Not run
+4.7 Not run
 -----------
 
 Metal fill and the kit's density rules were not run at either level. The
@@ -593,7 +711,7 @@ flat power run is not part of ``make signoff`` (it takes about 25 minutes)
 and was run on the working layouts, which equal the release run's by hash.
 The RTL changes' gains were not measured one by one.
 
-3.8 Known weaknesses
+4.8 Known weaknesses
 --------------------
 
 * The clock gates' test enable is ``scan_mode``, which holds every gate open
@@ -613,7 +731,7 @@ The RTL changes' gains were not measured one by one.
   968,977.31 ns, above the rounded figures of 96,540 and 968,977 ns, which
   the same cycles of the same benches cannot meet.
 
-4 Release 1.2
+5 Release 1.2
 =============
 
 Release 1.2 is the first change of the function made in the metal layers
@@ -624,7 +742,7 @@ byte for byte. The top is release 1.1's routed layout with eleven of its
 spare cells put to use and 24 nets routed again, with no cell added,
 removed, moved or resized.
 
-4.1 Commits
+5.1 Commits
 -----------
 
 The commits that the release rests on are listed below.
@@ -644,7 +762,7 @@ mask comparison              fc5e835     ``make check-masks``
 release run                  d5c5156     ``make signoff`` from a clean clone
 ============================ =========== ===================================================
 
-4.2 The change
+5.2 The change
 --------------
 
 The change is made by a stage of the flow on release 1.1's routed top,
@@ -700,7 +818,7 @@ eight are tie nets of the used spares. The stage then fails if any other
 net, cell, pin or supply wire differs from the base. Each pin that changed
 net is listed in ``eco/release_1_2/connections.txt``.
 
-4.3 Masks
+5.3 Masks
 ---------
 
 The merged GDS of the top is compared with release 1.1's layer by layer
@@ -724,7 +842,7 @@ Metal5          67/0       13.882         1
 The Metal1 mask is unchanged, because every new Metal1 shape of the change,
 the landing of a new Via1 cut, lies within Metal1 that was already drawn.
 
-4.4 Changes for integration
+5.4 Changes for integration
 ---------------------------
 
 The top's GDS, routed netlist, parasitics and views change; its LEF keeps
@@ -734,7 +852,7 @@ their function (*esposende-fsp integration notes*, section 12). Software
 tells the revisions apart by ``ID[7:0]`` (*esposende-fsp interface*,
 section 7.2).
 
-4.5 State
+5.5 State
 ---------
 
 Both levels give SIGNOFF PASS: the partition with 28 checks passed, the
@@ -754,7 +872,7 @@ top's merged GDS has SHA-256
 1.0 and 1.1 stay buildable from their commits, as ``make release-start``
 shows for release 1.1 in every such run.
 
-4.6 Slack against release 1.1
+5.6 Slack against release 1.1
 -----------------------------
 
 The slack of both releases is listed below, from the whole sign-off runs of
@@ -780,13 +898,13 @@ hold   fast    ``u_apb_regs.shadow_last[1]``      ``u_apb_regs.apb_prdata[1]``  
 The setup path runs through the spare a21oi, inv_4 and buf_4 of the bounded
 select, and the hold path through the spare mux of read data bit 1.
 
-4.7 Not run
+5.7 Not run
 -----------
 
 Metal fill and the kit's density rules were not run at either level, as in
 release 1.1.
 
-4.8 Known weaknesses
+5.8 Known weaknesses
 --------------------
 
 The items below stand, though no check fails on them.
@@ -808,7 +926,7 @@ The items below stand, though no check fails on them.
   the same weights and cannot be caught (*esposende-fsp test plan*,
   section 2.7).
 
-5 Release 1.1
+6 Release 1.1
 =============
 
 Release 1.1 is a tape-out base for later changes in the metal layers alone.
@@ -816,7 +934,7 @@ It adds spare cells to both levels, lays both out again within release
 1.0's outline and pins, and runs every deck of the kit at both levels. The
 RTL is that of release 1.0, frozen at da1f9a3.
 
-5.1 Commits
+6.1 Commits
 -----------
 
 The commits that the release rests on are listed below.
@@ -834,10 +952,10 @@ release run                  72695fc     ``make signoff`` from a clean clone (se
 
 A first ``make signoff`` of release 1.1, from a clean clone of commit
 f03fe19, ended open on the spare check at the top (*Run record: release
-1.1*). The layouts were then made again with the changes of section 4.3's
+1.1*). The layouts were then made again with the changes of section 6.3's
 last four items (*Run record: release 1.1, second run*).
 
-5.2 Changes for integration
+6.2 Changes for integration
 ---------------------------
 
 The LEF abstracts of both levels keep release 1.0's outline, pins and pin
@@ -848,7 +966,7 @@ constraints written for each corner change, because both levels were placed
 and routed again around the spare cells. Each level's spare list is a new
 view of the hand-off (*esposende-fsp integration notes*, section 12).
 
-5.3 Contents
+6.3 Contents
 ------------
 
 The changes from release 1.0 are listed below.
@@ -886,7 +1004,7 @@ The changes from release 1.0 are listed below.
 * Flat timing sorts the drivers without parasitics and fails on any that
   drives a load.
 
-5.4 State
+6.4 State
 ---------
 
 Both levels give SIGNOFF PASS with the frozen check passing against release
@@ -901,7 +1019,7 @@ on both levels' GDS, the hand-off and its timing check (*Run record:
 release 1.1, second run*). Release 1.0 stays buildable from its commit, as
 ``make release-start`` shows in every such run.
 
-5.5 Slack against release 1.0
+6.5 Slack against release 1.0
 -----------------------------
 
 The spares were to cost no setup margin. The slack of both releases is
@@ -922,14 +1040,14 @@ constraints read again on the extracted wires, the ECO rounds repaired it,
 and the flow's routed slack (+0.094 ns) and sign-off's (+0.099 ns) now lie
 within 5 ps.
 
-5.6 Not run
+6.6 Not run
 -----------
 
 Metal fill and the kit's density rules were not run at either level, and
 are left to chip integration (*esposende-fsp integration notes*,
 section 13).
 
-5.7 Known weaknesses
+6.7 Known weaknesses
 --------------------
 
 The items below stand, though no check fails on them.
@@ -949,7 +1067,7 @@ The items below stand, though no check fails on them.
   delay carries the clock path that its worst path shares with the
   reference register, so delays can differ slightly within a bus.
 
-6 Release 1.0
+7 Release 1.0
 =============
 
 Release 1.0 hands esposende-fsp to chip integration as a hardened block:
@@ -957,7 +1075,7 @@ the top level ``esposende_fsp`` with four instances of the partition
 ``fsp_engine``, in IHP SG13G2 at 150 MHz, on a die of 3,245.28 um by
 2,143.26 um (6.955 mm2, 1.51:1).
 
-6.1 Commits
+7.1 Commits
 -----------
 
 The commits that the release rests on are listed below.
@@ -972,7 +1090,7 @@ layout flow of the figures   d54321f     last commit that changes a layout stage
 release run                  ea8be62     ``make signoff`` from a clean clone
 ============================ =========== ===================================================
 
-6.2 Contents
+7.2 Contents
 ------------
 
 A checkout holds the RTL and its testbenches, the reference and protocol
@@ -985,7 +1103,7 @@ SPEF at the slow, typical and fast corners, the synthesized and routed
 netlists, the constraints of both modes at each corner in plain numbers, the
 partition budgets, the integration notes and a SHA-256 manifest.
 
-6.3 State
+7.3 State
 ---------
 
 Both levels give SIGNOFF PASS, the top's outline goal of 7 mm2 included, and
@@ -998,7 +1116,7 @@ signoff`` from a clean clone of commit ea8be62 passed every step in 2,074 s,
 and the figures of the README come from it (*Run record: release
 sign-off*).
 
-6.4 Not run
+7.4 Not run
 -----------
 
 The items below were not run for the release and are left to chip
@@ -1009,7 +1127,7 @@ integration (*esposende-fsp integration notes*, section 12).
   without them. The partition's sign-off runs them.
 * The stricter antenna deck of the kit's flow notes on the top's GDS.
 
-6.5 Known weaknesses
+7.5 Known weaknesses
 --------------------
 
 The items below stand, though no check fails on them.

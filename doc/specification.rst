@@ -629,7 +629,7 @@ north to south.
 ====================== ========================================= ===========================================
 region                 place                                     contents
 ====================== ========================================= ===========================================
-north port strip       15.12 um along the north edge             AXI4 and APB port buffers
+north port strip       15.12 um along the north edge             pin wires, and input buffers and diodes above the channel
 north row              ``u_engine0`` west, ``u_engine1`` east    partitions
 band                   351.54 um across the die's middle         all top logic and its three SRAMs
 south row              ``u_engine2`` west, ``u_engine3`` east    partitions
@@ -647,6 +647,17 @@ the band's south edge, so they lie 49.14 um further south than in release
 1.3. Every pin keeps its edge, its order along it, its layer and its shape,
 and ``make check-top-pins`` holds the routed top to the record. The
 partition's pins follow its fixed pin order.
+
+Every switching port of the top has a buffer of its own, and the wire from
+the pin to it is kept as placed. An input's buffer takes the free row site
+nearest its pin, the inputs in order of their slack at placement, so that
+the W ready buffer stands above the channel between the north partitions,
+570 um of wire from its pin. The AXI4 ready and valid inputs have 16x
+buffers. An output's buffer stands under its pin in the band, except those
+of the W channel, which stand beside their port registers. The W ready
+input reaches the data outputs through those registers, so they are clocked
+0.18 ns after the top registers' mean, within the port-register skew limit
+of 0.27 ns.
 
 8.2 Partition orientations
 --------------------------
@@ -1460,7 +1471,7 @@ flat run, the top's own cells and SRAMs  33.40          21.06
 Sign-off's power of release 1.3 is 38.03 mW at the partition (goal 48.28 mW)
 and 173.16 mW at the top (goal 221.46 mW), whose own logic takes 17.47 mW
 (goal 25.09 mW). The figures by kind and the gain of each change are listed
-in *esposende-fsp release notes*, section 3.
+in *esposende-fsp release notes*, section 4.
 
 12.5 Release 1.4
 ----------------
@@ -1470,7 +1481,7 @@ allow 3% over release 1.3's power. Sign-off's power is 37.77 mW at the
 partition (goal 39.17 mW) and 172.20 mW at the top (goal 178.36 mW), whose
 own logic takes 17.53 mW (goal 17.99 mW). The flat run of the top's workload
 gives 111.40 mW against 112.32 mW. The figures by kind are listed in
-*esposende-fsp release notes*, section 2.
+*esposende-fsp release notes*, section 3.
 
 12.6 Release 1.5
 ----------------
@@ -1482,4 +1493,5 @@ whose own logic takes 21.33 mW. The partition's interior run takes
 3,633 nJ (goal 4,011 nJ), the top's workload 166,866 nJ (goal 183,546 nJ)
 and the top's own logic 17,262 nJ of it (goal 18,687 nJ), within 0.4%, 0.1%
 and 1.6% of release 1.4's. The figures are listed in *esposende-fsp release
-notes*, section 1.
+notes*, section 2. Release 1.5.1's top, laid out again, takes 206.48 mW and
+167,069 nJ, its own logic 17,465 nJ (section 1 of the same notes).
